@@ -1,0 +1,292 @@
+// ----------------------------------------------------------------------------
+// cm_latency_buffer.sv : level-1 latency buffer of 1024 crossings
+// ----------------------------------------------------------------------------
+
+module cm_latency_buffer (
+  input  wire        clk_core,
+  input  wire        rst_core_n,
+  input  wire        paired,
+  input  wire        rd_phase,
+  input  wire        valid1,
+  input  wire [47:0] dhits_a,
+  input  wire [47:0] thits_a,
+  input  wire [11:0] bcid,
+  input  wire        l1a,
+  input  wire        valid3,
+  input  wire [11:0] pivot,
+  input  wire [15:0] tmaj,
+  input  wire        valid8,
+  input  wire [15:0] cand,
+  input  wire        clk_rd,
+  input  wire        rst_n,
+  input  wire        paired_rd,
+  input  wire [9:0]  latency,
+  output wire        xing,
+  output wire [63:0] word_d,
+  output wire [63:0] word_t,
+  output wire [31:0] word_c,
+  output wire        word_ok,
+  output wire        l1a_now,
+  output wire        stream_ready
+);
+
+  // ------------------------------------------------------------------------
+  // Stage slots on clk_core
+  // ------------------------------------------------------------------------
+
+  // Crossing n+2 enters s1 only after crossing n has left s8, so two slots
+  // per stage are enough.
+  logic [47:0] slot_dhits [2];
+  logic [47:0] slot_thits [2];
+  logic [11:0] slot_bcid  [2];
+  logic [1:0]  slot_l1a;
+  logic [1:0]  slot_keep;
+  logic [11:0] slot_pivot [2];
+  logic [15:0] slot_tmaj  [2];
+  logic        s1_slot;
+  logic        s3_slot;
+  logic        s8_slot;
+
+  // A crossing in flight when pairing drops is discarded, even if pairing
+  // returns before it reaches s8.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      for (int i = 0; i < 2; i++) begin
+        slot_dhits[i] <= '0;
+        slot_thits[i] <= '0;
+        slot_bcid[i]  <= '0;
+        slot_pivot[i] <= '0;
+        slot_tmaj[i]  <= '0;
+      end
+      slot_l1a  <= '0;
+      slot_keep <= '0;
+      s1_slot   <= 1'b0;
+      s3_slot   <= 1'b0;
+      s8_slot   <= 1'b0;
+    end else begin
+      if (valid1) begin
+        slot_dhits[s1_slot] <= dhits_a;
+        slot_thits[s1_slot] <= thits_a;
+        slot_bcid[s1_slot]  <= bcid;
+        slot_l1a[s1_slot]   <= l1a;
+        s1_slot             <= !s1_slot;
+      end
+
+      for (int i = 0; i < 2; i++) begin
+        if (valid1 && s1_slot == 1'(i))
+          slot_keep[i] <= paired;
+        else
+          slot_keep[i] <= slot_keep[i] & paired;
+      end
+
+      if (valid3) begin
+        slot_pivot[s3_slot] <= pivot;
+        slot_tmaj[s3_slot]  <= tmaj;
+        s3_slot             <= !s3_slot;
+      end
+
+      if (valid8)
+        s8_slot <= !s8_slot;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Word and parity at s8
+  // ------------------------------------------------------------------------
+
+  logic         hand_wait;
+  logic         hand_slot;
+  logic         hand_take;
+  logic         hand_from;
+  logic [151:0] data_bits;
+  logic [7:0]   parity;
+
+  assign data_bits = {slot_bcid[hand_from], cand, slot_tmaj[hand_from], slot_pivot[hand_from],
+                      slot_thits[hand_from], slot_dhits[hand_from]};
+
+  always_comb begin
+    parity = '0;
+    for (int i = 0; i < 152; i++)
+      parity[i % 8] = parity[i % 8] ^ data_bits[i];
+  end
+
+  // ------------------------------------------------------------------------
+  // Hand-over register on clk_core
+  // ------------------------------------------------------------------------
+
+  logic        handoff;
+  logic [63:0] hand_d;
+  logic [63:0] hand_t;
+  logic [31:0] hand_c;
+  logic        hand_l1a;
+  logic        hand_toggle;
+
+  assign handoff = valid8 && slot_keep[s8_slot] && paired;
+
+  // The hand-over register is loaded only on falling clk_rd edges (rd_phase
+  // high), one cycle late where needed. Loaded on a rising edge, it would be
+  // taken one clk_rd edge earlier in zero-delay simulation than in silicon.
+  assign hand_take = (handoff && rd_phase) || (hand_wait && rd_phase);
+  assign hand_from = hand_wait ? hand_slot : s8_slot;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      hand_wait <= 1'b0;
+      hand_slot <= 1'b0;
+    end else begin
+      if (handoff && !rd_phase) begin
+        hand_wait <= 1'b1;
+        hand_slot <= s8_slot;
+      end else if (rd_phase) begin
+        hand_wait <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      hand_d      <= '0;
+      hand_t      <= '0;
+      hand_c      <= '0;
+      hand_l1a    <= 1'b0;
+      hand_toggle <= 1'b0;
+    end else if (hand_take) begin
+      hand_d      <= {parity[3:0], slot_pivot[hand_from], slot_dhits[hand_from]};
+      hand_t      <= {slot_tmaj[hand_from], slot_thits[hand_from]};
+      hand_c      <= {parity[7:4], slot_bcid[hand_from], cand};
+      hand_l1a    <= slot_l1a[hand_from];
+      hand_toggle <= !hand_toggle;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Crossing sequence on clk_rd
+  // ------------------------------------------------------------------------
+
+  // The hand-over register holds for four core cycles, and clk_rd is
+  // clk_core / 2, so the toggle and the word are taken on the same clk_rd
+  // edge without a synchronizer. The first cycle after reset only takes the
+  // toggle, so that a stale toggle is never seen as a crossing.
+  logic        toggle_seen;
+  logic        armed;
+  logic        start;
+  logic        write_step;
+  logic [63:0] write_d;
+  logic [63:0] write_t;
+  logic [31:0] write_c;
+  logic        write_l1a;
+  logic [9:0]  write_addr;
+  logic [10:0] filled;
+  logic        ram_read;
+  logic        ram_write;
+  logic [9:0]  ram_addr;
+  logic        xing_q;
+  logic        word_ok_q;
+  logic        l1a_now_q;
+  logic        stream_ready_q;
+
+  assign start = armed && paired_rd && (hand_toggle != toggle_seen);
+
+  always_ff @(posedge clk_rd or negedge rst_n) begin
+    if (!rst_n) begin
+      toggle_seen    <= 1'b0;
+      armed          <= 1'b0;
+      write_step     <= 1'b0;
+      write_d        <= '0;
+      write_t        <= '0;
+      write_c        <= '0;
+      write_l1a      <= 1'b0;
+      write_addr     <= '0;
+      filled         <= '0;
+      ram_read       <= 1'b0;
+      ram_write      <= 1'b0;
+      ram_addr       <= '0;
+      xing_q         <= 1'b0;
+      word_ok_q      <= 1'b0;
+      l1a_now_q      <= 1'b0;
+      stream_ready_q <= 1'b0;
+    end else begin
+      toggle_seen <= hand_toggle;
+      armed       <= 1'b1;
+      write_step  <= start;
+      xing_q      <= write_step && paired_rd;
+
+      // Word of crossing k
+      if (start) begin
+        write_d   <= hand_d;
+        write_t   <= hand_t;
+        write_c   <= hand_c;
+        write_l1a <= hand_l1a;
+      end
+
+      // Read word k-L-1, then write word k. A crossing that loses pairing
+      // before its write belongs to no stream and is dropped.
+      if (start) begin
+        ram_read  <= 1'b1;
+        ram_write <= 1'b0;
+        ram_addr  <= write_addr - latency - 10'd1;
+      end else if (write_step && paired_rd) begin
+        ram_read  <= 1'b0;
+        ram_write <= 1'b1;
+        ram_addr  <= write_addr;
+      end else begin
+        ram_read  <= 1'b0;
+        ram_write <= 1'b0;
+      end
+
+      if (write_step && paired_rd) begin
+        write_addr <= write_addr + 10'd1;
+        word_ok_q  <= filled >= {1'b0, latency} + 11'd1;
+        l1a_now_q  <= write_l1a;
+      end
+
+      // Crossings written since the stream started
+      if (!paired_rd)
+        filled <= '0;
+      else if (write_step && !(&filled))
+        filled <= filled + 11'd1;
+
+      stream_ready_q <= filled >= {1'b0, latency} + 11'd2;
+    end
+  end
+
+  assign xing         = xing_q;
+  assign word_ok      = word_ok_q;
+  assign l1a_now      = l1a_now_q;
+  assign stream_ready = stream_ready_q;
+
+  // ------------------------------------------------------------------------
+  // SRAM slices
+  // ------------------------------------------------------------------------
+
+  cm_sram_1024x64 u_ram_d (
+    .clk   (clk_rd),
+    .cs    (ram_read | ram_write),
+    .we    (ram_write),
+    .re    (ram_read),
+    .addr  (ram_addr),
+    .wdata (write_d),
+    .rdata (word_d)
+  );
+
+  cm_sram_1024x64 u_ram_t (
+    .clk   (clk_rd),
+    .cs    (ram_read | ram_write),
+    .we    (ram_write),
+    .re    (ram_read),
+    .addr  (ram_addr),
+    .wdata (write_t),
+    .rdata (word_t)
+  );
+
+  cm_sram_1024x32 u_ram_c (
+    .clk   (clk_rd),
+    .cs    (ram_read | ram_write),
+    .we    (ram_write),
+    .re    (ram_read),
+    .addr  (ram_addr),
+    .wdata (write_c),
+    .rdata (word_c)
+  );
+
+endmodule
