@@ -21,29 +21,29 @@ The chip has 72 signal pads. Every output drives a 10 pF board load.
 
 .. table:: Signal ports
 
-   ===============  =====  ===========  ==========================================
-   Port             Dir    Clock        Function
-   ===============  =====  ===========  ==========================================
-   ``clk_core``     in     (clock)      core clock, 160.32 MHz
-   ``rst_n``        in     async        chip reset, active low
-   ``dbus_clk``     in     (clock)      doublet bus clock, 80.16 MHz
-   ``dbus_d[23:0]`` in     dbus_clk     doublet hit beats
-   ``dbus_l1a``     in     dbus_clk     level-1 accept, held for both beats
-   ``dbus_bcr``     in     dbus_clk     bunch counter reset, held for both beats
-   ``tbus_clk``     in     (clock)      triplet bus clock, 80.16 MHz
-   ``tbus_d[23:0]`` in     tbus_clk     triplet hit beats
-   ``cand_d[7:0]``  out    clk_out      candidate beats
-   ``clk_out``      out    (clock)      forwarded readout clock, 80.16 MHz
-   ``ro_d``         out    clk_out      serial readout line, 80.16 Mb/s
-   ``ro_busy``      out    clk_out      BUSY to the trigger system
-   ``seu_flag``     out    clk_out      sticky configuration upset flag
-   ``spi_sclk``     in     (clock)      SPI clock, 10 MHz at most
-   ``spi_cs_n``     in     spi_sclk     SPI chip select, active low
-   ``spi_mosi``     in     spi_sclk     SPI data in
-   ``spi_miso``     out    spi_sclk     SPI data out
-   ``scan_en``      in     static       scan shift enable, 0 in operation
-   ``test_mode``    in     static       test mode, 0 in operation
-   ===============  =====  ===========  ==========================================
+   ==================  =====  ===========  ==========================================
+   Port                Dir    Clock        Function
+   ==================  =====  ===========  ==========================================
+   ``clk_core``        in     (clock)      core clock, 160.32 MHz
+   ``rst_n``           in     async        chip reset, active low
+   ``dbus_clk``        in     (clock)      doublet bus clock, 80.16 MHz
+   ``dbus_d[23:0]``    in     dbus_clk     doublet hit beats
+   ``dbus_l1a``        in     dbus_clk     level-1 accept, held for both beats
+   ``dbus_bcr``        in     dbus_clk     bunch counter reset, held for both beats
+   ``tbus_clk``        in     (clock)      triplet bus clock, 80.16 MHz
+   ``tbus_d[23:0]``    in     tbus_clk     triplet hit beats
+   ``cand_d[7:0]``     out    clk_out      candidate beats
+   ``clk_out``         out    (clock)      forwarded readout clock, 80.16 MHz
+   ``ro_d``            out    clk_out      serial readout line, 80.16 Mb/s
+   ``ro_busy``         out    clk_out      BUSY to the trigger system
+   ``seu_flag``        out    clk_out      sticky configuration upset flag
+   ``spi_sclk``        in     (clock)      SPI clock, 10 MHz at most
+   ``spi_cs_n``        in     spi_sclk     SPI chip select, active low
+   ``spi_mosi``        in     spi_sclk     SPI data in
+   ``spi_miso``        out    spi_sclk     SPI data out
+   ``scan_en``         in     static       scan shift enable, 0 in operation
+   ``test_mode``       in     static       test mode, 0 in operation
+   ==================  =====  ===========  ==========================================
 
 A crossing lasts 24.95 ns: four ``clk_core`` cycles and two cycles of the bus
 clocks and of ``clk_out``. The bus clocks have the frequency of ``clk_out`` and
@@ -67,12 +67,12 @@ bit 0 of a layer.
 
 .. table:: Beat format
 
-   ======  ================================  =====================================
-   Beat    ``dbus_d``                        ``tbus_d``
-   ======  ================================  =====================================
-   0       [11:0] layer D0, [23:12] layer D1  [15:0] layer T0, [23:16] T1 channels 7 to 0
-   1       [11:0] layer D2, [23:12] layer D3  [7:0] T1 channels 15 to 8, [23:8] layer T2
-   ======  ================================  =====================================
+   ======  ===================================  ================================================
+   Beat    ``dbus_d``                           ``tbus_d``
+   ======  ===================================  ================================================
+   0       [11:0] layer D0, [23:12] layer D1    [15:0] layer T0, [23:16] T1 channels 7 to 0
+   1       [11:0] layer D2, [23:12] layer D3    [7:0] T1 channels 15 to 8, [23:8] layer T2
+   ======  ===================================  ================================================
 
 ``dbus_l1a`` and ``dbus_bcr`` are held at the same value for both beats of their
 crossing. The chip uses their value at beat 0. The crossing with ``dbus_bcr``
@@ -237,9 +237,11 @@ The derandomizer holds 512 words and up to 64 events. Each crossing of the
 accepted windows is stored once, even where windows overlap, so L1As on
 consecutive crossings are served. Events are sent in the order of their L1As.
 
-An L1A is accepted when the derandomizer has at least three free words and fewer
-than 64 events waiting. Otherwise it is dropped: it still counts in the L1 ID,
-and the next event sent has ``OVERFLOW`` set.
+An L1A is accepted when fewer than 64 events are waiting. Since 64 windows
+hold at most 192 words, the 512 words never run short. Otherwise it is
+dropped: it still counts in the L1 ID, and the next event sent has
+``OVERFLOW`` set. An event waits from its L1A until its last word has been
+read for the frame.
 
 ``ro_busy`` is asserted while any of these holds:
 
@@ -248,8 +250,8 @@ and the next event sent has ``OVERFLOW`` set.
 - the derandomizer holds ``BUSY_THRESHOLD`` words or more,
 - 56 events or more are waiting.
 
-With ``BUSY_THRESHOLD`` at 500 or less, an L1A that arrives while ``ro_busy``
-has been low for the previous 16 crossings is never dropped.
+An L1A that arrives while ``ro_busy`` has been low for the previous 16
+crossings is never dropped.
 
 4.3 Event frame
 ---------------
@@ -274,15 +276,15 @@ between events. Bits change on the rising edge of ``clk_out`` and are valid
 
 .. table:: Event flags
 
-   =====  ===============  ====================================================
-   Bit    Name             Set when
-   =====  ===============  ====================================================
-   0      ``EMPTY``        the window holds a word that is not valid
-   1      ``PARITY``       a word of the window fails its parity check
-   2      ``L1ID_INVALID`` pairing was lost since the readout reset ended
-   3      ``OVERFLOW``     an L1A was dropped since the previous event sent
+   =====  ==================  ====================================================
+   Bit    Name                Set when
+   =====  ==================  ====================================================
+   0      ``EMPTY``           the window holds a word that is not valid
+   1      ``PARITY``          a word of the window fails its parity check
+   2      ``L1ID_INVALID``    pairing was lost since the readout reset ended
+   3      ``OVERFLOW``        an L1A was dropped since the previous event sent
    7:4    0
-   =====  ===============  ====================================================
+   =====  ==================  ====================================================
 
 The L1 ID is the number of L1As received since the readout reset ended, modulo
 4096, so the first L1A has L1 ID 0. The BCID is the one stored with the centre
@@ -396,7 +398,7 @@ nothing. Address 0x40 + *A* is an injection alias of register *A* (section 5.4).
                                                 row 0 in [3:0]
    0x19     ``CENTER_B``        CFG   0x9876    rows 4 to 7
    0x1A     ``CENTER_C``        CFG   0xDCBA    rows 8 to 11
-   0x1B     ``BUSY_THRESHOLD``  CFG   0x0180    [9:0] words
+   0x1B     ``BUSY_THRESHOLD``  CFG   0x0090    [9:0] words
    0x1C     ``READ_DELAY``      CFG   0x0000    [1:0] extra core cycles before the read
    =======  ==================  ====  ========  ========================================
 
@@ -473,7 +475,7 @@ The outcome is fixed wherever two requests meet on one address or resource.
    ====================================================  =================================================
    SPI write and TMR correction of one register          the write is taken into all three copies
    Error and ``ERRORS`` clear in one cycle               the bit stays set
-   L1A with fewer than three free words or 64 events     L1A dropped, counted, ``OVERFLOW`` on next event
+   L1A with 64 events waiting                            L1A dropped, counted, ``OVERFLOW`` on next event
    L1As on consecutive or close crossings                each crossing stored once, every event complete
    Domain reset during an SPI frame                      the frame is served (SPI is reset only by rst_n)
    ``rst_n`` during an SPI frame                         the frame changes nothing

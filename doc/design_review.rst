@@ -1,0 +1,140 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst : review findings on the design plan
+.. ----------------------------------------------------------------------------
+
+=========================
+Bushbuck-CM design review
+=========================
+
+The design plan was reviewed before design work by readers who had only the requirements
+and the plan, and who worked concrete cases through it. Rows R1 to R8 come from the review
+of the first plan, and rows S1 to S4 from a second review of the plan after those fixes.
+Each row is a fault shown by its failing case, and none of the fixes eases a requirement.
+Testbench runs are named as the bench's ``+test`` argument. Sections named "interface"
+are those of "Bushbuck-CM interface", and sections named "plan" those of "Bushbuck-CM
+design plan".
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - No pin marks beat 0. A capture reset that ends on a beat-1 edge pairs beat 1 of one
+       crossing with beat 0 of the next, so every hit of that bus lands on a wrong channel,
+       and alignment cannot repair it. The sector logic cannot tell the candidate beats
+       apart either.
+     - high
+     - The doublet capture frames on the first BCR beat and checks the frame at every
+       BCR. The triplet capture locks on a training pattern, and an unlocked capture
+       delivers empty crossings. Candidate beat 0 leaves on a fixed phase, and
+       ``CAND_TRAIN`` sends a pattern that marks it (interface 2.2, 2.3 and 3.2).
+     - ``resets`` (each capture reset alone at both beat phases, in mid-traffic),
+       ``cand_train``
+   * - R2
+     - The read waited for a fixed slot of the crossing, up to 3 cycles after the entry
+       was written, so the worst bus phase gave 20 to 21 cycles and no reserve. A read
+       index taken from the synchronized pointer at every crossing could flip by one
+       entry near the metastable phase, moving the latency by 4 cycles and the pairing by
+       one crossing.
+     - high
+     - The read phase is set once at pairing, at the first cycle with both entries stable
+       plus one cycle of margin, or later by ``READ_DELAY``. The read pointers then run
+       free and the synchronized pointers only detect slips. The budget is taken at the
+       worst phase, 17 cycles with a reserve of 3 (plan 4.3).
+     - ``phases`` (bus phases across the slot boundary, repeated resets at one phase,
+       ``READ_DELAY`` 1 to 3), with ``FIGURE latency_cycles`` and
+       ``FIGURE latency_spread_cycles``
+   * - R3
+     - L1As on crossings N and N + 1 need six derandomizer writes in four crossings of
+       one write slot each, and k consecutive L1As need 3k writes in k + 2 slots.
+     - high
+     - Each crossing of the accepted windows is stored once, with an event queue that
+       holds each event's start, L1 ID and flags, so the derandomizer writes at most
+       once per crossing (plan 5.3).
+     - ``l1a_busy`` (L1As on consecutive crossings, two apart and in runs of three to 70,
+       up to BUSY and past it)
+   * - R4
+     - ``spi_sclk`` runs only inside frames, so a release synchronized on it ends two
+       edges into the first frame, whose address and data then decode shifted by two
+       bits. A frame across the release decodes its tail as a new frame and can write a
+       control register.
+     - high
+     - The SPI domain has no release synchronizer. Its bit counter and shift register are
+       cleared while ``spi_cs_n`` is high or ``rst_n`` low, and a frame acts only at its
+       exact bit count while the register file is out of reset (plan 3).
+     - ``regs`` (write at the first SCLK edge after ``rst_n``, frames cut short and too
+       long, frames that overlap ``rst_n``)
+   * - R5
+     - At latency 100, a readout reset that ends at write address 0 and an L1A in crossing
+       1 read addresses 924 to 926, which hold words from before the reset, or unknown
+       contents after power-up.
+     - medium
+     - After a readout reset or power-up ``ro_busy`` stays asserted, and L1As give
+       ``EMPTY`` events, until L + 2 crossings have been written (interface 4.1, 4.2).
+     - ``ro_latency`` (L1As in the first crossings after a readout reset at latencies 0,
+       1 and 1023), and the four-state simulation, in which ``ro_d`` is known after reset
+   * - R6
+     - On the 2,320 um die set by the ring, the first SRAM arrangement left 76 um at the
+       centre line, less than the halos on both sides, and an 89 um band across. The
+       matrix had no room.
+     - high
+     - Each slice stands in its own bus's entry corner, D south-west, T north-east and C
+       south-east, which leaves a band across the centre and the north-west quarter free
+       (plan 11).
+     - The first placement's picture and congestion map, with no global-route overflow at
+       the matrix, the channel mouths or Metal5 over the SRAMs, and the floorplan check
+       in CI
+   * - R7
+     - The slices' channels opened toward the other bus, so both 64-bit write buses and
+       the majority bus crossed the 76 um centre gap, about 170 nets on about 316 tracks,
+       and slice C blocked the triplet entry.
+     - medium
+     - As R6. Each channel opens toward its own capture unit.
+     - The bus plan table (plan 13)
+   * - R8
+     - The fast corner is 1.32 V and -40 C, but the PDK's only fast SRAM view is at
+       -55 C, so hold at the SRAM pins rests on a model of another corner.
+     - medium
+     - The documents state the mismatch and mark SRAM-pin hold figures as estimates. Hold
+       into the SRAMs is repaired with 0.1 ns of margin (plan 8).
+     - The sign-off run's fast-corner hold report at the SRAM pins, recorded in the run
+       table as an estimate
+   * - S1
+     - Nothing told the chip which triplet crossing belongs to which doublet crossing.
+       With the buses up to a crossing apart, two read phases both met the stability
+       rule, so pairing could be off by one crossing.
+     - high
+     - The triplet training sends a marker crossing in the BCR crossing, and the chip
+       pairs on BCR and marker (interface 2.3 and 2.4).
+     - ``pairing`` (bus lags from half a core cycle to one bus period, both ways, each
+       paired again after two trigger resets)
+   * - S2
+     - While the doublet capture waited for BCR after a reset, L1As arrived with
+       ``ro_busy`` low and were lost, so the L1 IDs that followed were wrong.
+     - high
+     - ``ro_busy`` is asserted while the chip is unpaired, and every event after pairing
+       was lost carries ``L1ID_INVALID`` until a readout reset (interface 2.4, 4.3 and 6).
+     - ``resets`` (capture and trigger resets in mid-traffic, and a later loss of
+       pairing that marks the events after it), ``slip``
+   * - S3
+     - After lock, a slip of one beat on the triplet bus went undetected, and every
+       triplet hit moved by a beat.
+     - high
+     - The core checks each bus's crossing phase at every crossing, within one core
+       cycle, and drops pairing on a slip, which sets ``DSLIP`` or ``TSLIP``
+       (interface 2.4).
+     - ``slip`` (a beat skipped or added on each bus, and a BCR that breaks the doublet
+       frame)
+   * - S4
+     - Scan capture had no hold check between the former clock domains, whose clocks
+       reach ``clk_core`` through different multiplexers and trees in test mode.
+     - medium
+     - The shift mode's constraints leave ``scan_en`` free, time every register on
+       ``clk_core`` at 50 ns and apply none of the functional asynchronous exceptions
+       (plan 2.2).
+     - Sign-off hold in the shift mode at the slow and fast corners

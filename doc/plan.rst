@@ -1,0 +1,789 @@
+.. ----------------------------------------------------------------------------
+.. plan.rst : specification with floorplan and clocking
+.. ----------------------------------------------------------------------------
+
+=======================
+Bushbuck-CM design plan
+=======================
+
+Bushbuck-CM is the coincidence-matrix chip of the endcap muon trigger. It is one IHP
+SG13G2 die with a ring of 84 pads, a core clocked at 160.32 MHz that takes one bunch
+crossing every four core cycles, and six single-port SRAMs that hold the level-1 latency
+buffer and the derandomizer. The top module ``cm_chip`` holds the pad cells and one
+instance ``u_core`` of ``cm_core``. The chip is laid out flat, because at about 31,000
+cells a partition would add boundary budgets and timing abstracts without saving run
+time. The ports, the registers and the behaviour seen outside are specified in
+"Bushbuck-CM interface", to which this plan refers by section.
+
+1. Function
+===========
+
+Each hit bus carries one crossing as two 24-bit beats at 80.16 MHz. A capture unit per
+bus frames the beats ("Bushbuck-CM interface", sections 2.2 and 2.3) and writes each pair
+into an elastic buffer of four crossing entries on its own bus clock. Once both buses are
+paired (interface section 2.4), the core reads the doublet and triplet entries of one
+crossing together, every four core cycles, at a phase that stays fixed until pairing is
+lost.
+
+The trigger path applies the channel masks and the per-layer alignment, declusters each
+layer, applies the OR masks and forms the 3-of-4 doublet and 2-of-3 triplet majorities.
+The matrix finds for each of the 12 pivot rows the smallest signed offset within
+``MATRIX_WINDOW`` of the row's programmable centre, and the selection sends the two rows
+of smallest offset magnitude as two 8-bit beats on ``cand_d`` with ``clk_out`` (interface
+section 3).
+
+Every paired crossing is also gathered into one 160-bit word and written into the
+latency buffer. An L1A copies its three-crossing window into the derandomizer, which
+stores each crossing once where windows overlap, and the formatter sends each event
+zero-suppressed, with BCID, L1 ID and CRC-8, on ``ro_d`` at one bit per ``clk_out`` cycle
+(interface section 4). The SPI slave reads and writes the register file. Its
+configuration is parity-checked in every core cycle, and ``CONTROL`` and ``LATENCY`` are
+triplicated (interface section 5).
+
+2. Clocks and modes
+===================
+
+2.1 Clocks
+----------
+
+The constraints and the specification's limits name the clocks as below.
+
+.. table:: Clocks
+
+   ============  ==========================================  ===========  ==============================================
+   Clock         Source                                      Period (ns)  Registers
+   ============  ==========================================  ===========  ==============================================
+   ``clk_core``  port ``clk_core``                           6.2375       capture read side, trigger path, register file
+   ``clk_rd``    ``clk_core`` divided by 2, generated at     12.475       latency buffer, derandomizer, formatter,
+                 ``u_core/u_clkrst/u_mux_rd/u_cell/X``                    candidate output, ``seu_flag``
+   ``clk_out``   ``clk_rd`` forwarded to port ``clk_out``    12.475       none, reference of all outputs but ``spi_miso``
+   ``dbus_clk``  port ``dbus_clk``                           12.475       doublet capture write side
+   ``tbus_clk``  port ``tbus_clk``                           12.475       triplet capture write side
+   ``spi_sclk``  port ``spi_sclk``                           100          SPI bit counter and shift register
+   ============  ==========================================  ===========  ==============================================
+
+``dbus_clk``, ``tbus_clk`` and ``spi_sclk`` are asynchronous to ``clk_core``. The bus
+clocks have the frequency of ``clk_rd`` and a fixed phase that the chip does not know.
+``clk_rd`` comes from the divider register ``div_q``, which toggles in every ``clk_core``
+cycle and is cleared by ``rst_n``. Every path between ``clk_core`` and ``clk_rd`` is
+therefore synchronous and is timed without an exception. ``clk_rd`` is defined on the
+output of its test clock multiplexer rather than on ``div_q``, because the clock tree
+builder stops at a generated clock on a divider's own output.
+
+Every clock has a setup uncertainty of 0.19 ns and a hold uncertainty of 50 ps. Timing is
+signed off at slow (1.08 V, 125 C, maximum RC) and fast (1.32 V, -40 C, minimum RC), with
+5% early and late derates on cells and nets.
+
+2.2 Modes
+---------
+
+The chip is timed in the two modes below.
+
+.. table:: Modes
+
+   =========  ================  ================  =====================================  ==========================
+   Mode       ``test_mode``     ``scan_en``       Clocks                                 Port budgets
+   =========  ================  ================  =====================================  ==========================
+   ``func``   0, case analysis  0, case analysis  the six clocks of section 2.1          section 7
+   ``shift``  1, case analysis  free              ``clk_core`` at 50 ns, every register  20% of 50 ns on every port
+   =========  ================  ================  =====================================  ==========================
+
+In ``shift`` the clock multiplexers ``u_mux_rd``, ``u_mux_dbus``, ``u_mux_tbus`` and
+``u_mux_sclk`` pass ``clk_core``, the divider is bypassed and every reset comes straight
+from ``rst_n``. ``scan_en`` stays free so that both the shift paths and the scan-capture
+paths between the former clock domains are timed, and none of the functional asynchronous
+exceptions applies. Layout repair uses a third set of constraints with both test inputs
+free, so that it sees the shift and scan-capture paths while it repairs the functional
+ones.
+
+2.3 Crossings
+-------------
+
+Every path between asynchronous clocks uses one of the schemes below. Each path is bounded
+by ``set_max_delay -ignore_clock_latency`` of one core period (6.2375 ns) and has no hold
+check.
+
+.. table:: Clock-domain crossings
+
+   ==========================  ==========================  ============================  ================================================
+   From                        To                          Signals                       Scheme
+   ==========================  ==========================  ============================  ================================================
+   ``dbus_clk``, ``tbus_clk``  ``clk_core``                Gray write pointer (2 bits),  two-flop ``cm_sync`` per bit
+                                                           frame or lock flag
+   ``dbus_clk``                ``clk_core``                frame-error toggle            ``cm_sync``, edge decoded on ``clk_core``
+   ``dbus_clk``, ``tbus_clk``  ``clk_core``                buffer entries (48 hits,      written before the pointer steps, read one core
+                                                           flag, mark)                   cycle after the synchronized pointer shows them,
+                                                                                         unchanged for the next three crossings
+   ``clk_core``                ``dbus_clk``, ``tbus_clk``  ``drop_lock`` toggle          ``cm_sync`` on the bus clock
+   ``spi_sclk``                ``clk_core``                ``rd_toggle``, ``wr_toggle``  ``cm_sync``
+   ``spi_sclk``                ``clk_core``                address, write data           held from their toggle until the next frame
+   ``clk_core``                ``spi_sclk``                ``rd_ack_toggle``, read data  ``cm_sync`` on ``spi_sclk``, read data held
+   ``rst_n``                   every clocked domain        reset release                 ``cm_sync`` on the domain clock (section 3)
+   ==========================  ==========================  ============================  ================================================
+
+3. Resets and domains
+=====================
+
+``rst_n`` resets every domain. Each domain reset is asserted asynchronously by ``rst_n``
+or by the domain's bit of ``CONTROL`` (the voted value of its three copies), and is
+released through a two-flop ``cm_sync`` on the domain's own clock. In ``test_mode`` every
+reset comes straight from ``rst_n``. The domains are listed below.
+
+.. table:: Reset domains
+
+   ===============  ==========================  =============  ======================================  ===============
+   Domain           Reset nets of ``u_clkrst``  Released on    Instances                               ``CONTROL`` bit
+   ===============  ==========================  =============  ======================================  ===============
+   doublet capture  ``rst_dcap_bus_n``,         ``dbus_clk``,  ``u_dcap``                              ``DCAP_RESET``
+                    ``rst_dcap_core_n``         ``clk_core``
+   triplet capture  ``rst_tcap_bus_n``,         ``tbus_clk``,  ``u_tcap``                              ``TCAP_RESET``
+                    ``rst_tcap_core_n``         ``clk_core``
+   trigger path     ``rst_trig_n``,             ``clk_core``,  ``u_ttc``, ``u_align``, ``u_decl``,     ``TRIG_RESET``
+                    ``rst_trig_rd_n``           ``clk_rd``     ``u_maj``, ``u_matrix``, ``u_select``,
+                                                               ``u_candtx``, ``clk_core`` side of
+                                                               ``u_lbuf``
+   readout          ``rst_ro_n``                ``clk_rd``     ``clk_rd`` side of ``u_lbuf``,          ``RO_RESET``
+                                                               ``u_derand``, ``u_fmt``
+   register file    ``rst_regs_n``              ``clk_core``   ``u_regs``                              none
+   SPI              ``rst_spi_n``, which is     none           ``u_spi``                               none
+                    ``rst_n`` itself
+   ===============  ==========================  =============  ======================================  ===============
+
+A domain in reset accepts no transfer at its ports and drives its idle values. What a
+reset of one domain alone does to the others is given in section 6 of the interface.
+
+The SPI domain has no release synchronizer, because ``spi_sclk`` toggles only inside
+frames and a synchronizer would swallow the first edges of the first frame after a reset.
+Its bit counter and shift register are cleared asynchronously while ``spi_cs_n`` is high
+or ``rst_n`` is low, and a frame takes effect only at its exact bit count and only while
+the register file is out of reset. The end of ``rst_n`` sets the phase of ``clk_rd`` and
+``clk_out``, because it releases ``div_q``.
+
+The testbench resets each domain alone in mid-traffic, and makes an access in the first
+cycle after each reset ends.
+
+4. Units and pipeline
+=====================
+
+4.1 Units
+---------
+
+The units are listed below in data-flow order. The register counts are those of the RTL
+as elaborated before synthesis, and are estimates of the netlist's. The count of the first
+synthesis is given in section 13.
+
+.. table:: Units
+
+   =====================  ======================  ========================  =====================  ===========
+   Module                 Instance                Clocks                    Reset domain           Registers
+   =====================  ======================  ========================  =====================  ===========
+   ``cm_capture``         ``u_dcap``, ``u_tcap``  bus clock, ``clk_core``   own capture            297 each
+   ``cm_ttc``             ``u_ttc``               ``clk_core``              trigger path           47
+   ``cm_align``           ``u_align``             ``clk_core``              trigger path           385
+   ``cm_decluster``       ``u_decl``              ``clk_core``              trigger path           97
+   ``cm_majority``        ``u_maj``               ``clk_core``              trigger path           29
+   ``cm_matrix``          ``u_matrix``            ``clk_core``              trigger path           254
+   ``cm_select``          ``u_select``            ``clk_core``              trigger path           174
+   ``cm_cand_tx``         ``u_candtx``            ``clk_rd``                trigger path           11
+   ``cm_latency_buffer``  ``u_lbuf``              ``clk_core``, ``clk_rd``  trigger path, readout  642
+   ``cm_derandomizer``    ``u_derand``            ``clk_rd``                readout                1,316
+   ``cm_formatter``       ``u_fmt``               ``clk_rd``                readout                73
+   ``cm_spi``             ``u_spi``               ``spi_sclk``              SPI                    65
+   ``cm_regs``            ``u_regs``              ``clk_core``, ``clk_rd``  register file          386
+   ``cm_clkrst``          ``u_clkrst``            all                       ``rst_n`` only         22
+   Total                                                                                           about 4,100
+   =====================  ======================  ========================  =====================  ===========
+
+By clock, about 1,950 registers run on ``clk_core``, 1,610 on ``clk_rd``, 470 on the two
+bus clocks and 65 on ``spi_sclk``. The derandomizer's event queue of 64 entries (a 2-bit
+step to the event's start, the 12-bit L1 ID and three flags) is the largest single block.
+
+The SRAMs, synchronizers and clock multiplexers stand behind the wrappers ``cm_sram_*``,
+``cm_sync`` and ``cm_clkmux``. The design has no clock gate. ``MATRIX_WINDOW`` is a
+parameter of ``cm_matrix``, planned at 7 and legal from 5 to 7. It is set after the first
+synthesis to the value that comes nearest to the planned 31,000 cells, and the value
+chosen is given in section 13.
+
+4.2 Pipeline
+------------
+
+The trigger path accepts one crossing every four core cycles. Every stage register loads
+only when its valid input is 1, and each valid output is a one-cycle pulse. Stage numbers
+count core cycles after the read, as below.
+
+.. table:: Pipeline stages
+
+   ========  =========================================  ===============================================
+   Stage     Unit                                       Output
+   ========  =========================================  ===============================================
+   s0        ``cm_capture`` read register (both buses)  ``rd_valid``, ``rd_hits[47:0]``, ``rd_l1a``, ``rd_bcr``
+   s1        ``cm_align``                               masked and aligned hits, with ``bcid`` and ``l1a``
+                                                        from ``cm_ttc``
+   s2        ``cm_decluster``                           cluster centres
+   s3        ``cm_majority``                            ``pivot[11:0]``, ``tmaj[15:0]``
+   s4, s5    ``cm_matrix``                              ``fire[11:0]``, ``offset[47:0]``
+   s6, s7    ``cm_select``                              rows ordered by offset magnitude
+   s8        ``cm_select``, station toward the north    ``cand[15:0]``, ``cand_toggle``
+   after s8  ``cm_cand_tx`` on ``clk_rd``               ``cand_d``, beat 0 at the next rising ``clk_rd`` edge
+   ========  =========================================  ===============================================
+
+The read is placed in a core cycle in which ``clk_rd`` is high. Stage s8 then changes on a
+falling edge of ``clk_rd`` and the next rising edge takes it, and the hand-over to
+``clk_rd`` needs no synchronizer and has no race in simulation.
+
+4.3 Latency
+-----------
+
+The latency is counted as in section 3.3 of the interface, from the later of the two bus
+clock edges that capture beat 0 of a crossing to the ``clk_out`` edge that launches beat 0
+of its candidates, which is a rising edge of ``clk_rd``. At the worst bus phase the write
+pointer changes just too late for a core clock edge, so the first synchronizer stage
+takes it one cycle later (a metastable stage that resolves to the old value gives the
+same), and the read must then move one cycle to fall in a cycle with ``clk_rd`` high. The
+table counts each step at that phase, with every ``ALIGN`` field and ``READ_DELAY`` at 0.
+*t* is the pointer's clock-to-output delay plus the first stage's setup time, a few
+percent of a core cycle.
+
+.. table:: Latency at the worst bus phase
+
+   ===========================================================  =======  =========
+   Step                                                         Cycles   Core edge
+   ===========================================================  =======  =========
+   Beat 1 captured, entry and Gray write pointer written        2        2
+   First synchronizer stage takes the pointer, one cycle later  1 + *t*  3 + *t*
+   Second synchronizer stage, ``new_valid`` and pairing         1        4 + *t*
+   Margin cycle, ``rd_en`` registered                           1        5 + *t*
+   Read moved into a cycle with ``clk_rd`` high                 1        6 + *t*
+   s0 read register                                             1        7 + *t*
+   s1 masks and alignment                                       1        8 + *t*
+   s2 declustering                                              1        9 + *t*
+   s3 OR masks and majorities                                   1        10 + *t*
+   s4 and s5 matrix                                             2        12 + *t*
+   s6 and s7 selection                                          2        14 + *t*
+   s8 station toward the north pads                             1        15 + *t*
+   Rising ``clk_rd`` edge launches beat 0                       1        16 + *t*
+   Total, rounded up                                            17
+   ===========================================================  =======  =========
+
+Rounded up, the worst case is 17 core cycles against the specification's limit of 20, a
+reserve of 3, and the best phase gives 15. The read phase is fixed at pairing and the
+``clk_rd`` phase by ``rst_n``, so every crossing of a run has the same latency while the
+chip stays paired. ``READ_DELAY`` moves the read in steps that keep it in a cycle with
+``clk_rd`` high, and at its largest value of 3 the worst case reaches 20. The testbench
+measures the latency and its spread on the RTL and on the final netlist, and the figures
+are given in section 13.
+
+5. Memories
+===========
+
+5.1 Macros
+----------
+
+All six SRAMs are single-port macros of the PDK and run on ``clk_rd``. ``A_DLY`` is tied
+to 1, the BIST inputs are held inactive and the bit masks are all ones. They are listed
+below with their sizes from the LEF.
+
+.. table:: SRAM macros
+
+   ==================================  ====================================  =========  ===================  =====
+   Instance                            Macro                                 Words      Size (um)            Slice
+   ==================================  ====================================  =========  ===================  =====
+   ``u_core/u_lbuf/u_ram_d/u_mem``     ``RM_IHPSG13_1P_1024x64_c2_bm_bist``  1024 x 64  784.48 x 336.46      D
+   ``u_core/u_lbuf/u_ram_t/u_mem``     ``RM_IHPSG13_1P_1024x64_c2_bm_bist``  1024 x 64  784.48 x 336.46      T
+   ``u_core/u_lbuf/u_ram_c/u_mem``     ``RM_IHPSG13_1P_1024x32_c2_bm_bist``  1024 x 32  416.64 x 336.46      C
+   ``u_core/u_derand/u_ram_d/u_mem``   ``RM_IHPSG13_1P_512x64_c2_bm_bist``   512 x 64   784.48 x 191.34      D
+   ``u_core/u_derand/u_ram_t/u_mem``   ``RM_IHPSG13_1P_512x64_c2_bm_bist``   512 x 64   784.48 x 191.34      T
+   ``u_core/u_derand/u_ram_c/u_mem``   ``RM_IHPSG13_1P_512x32_c2_bm_bist``   512 x 32   416.64 x 191.34      C
+   ==================================  ====================================  =========  ===================  =====
+
+5.2 Word layout
+---------------
+
+The 160-bit word holds the 96 aligned hits, the 28 majority bits, the two candidate beats,
+the BCID and eight parity bits. It is split by source, so that the doublet and triplet
+SRAMs stand where their buses enter the core, and the third slice takes the candidates,
+the BCID and half the parity. The derandomizer stores the same words in the same slices.
+The data-bit numbers and the parity rule are those of section 4.3 of the interface. The
+fields of each SRAM word are below.
+
+.. table:: SRAM word fields
+
+   =====  ==========  ===========================  =============
+   Slice  SRAM bits   Field                        Data bits
+   =====  ==========  ===========================  =============
+   D      [47:0]      doublet hits                 0 to 47
+   D      [59:48]     pivot rows                   96 to 107
+   D      [63:60]     parity bits 3 to 0
+   T      [47:0]      triplet hits                 48 to 95
+   T      [63:48]     triplet majority             108 to 123
+   C      [15:0]      candidate beats, beat 0 low  124 to 139
+   C      [27:16]     BCID                         140 to 151
+   C      [31:28]     parity bits 7 to 4
+   =====  ==========  ===========================  =============
+
+5.3 Access slots
+----------------
+
+Each crossing gives every SRAM two ``clk_rd`` cycles, which are used as below.
+
+.. table:: SRAM cycles of crossing k
+
+   ================  =======================================  ===================================================
+   ``clk_rd`` cycle  Latency buffer                           Derandomizer
+   ================  =======================================  ===================================================
+   first             read word k - L - 1 (``A_REN``)          read a word for the formatter, when one is waiting
+   second            write word k (``A_WEN``, ``A_REN`` low)  write word k - L - 1 from the latency buffer's read
+                                                              data, when it belongs to an accepted window
+   ================  =======================================  ===================================================
+
+The latency buffer reads before it writes. At L = 1023 the oldest word of a window has the
+address that is written in the same crossing, and the read returns the old word. A write
+keeps ``A_REN`` low, so the read data stay on ``A_DOUT`` through the write cycle (a write
+with ``A_REN`` high would write through). The derandomizer therefore takes the latency
+buffer's read word in the write cycle of the same crossing, and the 64-bit transfer stays
+inside each slice.
+
+The derandomizer stores each crossing of the accepted windows once, even where windows
+overlap, and needs at most one write per crossing. Formatter reads use the cycles without
+a write. The derandomizer holds 512 words and 64 events, and accepts an L1A by the rule of
+section 4.2 of the interface. Only byte-wide data, with the slice's non-zero flags and
+parity partials, leave each slice for the formatter.
+
+6. Die and core size
+====================
+
+The die is square and is set at RTL freeze by the larger of two sizes. The first is the
+smallest ring of 21 pads per edge. The second is the core that gives 56% utilization,
+counted as the standard-cell area of the scan netlist plus the SRAM area over the core
+area, with the ring around it. The ring figures below come from the pad LEF and the
+floorplan settings.
+
+.. table:: Ring and core
+
+   =========================================================  =============
+   Item                                                       Size (um)
+   =========================================================  =============
+   I/O cell along the edge                                    80
+   21 cells per edge, abutted                                 1,680
+   Corner cell                                                180 x 180
+   Bond pad outside the cells                                 70
+   Seal-ring offset                                           70
+   Die side, 1,680 + 2 x (180 + 70 + 70)                      2,320
+   Core ring, two 5 um rings 2 um apart, 4.5 um off the core  16.5
+   Space from pad cells to core, holding the core ring        17.5
+   Core side, 2,320 - 2 x (320 + 17.5)                        1,645
+   Core area                                                  2,706,025 um2
+   =========================================================  =============
+
+The six SRAMs take 1,048,000 um2 (2 x 263,946 + 140,183 + 2 x 150,102 + 79,720), which is
+38.7% of that core. At 56% the core holds 1,515,374 um2 of cells and SRAMs, and so at
+most 467,374 um2 of standard cells. The ring sets the die while the scan netlist's cell
+area stays at or below about 467,000 um2. Above that, the core side is the square root of
+(cell area + 1,048,000) / 0.56, the die is 675 um larger, and each further 10,000 um2 of
+cells adds about 5.4 um to the side. At the limit, the cells fill 28% of the core area
+left outside the SRAMs, which leaves room for repeaters and pipeline stations.
+
+The registers take much of the cell area. A scan flop (``sg13g2_sdfrbpq_1``) is 63.5 um2,
+so the 4,100 registers of section 4.1 take about 260,000 um2 (estimate), and the two
+sizes are close. The cell area of the first synthesis and of the scan netlist, and the
+die side that follows from it, are given in section 13.
+
+7. Port timing budgets
+======================
+
+7.1 Pad delays
+--------------
+
+Port budgets are taken against the clock edge at its pin, so each path includes its pad
+cell, and the capture clock includes the clock's own pad and tree. The board driver is
+``sg13g2_buf_8``, whose edge into the 0.22 pF of an input pad is about 0.19 ns at the
+slow corner, and every output drives 10 pF. The pad delays below are read from the pad
+Liberty at a 0.19 ns input edge with 0.048 pF on ``p2c`` (0.024 pF for a clock pad), and
+at a 0.2 ns edge on ``c2p`` into 10 pF.
+
+.. table:: Pad delays (ns)
+
+   ==============================================  =========  =========  =========  =========
+   Pad and arc                                     Slow rise  Slow fall  Fast rise  Fast fall
+   ==============================================  =========  =========  =========  =========
+   ``sg13g2_IOPadIn``, pad to ``p2c``, data        0.159      0.737      0.065      0.349
+   ``sg13g2_IOPadIn``, pad to ``p2c``, clock       0.129      0.694      0.052      0.332
+   ``sg13g2_IOPadOut16mA``, ``c2p`` to pad, 10 pF  4.308      4.050      1.882      1.508
+   ``sg13g2_IOPadOut4mA``, ``c2p`` to pad, 10 pF   8.674      8.598      3.796      3.605
+   ==============================================  =========  =========  =========  =========
+
+The 4 mA pad cannot serve. Its 8.67 ns (9.11 ns with the late derate) exceeds the
+6.275 ns that the candidate budget leaves in the 12.475 ns period. Every output therefore
+uses the 16 mA pad. That pad states a largest load of 2.1 pF at the slow corner, but its
+tables reach 15 pF and time the 10 pF load within their range. The sign-off
+configuration lists its pad pins with that reason.
+
+7.2 Setup budgets
+-----------------
+
+The budgets at the slow corner are derived below. The core's share is the period less
+the external delay, the 0.19 ns setup uncertainty and the pad delay with its 5% late
+derate (0.774 ns for an input pad, 4.523 ns for an output pad).
+
+.. table:: Setup budgets at the slow corner (ns)
+
+   ==================================================  =============  ======  ========  ======  ============================
+   Ports                                               Clock          Period  External  Core's  Added by the clock's
+                                                                                        share   own pad, early
+   ==================================================  =============  ======  ========  ======  ============================
+   ``dbus_d``, ``dbus_l1a``, ``dbus_bcr``, ``tbus_d``  own bus clock  12.475  5.6       5.911   0.123 and the bus clock tree
+   ``cand_d``                                          ``clk_out``    12.475  6.2       1.562   4.093
+   ``ro_d``, ``ro_busy``, ``seu_flag``                 ``clk_out``    12.475  5.0       2.762   4.093
+   ``spi_cs_n``, ``spi_mosi``                          ``spi_sclk``   100     45        54.04   0.123 and the SCLK tree
+   ``spi_miso``                                        ``spi_sclk``   100     45        50.29   none
+   ``dbus_d[7:0]``, scan in                            ``clk_core``   50      10        39.04   0.123 and the core tree
+   ``cand_d[7:0]``, scan out                           ``clk_core``   50      10        35.29   none
+   ==================================================  =============  ======  ========  ======  ============================
+
+For an input, the core's share covers the wire and cells from ``p2c`` to the register and
+its setup, and the capture clock's pad and tree add to it. For an output it covers the
+launch clock's insertion delay, the clock-to-output delay and the wire to ``c2p``. The
+outputs timed to ``clk_out`` gain the forwarded clock's own pad delay (4.308 ns, 4.093 ns
+early), so the candidates have 5.65 ns and the readout and status outputs 6.85 ns. The
+specification's limits take 45% of the SCLK period as the external delay in each SPI
+direction. ``spi_miso`` and the scan outputs lose their launch clock's pad and tree from
+the share shown. The doublet and triplet pins farthest from their capture units lie about
+2 mm away (section 11.4), well within 5.9 ns.
+
+7.3 Hold at the ports
+---------------------
+
+Because the interface lets the bus data change right after a bus clock edge (interface
+section 2.1), the hold check takes an input delay of 0. The data and clock pads cancel to
+within 13 ps with the derates. The data path from ``p2c`` to each bus-side register must
+therefore be slower than the bus clock's multiplexer and tree by the register's hold time
+plus 50 ps. Hold repair adds that delay on the pins near the capture units, and the far
+pins have it from their wire. The SPI and scan inputs are held to the same rule.
+
+Outputs take an output delay of 0 for hold. The 16 mA pad falls faster than it rises, so
+a falling data bit reaches the pin 0.68 ns before the ``clk_out`` rise through its own pad
+at the slow corner (4.050 x 0.95 against 4.308 x 1.05), and 0.54 ns before it at the fast
+corner. With the 50 ps hold uncertainty, the launch clock's insertion delay, the
+clock-to-output delay and the data wire, less the ``clk_out`` wire, must reach 0.73 ns at
+slow and 0.59 ns at fast, and hold buffers make up any shortfall.
+
+8. SRAM timing
+==============
+
+The access time from ``A_CLK`` to ``A_DOUT`` is below for a 0.2 ns clock edge. All SRAM
+figures in this section are estimates, because they rest on the PDK's macro timing
+models, and the fast figures rest on its -55 C view, because the PDK has no SRAM view at
+the -40 C of the fast corner.
+
+.. table:: SRAM access time (ns, estimate)
+
+   =========  =============  ==============  ================  ===========
+   Macro      Slow, 0.01 pF  Slow, 0.034 pF  Typical, 0.01 pF  Fast, -55 C
+   =========  =============  ==============  ================  ===========
+   1024 x 64  7.37           7.42            4.41              2.73
+   1024 x 32  7.34           7.39            4.40              2.72
+   512 x 64   6.50           6.55            3.89              2.41
+   512 x 32   6.46           6.52            3.87              2.39
+   =========  =============  ==============  ================  ===========
+
+Every access time at the slow corner exceeds the 6.2375 ns core period, so no SRAM can run
+on ``clk_core``, and all six run on ``clk_rd``. The constraints at the SRAM inputs are
+below, for the 64-bit macros.
+
+.. table:: SRAM setup and hold (ns, estimate)
+
+   ==========  ==========  =========  =================  ================
+   Pin         Slow setup  Slow hold  Fast setup, -55 C  Fast hold, -55 C
+   ==========  ==========  =========  =================  ================
+   ``A_ADDR``  -0.59       0.85       -0.18              0.34
+   ``A_DIN``   -0.70       0.93       -0.15              0.29
+   ``A_MEN``   0.45        0.38       0.20               0.17
+   ``A_WEN``   0.43        0.37       0.20               0.17
+   ``A_REN``   0.13        0.40       0.08               0.19
+   ==========  ==========  =========  =================  ================
+
+In the cycles of section 5.3, the latency buffer's read data reach the derandomizer's
+``A_DIN`` at the next ``clk_rd`` edge, which leaves 12.475 - 7.42 - 0.19 = 4.87 ns for the
+wire across the channel against a negative setup. The derandomizer's read data have
+12.475 - 6.55 - 0.19 = 5.74 ns to the read latches beside it. Address, data and control
+come from ``clk_rd`` registers with nearly the whole period. Hold into the SRAMs (up to
+0.93 ns on ``A_DIN`` at slow) is repaired with 0.1 ns of margin, and the fast-corner hold
+slack at the SRAM pins is recorded as an estimate. ``A_CLK`` needs a pulse width of
+0.4 ns against a high phase of 6.24 ns.
+
+9. Power and IR drop
+====================
+
+9.1 Power estimate
+------------------
+
+The rough power figure below sizes the supply pads and the grid. It is taken at the
+typical corner (1.2 V, 25 C), and every line is an estimate. The SRAM energies come from
+the PDK's typical macro view, and the register energy from the typical Liberty of the scan
+flop.
+
+.. table:: Core power at the typical corner (estimate)
+
+   ====================  ================================================================  ==========
+   Part                  Basis                                                             Power (mW)
+   ====================  ================================================================  ==========
+   Latency-buffer SRAMs  one read and one write per crossing in each of three macros,      20.5
+                         512.7 pJ per crossing at 40.08 MHz
+   Derandomizer SRAMs    one word written and read per stored crossing, at most 153,000    0.2
+                         events per second on the serial line (15.1 in a burst of one
+                         word per crossing)
+   Register clocks       1,950 registers at 160.32 MHz and 2,080 at 80.16 MHz, 0.035 pJ    26.4
+                         per cycle at the flop and 0.02 pJ in the tree
+   Logic                 about 27,000 cells, half of them switching once per crossing      4.3
+                         at 8 fJ
+   Leakage               PDK typical values                                                below 0.1
+   Total                 43 mA at 1.2 V                                                    about 51
+   ====================  ================================================================  ==========
+
+The supply pads and the grid are sized for 100 mA per core rail, about twice the
+estimate, which also covers the 21% rise of dynamic power at 1.32 V and the derandomizer's
+bursts. The I/O supply carries the switching of the 10 pF board loads at 3.3 V: 2.6 mA for
+``clk_out``, up to 10.6 mA for ``cand_d`` when every bit changes in every beat, and up to
+1.3 mA for ``ro_d``. That is at most 15 mA, or 5 mA on each of the three IOVDD pads. The
+power of the final netlist on the testbench's sustained workload is given in section 13.
+
+9.2 Supply pads
+---------------
+
+The core has three VDD and three VSS pads, and the I/O ring three IOVDD and three IOVSS
+pads, at the slots of section 11.3. The PDK gives no DC electromigration limit for its
+supply pad cells. The technology LEF gives average DC current densities per layer
+(15 mA/um on TopMetal1, 16 mA/um on TopMetal2, 2 mA/um on Metal2 to Metal5). By these,
+the pad ring's own supply rail (18 um of TopMetal1 and 15 um of TopMetal2) carries about
+510 mA, and one branch of the core ring (5 um on each of TopMetal1 and TopMetal2) carries
+155 mA. Each core supply pad is held to 155 mA, the smaller of the two, which is an
+estimate until the PDK states a limit. The grid model of section 9.3 puts at most 40 mA
+on a VDD pad and 39 mA on a VSS pad at 100 mA, about a quarter of that limit. The pad
+currents from the sign-off IR analysis are given in section 13.
+
+9.3 Static IR drop
+------------------
+
+The specification's limit is 3% of 1.2 V, or 36 mV, on each rail, with the supply pads as
+the only sources. The chip is one level and takes the whole 36 mV. The estimate
+below models the core ring, the mesh of 2.2 um stripes at 75.6 um on TopMetal1 and
+TopMetal2, and 100 mA drawn evenly over the core, with the pads at their slots.
+
+.. table:: Static IR drop (mV, estimate)
+
+   ============================================  =========  =========
+   Path                                          VDD        VSS
+   ============================================  =========  =========
+   Core ring from the pads to the worst point    16.9       9.8
+   Mesh to the worst point                       0.1        0.8
+   Metal1 rails and their via stacks             below 1    below 1
+   SRAM straps on Metal5                         below 0.2  below 0.2
+   Total at 100 mA                               about 18   about 12
+   Total at the 43 mA estimate                   about 8    about 5
+   ============================================  =========  =========
+
+The ring dominates. The VDD drop peaks on the north-east part of the ring, which is
+farthest from the three VDD pads (west slot 10, east slot 3, south slot 3). Moving the
+east VDD pad to slot 17 would bring the VDD total to about 13 mV at 100 mA, but the
+margin does not need it. The Metal1 figure allows three times the mean current density
+in the rows of the matrix. The static drop from the sign-off IR analysis is given in
+section 13.
+
+10. Metal5 over the SRAMs
+=========================
+
+The SRAMs block Metal1 to Metal4, and Metal5 is horizontal (0.20 um wide on a 0.42 um
+pitch), so a signal crosses an SRAM only east-west on Metal5, which it shares with the
+SRAM's supply straps. The SRAMs' supply pins run upright on Metal4 (``VSS!`` and
+``VDDARRAY!`` over the full height, ``VDD!`` only in the 38.8 um band along the pin edge).
+Metal5 straps 2.4 um wide cross them, VDD and VSS alternating every 10 um, so that each
+net has a strap every 20 um and at least one VDD strap always falls in the ``VDD!`` band.
+A strap keeps signal centres 1.54 um away (half its width, the 0.24 um spacing of a wide
+wire and half a signal wire), and takes 7.3 tracks. The tracks are counted below.
+
+.. table:: Metal5 tracks over each SRAM
+
+   ====================  ===========  ======  ======  ===================  ===========  ================
+   Macro                 Height (um)  Tracks  Straps  Tracks under straps  Free tracks  Crossing signals
+   ====================  ===========  ======  ======  ===================  ===========  ================
+   1024 x 64, 1024 x 32  336.46       801     34      249                  552          3
+   512 x 64, 512 x 32    191.34       455     20      147                  308          2
+   ====================  ===========  ======  ======  ===================  ===========  ================
+
+About 69% of the tracks stay free, against the rule that the straps leave at least half
+of them to the crossing buses, and no SRAM has more than three crossing signals (section
+11.3). Each strap carries about 0.4 mA of a 1024 x 64 macro's 7 mA, against 4.8 mA by the
+LEF's current density. The straps cover 24% of Metal5 over an SRAM, within the layer's
+60% density limit, and fill makes up its 35% minimum.
+
+11. Floorplan
+=============
+
+The floorplan follows the data flow. Each hit bus feeds its own slice of SRAMs where it
+enters, the matrix sits at the core centre where the doublet path from the south and the
+triplet path from the north meet, and the candidates and the readout leave from the
+north. Coordinates are in um from the core's south-west corner, which lies 337.5 um
+inside the die's.
+
+11.1 Regions
+------------
+
+The core is divided into the regions below.
+
+.. table:: Core regions
+
+   ============  ==============================  ==========================================================
+   Region        Bounds (um)                     Contents
+   ============  ==============================  ==========================================================
+   Slice D       x 0 to 784, y 49 to 698         doublet SRAMs, channel at y 386 to 507
+   Slice T       x 861 to 1,645, y 949 to 1,595  triplet SRAMs, channel at y 1,140 to 1,259
+   Slice C       x 1,228 to 1,645, y 49 to 698   candidate and BCID SRAMs, channel at y 386 to 507
+   South strips  y 0 to 49, under D and C        pad wires only, no cells
+   North strip   y 1,595 to 1,645, above T       pad wires only, no cells
+   Centre band   y 718 to 929, full width        matrix region at the centre, alignment, declustering,
+                                                 majorities, selection
+   South middle  x 804 to 1,208, y 0 to 718      doublet capture at slice D's channel, clocks and resets,
+                                                 register file, SPI slave
+   North-west    x 0 to 841, y 929 to 1,645      triplet capture at slice T's channel, candidate output and
+                                                 formatter under the north pads
+   ============  ==============================  ==========================================================
+
+The matrix region is centred on the core and sized for 50% density, so that the crossbar's
+fanout has room to route. The north-west quarter holds no SRAM, and the south middle
+between slices D and C holds none either.
+
+11.2 SRAM placement
+-------------------
+
+The SRAMs are placed as below, by instance name, against the west or east core edge in
+their bus's corner.
+
+.. table:: SRAM placement
+
+   ==================================  ===================  ===========  ==========
+   Instance                            Origin (um)          Orientation  Pins face
+   ==================================  ===================  ===========  ==========
+   ``u_core/u_lbuf/u_ram_d/u_mem``     (0, 49.14)           MX           up
+   ``u_core/u_derand/u_ram_d/u_mem``   (0, 506.52)          R0           down
+   ``u_core/u_lbuf/u_ram_t/u_mem``     (860.52, 1,258.74)   R0           down
+   ``u_core/u_derand/u_ram_t/u_mem``   (860.52, 948.78)     MX           up
+   ``u_core/u_lbuf/u_ram_c/u_mem``     (1,228.36, 49.14)    MX           up
+   ``u_core/u_derand/u_ram_c/u_mem``   (1,228.36, 506.52)   R0           down
+   ==================================  ===================  ===========  ==========
+
+The SRAMs are not rotated, because their signal pins lie on Metal2 along one long edge.
+In each slice the latency-buffer SRAM stands next to the edge strip and the derandomizer
+SRAM inward, with both pin edges facing the channel between them. The channel is 120 um
+(80 um of rows between the 20 um halos), opens toward the core centre, and holds the write
+registers, the read latches and byte selects, and the tie cells of the unused SRAM pins.
+Vertical positions snap to the 3.78 um row grid. Every position is taken from the core
+edges, and the slices keep their corners if the core grows.
+
+11.3 Pads, strips and pins
+--------------------------
+
+Each edge holds 21 pads, 18 signal and 3 supply. Pad slots are counted from the west end
+of the north and south edges and from the south end of the west and east edges, and slot
+i's pin lies 80 i + 22.5 um along the core edge. The supply pads are in the slots below.
+
+.. table:: Supply pad slots
+
+   =====  =====  =====  =====  =====
+   Edge   VDD    VSS    IOVDD  IOVSS
+   =====  =====  =====  =====  =====
+   West   10     3      17
+   North         3      10     17
+   East   3      10            17
+   South  3             10     17
+   =====  =====  =====  =====  =====
+
+The west edge carries ``dbus_d[23:9]``, ``dbus_clk``, ``dbus_bcr`` and ``dbus_l1a``, and
+the west end of the south edge ``dbus_d[8:0]``. The east edge carries ``tbus_d[23:7]`` and
+``tbus_clk``, and the east end of the north edge ``tbus_d[6:0]``. The rest of the north
+edge holds the candidates, ``clk_out``, ``ro_d`` and ``ro_busy``, and the rest of the
+south edge ``clk_core``, ``rst_n``, ``test_mode``, ``scan_en``, the SPI pins and
+``seu_flag``.
+
+A pin that faces an SRAM crosses it on Metal5. With this order no SRAM has more than
+three crossing signals (``dbus_d[12:10]`` over the doublet latency-buffer SRAM, for
+example), and ``dbus_clk`` and ``tbus_clk`` face their slices' channels and enter them
+directly. The strips, 49 um deep and free of cells, carry the pins of the pads under or
+over a slice to the slice's end. They are nine doublet bits under slice D, five SPI and
+status pins under slice C, and seven triplet bits and two candidate bits over slice T, on
+fewer than 10 of the 117 tracks of each horizontal layer.
+
+11.4 Long buses
+---------------
+
+The long buses and their planned pipeline stations are below. Each length is a Manhattan
+estimate from this floorplan. The routed length, layers, stations, repeaters and worst
+extracted slack of each bus are given in the bus plan table of section 13.
+
+.. table:: Long buses
+
+   ===================  ============  ============  ================================================  =============  ========
+   Bus                  Bits          Clock         From and to                                       Length (mm)    Stations
+   ===================  ============  ============  ================================================  =============  ========
+   Doublet pins         27            ``dbus_clk``  west and south pads to the doublet capture        up to 2.0      none
+   Triplet pins         25            ``tbus_clk``  east and north pads to the triplet capture        up to 2.0      none
+   Read registers (s0)  2 x 50        ``clk_core``  capture units to the centre band                  about 0.5      none
+   Slice write words    64, 64, 32    ``clk_rd``    centre to the channels of D, T and C              0.5, 0.5, 0.8  none
+   Candidates           17            ``clk_core``  selection to ``cm_cand_tx`` under the north pads  about 1.0      one (s8)
+   Derandomizer bytes   3 x about 12  ``clk_rd``    channels of D, T and C to the formatter           1.5, 0.9, 2.0  none
+   Configuration        about 300     ``clk_core``  register file to the trigger units                about 0.6      none
+   ===================  ============  ============  ================================================  =============  ========
+
+The first placement must show that this floorplan routes, with no global-route overflow at
+the matrix, at the channel mouths or on Metal5 over the SRAMs. Where it does not, the
+slices are rearranged from that evidence.
+
+12. Test
+========
+
+Eight scan chains of equal length cover every register and shift at 20 MHz on
+``clk_core``. With the 4,100 registers of section 4.1, each chain holds about 510 flops
+(estimate), and one load takes about 26 us. The scan inputs are ``dbus_d[7:0]`` and the
+scan outputs ``cand_d[7:0]``, selected by ``test_mode``, because the 72 signals fill the
+72 signal pads and scan has no pads of its own.
+
+Flops are swapped for scan flops after the floorplan and stitched by location after the
+first global placement, so each chain runs from its scan input on the south edge to its
+scan output on the north edge. No chain ends on a synchronizer's first stage, and the
+SRAMs are not in the chains. ``scan_en`` reaches every scan flop through its own buffer
+tree. The triplicated registers keep all three copies through synthesis, and a count of
+the netlist proves it. A project simulation flushes every chain.
+
+In ``shift`` the tester budgets leave 39.0 ns on the scan inputs and 35.3 ns on the scan
+outputs (section 7.2). Because ``scan_en`` is free there, the capture paths between the
+former clock domains are timed at 50 ns and their hold is repaired, since those domains
+reach ``clk_core`` through different multiplexers and trees. The error-injection aliases
+(interface section 5.4) let the testbench show parity and TMR detection at the ports.
+
+13. Figures from synthesis and layout
+=====================================
+
+The figures below come only from runs, and each is entered with the run that gave it once
+that run has been made.
+
+.. table:: Figures from runs
+
+   ===================================================  ====================  ========  ===========
+   Figure                                               Run                   Section   Value
+   ===================================================  ====================  ========  ===========
+   Cell count and cell area                             first synthesis       4.1, 6    not yet run
+   ``MATRIX_WINDOW`` chosen, 5 to 7                     first synthesis       4.1       not yet run
+   Register count and cell area of the scan netlist     scan insertion        6, 12     not yet run
+   Die side at RTL freeze                               from the row above    6         not yet run
+   Utilization and global-route overflow                first placement       10, 11    not yet run
+   Chain lengths                                        scan stitching        12        not yet run
+   Bus plan table                                       routed database       11.4      not yet run
+   Port slack at slow and fast                          sign-off timing       7         not yet run
+   Hold slack at the SRAM pins, fast corner (estimate)  sign-off timing       8         not yet run
+   Power on the sustained workload                      sign-off power        9.1       not yet run
+   Static IR drop of each rail, supply pad currents     sign-off IR analysis  9.2, 9.3  not yet run
+   Latency and its spread, RTL and final netlist        testbench             4.3       not yet run
+   ===================================================  ====================  ========  ===========
+
+The overflow is read at the matrix, at the channel mouths and on Metal5 over the SRAMs.
+The bus plan table gives each long bus's routed length, layers, stations, repeaters and
+worst extracted slack.
