@@ -350,9 +350,9 @@ address as it was before the frame. All other MISO bits are 0. A write takes
 effect within 16 core cycles after the 32nd rising edge. A frame with fewer
 than 32 rising edges changes nothing, and edges after the 32nd are ignored until
 ``spi_cs_n`` rises. ``spi_cs_n`` must stay high for at least 200 ns between
-frames. While ``rst_n`` is low the SPI slave is cleared, so a frame that
-overlaps ``rst_n`` changes nothing. A frame that starts after ``rst_n`` has
-risen is served from its first rising edge.
+frames. A frame in which ``rst_n`` is low at any time from its first rising edge of
+``spi_sclk`` on changes nothing. A frame whose first rising edge comes after
+``rst_n`` has risen is served.
 
 5.2 Register map
 ----------------

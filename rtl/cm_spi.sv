@@ -24,13 +24,18 @@ module cm_spi (
 
   // SCLK runs only inside frames, so a release synchronizer would eat the
   // first edges of the first frame. The frame state is instead held clear
-  // while spi_cs_n is high or rst_n is low, and counts from the first edge.
-  wire frame_rst_n = rst_n & ~cs_n;
+  // while spi_cs_n is high and counts from the first edge. rst_n does not
+  // clear it: a frame that rst_n cuts keeps its count, and frame_ok, set at
+  // the first edge and cleared by rst_n, blocks its read and its write. Its
+  // tail so never reads as a new frame.
+  wire frame_rst_n = ~cs_n;
 
   logic [5:0]  bit_count;
   logic [14:0] mosi_shift;
   logic [15:0] miso_shift;
   logic        frame_write;
+
+  logic        frame_ok;
 
   wire frame_done   = bit_count[5];
   wire address_edge = (bit_count == 6'd7);
@@ -46,6 +51,14 @@ module cm_spi (
     end else if (!frame_done) begin
       bit_count  <= bit_count + 6'd1;
       mosi_shift <= {mosi_shift[13:0], mosi};
+    end
+  end
+
+  always_ff @(posedge sclk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_ok <= 1'b0;
+    end else if (bit_count == 6'd0) begin
+      frame_ok <= 1'b1;
     end
   end
 
@@ -79,7 +92,7 @@ module cm_spi (
     if (!rst_n) begin
       addr      <= '0;
       rd_toggle <= 1'b0;
-    end else if (address_edge) begin
+    end else if (address_edge && frame_ok) begin
       addr      <= {mosi_shift[5:0], mosi};
       rd_toggle <= ~rd_toggle;
     end
@@ -110,7 +123,7 @@ module cm_spi (
     if (!rst_n) begin
       wdata     <= '0;
       wr_toggle <= 1'b0;
-    end else if (commit_edge && frame_write) begin
+    end else if (commit_edge && frame_write && frame_ok) begin
       wdata     <= {mosi_shift, mosi};
       wr_toggle <= ~wr_toggle;
     end
