@@ -90,8 +90,9 @@ module cm_clkrst (
   // --------------------------------------------------------------------------
 
   // The control bits are voted from three copies, and the voter can glitch
-  // while a copy is corrected. They are registered before they reach an
-  // asynchronous clear.
+  // while a copy is corrected, so they are registered first. They enter each
+  // domain's synchronizer as data, while only rst_n clears it: a clear that
+  // mixed the two would stay low from a random start with no edge to act on.
   logic dcap_reset_q;
   logic tcap_reset_q;
   logic trig_reset_q;
@@ -110,16 +111,6 @@ module cm_clkrst (
       ro_reset_q   <= ro_reset;
     end
   end
-
-  logic dcap_clear_n;
-  logic tcap_clear_n;
-  logic trig_clear_n;
-  logic ro_clear_n;
-
-  assign dcap_clear_n = rst_n & ~dcap_reset_q;
-  assign tcap_clear_n = rst_n & ~tcap_reset_q;
-  assign trig_clear_n = rst_n & ~trig_reset_q;
-  assign ro_clear_n   = rst_n & ~ro_reset_q;
 
   // --------------------------------------------------------------------------
   // Release synchronizers
@@ -143,50 +134,50 @@ module cm_clkrst (
 
   cm_sync u_rsync_dcap_bus (
     .clk   (dbus_clk),
-    .rst_n (dcap_clear_n),
-    .d     (1'b1),
+    .rst_n (rst_n),
+    .d     (~dcap_reset_q),
     .q     (dcap_bus_sync_n)
   );
 
   cm_sync u_rsync_dcap_core (
     .clk   (clk_core),
-    .rst_n (dcap_clear_n),
-    .d     (1'b1),
+    .rst_n (rst_n),
+    .d     (~dcap_reset_q),
     .q     (dcap_core_sync_n)
   );
 
   cm_sync u_rsync_tcap_bus (
     .clk   (tbus_clk),
-    .rst_n (tcap_clear_n),
-    .d     (1'b1),
+    .rst_n (rst_n),
+    .d     (~tcap_reset_q),
     .q     (tcap_bus_sync_n)
   );
 
   cm_sync u_rsync_tcap_core (
     .clk   (clk_core),
-    .rst_n (tcap_clear_n),
-    .d     (1'b1),
+    .rst_n (rst_n),
+    .d     (~tcap_reset_q),
     .q     (tcap_core_sync_n)
   );
 
   cm_sync u_rsync_trig (
     .clk   (clk_core),
-    .rst_n (trig_clear_n),
-    .d     (1'b1),
+    .rst_n (rst_n),
+    .d     (~trig_reset_q),
     .q     (trig_sync_n)
   );
 
   cm_sync u_rsync_trig_rd (
     .clk   (clk_rd),
-    .rst_n (trig_clear_n),
-    .d     (1'b1),
+    .rst_n (rst_n),
+    .d     (~trig_reset_q),
     .q     (trig_rd_sync_n)
   );
 
   cm_sync u_rsync_ro (
     .clk   (clk_rd),
-    .rst_n (ro_clear_n),
-    .d     (1'b1),
+    .rst_n (rst_n),
+    .d     (~ro_reset_q),
     .q     (ro_sync_n)
   );
 

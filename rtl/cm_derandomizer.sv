@@ -176,7 +176,9 @@ module cm_derandomizer (
                           ({1'b0, words_q} >= busy_threshold) ||
                           (events >= 7'd56);
   assign words          = {1'b0, words_q};
-  assign overflow_pulse = overflow_q;
+  // clk_rd stands still during reset, so the pulse is also gated by the
+  // reset itself to keep it off whatever the register held at power-up
+  assign overflow_pulse = overflow_q & rst_n;
 
   // The open windows are the newest entries.
   assign event_ready        = events > {5'd0, {1'b0, window[0]} + {1'b0, window[1]}};
