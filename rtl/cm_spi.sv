@@ -75,6 +75,7 @@ module cm_spi (
   // ------------------------------------------------------------------------
 
   logic ack_sync;
+  logic ack_at_request;
   logic ack_seen;
 
   cm_sync #(
@@ -86,7 +87,18 @@ module cm_spi (
     .q     (ack_sync)
   );
 
-  assign ack_seen = (ack_sync == rd_toggle);
+  // The acknowledge counts as a change since edge 8, not as equality with
+  // rd_toggle. A blocked request then reads as zeros, and an upset of either
+  // toggle costs one read instead of every read until rst_n.
+  always_ff @(posedge sclk or negedge frame_rst_n) begin
+    if (!frame_rst_n) begin
+      ack_at_request <= 1'b0;
+    end else if (address_edge) begin
+      ack_at_request <= ack_sync;
+    end
+  end
+
+  assign ack_seen = (ack_sync != ack_at_request);
 
   always_ff @(posedge sclk or negedge rst_n) begin
     if (!rst_n) begin
