@@ -1,0 +1,25 @@
+# ----------------------------------------------------------------------------
+# tools.mk : how synthesis, layout, simulation and equivalence are called
+# ----------------------------------------------------------------------------
+
+TOOLS_DIR      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+GATESYN        ?= gatesyn
+LAYPNR         ?= $(shell command -v laypnr)
+POPPY          ?= poppy
+EQCHECK        ?= eqcheck
+
+# Synthesis
+# The script reads its inputs from the SYNTH_* variables of the caller.
+SYNTH_EFFORT   ?= medium
+SYNTH_RUN       = $(GATESYN) $(TOOLS_DIR)/synth.tcl
+SYNTH_SUMMARY   = grep "FLOW-040"
+
+# Layout
+# The flow runs every OpenROAD step in the layout tool, which reads the same
+# commands. Its databases are its own, so stages hand over DEF to other tools.
+PNR_EXE         = $(LAYPNR)
+PNR_RUN         = $(LAYPNR) -exit
+
+# Equivalence
+include $(TOOLS_DIR)/eqcheck.mk
