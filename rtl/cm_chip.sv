@@ -81,6 +81,12 @@ module cm_chip (
   // Every pad is kept through synthesis: supply pads have no signal pins,
   // and scan_en is read by nothing until scan insertion.
 
+  // The kit's pad models declare the bond-pad pin inout and leave their
+  // supply pins to the layout's global connections, so both lint rules are
+  // waived for the pad cells.
+  /* verilator lint_off ASSIGNIN */
+  /* verilator lint_off PINMISSING */
+
   (* keep *) sg13g2_IOPadIn u_pad_dbus_clk (
     .pad (dbus_clk),
     .p2c (core_dbus_clk)
@@ -469,5 +475,8 @@ module cm_chip (
   (* keep *) sg13g2_IOPadVdd   u_pad_vdd_s ();
   (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_s ();
   (* keep *) sg13g2_IOPadIOVss u_pad_iovss_s ();
+
+  /* verilator lint_on PINMISSING */
+  /* verilator lint_on ASSIGNIN */
 
 endmodule

@@ -1,0 +1,98 @@
+# ----------------------------------------------------------------------------
+# config.mk : flow settings for the chip, by stage
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME             =  cm_chip
+export DESIGN_NICKNAME         =  cm_chip
+export PLATFORM                =  ihp-sg13g2
+
+export CHIP_DIR                ?= $(abspath $(dir $(DESIGN_CONFIG))/..)
+export CHIP_FLOW_DIR           =  $(CHIP_DIR)/flow
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+PDK_REF                        =  $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_DIR                       =  $(PDK_REF)/sg13g2_sram
+SRAM_MACROS                    =  RM_IHPSG13_1P_1024x64_c2_bm_bist \
+                                  RM_IHPSG13_1P_1024x32_c2_bm_bist \
+                                  RM_IHPSG13_1P_512x64_c2_bm_bist \
+                                  RM_IHPSG13_1P_512x32_c2_bm_bist
+
+export ADDITIONAL_LEFS         =  $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS          =  $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+
+# The kit has no SRAM view at -40 C, so the fast corner takes the -55 C one.
+export CORNERS                 =  slow fast
+export SLOW_LIB_FILES          =  $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                                  $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                                  $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES          =  $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                                  $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                                  $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES           =  $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                                  $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                                  $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export LIB_FILES               =  $(SLOW_LIB_FILES)
+
+# Pads are instantiated, never inferred.
+export DONT_USE_CELLS          =  sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export VERILOG_FILES           ?= $(wildcard $(CHIP_DIR)/rtl/*.sv)
+export SDC_FILE                ?= $(CHIP_DIR)/constraints/cm_chip_flow.sdc
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Die and core, square. The pad ring takes 320 um (bond pads and seal-ring
+# offset of 140 um, pad cells of 180 um), and the core ring 17.5 um inside it.
+# A pad row holds 21 pads of 80 um and two 1 um fillers between pads that may
+# not abut.
+export DIE_SIDE                =  2322
+export DIE_AREA                =  0 0 2322 2322
+export CORE_AREA               =  337.5 337.5 1984.5 1984.5
+
+export FOOTPRINT_TCL           =  $(CHIP_FLOW_DIR)/pad_ring.tcl
+export IO_BONDPAD_SIZE         =  70
+export IO_SEALRING_OFFSET      =  70
+
+# SRAM slices and matrix region
+export MACRO_PLACEMENT_TCL     =  $(CHIP_FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO        =  20 20
+export EDGE_STRIP              =  50
+export SLICE_EDGE_GAP          =  20
+export SLICE_CHANNEL           =  120
+export MATRIX_DENSITY          =  0.5
+
+export TAPCELL_TCL             =  $(CHIP_FLOW_DIR)/rows.tcl
+export PDN_TCL                 =  $(CHIP_FLOW_DIR)/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY           =  0.60
+export DONT_BUFFER_PORTS       =  1
+export GPL_TIMING_DRIVEN       =  1
+export GPL_ROUTABILITY_DRIVEN  =  1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Signals stay on Metal1 to Metal5; TopMetal1 and TopMetal2 carry the grid.
+export MIN_ROUTING_LAYER       =  Metal2
+export MAX_ROUTING_LAYER       =  Metal5
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+export HOLD_SLACK_MARGIN       =  0.1
+export SKIP_REPORT_METRICS     =  1

@@ -1,0 +1,357 @@
+# ----------------------------------------------------------------------------
+# check_floorplan.tcl : placed design against the floorplan targets
+# ----------------------------------------------------------------------------
+
+set failures 0
+
+proc check {ok text} {
+  global failures
+  if {$ok} {
+    puts "PASS  $text"
+  } else {
+    puts "FAIL  $text"
+    incr failures
+  }
+}
+
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+# Flow settings
+set settings [dict create]
+set config [open $::env(FLOW_CONFIG)]
+while {[gets $config line] >= 0} {
+  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+    dict set settings $name $value
+  }
+}
+close $config
+foreach name {DIE_SIDE EDGE_STRIP SLICE_EDGE_GAP SLICE_CHANNEL MACRO_PLACE_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+  if {![dict exists $settings $name]} {
+    puts "FAIL  $name is not set in $::env(FLOW_CONFIG)"
+    exit 1
+  }
+}
+set strip   [dict get $settings EDGE_STRIP]
+set channel [dict get $settings SLICE_CHANNEL]
+set edge_gap [dict get $settings SLICE_EDGE_GAP]
+lassign [dict get $settings MACRO_PLACE_HALO] halo_x halo_y
+
+# Design
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+read_def $::env(FLOOR_DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+set die_w   [um [$die dx]]
+set die_h   [um [$die dy]]
+set core_xl [um [$core xMin]]
+set core_yl [um [$core yMin]]
+set core_xh [um [$core xMax]]
+set core_yh [um [$core yMax]]
+set row_h   [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+
+# ----------------------------------------------------------------------------
+# Die, core and utilization
+# ----------------------------------------------------------------------------
+
+check [expr {abs($die_w - $die_h) < 0.001 && abs($die_w - [dict get $settings DIE_SIDE]) < 0.001}] \
+  [format "die is square at %.2f um (setting %s)" $die_w [dict get $settings DIE_SIDE]]
+
+set cell_area 0.0
+set macro_area 0.0
+set cells {}
+set macros {}
+set unplaced 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } elseif {[$master isCore]} {
+    set cell_area [expr {$cell_area + $area}]
+    lappend cells $inst
+  }
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+}
+set core_area [expr {($core_xh - $core_xl) * ($core_yh - $core_yl)}]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+check [expr {$unplaced == 0}] "every instance is placed ($unplaced not)"
+check [expr {$utilization <= 0.60}] [format \
+  "utilization %.1f%% (cells %.0f um2, SRAMs %.0f um2, core %.0f um2) at most 60%%" \
+  [expr {100.0 * $utilization}] $cell_area $macro_area $core_area]
+
+# ----------------------------------------------------------------------------
+# SRAM slices
+# ----------------------------------------------------------------------------
+
+# slice, side, corner, outer SRAM path, inner SRAM path
+set slices {
+  D west south u_core/u_lbuf/u_ram_d/u_mem u_core/u_derand/u_ram_d/u_mem
+  T east north u_core/u_lbuf/u_ram_t/u_mem u_core/u_derand/u_ram_t/u_mem
+  C east south u_core/u_lbuf/u_ram_c/u_mem u_core/u_derand/u_ram_c/u_mem
+}
+check [expr {[llength $macros] == 6}] "six SRAMs ([llength $macros] found)"
+
+set keep_outs {}
+foreach {slice side corner outer_path inner_path} $slices {
+  set outer [$block findInst [string map {/ \\/} $outer_path]]
+  set inner [$block findInst [string map {/ \\/} $inner_path]]
+  if {$outer eq "NULL" || $inner eq "NULL"} {
+    check 0 "slice $slice: $outer_path and $inner_path exist"
+    continue
+  }
+  set outer_box [$outer getBBox]
+  set inner_box [$inner getBBox]
+
+  if {$side eq "west"} {
+    set gaps [list [expr {[um [$outer_box xMin]] - $core_xl}] [expr {[um [$inner_box xMin]] - $core_xl}]]
+  } else {
+    set gaps [list [expr {$core_xh - [um [$outer_box xMax]]}] [expr {$core_xh - [um [$inner_box xMax]]}]]
+  }
+  set site_w [um [[[lindex [$block getRows] 0] getSite] getWidth]]
+  check [expr {abs([lindex $gaps 0] - $edge_gap) <= $site_w && abs([lindex $gaps 1] - $edge_gap) <= $site_w}] [format \
+    "slice %s stands %.2f and %.2f um from the %s core edge (setting %s)" $slice {*}$gaps $side $edge_gap]
+
+  if {$corner eq "south"} {
+    set strip_um [expr {[um [$outer_box yMin]] - $core_yl}]
+    set gap_um   [expr {[um [$inner_box yMin]] - [um [$outer_box yMax]]}]
+    set orients  {MX R0}
+  } else {
+    set strip_um [expr {$core_yh - [um [$outer_box yMax]]}]
+    set gap_um   [expr {[um [$outer_box yMin]] - [um [$inner_box yMax]]}]
+    set orients  {R0 MX}
+  }
+  check [expr {abs($strip_um - $strip) <= $row_h}] [format \
+    "slice %s leaves a %.2f um strip at the %s edge (setting %s)" $slice $strip_um $corner $strip]
+  check [expr {abs($gap_um - $channel) <= $row_h}] [format \
+    "slice %s channel is %.2f um (setting %s)" $slice $gap_um $channel]
+  check [expr {[$outer getOrient] eq [lindex $orients 0] && [$inner getOrient] eq [lindex $orients 1]}] \
+    "slice $slice orientations [$outer getOrient] [$inner getOrient], pins facing the channel ($orients)"
+  check [expr {[$outer getPlacementStatus] in {FIRM FIXED LOCKED} && [$inner getPlacementStatus] in {FIRM FIXED LOCKED}}] \
+    "slice $slice SRAMs are fixed"
+
+  # Halos and the edge strip beside the slice hold no cells.
+  foreach box [list $outer_box $inner_box] {
+    lappend keep_outs [list "halo of slice $slice" \
+      [expr {max([um [$box xMin]] - $halo_x, $core_xl)}] [expr {max([um [$box yMin]] - $halo_y, $core_yl)}] \
+      [expr {min([um [$box xMax]] + $halo_x, $core_xh)}] [expr {min([um [$box yMax]] + $halo_y, $core_yh)}]]
+  }
+  set slice_xl [expr {$side eq "west" ? $core_xl : min([um [$outer_box xMin]], [um [$inner_box xMin]])}]
+  set slice_xh [expr {$side eq "east" ? $core_xh : max([um [$outer_box xMax]], [um [$inner_box xMax]])}]
+  if {$corner eq "south"} {
+    lappend keep_outs [list "strip under slice $slice" $slice_xl $core_yl $slice_xh [um [$outer_box yMin]]]
+  } else {
+    lappend keep_outs [list "strip over slice $slice" $slice_xl [um [$outer_box yMax]] $slice_xh $core_yh]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+
+foreach keep_out $keep_outs {
+  lassign $keep_out label xl yl xh yh
+  set inside 0
+  set example ""
+  foreach inst $cells {
+    set box [$inst getBBox]
+    if {[um [$box xMax]] > $xl + 0.001 && [um [$box xMin]] < $xh - 0.001 &&
+        [um [$box yMax]] > $yl + 0.001 && [um [$box yMin]] < $yh - 0.001} {
+      incr inside
+      set example [plain_name $inst]
+    }
+  }
+  check [expr {$inside == 0}] [format "%s (%.1f %.1f %.1f %.1f) holds no cell%s" $label $xl $yl $xh $yh \
+    [expr {$inside ? " ($inside, such as $example)" : ""}]]
+}
+
+# ----------------------------------------------------------------------------
+# Pads
+# ----------------------------------------------------------------------------
+
+# Edge of each pad, by the nearest die edge
+set edges {north east south west}
+foreach edge $edges {
+  set on_edge($edge) {}
+}
+set corners 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {$name eq "sg13g2_Corner"} {
+    incr corners
+  }
+  if {![string match sg13g2_IOPad* $name]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+  set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+  set distance [dict create north [expr {$die_h - $y}] east [expr {$die_w - $x}] south $y west $x]
+  set edge [lindex [lsort -real -stride 2 -index 1 $distance] 0]
+  if {$edge in {north south}} {
+    lappend on_edge($edge) [list [plain_name $inst] $x $name [um [$box xMin]] [um [$box xMax]]]
+  } else {
+    lappend on_edge($edge) [list [plain_name $inst] $y $name [um [$box yMin]] [um [$box yMax]]]
+  }
+}
+check [expr {$corners == 4}] "four corner cells ($corners)"
+
+proc port_of {pad_name} {
+  return [regsub {_(\d+)$} [string range $pad_name 6 end] {[\1]}]
+}
+
+# Plan edge of each signal port; the two hit buses turn a corner.
+proc plan_edge {port} {
+  switch -glob -- $port {
+    dbus_* { return "west south" }
+    tbus_* { return "east north" }
+    cand_d* - clk_out - ro_d - ro_busy { return north }
+    default { return south }
+  }
+}
+
+foreach edge $edges {
+  set pads [lsort -real -index 1 $on_edge($edge)]
+  check [expr {[llength $pads] == 21}] "$edge edge holds 21 pads ([llength $pads])"
+  set supplies {}
+  set misplaced {}
+  set wrong_cell {}
+  foreach pad $pads {
+    lassign $pad pad_name position master
+    if {[string match sg13g2_IOPad*V?? $master] || [string match sg13g2_IOPad*Vdd $master] || [string match sg13g2_IOPad*Vss $master]} {
+      lappend supplies [string range $pad_name 6 end]
+      if {![string match *_[string index $edge 0] $pad_name]} {
+        lappend misplaced $pad_name
+      }
+      continue
+    }
+    set port [port_of $pad_name]
+    if {$edge ni [plan_edge $port]} {
+      lappend misplaced $pad_name
+    }
+    set bterm [$block findBTerm $port]
+    set expected [expr {$bterm ne "NULL" && [[$bterm getNet] getName] ne "" ? ([$bterm getIoType] eq "INPUT" ? "sg13g2_IOPadIn" : "sg13g2_IOPadOut16mA") : ""}]
+    if {$master ne $expected} {
+      lappend wrong_cell $pad_name
+    }
+  }
+  check [expr {[llength $misplaced] == 0}] "$edge pads on their plan edge[expr {[llength $misplaced] ? " (not: $misplaced)" : ""}]"
+  check [expr {[llength $wrong_cell] == 0}] "$edge pads of the port's kind[expr {[llength $wrong_cell] ? " (not: $wrong_cell)" : ""}]"
+  set expected_supplies [dict get {
+    west  {vdd_w vss_w iovdd_w}
+    north {vss_n iovdd_n iovss_n}
+    east  {vdd_e vss_e iovss_e}
+    south {vdd_s iovdd_s iovss_s}
+  } $edge]
+  check [expr {[lsort $supplies] eq [lsort $expected_supplies]}] "$edge supply pads $supplies"
+}
+
+# Pads that break the contact spacing rule where they abut stand apart.
+set spaced_pairs {
+  {sg13g2_IOPadIn    sg13g2_IOPadVdd}
+  {sg13g2_IOPadIOVdd sg13g2_IOPadVdd}
+  {sg13g2_IOPadIOVdd sg13g2_IOPadIn}
+  {sg13g2_IOPadIOVdd sg13g2_IOPadVss}
+  {sg13g2_IOPadIOVdd sg13g2_IOPadIOVss}
+}
+foreach edge $edges {
+  set abutting {}
+  set pads [lsort -real -index 1 $on_edge($edge)]
+  foreach left [lrange $pads 0 end-1] right [lrange $pads 1 end] {
+    foreach pair $spaced_pairs {
+      if {[lindex $left 2] eq [lindex $pair 0] && [lindex $right 2] eq [lindex $pair 1] &&
+          [lindex $right 3] - [lindex $left 4] < 0.999} {
+        lappend abutting "[lindex $left 0]|[lindex $right 0]"
+      }
+    }
+  }
+  check [expr {[llength $abutting] == 0}] "$edge pads that may not abut stand apart[expr {[llength $abutting] ? " (not: $abutting)" : ""}]"
+}
+
+# The hit buses turn a corner: the doublet bus holds the nine westmost pads of
+# the south edge, the triplet bus the seven eastmost of the north edge.
+proc bus_run {pads prefix count from_end} {
+  set signals {}
+  foreach pad $pads {
+    set name [lindex $pad 0]
+    if {![regexp {_(vdd|vss|iovdd|iovss)_[nesw]$} $name]} {
+      lappend signals [port_of $name]
+    }
+  }
+  if {$from_end} {
+    set signals [lreverse $signals]
+  }
+  set run 0
+  foreach port $signals {
+    if {![string match $prefix $port]} {
+      break
+    }
+    incr run
+  }
+  set total [llength [lsearch -all -glob $signals $prefix]]
+  return [expr {$run == $count && $total == $count}]
+}
+check [bus_run [lsort -real -index 1 $on_edge(south)] dbus_* 9 0] "doublet bus takes the nine westmost south pads"
+check [bus_run [lsort -real -index 1 $on_edge(north)] tbus_* 7 1] "triplet bus takes the seven eastmost north pads"
+
+# Every port reaches its own pad.
+set unmatched {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set port [$bterm getName]
+  set pad_name u_pad_[string map {[ _ ] {}} $port]
+  set found 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getName] eq $pad_name && [[$iterm getMTerm] getName] eq "pad"} {
+      set found 1
+    }
+  }
+  if {!$found} {
+    lappend unmatched $port
+  }
+}
+check [expr {[llength $unmatched] == 0}] "every port reaches its pad u_pad_<port>[expr {[llength $unmatched] ? " (not: $unmatched)" : ""}]"
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+check [expr {[dict get $settings MAX_ROUTING_LAYER] eq "Metal5"}] \
+  "signals route up to [dict get $settings MAX_ROUTING_LAYER] (Metal5)"
+check [expr {[dict get $settings MIN_ROUTING_LAYER] in {Metal1 Metal2}}] \
+  "signals route from [dict get $settings MIN_ROUTING_LAYER] (Metal1 or Metal2)"
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+set scan_cells 0
+foreach inst $cells {
+  if {[[$inst getMaster] findMTerm SCE] ne "NULL"} {
+    incr scan_cells
+  }
+}
+puts "INFO  $scan_cells scan flip-flops"
+
+# ----------------------------------------------------------------------------
+
+if {$failures > 0} {
+  puts "check_floorplan: $failures failed"
+  exit 1
+}
+puts "check_floorplan: all passed"
