@@ -1,0 +1,52 @@
+# ----------------------------------------------------------------------------
+# Makefile : build, check and sign off the Bushbuck-CM chip
+# ----------------------------------------------------------------------------
+
+SHELL        := /bin/bash
+BUILD        ?= build
+SIGNOFF_CFG  := signoff/cm_chip.toml
+PYTHON       ?= python3
+
+-include tools/tools.mk
+-include flow/flow.mk
+
+.PHONY: help ci ci-function cases bench mutants early clean
+
+help:
+	@echo "make ci              checks run on every landing (see .ci/run)"
+	@echo "make bench           sign-off function checks on the RTL"
+	@echo "make synth | place   synthesis, flow through global placement"
+	@echo "make early           sign-off constraint checks on the placed design"
+	@echo "make signoff         full rebuild to GDS and sign-off (outside CI)"
+
+# ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+bench:
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CFG) --only mutants -j 8 --out $(BUILD)/signoff/mutants
+
+# ----------------------------------------------------------------------------
+# Constraints on the placed design
+# ----------------------------------------------------------------------------
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CFG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+# ----------------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------------
+
+ci-function:
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci
+
+ci: ci-function place check-floorplan early eqcheck
+
+clean:
+	rm -rf $(BUILD)/*
