@@ -38,6 +38,7 @@ TRAIN = 2
 OP_END = 1
 OP_RSTN = 2
 OP_SPI = 3
+OP_SCAN = 4
 
 # candidate receiver regions
 C_OFF = 0
@@ -157,6 +158,7 @@ class Epoch:
         self.stream_max = stream_max
         self.end = None
         self.time = time
+        self.release = (time, time)
 
 
 class Run:
@@ -603,9 +605,11 @@ class Expected:
                     continue
                 loss_first = run.t(other.end_min)
                 loss_last = run.t(other.end_max)
-                if loss_last < run.t(label) and loss_first > epoch.time:
+                # a loss while the readout is still in reset does not count
+                release_min, release_max = epoch.release
+                if loss_last < run.t(label) and loss_first > release_max:
                     flags |= m.FLAG_L1ID_INVALID
-                elif loss_first <= epoch.time <= loss_last:
+                elif loss_first <= release_max and loss_last >= release_min:
                     tolerance |= EV_TOL_L1ID
             if pairing.end_min is not None:
                 end = epoch.end if epoch.end is not None else 1 << 60

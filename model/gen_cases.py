@@ -133,6 +133,12 @@ def orbit_bcrs(r, period):
             label += period
 
 
+def seu_change(r, timing, level):
+    start_time, edge32, effect, end = timing
+    r.seu_region(edge32 - TB, S_OFF)
+    r.seu_region(effect + 6 * TB, level)
+
+
 def random_l1as(r, rng, first, last, spacing, minimum=3):
     label = first
     while True:
@@ -163,6 +169,57 @@ def layer_pattern(bits, width, layers):
     for layer in layers:
         value |= (bits & ((1 << width) - 1)) << (width * layer)
     return value
+
+
+def cluster_sweep(salt):
+    """One crossing per layer, cluster width 1 to 8 and start channel.
+
+    The layer under test holds one cluster. Witness hits at its centre and at
+    one other channel, in just enough other layers to make a majority there,
+    put the declustered layer on the pivot rows or the triplet majority, and
+    single matrix hits make those rows fire with distinct offsets.
+    """
+    doublet_tests = []
+    for layer in range(4):
+        others = [k for k in range(4) if k != layer]
+        for width in range(1, 9):
+            for first in range(12 - width + 1):
+                h = m.hash32(salt, 64 * layer + 8 * first + width - 1, 1)
+                centre = first + (width - 1) // 2
+                choices = [x for x in range(12) if 2 <= abs(x - centre) <= 7]
+                other = choices[h % len(choices)]
+                witnesses = [others[(h >> 8) % 3], others[((h >> 8) + 1) % 3]]
+                doublet = (((1 << width) - 1) << first) << (12 * layer)
+                doublet |= doublet_rows([centre, other], witnesses)
+                skip = (h >> 12) % 3
+                triplet = triplet_channels([centre + 2], [k for k in range(3) if k != skip])
+                doublet_tests.append((doublet, triplet))
+
+    triplet_tests = []
+    for layer in range(3):
+        others = [k for k in range(3) if k != layer]
+        for width in range(1, 9):
+            for first in range(16 - width + 1):
+                h = m.hash32(salt, 256 + 64 * layer + 8 * first + width - 1, 2)
+                centre = first + (width - 1) // 2
+                row = min(max(centre - 2, 0), 11)
+                choices = [x for x in range(16)
+                           if 2 <= abs(x - centre) <= 9 and abs(min(max(x - 2, 0), 11) - row) >= 2]
+                other = choices[h % len(choices)]
+                triplet = (((1 << width) - 1) << first) << (16 * layer)
+                triplet |= triplet_channels([centre, other], [others[(h >> 8) % 2]])
+                skip = (h >> 12) % 4
+                rows = [row, min(max(other - 2, 0), 11)]
+                doublet = doublet_rows(rows, [k for k in range(4) if k != skip])
+                triplet_tests.append((doublet, triplet))
+
+    patterns = []
+    for index in range(max(len(doublet_tests), len(triplet_tests))):
+        if index < len(doublet_tests):
+            patterns.append(doublet_tests[index])
+        if index < len(triplet_tests):
+            patterns.append(triplet_tests[index])
+    return patterns
 
 
 # ----------------------------------------------------------------------------
@@ -268,6 +325,23 @@ def run_regs():
     r.write(m.REG_MASK_T1, 0x2222, time=release + 1000, fast=True)
     r.spi(m.REG_MASK_T1)
     r.spi(m.REG_STATUS)
+
+    # parity injection into every CFG register, seen and cleared one by one
+    for address in sorted(a for a, reg in m.REGISTERS.items() if reg[1] == "CFG"):
+        value = r.regs[address]
+        timing = r.write(m.INJECT | address, value ^ 0x0001)
+        seu_change(r, timing, S_HIGH)
+        r.write(address, value)
+        timing = r.write(m.REG_ERRORS, m.ERR_PARITY)
+        seu_change(r, timing, S_LOW)
+    r.spi(m.REG_ERRORS)
+
+    # test mode: the bus capture and SPI slave clocked by clk_core
+    time = r.spi_free + 100000
+    r.seu_region(time - TB, S_OFF)
+    r.command(OP_SCAN, time, b=m.STATUS_BUSY,
+              c=m.STATUS_DLOCK | m.STATUS_TLOCK | m.STATUS_BUSY, d=0x000F)
+    r.wait_time(time + 4000000)
     r.orbit = 256
     return r
 
@@ -363,6 +437,14 @@ def run_trigger():
                          layer_pattern(0b0000011100000000, 16, (1, 2))))
         directed(patterns)
         segment(100, 0x1800, 0x3000, l1a_spacing=400)
+
+    # every cluster width at every start channel, on consecutive crossings
+    for limit in (7, 1, 5, 2, 3):
+        configure([(m.REG_DECLUSTER, limit)])
+        first = label
+        directed(cluster_sweep(0x5EED0000 + limit), spacing=1, l1a=False)
+        for target in range(first + 8, label - 8, 190):
+            r.add_l1a(target + latency + 1)
 
     # OR masks
     configure([(m.REG_ORMASK_D0, 0x7FF), (m.REG_ORMASK_D1, 0x555), (m.REG_ORMASK_D2, 0x2AA),
@@ -547,6 +629,32 @@ def run_resets():
     r.wait_to(first + latency + 4)
     l1as()
 
+    # pairing lost and the readout released while unpaired: L1ID_INVALID stays 0
+    r.wait_to(r.now + 300)
+    control = r.regs[m.REG_CONTROL]
+    start_time, edge32, effect, end = r.write(m.REG_CONTROL, control | m.CONTROL_RO)
+    r.busy_region(edge32 - XP, B_OFF)
+    r.busy_region(effect + 2 * TB, B_ONE)
+    r.ro_region(effect + 2 * TB, R_ZERO)
+    r.new_epoch(None, None, None, edge32)
+    timing = r.write(m.REG_CONTROL, control | m.CONTROL_RO | m.CONTROL_TRIG)
+    loss = write_loss(r, timing)
+    r.train(loss.end_min, loss.end_max + 4000)
+    r.write(m.REG_CONTROL, control | m.CONTROL_RO)
+    start_time, edge32, effect, end = r.write(m.REG_CONTROL, control)
+    bound = edge32 + RESET_END
+    epoch = r.epochs[-1]
+    epoch.release = (edge32, bound)
+    epoch.live_from = r.label_at(bound)
+    r.ro_region(bound, R_LIVE)
+    b = r.label_at(bound) + 6
+    r.train_set -= set(range(b, b + 4000))
+    paired = r.pair(b)
+    after_pair(r, paired)
+    r.wait_to(b + latency + 4)
+    l1as()
+    r.wait_to(r.now + 300)
+
     # pairing lost again marks the later events
     paired_at = reset_domain(r, m.CONTROL_DCAP, bcr_inside=False, read_status=False)
     r.wait_to(paired_at + latency + 4)
@@ -608,18 +716,13 @@ def run_seu():
         r.add_l1a(first)
         r.add_l1a(first + 60)
 
-    def seu_change(timing, level):
-        start_time, edge32, effect, end = timing
-        r.seu_region(edge32 - TB, S_OFF)
-        r.seu_region(effect + 6 * TB, level)
-
     r.spi(m.REG_ERRORS)
     l1as()
 
     # parity error on a CFG register, sticky while the mismatch stays
     timing = r.write(m.INJECT | m.REG_MASK_D0, 0x0001)
     r.cfg_quiet(timing)
-    seu_change(timing, S_HIGH)
+    seu_change(r, timing, S_HIGH)
     r.spi(m.REG_MASK_D0)
     r.spi(m.INJECT | m.REG_MASK_D0)
     r.write(m.REG_ERRORS, m.ERR_PARITY)
@@ -628,7 +731,7 @@ def run_seu():
     timing = r.write(m.REG_MASK_D0, 0x0000)
     r.cfg_quiet(timing)
     timing = r.write(m.REG_ERRORS, m.ERR_PARITY)
-    seu_change(timing, S_LOW)
+    seu_change(r, timing, S_LOW)
     r.spi(m.REG_ERRORS)
 
     # injection that keeps the parity
@@ -641,18 +744,18 @@ def run_seu():
 
     # TMR copy upset on LATENCY: voted value and events unchanged
     timing = r.write(m.INJECT | m.REG_LATENCY, 0x0200)
-    seu_change(timing, S_HIGH)
+    seu_change(r, timing, S_HIGH)
     r.spi(m.REG_LATENCY)
     r.spi(m.INJECT | m.REG_LATENCY)
     r.spi(m.REG_ERRORS)
     l1as()
     timing = r.write(m.REG_ERRORS, m.ERR_TMR)
-    seu_change(timing, S_LOW)
+    seu_change(r, timing, S_LOW)
     r.spi(m.REG_ERRORS)
 
     # TMR copy upset on CONTROL: no domain is reset
     timing = r.write(m.INJECT | m.REG_CONTROL, 0x001F)
-    seu_change(timing, S_HIGH)
+    seu_change(r, timing, S_HIGH)
     r.spi(m.REG_CONTROL)
     r.spi(m.REG_STATUS)
     l1as()
@@ -663,7 +766,7 @@ def run_seu():
     r.write(m.INJECT | m.REG_CHIP_ID, 0x0000)
     r.spi(m.REG_CHIP_ID)
     timing = r.write(m.REG_ERRORS, 0x003F)
-    seu_change(timing, S_LOW)
+    seu_change(r, timing, S_LOW)
     r.spi(m.REG_ERRORS)
     r.spi(m.INJECT | m.REG_CENTER_B)
     l1as()
@@ -784,17 +887,21 @@ def run_slip():
     r.wait_to(b + latency + 10)
     r.add_l1a(r.now)
 
-    def slip(bus, kind, error, status, status_mask=0):
+    def slip(bus, kind, error, status, status_mask=0, stop=0):
         label = r.now + 30
         if kind == DROP:
             bus.add(label - 1, 0, DROP)
             r.add_bcr(label)
+        elif kind == REPHASE:
+            # the bus clock stands still for some crossings and comes back on its old phase
+            resume = bus.time0(label) + (stop + 1) * XP
+            bus.add(label, 1, REPHASE, resume, label + 1 + stop)
         else:
             bus.add(label, 0, kind)
         p = lose(r, label - 3, label + 3)
         r.train(label - 3, label + 4000)
         r.set_errors(error)
-        r.wait_to(label + 12)
+        r.wait_to(label + stop + 12)
         if kind == DROP:
             r.set_errors(m.ERR_DSLIP, known=False)
             r.status.update(status)
@@ -826,6 +933,16 @@ def run_slip():
     slip(r.dbus, SKIP, m.ERR_DSLIP, {"paired": 0, "dlock": 0, "tlock": 1})
     slip(r.dbus, DROP, m.ERR_DFRAME, {"paired": 0, "dlock": 1, "tlock": 1},
          m.STATUS_PAIRED | m.STATUS_BUSY)
+    slip(r.tbus, REPHASE, m.ERR_TSLIP, {"paired": 0, "dlock": 1}, stop=3)
+    slip(r.dbus, REPHASE, m.ERR_DSLIP, {"paired": 0, "dlock": 0, "tlock": 1}, stop=3)
+
+    # doublet capture reset after an odd number of frame errors: no error
+    # bit may follow, and the first crossings after pairing again are exact
+    b = reset_domain(r, m.CONTROL_DCAP)
+    r.add_l1a(b + latency + 1)
+    r.add_l1a(b + latency + 3)
+    r.wait_to(b + latency + 40)
+    r.spi(m.REG_ERRORS)
     r.orbit = 256
     last = r.now + 40
     for label in list(r.traffic_map):

@@ -71,6 +71,7 @@ module cm_tb;
   localparam int OP_END  = 1;
   localparam int OP_RSTN = 2;
   localparam int OP_SPI  = 3;
+  localparam int OP_SCAN = 4;
 
   localparam int SKIP    = 1;
   localparam int EXTRA   = 2;
@@ -135,6 +136,7 @@ module cm_tb;
   longint      end_time;
   bit          workload;
   bit          active = 1'b0;
+  bit          scan_hold = 1'b0;
   int          fails = 0;
   int          events_seen;
   int          cands_seen;
@@ -385,6 +387,8 @@ module cm_tb;
 
   task automatic drive_beat(input int bus, input logic [47:0] value, input int beat,
                             input logic l1a, input logic bcr);
+    if (scan_hold)
+      return;
     if (bus == 0) begin
       dbus_d   = beat == 0 ? value[23:0] : value[47:24];
       dbus_l1a = l1a;
@@ -597,6 +601,77 @@ module cm_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Test mode
+  // --------------------------------------------------------------------------
+
+  // With test_mode at 1 every register runs on clk_core, the SPI slave
+  // included, so a frame here shifts one bit per core cycle.
+  task automatic scan_frame(input bit [6:0] address, input logic [15:0] expect_value,
+                            input logic [15:0] expect_mask);
+    bit   [31:0] mosi;
+    logic [31:0] miso;
+    mosi = {1'b0, address, 24'h000000};
+    miso = '0;
+    @(negedge clk_core);
+    spi_cs_n = 1'b0;
+    spi_mosi = mosi[31];
+    for (int k = 1; k <= 32; k++) begin
+      #(half / 2);
+      miso = {miso[30:0], spi_miso};
+      @(negedge clk_core);
+      spi_mosi = k < 32 ? mosi[31 - k] : 1'b0;
+    end
+    spi_cs_n = 1'b1;
+    if (miso[31:16] !== 16'h0000 || (miso[15:0] & expect_mask) !== (expect_value & expect_mask))
+      fail($sformatf("test mode: frame to 0x%02h read 0x%08h, expected 0x%04h under mask 0x%04h",
+                     address, miso, expect_value, expect_mask));
+    repeat (40) @(negedge clk_core);
+  endtask
+
+  task automatic scan_check(input bit [15:0] status_before, input bit [15:0] status_after,
+                            input bit [15:0] status_mask);
+    active    = 1'b0;
+    scan_hold = 1'b1;
+    dbus_d    = '0;
+    dbus_l1a  = 1'b0;
+    dbus_bcr  = 1'b0;
+    tbus_d    = '0;
+    spi_cs_n  = 1'b1;
+    spi_mosi  = 1'b0;
+    @(negedge clk_core);
+    test_mode = 1'b1;
+    rst_n     = 1'b0;
+    repeat (8) @(negedge clk_core);
+    rst_n = 1'b1;
+    repeat (8) @(negedge clk_core);
+
+    // forwarded clock at the core rate
+    for (int k = 0; k < 16; k++) begin
+      @(posedge clk_core);
+      #(half / 2);
+      if (clk_out !== 1'b1)
+        fail("test mode: clk_out low after a rising clk_core edge");
+      @(negedge clk_core);
+      #(half / 2);
+      if (clk_out !== 1'b0)
+        fail("test mode: clk_out high after a falling clk_core edge");
+    end
+    scan_frame(7'h03, status_before, status_mask);
+
+    // doublet BCR and triplet training, one beat per core cycle
+    for (int k = 0; k < 8; k++) begin
+      dbus_bcr = k < 2;
+      tbus_d   = k[0] ? P1 : P0;
+      @(negedge clk_core);
+    end
+    dbus_bcr = 1'b0;
+    tbus_d   = '0;
+    repeat (16) @(negedge clk_core);
+    scan_frame(7'h03, status_after, status_mask);
+    test_mode = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sequencer
   // --------------------------------------------------------------------------
 
@@ -631,6 +706,7 @@ module cm_tb;
           rst_n = 1'b1;
         end
         OP_SPI: spi_frame(item[127:112], item[111:80], item[79:48], item[47:16], item[15:0]);
+        OP_SCAN: scan_check(item[95:80], item[63:48], item[31:16]);
         default: fail($sformatf("case data: unknown command %0d", op));
       endcase
       index++;
