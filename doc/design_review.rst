@@ -65,8 +65,9 @@ design plan".
        control register.
      - high
      - The SPI domain has no release synchronizer. Its bit counter and shift register are
-       cleared while ``spi_cs_n`` is high or ``rst_n`` low, and a frame acts only at its
-       exact bit count while the register file is out of reset (plan 3).
+       cleared while ``spi_cs_n`` is high, a flag set at a frame's first edge and cleared
+       by ``rst_n`` blocks a frame that ``rst_n`` cuts, and a frame acts only at its exact
+       bit count while the register file is out of reset (plan 3).
      - ``regs`` (write at the first SCLK edge after ``rst_n``, frames cut short and too
        long, frames that overlap ``rst_n``)
    * - R5

@@ -124,10 +124,14 @@ check.
 3. Resets and domains
 =====================
 
-``rst_n`` resets every domain. Each domain reset is asserted asynchronously by ``rst_n``
-or by the domain's bit of ``CONTROL`` (the voted value of its three copies), and is
-released through a two-flop ``cm_sync`` on the domain's own clock. In ``test_mode`` every
-reset comes straight from ``rst_n``. The domains are listed below.
+``rst_n`` resets every domain. It clears each domain's two-flop ``cm_sync``
+asynchronously, and the release follows on the domain's own clock. The domain's bit of
+``CONTROL`` (the voted value of its three copies, registered on ``clk_core``) enters the
+same synchronizer as data, so a reset from ``CONTROL`` starts and ends within two cycles
+of the domain clock. Only ``rst_n`` clears the synchronizers, because a clear mixed from
+``rst_n`` and the control bit can start low at power-up and never show an edge to a
+simulator. In ``test_mode`` every reset comes straight from ``rst_n``. The domains are
+listed below.
 
 .. table:: Reset domains
 
@@ -154,9 +158,11 @@ reset of one domain alone does to the others is given in section 6 of the interf
 
 The SPI domain has no release synchronizer, because ``spi_sclk`` toggles only inside
 frames and a synchronizer would swallow the first edges of the first frame after a reset.
-Its bit counter and shift register are cleared asynchronously while ``spi_cs_n`` is high
-or ``rst_n`` is low, and a frame takes effect only at its exact bit count and only while
-the register file is out of reset. The end of ``rst_n`` sets the phase of ``clk_rd`` and
+Its bit counter and shift register are cleared asynchronously while ``spi_cs_n`` is
+high. A flag set at the first edge of a frame and cleared by ``rst_n`` gates the frame's
+read request and its write, so a frame that ``rst_n`` cuts keeps its count and changes
+nothing, and its tail is never read as a new frame. A frame takes effect only at its exact
+bit count and only while the register file is out of reset. The end of ``rst_n`` sets the phase of ``clk_rd`` and
 ``clk_out``, because it releases ``div_q``.
 
 The testbench resets each domain alone in mid-traffic, and makes an access in the first
@@ -369,10 +375,12 @@ floorplan settings.
    Bond pad outside the cells                                 70
    Seal-ring offset                                           70
    Die side, 1,680 + 2 x (180 + 70 + 70)                      2,320
+   Fillers between pads that may not abut (west, south)       2
+   Die side as laid out                                       2,322
    Core ring, two 5 um rings 2 um apart, 4.5 um off the core  16.5
    Space from pad cells to core, holding the core ring        17.5
-   Core side, 2,320 - 2 x (320 + 17.5)                        1,645
-   Core area                                                  2,706,025 um2
+   Core side, 2,322 - 2 x (320 + 17.5), snapped to rows       1,646.40 x 1,644.30
+   Core area                                                  2,707,176 um2
    =========================================================  =============
 
 The six SRAMs take 1,048,000 um2 (2 x 263,946 + 140,183 + 2 x 150,102 + 79,720), which is
@@ -767,14 +775,14 @@ that run has been made.
 
 .. table:: Figures from runs
 
-   ===================================================  ====================  ========  ===========
+   ===================================================  ====================  ========  ================================================
    Figure                                               Run                   Section   Value
-   ===================================================  ====================  ========  ===========
-   Cell count and cell area                             first synthesis       4.1, 6    not yet run
-   ``MATRIX_WINDOW`` chosen, 5 to 7                     first synthesis       4.1       not yet run
+   ===================================================  ====================  ========  ================================================
+   Cell count and cell area                             first synthesis       4.1, 6    21,795 cells, 357,000 um2 of standard cells
+   ``MATRIX_WINDOW`` chosen, 5 to 7                     first synthesis       4.1       7
    Register count and cell area of the scan netlist     scan insertion        6, 12     not yet run
    Die side at RTL freeze                               from the row above    6         not yet run
-   Utilization and global-route overflow                first placement       10, 11    not yet run
+   Utilization and global-route overflow                first placement       10, 11    52.6%, no overflow
    Chain lengths                                        scan stitching        12        not yet run
    Bus plan table                                       routed database       11.4      not yet run
    Port slack at slow and fast                          sign-off timing       7         not yet run
@@ -782,7 +790,7 @@ that run has been made.
    Power on the sustained workload                      sign-off power        9.1       not yet run
    Static IR drop of each rail, supply pad currents     sign-off IR analysis  9.2, 9.3  not yet run
    Latency and its spread, RTL and final netlist        testbench             4.3       not yet run
-   ===================================================  ====================  ========  ===========
+   ===================================================  ====================  ========  ================================================
 
 The overflow is read at the matrix, at the channel mouths and on Metal5 over the SRAMs.
 The bus plan table gives each long bus's routed length, layers, stations, repeaters and
