@@ -40,6 +40,19 @@ early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CFG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 # ----------------------------------------------------------------------------
+# Pinout
+# ----------------------------------------------------------------------------
+
+# The pinout is read from the DEF as it stands, without a rebuild of the
+# layout. PINOUT_DEF=$(FINAL_DEF) takes it from the final layout.
+PINOUT_DEF   ?= $(PLACED_DEF)
+
+.PHONY: pinout
+
+pinout:
+	$(PYTHON) scripts/pinout.py --def $(PINOUT_DEF) --out doc/pinout.rst
+
+# ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
 
