@@ -162,3 +162,19 @@ set tester_inputs [get_ports {dbus_d[*] dbus_l1a dbus_bcr tbus_d[*] spi_cs_n spi
 set_input_delay -clock clk_core -min 0.0 -add_delay $tester_inputs
 set_false_path -setup -from $tester_inputs -to [get_clocks clk_core]
 set_false_path -from [get_clocks clk_core] -to [get_ports spi_miso]
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+
+# With test_mode free, the scan output muxes put the last flop of each chain,
+# which clk_core clocks, on cand_d. These are shift paths with the tester's
+# budget at 50 ns, so they are cut from clk_core here. The candidate registers
+# keep their functional budget against clk_out on clk_rd.
+set_false_path -from [get_clocks clk_core] -to [get_ports {cand_d[*]}]
+
+# scan_en is a tester input that may change at the clk_core edge. Its setup
+# belongs to the shift constraints at 50 ns and is cut here, while its hold
+# at the pin is added, so that repair covers the scan enable tree.
+set_input_delay -clock clk_core -min 0.0 [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]

@@ -83,6 +83,17 @@ export GPL_TIMING_DRIVEN       =  1
 export GPL_ROUTABILITY_DRIVEN  =  1
 
 # ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Flops become scan flops after the floorplan, before the grid connects their
+# supplies. The pads fix every pin, so the flow skips its first global
+# placement, and the chains are stitched after the timing-driven one, before
+# repair buffers scan_en and the scan nets.
+export POST_FLOORPLAN_TCL      =  $(CHIP_FLOW_DIR)/scan_replace.tcl
+export POST_GLOBAL_PLACE_TCL   =  $(CHIP_FLOW_DIR)/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
@@ -96,3 +107,33 @@ export MAX_ROUTING_LAYER       =  Metal5
 
 export HOLD_SLACK_MARGIN       =  0.1
 export SKIP_REPORT_METRICS     =  1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 holds on clock nets too, so the leaf clusters
+# are no larger. Buffers every 150 um gave the core tree 16 levels and
+# 1.4 ns of insertion delay; at 600 um it has 7 levels and 1.1 ns, with the
+# slew at the registers still under 120 ps.
+export CTS_CLUSTER_SIZE        =  8
+export CTS_CLUSTER_DIAMETER    =  60
+export CTS_BUF_DISTANCE        =  600
+
+# Ports are timed against the clock at their pins, so repair waits until the
+# constraints have been read again over the built tree.
+export SKIP_CTS_REPAIR_TIMING  =  1
+export PRE_CTS_TCL             =  $(CHIP_FLOW_DIR)/clock_roots.tcl
+export POST_CTS_TCL            =  $(CHIP_FLOW_DIR)/clock_tree.tcl
+export CHIP_SDC                =  $(SDC_FILE)
+
+# ----------------------------------------------------------------------------
+# Global and detailed routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL    =  $(CHIP_FLOW_DIR)/route_layers.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# Plain fill only: the decap cells break Metal1 spacing (M1.b).
+export FILL_CELLS              =  sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -106,3 +106,145 @@ check-floorplan: $(PLACED_DEF)
 	FLOOR_DEF=$< FLOW_CONFIG=$(CHIP_DIR)/flow/config.mk \
 	  LEF_FILES="$(LAYOUT_LEFS)" \
 	  $(PINNED) $(PNR_RUN) $(CHIP_DIR)/scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+SCAN_SCRIPTS    = $(addprefix $(CHIP_DIR)/flow/,scan_replace.tcl scan_stitch.tcl)
+SCAN_DIR        = $(FLOW_BUILD)/scan
+SCAN_ODB       ?= $(ORFS_RESULTS)/3_place.odb
+SCAN_NETLIST    = $(SCAN_DIR)/cm_chip.v
+
+$(PLACED_DEF): $(SCAN_SCRIPTS)
+
+.PHONY: scan-netlist scan-flush
+
+scan-netlist: $(SCAN_NETLIST)
+
+$(SCAN_NETLIST): $(SCAN_ODB)
+	mkdir -p $(SCAN_DIR)
+	LAYOUT_ODB=$< NETLIST=$@ \
+	  $(PINNED) $(PNR_RUN) $(CHIP_DIR)/flow/write_netlist.tcl > $(SCAN_DIR)/write_netlist.log 2>&1
+
+# Every chain shifts a known pattern from dbus_d to cand_d in test mode.
+scan-flush: $(SCAN_NETLIST)
+	$(PINNED) $(PYTHON) $(CHIP_DIR)/scripts/scan_flush.py --netlist $< --work $(SCAN_DIR)/flush \
+	  --threads $(NUM_CORES)
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+CTS_ODB         = $(ORFS_RESULTS)/4_cts.odb
+CLOCK_DIR       = $(FLOW_BUILD)/clock
+CLOCK_STAGE    ?= cts
+CLOCK_SDC       = $(CHIP_DIR)/constraints/cm_chip_func.sdc
+
+.PHONY: cts clock-report
+
+cts: $(CTS_ODB)
+
+$(CTS_ODB): $(PLACED_DEF) $(addprefix $(CHIP_DIR)/flow/,clock_roots.tcl clock_tree.tcl)
+	$(orfs) do-cts
+
+# Insertion delay and skew by domain, one corner a session. CLOCK_STAGE=final
+# reads the routed database with its extracted parasitics.
+clock_db_cts    = $(CTS_ODB)
+clock_db_final  = $(ORFS_RESULTS)/6_final.odb
+clock_spef_final = $(ORFS_RESULTS)/6_final.spef
+
+clock-report: $(clock_db_$(CLOCK_STAGE))
+	mkdir -p $(CLOCK_DIR)
+	for corner in slow fast; do \
+	  CLOCK_DB=$(clock_db_$(CLOCK_STAGE)) CLOCK_SPEF=$(clock_spef_$(CLOCK_STAGE)) \
+	  CLOCK_SDC=$(CLOCK_SDC) CLOCK_CORNER=$$corner \
+	  CLOCK_REPORT=$(CLOCK_DIR)/$(CLOCK_STAGE)_$$corner.rpt \
+	  $(PINNED) $(PNR_RUN) $(CHIP_DIR)/scripts/clock_report.tcl \
+	    > $(CLOCK_DIR)/$(CLOCK_STAGE)_$$corner.log 2>&1 \
+	    || { tail -5 $(CLOCK_DIR)/$(CLOCK_STAGE)_$$corner.log; exit 1; }; \
+	done
+	cat $(CLOCK_DIR)/$(CLOCK_STAGE)_slow.rpt $(CLOCK_DIR)/$(CLOCK_STAGE)_fast.rpt
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+GRT_ODB         = $(ORFS_RESULTS)/5_1_grt.odb
+ROUTE_ODB       = $(ORFS_RESULTS)/5_route.odb
+
+.PHONY: grt route
+
+grt: $(GRT_ODB)
+
+$(GRT_ODB): $(CTS_ODB) $(CHIP_DIR)/flow/route_layers.tcl
+	$(orfs) do-grt
+
+route: $(ROUTE_ODB)
+
+$(ROUTE_ODB): $(GRT_ODB)
+	$(orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ----------------------------------------------------------------------------
+# Final layout
+# ----------------------------------------------------------------------------
+
+FLOW_GDS        = $(ORFS_RESULTS)/6_final.gds
+FINAL_DIR       = $(FLOW_BUILD)/final
+FINAL_DEF       = $(FINAL_DIR)/cm_chip.def
+FINAL_GDS       = $(FINAL_DIR)/cm_chip.gds
+FINAL_IMAGE     = $(FINAL_DIR)/cm_chip.png
+KLAYOUT_TECH    = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+klayout_env     = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) QT_QPA_PLATFORM=offscreen
+
+.PHONY: final final-picture
+
+final: $(FINAL_GDS) $(FINAL_DEF)
+
+# The flow's report step writes the DEF from the final database, and its
+# stream step merges the cells, pads, bond pads and SRAMs into one GDS.
+$(FLOW_GDS): $(ROUTE_ODB)
+	$(orfs) do-finish do-gds
+
+$(FINAL_DEF): $(FLOW_GDS)
+	mkdir -p $(FINAL_DIR)
+	cp $(ORFS_RESULTS)/6_final.def $@
+
+# Seal ring, then metal and front-end fill, then pin shapes, in the top cell
+$(FINAL_GDS): $(FLOW_GDS) $(CHIP_DIR)/flow/chip_fill.py
+	mkdir -p $(FINAL_DIR)
+	$(klayout_env) $(PINNED) klayout -n sg13g2 -zz -r $(KLAYOUT_TECH)/tech/scripts/sealring.py \
+	  -rd input=$< -rd output=$(FINAL_DIR)/sealed.gds \
+	  -rd width=$(call config_value,DIE_SIDE) -rd height=$(call config_value,DIE_SIDE) \
+	  > $(FINAL_DIR)/sealring.log 2>&1 || { tail -5 $(FINAL_DIR)/sealring.log; exit 1; }
+	$(klayout_env) $(PINNED) klayout -n sg13g2 -zz -r $(CHIP_DIR)/flow/chip_fill.py \
+	  -rd input=$(FINAL_DIR)/sealed.gds -rd output=$@ \
+	  > $(FINAL_DIR)/fill.log 2>&1 || { tail -5 $(FINAL_DIR)/fill.log; exit 1; }
+	rm -f $(FINAL_DIR)/sealed.gds
+
+final-picture: $(FINAL_IMAGE)
+
+$(FINAL_IMAGE): $(FINAL_DEF)
+	LEF_FILES="$(LAYOUT_LEFS)" \
+	  PLACED_DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(PINNED) openroad -no_init -exit $(CHIP_DIR)/flow/save_image.tcl > $(FINAL_DIR)/picture.log 2>&1
+	test -s $@
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+SIGNOFF_OUT     = $(CHIP_DIR)/build/signoff/cm_chip
+
+.PHONY: signoff
+
+# From a clean checkout: synthesis to GDS, the sign-off command, then the
+# project's own checks and reports on the same layout. A failure of any of
+# them fails the target, after all have run.
+signoff: $(FINAL_GDS) $(FINAL_DEF)
+	status=0; \
+	cd $(CHIP_DIR) && $(PINNED) signoff run signoff/cm_chip.toml --out $(SIGNOFF_OUT) \
+	  -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory -C $(CHIP_DIR) check-floorplan || status=1; \
+	$(MAKE) --no-print-directory -C $(CHIP_DIR) clock-report CLOCK_STAGE=final || status=1; \
+	exit $$status

@@ -340,13 +340,227 @@ check [expr {[dict get $settings MIN_ROUTING_LAYER] in {Metal1 Metal2}}] \
 # Scan chains
 # ----------------------------------------------------------------------------
 
-set scan_cells 0
+set scan_chains 8
+
+# A register is a kit flop (clock pin and Q) or latch (gate pin and Q). The
+# SRAMs are blocks and stay out of scan.
+proc is_register {master} {
+  if {![$master isCore] || [$master findMTerm Q] eq "NULL"} {
+    return 0
+  }
+  return [expr {[$master findMTerm CLK] ne "NULL" || [$master findMTerm GATE] ne "NULL" || [$master findMTerm GATE_N] ne "NULL"}]
+}
+
+# Buffers and delay cells that repair puts on scan nets are passed through.
+proc is_buffer {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match {sg13g2_buf_*} $name] || [string match {sg13g2_dlygate*} $name]}]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Loads of a net beyond any buffers, and the buffer tree's nets
+proc net_loads {net} {
+  set loads {}
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_buffer $inst] && [output_net $inst] ne "NULL"} {
+        lappend nets [output_net $inst]
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  return [list $loads $nets]
+}
+
+# Driver of a net ahead of any buffers
+proc net_source {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![is_buffer $inst]} {
+      return "[plain_name $inst]/[[$driver getMTerm] getName]"
+    }
+    set net [input_net $inst]
+  }
+  return ""
+}
+
+proc pin_net {inst_name pin} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+    return NULL
+  }
+  return [[$inst findITerm $pin] getNet]
+}
+
+# Registers and scan flops
+set registers {}
+set plain_registers {}
 foreach inst $cells {
-  if {[[$inst getMaster] findMTerm SCE] ne "NULL"} {
-    incr scan_cells
+  if {[is_register [$inst getMaster]]} {
+    lappend registers $inst
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
+      lappend plain_registers [plain_name $inst]
+    }
   }
 }
-puts "INFO  $scan_cells scan flip-flops"
+set scan_cells [expr {[llength $registers] - [llength $plain_registers]}]
+check [expr {[llength $registers] > 0 && [llength $plain_registers] == 0}] [format \
+  "every register is a scan flop (%d registers%s)" [llength $registers] \
+  [expr {[llength $plain_registers] ? ", not: [lrange $plain_registers 0 4]" : ""}]]
+
+# Last stage of each synchronizer (cm_sync flops sync_q[0], sync_q[1], ...)
+set sync_pattern {^(.*u_r?sync[^/]*/sync_q)\[(\d+)\]}
+set sync_last [dict create]
+foreach inst $registers {
+  if {[regexp $sync_pattern [plain_name $inst] -> prefix stage]} {
+    if {![dict exists $sync_last $prefix] || [dict get $sync_last $prefix] < $stage} {
+      dict set sync_last $prefix $stage
+    }
+  }
+}
+
+# Chains
+# Each chain is traced from its scan input pad through the SCD pins to a mux
+# whose A1 input it reaches, and which drives the scan output pad.
+set in_chain [dict create]
+set lengths {}
+set broken {}
+set sync_faults {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set out_mux ""
+  set out_driver [net_source [pin_net u_pad_cand_d_$chain c2p]]
+  if {[regexp {^(.*)/X$} $out_driver -> mux_name]} {
+    set out_mux [$block findInst $mux_name]
+  }
+  set net [pin_net u_pad_dbus_d_$chain p2c]
+  set order {}
+  set ending ""
+  set mux ""
+  while {$net ne "NULL" && $ending eq "" && $mux eq ""} {
+    set scan_loads {}
+    set mux_loads {}
+    foreach iterm [lindex [net_loads $net] 0] {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD"} {
+        lappend scan_loads [$iterm getInst]
+      } elseif {$pin eq "A1" && [$iterm getInst] eq $out_mux} {
+        lappend mux_loads [$iterm getInst]
+      }
+    }
+    if {[llength $scan_loads] == 1 && [llength $mux_loads] == 0} {
+      set inst [lindex $scan_loads 0]
+      if {[dict exists $in_chain $inst]} {
+        set ending "[plain_name $inst] is reached twice"
+        break
+      }
+      dict set in_chain $inst $chain
+      lappend order $inst
+      set net [[$inst findITerm Q] getNet]
+    } elseif {[llength $scan_loads] == 0 && [llength $mux_loads] == 1} {
+      set mux [lindex $mux_loads 0]
+    } else {
+      set ending "[llength $scan_loads] scan inputs and [llength $mux_loads] muxes after [llength $order] flops"
+    }
+  }
+
+  # Scan output
+  set output_ok 0
+  if {$mux ne ""} {
+    set out_loads [lindex [net_loads [output_net $mux]] 0]
+    set reaches_pad 0
+    foreach iterm $out_loads {
+      if {[plain_name [$iterm getInst]] eq "u_pad_cand_d_$chain" && [[$iterm getMTerm] getName] eq "c2p"} {
+        set reaches_pad 1
+      }
+    }
+    set select [net_source [[$mux findITerm S] getNet]]
+    set functional [net_source [[$mux findITerm A0] getNet]]
+    set output_ok [expr {$reaches_pad && [llength $out_loads] == 1 && $select eq "u_pad_test_mode/p2c" &&
+                         $functional ne "" && ![string match u_pad_* $functional]}]
+    if {!$output_ok} {
+      set ending "mux [plain_name $mux] drives [llength $out_loads] pins, pad $reaches_pad, select $select, A0 from $functional"
+    }
+  } elseif {$ending eq ""} {
+    set ending "no net after [llength $order] flops"
+  }
+  if {!$output_ok} {
+    lappend broken "chain $chain: $ending"
+  }
+  lappend lengths [llength $order]
+
+  # A synchronizer's stages follow each other, and a chain never ends on an
+  # inner stage, so no first stage feeds anything but its own next stage.
+  set names [lmap inst $order {plain_name $inst}]
+  foreach name $names next [lrange $names 1 end] {
+    if {![regexp $sync_pattern $name -> prefix stage]} {
+      continue
+    }
+    if {$stage < [dict get $sync_last $prefix] && ![string match "$prefix\\\[[expr {$stage + 1}]\\\]*" $next]} {
+      lappend sync_faults "$name -> [expr {$next eq "" ? "scan output" : $next}]"
+    }
+  }
+}
+puts "INFO  chain lengths $lengths"
+check [expr {[llength $broken] == 0}] \
+  "$scan_chains chains from dbus_d\[k\] to a test_mode mux before cand_d\[k\][expr {[llength $broken] ? " (not: [join $broken {; }])" : ""}]"
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest  [tcl::mathfunc::max {*}$lengths]
+check [expr {$longest - $shortest <= 1}] "chain lengths within one flop ($shortest to $longest)"
+check [expr {[dict size $in_chain] == $scan_cells && $scan_cells > 0}] \
+  "every scan flop is in one chain ([dict size $in_chain] of $scan_cells)"
+check [expr {[llength $sync_faults] == 0}] \
+  "each synchronizer stage feeds only its next stage[expr {[llength $sync_faults] ? " (not: [lrange $sync_faults 0 3])" : ""}]"
+
+# Scan enable
+# Every SCE pin hangs on a buffer tree from the scan_en pad, and no net of
+# the tree drives more pins than the kit's fanout limit of 8.
+lassign [net_loads [pin_net u_pad_scan_en p2c]] enable_loads enable_nets
+set enabled 0
+foreach iterm $enable_loads {
+  if {[[$iterm getMTerm] getName] eq "SCE"} {
+    incr enabled
+  }
+}
+set widest 0
+foreach net $enable_nets {
+  set widest [expr {max($widest, [llength [$net getITerms]] - 1)}]
+}
+check [expr {$enabled == $scan_cells && [llength $enable_loads] == $scan_cells}] \
+  "scan_en reaches every SCE pin and nothing else ($enabled of $scan_cells, [llength $enable_loads] loads)"
+check [expr {[llength $enable_nets] > 1 && $widest <= 8}] \
+  "scan_en has a buffer tree ([llength $enable_nets] nets, at most $widest loads a net)"
 
 # ----------------------------------------------------------------------------
 

@@ -90,6 +90,20 @@ reason = """The 16 mA output pad states a largest load of 2.1 pF (slow) to 6.5 p
 slew tables reach 15 pF, so the board load is timed within them."""
 
 # ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+stage  = "layout"
+reason = """Scan is inserted in layout, after synthesis: every flop becomes \
+a scan flop after the floorplan, and eight chains run from dbus_d[7:0] to \
+cand_d[7:0] through a mux ahead of each cand_d pad, selected by test_mode. \
+With scan_en at 0 the scan flops load their functional data, and with \
+test_mode at 0 the muxes pass the candidate registers, as in operation. The \
+scan inputs and outputs are existing functional pins."""
+
+# ----------------------------------------------------------------------------
 # Clock-domain crossings and asynchronous inputs
 # ----------------------------------------------------------------------------
 

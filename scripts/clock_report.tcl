@@ -1,0 +1,220 @@
+# ----------------------------------------------------------------------------
+# clock_report.tcl : insertion delay and skew of each clock domain
+# ----------------------------------------------------------------------------
+
+# Inputs from the environment
+#   CLOCK_DB      database of the tree or a later stage
+#   CLOCK_SDC     constraints of the mode
+#   CLOCK_CORNER  slow or fast
+#   CLOCK_SPEF    extracted parasitics (optional; placement estimate without)
+#   CLOCK_REPORT  table written here
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set corner   $::env(CLOCK_CORNER)
+
+# One corner a session, as sign-off times it
+switch $corner {
+  slow {
+    set cell_libs [list sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C]
+    set sram_view slow_1p08V_125C
+  }
+  fast {
+    set cell_libs [list sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C]
+    set sram_view fast_1p32V_m55C
+  }
+  default {
+    utl::error FLW 51 "Unknown corner $corner."
+  }
+}
+foreach lib $cell_libs {
+  read_liberty $platform/lib/$lib.lib
+}
+foreach macro {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist
+               RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
+  read_liberty $sram_lib/${macro}_$sram_view.lib
+}
+
+read_db $::env(CLOCK_DB)
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
+source $platform/setRC.tcl
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  read_spef $::env(CLOCK_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Arrivals
+# ----------------------------------------------------------------------------
+
+proc arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc spread {values} {
+  if {[llength $values] == 0} {
+    return [list 0 - - - -]
+  }
+  set sorted [lsort -real $values]
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  set low  [lindex $sorted 0]
+  set high [lindex $sorted end]
+  return [list [llength $values] $low [expr {$sum / [llength $values]}] $high [expr {$high - $low}]]
+}
+
+proc clock_pins_of {cells clock} {
+  set pins {}
+  foreach pin [get_pins -quiet -of_objects $cells -filter "is_clock==1"] {
+    set clocks [lmap item [get_property $pin clocks] {get_name $item}]
+    if {[lsearch $clocks $clock] >= 0} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+set lines {}
+lappend lines [format "%-10s %-26s %6s %8s %8s %8s %8s" \
+  Clock Sinks Count "Min ns" "Mean ns" "Max ns" "Skew ns"]
+
+set mean_of [dict create]
+foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
+  set pins [clock_pins_of [all_registers -clock $clock -cells -edge_triggered] $clock]
+  if {[llength $pins] == 0} {
+    continue
+  }
+  set flops {}
+  set macros {}
+  foreach pin $pins {
+    set cell [get_cells -of_objects $pin]
+    if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} {
+      lappend macros [arrival $pin]
+    } else {
+      lappend flops [arrival $pin]
+    }
+  }
+  foreach {label values} [list registers $flops SRAMs $macros] {
+    if {[llength $values] == 0} {
+      continue
+    }
+    set row [spread $values]
+    if {$label eq "registers"} {
+      dict set mean_of $clock [lindex $row 2]
+    }
+    lappend lines [format "%-10s %-26s %6d %8.3f %8.3f %8.3f %8.3f" $clock $label {*}$row]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Registers right behind the inputs and ahead of the outputs of each
+# interface, against the mean of their clock. The search follows the pad's
+# net through a few gates (buffers, and the scan muxes at the outputs).
+set block [ord::get_db_block]
+
+proc port_registers {block pad direction} {
+  set pin [expr {$direction eq "input" ? "p2c" : "c2p"}]
+  set pad_inst [$block findInst $pad]
+  set nets [list [[$pad_inst findITerm $pin] getNet]]
+  set found {}
+  for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$inst eq $pad_inst} {
+          continue
+        }
+        set toward [expr {$direction eq "input" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+        if {!$toward} {
+          continue
+        }
+        if {[[$inst getMaster] isSequential]} {
+          lappend found [$inst getName]
+          continue
+        }
+        foreach onward [$inst getITerms] {
+          set further [expr {$direction eq "input" ? [$onward isOutputSignal] : [$onward isInputSignal]}]
+          if {$further} {
+            lappend next [$onward getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [lsort -unique $found]
+}
+
+set interfaces {
+  dbus_clk  input   dbus_
+  tbus_clk  input   tbus_
+  clk_rd    output  cand_d
+  clk_rd    output  ro_
+}
+foreach {clock direction prefix} $interfaces {
+  set cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match u_pad_$prefix* $name] && [string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+      foreach register [port_registers $block $name $direction] {
+        lappend cells [get_cells $register]
+      }
+    }
+  }
+  set values {}
+  foreach pin [clock_pins_of $cells $clock] {
+    lappend values [arrival $pin]
+  }
+  set row [spread $values]
+  lappend lines [format "%-10s %-26s %6d %8s %8s %8s %8s" $clock "port registers $prefix*" \
+    [lindex $row 0] {*}[lmap value [lrange $row 1 end] {
+      expr {$value eq "-" ? "-" : [format %.3f $value]}
+    }]]
+  if {[llength $values] > 0 && [dict exists $mean_of $clock]} {
+    set apart [expr {max(abs([lindex $row 1] - [dict get $mean_of $clock]), \
+      abs([lindex $row 3] - [dict get $mean_of $clock]))}]
+    lappend lines [format "%-10s %-26s %6s %8s %8s %8.3f" "" "  farthest from clock mean" "" "" "" $apart]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Forwarded clock
+# ----------------------------------------------------------------------------
+
+# clk_out at the pad input, against the registers that it times
+set pad_input [get_pins u_pad_clk_out/c2p]
+set forward [arrival $pad_input]
+set candidates {}
+set cells {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  foreach register [port_registers $block u_pad_cand_d_$bit output] {
+    lappend cells [get_cells $register]
+  }
+}
+foreach pin [clock_pins_of $cells clk_rd] {
+  lappend candidates [arrival $pin]
+}
+set row [spread $candidates]
+lappend lines [format "%-10s %-26s %6s %8s %8.3f" clk_out "at the clk_out pad input" 1 "" $forward]
+if {[lindex $row 0] > 0} {
+  lappend lines [format "%-10s %-26s %6s %8s %8.3f" "" "  pad less candidate mean" "" "" \
+    [expr {$forward - [lindex $row 2]}]]
+}
+
+set text [join $lines "\n"]
+puts "Clock arrivals at the $corner corner, latest rising edge\n$text"
+if {[info exists ::env(CLOCK_REPORT)]} {
+  set file [open $::env(CLOCK_REPORT) w]
+  puts $file "Clock arrivals at the $corner corner ($::env(CLOCK_DB))\n$text"
+  close $file
+}
