@@ -563,6 +563,54 @@ check [expr {[llength $enable_nets] > 1 && $widest <= 8}] \
   "scan_en has a buffer tree ([llength $enable_nets] nets, at most $widest loads a net)"
 
 # ----------------------------------------------------------------------------
+# Macros and supplies
+# ----------------------------------------------------------------------------
+
+# Each SRAM lies inside the core, on the manufacturing grid, clear of the others
+set grid_dbu [expr {round(0.005 * $dbu)}]
+set illegal {}
+set sram_boxes {}
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set inside [expr {[um [$box xMin]] >= $core_xl && [um [$box yMin]] >= $core_yl
+                    && [um [$box xMax]] <= $core_xh && [um [$box yMax]] <= $core_yh}]
+  set on_grid [expr {[$box xMin] % $grid_dbu == 0 && [$box yMin] % $grid_dbu == 0}]
+  if {!$inside || !$on_grid} {
+    lappend illegal [plain_name $inst]
+  }
+  foreach other $sram_boxes {
+    lassign $other name xl yl xh yh
+    if {[$box xMin] < $xh && [$box xMax] > $xl && [$box yMin] < $yh && [$box yMax] > $yl} {
+      lappend illegal "[plain_name $inst] over $name"
+    }
+  }
+  lappend sram_boxes [list [plain_name $inst] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+check [expr {[llength $illegal] == 0}] \
+  "every SRAM inside the core, on grid, clear of the others[expr {[llength $illegal] ? " (not: $illegal)" : ""}]"
+
+# Every supply pin of every cell and macro is on a supply net
+set unconnected {}
+set supply_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    incr supply_pins
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+      lappend unconnected "[plain_name $inst]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+check [expr {$supply_pins > 0 && [llength $unconnected] == 0}] \
+  "every supply pin is on a supply net ($supply_pins pins[expr {[llength $unconnected] ? ", not: [lrange $unconnected 0 5]" : ""}])"
+
+# ----------------------------------------------------------------------------
 
 if {$failures > 0} {
   puts "check_floorplan: $failures failed"
