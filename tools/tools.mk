@@ -23,3 +23,6 @@ PNR_RUN         = $(LAYPNR) -exit
 
 # Equivalence
 include $(TOOLS_DIR)/eqcheck.mk
+
+# Four-state simulation after reset
+include $(TOOLS_DIR)/xcheck.mk
