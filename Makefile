@@ -59,7 +59,7 @@ pinout:
 ci-function:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci
 
-ci: ci-function place check-floorplan scan-flush early eqcheck
+ci: ci-function xcheck place check-floorplan scan-flush xcheck-netlist early eqcheck
 
 clean:
 	rm -rf $(BUILD)/*
