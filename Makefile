@@ -57,7 +57,7 @@ pinout:
 # ----------------------------------------------------------------------------
 
 ci-function:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
 
 ci: ci-function xcheck place check-floorplan scan-flush xcheck-netlist early eqcheck
 
