@@ -17,6 +17,7 @@ help:
 	@echo "make bench           sign-off function checks on the RTL"
 	@echo "make synth | place   synthesis, flow through global placement"
 	@echo "make early           sign-off constraint checks on the placed design"
+	@echo "make die-size        die side by the ring and by 56% utilization"
 	@echo "make signoff         full rebuild to GDS and sign-off (outside CI)"
 
 # ----------------------------------------------------------------------------
@@ -38,6 +39,21 @@ mutants:
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CFG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+# ----------------------------------------------------------------------------
+# Die size
+# ----------------------------------------------------------------------------
+
+# The die is the larger of the 84-pad ring and the core that holds the scan
+# netlist's cells and the SRAMs at 56% utilization.
+DIE_LEFS      = $(PLATFORM_DIR_IHP)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR_IHP)/lef/sg13g2_io.lef \
+                $(PLATFORM_DIR_IHP)/lef/bondpad_70x70.lef \
+                $(foreach m,$(SRAM_MACROS),$(SRAM_DIR_IHP)/lef/$(m).lef)
+
+.PHONY: die-size
+
+die-size: $(SCAN_NETLIST)
+	$(PYTHON) scripts/die_size.py $(SCAN_NETLIST) $(DIE_LEFS)
 
 # ----------------------------------------------------------------------------
 # Pinout

@@ -19,6 +19,8 @@ PAD_FILLERS = 2.0
 BOND_PAD = 70.0
 SEAL_RING_OFFSET = 70.0
 CORE_RING_SPACE = 17.5
+# Cells of the pad ring, which a netlist written from the layout also holds
+PAD_RING_CELLS = ("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad_")
 
 
 def read_sizes(lef_files):
@@ -67,7 +69,7 @@ def main():
         area = sizes[master][0] * sizes[master][1] * count
         if master.startswith("RM_IHPSG13_"):
             sram_area += area
-        elif not master.startswith("sg13g2_IOPad"):
+        elif not master.startswith(PAD_RING_CELLS):
             cell_area += area
     if unknown:
         print("error: no LEF size for " + ", ".join(sorted(unknown)), file=sys.stderr)
