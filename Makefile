@@ -19,6 +19,8 @@ help:
 	@echo "make early           sign-off constraint checks on the placed design"
 	@echo "make die-size        die side by the ring and by 56% utilization"
 	@echo "make signoff         full rebuild to GDS and sign-off (outside CI)"
+	@echo "make bus-plan        bus plan table of the routed layout"
+	@echo "make views           hand-off views of the routed layout"
 
 # ----------------------------------------------------------------------------
 # Function
@@ -67,6 +69,67 @@ PINOUT_DEF   ?= $(PLACED_DEF)
 
 pinout:
 	$(PYTHON) scripts/pinout.py --def $(PINOUT_DEF) --out doc/pinout.rst
+
+# ----------------------------------------------------------------------------
+# Bus plan
+# ----------------------------------------------------------------------------
+
+FINAL_ODB    = $(ORFS_RESULTS)/6_final.odb
+FINAL_SPEF   = $(ORFS_RESULTS)/6_final.spef
+BUS_DIR      = $(BUILD)/bus_plan
+
+.PHONY: bus-plan
+
+# Timed at the slow corner in the functional mode, with the flow's extraction
+bus-plan: $(FINAL_ODB) $(FINAL_SPEF)
+	mkdir -p $(BUS_DIR)
+	BUS_DB=$(FINAL_ODB) BUS_SPEF=$(FINAL_SPEF) BUS_SDC=constraints/cm_chip_func.sdc \
+	  BUS_COMMAND="make bus-plan" BUS_PLAN=doc/bus_plan.rst \
+	  $(PINNED) $(PNR_RUN) scripts/bus_plan.tcl > $(BUS_DIR)/bus_plan.log 2>&1 \
+	  || { tail -5 $(BUS_DIR)/bus_plan.log; exit 1; }
+	sed -n '/^Bus plan written/,$$p' $(BUS_DIR)/bus_plan.log
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEWS_DIR    = $(BUILD)/views
+VIEW_LOGS    = $(VIEWS_DIR)/logs
+VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES   = func shift
+VIEW_FILES   = cm_chip.lef cm_chip.v cm_chip.spef \
+               $(foreach mode,$(VIEW_MODES),cm_chip_$(mode).sdc) \
+               $(foreach corner,$(VIEW_CORNERS),cm_chip_$(corner).lib)
+
+.PHONY: views
+
+# Each timing model is written in a session of its own corner, from the
+# functional constraints without their board drivers, because the model
+# would count the driving cell into every arc.
+views: $(FINAL_ODB)
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEW_LOGS)
+	VIEW_DB=$(FINAL_ODB) VIEW_DIR=$(VIEWS_DIR) \
+	  $(PINNED) $(PNR_RUN) scripts/views_layout.tcl > $(VIEW_LOGS)/layout.log 2>&1 \
+	  || { tail -5 $(VIEW_LOGS)/layout.log; exit 1; }
+	for mode in $(VIEW_MODES); do \
+	  VIEW_DB=$(FINAL_ODB) VIEW_MODE_SDC=constraints/cm_chip_$$mode.sdc \
+	  VIEW_SDC=$(VIEWS_DIR)/cm_chip_$$mode.sdc \
+	  $(PINNED) $(PNR_RUN) scripts/views_constraints.tcl > $(VIEW_LOGS)/$$mode.log 2>&1 \
+	    || { tail -5 $(VIEW_LOGS)/$$mode.log; exit 1; }; \
+	done
+	grep -v '^set_driving_cell' constraints/cm_chip_func.sdc > $(VIEW_LOGS)/cm_chip_func_model.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_DB=$(FINAL_ODB) VIEW_SPEF=$(VIEWS_DIR)/cm_chip.spef \
+	  VIEW_SDC=$(VIEW_LOGS)/cm_chip_func_model.sdc VIEW_CORNER=$$corner \
+	  VIEW_LIB=$(VIEWS_DIR)/cm_chip_$$corner.lib \
+	  $(PINNED) $(PNR_RUN) scripts/views_timing.tcl > $(VIEW_LOGS)/$$corner.log 2>&1 \
+	    || { tail -5 $(VIEW_LOGS)/$$corner.log; exit 1; }; \
+	done
+	for file in $(VIEW_FILES); do \
+	  test -s $(VIEWS_DIR)/$$file || { echo "views: $$file was not written"; exit 1; }; \
+	done
+	ls -l $(VIEWS_DIR)
 
 # ----------------------------------------------------------------------------
 # CI

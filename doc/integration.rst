@@ -269,29 +269,46 @@ chains.
 10. Hand-off views
 ==================
 
-``make signoff`` builds the chip from synthesis to the final layout and runs the sign-off
-checks on it. The views that the flow leaves under ``build/`` are listed below. ``FLOW``
-stands for ``build/flow/results/ihp-sg13g2/cm_chip/base``.
+The chip is handed over as the views below, all taken from the final routed database.
+``make signoff`` builds that database with the GDS and DEF and runs the sign-off checks,
+and ``make views`` then writes the abstract, the timing models, the netlist, the
+parasitics and the constraints into ``build/views``. ``make bus-plan`` writes
+"Bushbuck-CM bus plan" from the same database.
 
 .. table:: Hand-off views
 
-   ============  ===========================================  ==============================================
-   View          Path                                         Contents
-   ============  ===========================================  ==============================================
-   GDS           ``build/flow/final/cm_chip.gds``             full chip with pads, bond pads, SRAMs, seal
-                                                              ring and fill
-   DEF           ``build/flow/final/cm_chip.def``             routed layout, the source of the pinout
-   Netlist       ``FLOW/6_final.v``                           gate netlist of the routed layout, without
-                                                              physical-only cells
-   SPEF          ``FLOW/6_final.spef``                        parasitics extracted from the routed layout
-   SDC           ``constraints/cm_chip_func.sdc``,            mode constraints of the sign-off, kept in the
-                 ``constraints/cm_chip_shift.sdc``            checkout and not copied under ``build/``
-   LEF           none                                         not built yet
-   Liberty       none                                         not built yet
-   ============  ===========================================  ==============================================
+   =======  ===============================================  ==============================================
+   View     Path                                             Contents
+   =======  ===============================================  ==============================================
+   GDS      ``build/flow/final/cm_chip.gds``                 full chip with pads, bond pads, SRAMs, seal
+                                                             ring and fill
+   DEF      ``build/flow/final/cm_chip.def``                 routed layout, the source of the pinout
+   LEF      ``build/views/cm_chip.lef``                      abstract of the 2,322 um die, each port on its
+                                                             bond pad in TopMetal2, every layer blocked
+   Liberty  ``build/views/cm_chip_slow_1p08V_125C.lib``      timing model at 1.08 V and 125 C
+   Liberty  ``build/views/cm_chip_typ_1p20V_25C.lib``        timing model at 1.2 V and 25 C
+   Liberty  ``build/views/cm_chip_fast_1p32V_m40C.lib``      timing model at 1.32 V and -40 C
+   Netlist  ``build/views/cm_chip.v``                        gate netlist without fill, decap and antenna
+                                                             cells, pad spacers and bond pads
+   SPEF     ``build/views/cm_chip.spef``                     parasitics extracted from the final database
+   SDC      ``build/views/cm_chip_func.sdc``                 functional mode, on the final netlist
+   SDC      ``build/views/cm_chip_shift.sdc``                scan shift mode, on the final netlist
+   =======  ===============================================  ==============================================
 
-The flow also writes ``FLOW/6_final.sdc``. It holds the layout constraints with both test
-inputs free, which serve repair and are not a hand-off view. No target of the Makefile or
-of the flow yet writes an abstract LEF or a Liberty timing model of the chip. The pinout is
-written into "Bushbuck-CM pinout" from the final DEF by ``make pinout
+Each timing model covers the functional mode and is written in a session that loads only
+its own corner, because a second corner in the same session would mix into the latency
+of the generated clocks. The constraints that it is written from leave out the board
+drivers (``set_driving_cell``), since the model would otherwise add the driver's delay
+to every arc. The outputs are timed from ``clk_core``, and ``clk_out`` is a clock output
+without an arc of its own. The models leave out the exceptions between clocks, which
+only time paths inside the chip. One extraction serves all three corners, and the fast
+model takes the SRAMs' -55 C view, as the sign-off does.
+
+The SDC files are written by the timer from ``constraints/cm_chip_func.sdc`` and
+``constraints/cm_chip_shift.sdc`` with the clock tree built, so they state propagated
+clocks and name the flat netlist's pins. They carry no comments, and the reason for each
+exception stands in the source files. The netlist is the same as the flow's
+``6_final.v``. The flow's ``6_final.sdc`` holds the layout constraints with both test
+inputs free, which serve repair and are not a hand-off view. The pinout is written into
+"Bushbuck-CM pinout" from the final DEF by ``make pinout
 PINOUT_DEF=build/flow/final/cm_chip.def``.
