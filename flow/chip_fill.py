@@ -95,10 +95,13 @@ def tile(region, cell, pitch_x, pitch_y):
 
 # Its shapes go into the top cell, so that the GDS holds no cell that the
 # database lacks.
+seal_cells = set()
 for instance in list(top.each_inst()):
     if instance.cell.name.startswith("sealring"):
+        seal_cells.add(instance.cell_index)
         instance.flatten()
-layout.cleanup()
+for index in seal_cells:
+    layout.prune_cell(index, -1)
 
 seal = region_of(EDGE_SEAL, deep=False)
 if seal.is_empty():
@@ -183,11 +186,23 @@ log("Activ and GatPoly filled")
 # Output
 # ----------------------------------------------------------------------------
 
-# Fill goes into the top cell as plain shapes.
-for instance in list(top.each_inst()):
-    if instance.cell.name.endswith(("_FILL", "_FILL_L", "_FILL_S")):
-        instance.flatten()
-layout.cleanup()
+# Fill goes into the top cell as plain shapes, and the fill cells are
+# deleted with their instances.
+fill_names = [cell.name for cell in layout.each_cell()
+              if cell.name.endswith(("_FILL", "_FILL_L", "_FILL_S"))]
+for name in fill_names:
+    cell = layout.cell(name)
+    for index in layout.layer_indexes():
+        if cell.shapes(index).is_empty():
+            continue
+        shapes = top.begin_shapes_rec(index)
+        shapes.unselect_all_cells()
+        shapes.select_cells(cell.name)
+        top.shapes(index).insert(pya.Region(shapes))
+    layout.delete_cell(cell.cell_index())
+if len(layout.top_cells()) != 1:
+    raise SystemExit(f"chip_fill: {len(layout.top_cells())} top cells in the output")
+log("fill moved into the top cell")
 
 options = pya.SaveLayoutOptions()
 options.write_context_info = False

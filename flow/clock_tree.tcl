@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# clock_tree.tcl : forwarded clock, constraints and repair after the tree
+# clock_tree.tcl : divider tap, forwarded clock and repair after the tree
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -61,6 +61,18 @@ proc net_driver {net} {
   return ""
 }
 
+proc clock_names {pin} {
+  return [lmap item [get_property $pin clocks] {get_name $item}]
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / max(1, [llength $pins])}]
+}
+
 # ----------------------------------------------------------------------------
 # Constraints over the built tree
 # ----------------------------------------------------------------------------
@@ -80,18 +92,6 @@ estimate_parasitics -placement
 # is moved up the core tree, to the branch that brings the mean readout
 # arrival nearest the mean core arrival, which saves hold cells on the wide
 # crossings from the trigger path into the latency buffer.
-proc clock_names {pin} {
-  return [lmap item [get_property $pin clocks] {get_name $item}]
-}
-
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / max(1, [llength $pins])}]
-}
-
 set core_pins {}
 set readout_pins {}
 foreach pin [get_pins -of_objects [all_registers -cells -edge_triggered] -filter "is_clock==1"] {
@@ -150,6 +150,25 @@ disconnect_pin [$current getName] $divider_clock
 connect_pin [$best_net getName] $divider_clock
 estimate_parasitics -placement
 puts [format "Divider tap: %s kept, readout %+.3f ns from core" [$best_net getName] $best_gap]
+
+# The divider's output is a clock net, which repair leaves alone, and the
+# early tap takes hold margin from registers that it feeds (the scan hop).
+# Those loads move behind a delay cell of their own, where repair can reach
+# them. The toggle feedback stays, as it returns to the divider itself.
+set divider_net [[[find_cell $block u_core/u_clkrst/u_mux_rd/u_cell] findITerm A0] getNet]
+set data_loads {}
+foreach iterm [$divider_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && $inst ne $divider && [[$inst getMaster] isSequential]} {
+    lappend data_loads [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+  }
+}
+if {[llength $data_loads] > 0} {
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $data_loads \
+    -buffer_name divider_hold -net_name divider_data
+  estimate_parasitics -placement
+  puts "Divider tap: [llength $data_loads] register loads moved behind a delay cell"
+}
 
 # ----------------------------------------------------------------------------
 # Forwarded clock
@@ -219,16 +238,18 @@ foreach mterm [[$leaf_buffer getMaster] getMTerms] {
   }
 }
 
-make_instance clk_out_leaf $master
-make_net clk_out_leaf
+# Instance and net need names of their own, since Verilog keeps both in one
+# name space.
+make_instance clkbuf_clk_out $master
+make_net clknet_clk_out
 disconnect_pin [$root_net getName] u_pad_clk_out/c2p
-connect_pin clk_out_leaf u_pad_clk_out/c2p
-connect_pin clk_out_leaf clk_out_leaf/$output_pin
-connect_pin [$branch_net getName] clk_out_leaf/$input_pin
-[$block findNet clk_out_leaf] setSigType CLOCK
+connect_pin clknet_clk_out u_pad_clk_out/c2p
+connect_pin clknet_clk_out clkbuf_clk_out/$output_pin
+connect_pin [$branch_net getName] clkbuf_clk_out/$input_pin
+[$block findNet clknet_clk_out] setSigType CLOCK
 
 # Beside the leaf buffer; detailed placement finds it a legal site.
-set forward_buffer [$block findInst clk_out_leaf]
+set forward_buffer [$block findInst clkbuf_clk_out]
 set location [$leaf_buffer getLocation]
 $forward_buffer setLocation [lindex $location 0] [lindex $location 1]
 $forward_buffer setPlacementStatus PLACED
@@ -243,7 +264,7 @@ set pad_input [get_pins u_pad_clk_out/c2p]
 set best_master $master
 set best_gap ""
 foreach size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
-  replace_cell clk_out_leaf $size
+  replace_cell clkbuf_clk_out $size
   estimate_parasitics -placement
   set gap [expr {[get_property $pad_input arrival_max_rise] - [mean_arrival $candidate_pins]}]
   puts [format "Forwarded clock: %s, pad %+.3f ns from the candidate registers" $size $gap]
@@ -252,9 +273,9 @@ foreach size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
     set best_gap $gap
   }
 }
-replace_cell clk_out_leaf $best_master
+replace_cell clkbuf_clk_out $best_master
 estimate_parasitics -placement
-puts [format "Forwarded clock: clk_out_leaf (%s) on %s beside %s, pad %+.3f ns from the candidate registers" \
+puts [format "Forwarded clock: clkbuf_clk_out (%s) on %s beside %s, pad %+.3f ns from the candidate registers" \
   $best_master [$branch_net getName] [$leaf_buffer getName] $best_gap]
 
 # ----------------------------------------------------------------------------

@@ -137,3 +137,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # Plain fill only: the decap cells break Metal1 spacing (M1.b).
 export FILL_CELLS              =  sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ----------------------------------------------------------------------------
+# Final database
+# ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL    =  $(CHIP_FLOW_DIR)/port_layers.tcl

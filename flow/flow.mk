@@ -224,11 +224,11 @@ $(FINAL_GDS): $(FLOW_GDS) $(CHIP_DIR)/flow/chip_fill.py
 
 final-picture: $(FINAL_IMAGE)
 
-$(FINAL_IMAGE): $(FINAL_DEF)
+$(FINAL_IMAGE): $(FINAL_DEF) $(CHIP_DIR)/flow/save_route_image.tcl
 	LEF_FILES="$(LAYOUT_LEFS)" \
-	  PLACED_DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen \
-	  $(PINNED) openroad -no_init -exit $(CHIP_DIR)/flow/save_image.tcl > $(FINAL_DIR)/picture.log 2>&1
-	test -s $@
+	  ROUTED_DEF=$< IMAGE=$@ IMAGE_RESOLUTION=3.0 QT_QPA_PLATFORM=offscreen \
+	  $(PINNED) openroad -no_init -exit $(CHIP_DIR)/flow/save_route_image.tcl > $(FINAL_DIR)/picture.log 2>&1
+	magick $@ -resize 720x720 -colors 48 $@
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -241,10 +241,14 @@ SIGNOFF_OUT     = $(CHIP_DIR)/build/signoff/cm_chip
 # From a clean checkout: synthesis to GDS, the sign-off command, then the
 # project's own checks and reports on the same layout. A failure of any of
 # them fails the target, after all have run.
+SIGNOFF_SCRIPTS = check-floorplan scan-flush xcheck-netlist bus-plan
+
 signoff: $(FINAL_GDS) $(FINAL_DEF)
 	status=0; \
 	cd $(CHIP_DIR) && $(PINNED) signoff run signoff/cm_chip.toml --out $(SIGNOFF_OUT) \
 	  -j $(NUM_CORES) || status=1; \
-	$(MAKE) --no-print-directory -C $(CHIP_DIR) check-floorplan || status=1; \
+	for target in $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) --no-print-directory -C $(CHIP_DIR) $$target || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
 	$(MAKE) --no-print-directory -C $(CHIP_DIR) clock-report CLOCK_STAGE=final || status=1; \
 	exit $$status

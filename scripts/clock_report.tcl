@@ -115,42 +115,54 @@ foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
 
 # Registers right behind the inputs and ahead of the outputs of each
 # interface, against the mean of their clock. The search follows the pad's
-# net through a few gates (buffers, and the scan muxes at the outputs).
+# net through buffers and one gate.
 set block [ord::get_db_block]
 
 proc port_registers {block pad direction} {
   set pin [expr {$direction eq "input" ? "p2c" : "c2p"}]
   set pad_inst [$block findInst $pad]
-  set nets [list [[$pad_inst findITerm $pin] getNet]]
+  set pending [list [list [[$pad_inst findITerm $pin] getNet] 0]]
   set found {}
-  for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
-    set next {}
-    foreach net $nets {
-      if {$net eq "NULL"} {
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net gates
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {$inst eq $pad_inst} {
         continue
       }
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {$inst eq $pad_inst} {
-          continue
+      set toward [expr {$direction eq "input" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+      if {!$toward} {
+        continue
+      }
+      if {[[$inst getMaster] isSequential]} {
+        lappend found [$inst getName]
+        continue
+      }
+      # Buffers, inverters and hold delays are passed freely, and one gate
+      # with more inputs (a scan or load-enable mux).
+      set inputs 0
+      foreach other [$inst getITerms] {
+        if {[$other isInputSignal]} {
+          incr inputs
         }
-        set toward [expr {$direction eq "input" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
-        if {!$toward} {
-          continue
-        }
-        if {[[$inst getMaster] isSequential]} {
-          lappend found [$inst getName]
-          continue
-        }
-        foreach onward [$inst getITerms] {
-          set further [expr {$direction eq "input" ? [$onward isOutputSignal] : [$onward isInputSignal]}]
-          if {$further} {
-            lappend next [$onward getNet]
-          }
+      }
+      set cost [expr {$gates + ($inputs > 1 ? 1 : 0)}]
+      if {$cost > 1} {
+        continue
+      }
+      foreach onward [$inst getITerms] {
+        set further [expr {$direction eq "input" ? [$onward isOutputSignal] : [$onward isInputSignal]}]
+        if {$further} {
+          lappend pending [list [$onward getNet] $cost]
         }
       }
     }
-    set nets $next
   }
   return [lsort -unique $found]
 }
