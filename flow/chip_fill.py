@@ -5,6 +5,7 @@
 # klayout -n sg13g2 -zz -r chip_fill.py -rd input=IN.gds -rd output=OUT.gds
 # The input is the flow's GDS with the kit's seal ring placed in it.
 
+import fnmatch
 import time
 
 import pya
@@ -120,13 +121,15 @@ srams = pya.Region()
 for instance in top.each_inst():
     name = instance.cell.name
     cells.insert(instance.bbox())
-    if any(pya.GlobPattern(pattern).match(name) for pattern in PAD_CELLS):
+    if any(fnmatch.fnmatchcase(name, pattern) for pattern in PAD_CELLS):
         pads.insert(instance.bbox())
-    if any(pya.GlobPattern(pattern).match(name) for pattern in SRAM_CELLS):
+    if any(fnmatch.fnmatchcase(name, pattern) for pattern in SRAM_CELLS):
         srams.insert(instance.bbox())
 cells.merge()
 pads.merge()
 srams.merge()
+if pads.is_empty() or srams.is_empty():
+    raise SystemExit("chip_fill: no pad or SRAM cell found for the keep-outs")
 transistors = region_of(TRANS)
 no_metal = region_of(NO_METAL)
 

@@ -43,9 +43,8 @@ puts "Clock tree roots: $root_nets"
 # Tree settings
 # ----------------------------------------------------------------------------
 
-# The kit's fanout limit of 8 binds the leaves, and a buffer every 40 rows
-# keeps the slew of the long branches. The list replaces the flow's own
-# arguments, so every setting is repeated here.
+# The list replaces the flow's own arguments, so the fanout limit of the
+# leaves and the buffer distance are repeated here from the settings.
 set ::env(CTS_ARGS) [list \
   -clk_nets $root_nets \
   -sink_clustering_enable \

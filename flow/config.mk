@@ -132,8 +132,8 @@ export CHIP_SDC                =  $(SDC_FILE)
 # ----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL    =  $(CHIP_FLOW_DIR)/route_layers.tcl
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_GRT =  5
+export MAX_REPAIR_ANTENNAS_ITER_DRT =  3
 
 # Plain fill only: the decap cells break Metal1 spacing (M1.b).
 export FILL_CELLS              =  sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

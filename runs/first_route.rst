@@ -2,9 +2,9 @@
 .. first_route.rst : first routed chip and its sign-off
 .. ---------------------------------------------------------------------------
 
-=============================
+==============================
 First routed chip and sign-off
-=============================
+==============================
 
 The first routed runs took the placed chip through the designed clock tree
 (``clock_tree.rst``), global and detailed routing on Metal2 to Metal5,
@@ -86,7 +86,46 @@ Metal2 to Metal5.
 The whole sign-off ran once on F1 (``signoff run signoff/cm_chip.toml``). Its
 results are listed below by check.
 
-SIGNOFF_TABLE
+The checks that had finished when this record was written are listed below.
+``lvs`` was still running; its verdict stands in
+``build/signoff/full/report.json``.
+
+===========  ========  ===================================================================
+Check        Result    Figure or failing item
+===========  ========  ===================================================================
+placement    pass      3 of 3
+grid         pass      11 of 11
+antenna      pass      no violation
+routing      fail      72 signal ports on TopMetal2 (``top_layer``); no router marker
+parasitics   pass      3 of 3
+electrical   pass      19 of 19
+slack        fail      hold -0.021 ns at the fast corner in both modes, one endpoint;
+                      worst setup +0.262 ns (func, slow)
+corners      pass      12 of 12
+clocks       pass      19 of 19
+constrained  pass      19 of 19
+sdc          pass      25 of 25
+exceptions   pass      3 of 3
+crossings    fail      only the stale pending row (nothing fails under it)
+equiv        pass      6 of 6
+rtl          pass      6 of 6
+structure    pass      6 of 6
+gatesim      pass      22 of 22
+power        pass      5 of 5
+ir           pass      0.90% on VDD (limit 3%)
+macros       error     ``bondpad_70x70`` has no Liberty and no model under its [[macro]]
+mutants      pass      2 of 2
+drc          fail      869,175 fill spacing markers (``M1Fil.c`` to ``TM2Fil.c``);
+                      GatPoly 14.28% of the die (15% min); Metal1 to Metal5 down to
+                      23.6% in 800 um windows (25% min); extra rules clean
+===========  ========  ===================================================================
+
+The fill markers come from a fault of the fill script: its pad and SRAM
+keep-outs were matched with a pattern call that returns an empty, false list
+on a match, so they stayed empty and fill met the metal inside the pads and
+SRAMs. The keep-outs are now matched by name and the script stops when either
+is empty; the GDS was not yet streamed again. The density misses need fill at
+a closer pitch than the kit's default spaces.
 
 5. Fixes after F1
 =================
@@ -109,7 +148,20 @@ routing check counts as signal wiring above Metal5. A hook before the final
 report moves each signal port to Metal5 of the same bond pad, whose metal
 stack reaches from Metal2 to TopMetal2. Supply ports stay on TopMetal2.
 
-RERUN_TABLE
+Both fixes were rebuilt from the same placed database in a scratch folder,
+and the timing, routing and antenna checks were run on that layout. The
+figures before and after are compared below.
+
+===========================  ==================  ==================
+Figure                       F1                  F1 with fixes
+===========================  ==================  ==================
+Hold slack (fast)            -0.021 ns           +0.033 ns
+Setup slack (slow)           +0.262 ns           +0.323 ns
+Signal ports above Metal5    72                  0
+Router markers               0                   0
+Global-route overflow        1 edge              2 edges
+Clocks, electrical, antenna  pass                pass
+===========================  ==================  ==================
 
 6. Not checked
 ==============

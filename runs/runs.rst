@@ -7,8 +7,8 @@ Runs
 ====
 
 Each layout run that decided something is listed below, with its record.
-Slack is the flow's own, with both corners loaded, unless the row names
-sign-off. Hold is at the fast corner. Overflow counts global-route gcell edges
+Slack is the flow's own, with both corners loaded, unless the stage names
+sign-off, whose slack is the worst of every mode and corner. Hold is at the fast corner. Overflow counts global-route gcell edges
 over capacity, and DRC counts the detailed router's markers. Area is the
 standard-cell area without fill, or the design area with the SRAMs where
 marked.
@@ -21,13 +21,14 @@ C1     stock clock tree           clock tree       -0.016      -0.09     -3.679 
 C2     designed clock tree        clock tree       +0.094      0         +0.098      -         -      -
 G1     tracks on the cell grid    global route     -           -         -           77        -      -
 G2     platform tracks, M2 0.6    global route     -           -         -           1         -      -
-R1     routed, no scan            final (sign-off  +0.545      0         +0.065      1         0      -
-                                  timing only)
-F1     routed with scan           full sign-off    +0.47       0         -0.021      1         0      1,534,847 um2 (all)
+R1     routed, no scan            sign-off timing  +0.545      0         +0.065      1         0      -
+F1     routed with scan           full sign-off    +0.262      0         -0.021      1         0      1,534,847 um2 (all)
+F2     F1, divider hold cell,     sign-off timing  +0.323      0         +0.033      2         0      -
+       ports on Metal5            and routing
 =====  =========================  ===============  ==========  ========  ==========  ========  =====  ====================
 
 The records are:
 
 - P3: first placement (``first_placement.rst``).
 - C1, C2: clock tree (``clock_tree.rst``).
-- G1, G2, R1, F1: first route and sign-off (``first_route.rst``).
+- G1, G2, R1, F1, F2: first route and sign-off (``first_route.rst``).
