@@ -58,6 +58,18 @@ die-size: $(SCAN_NETLIST)
 	$(PYTHON) scripts/die_size.py $(SCAN_NETLIST) $(DIE_LEFS)
 
 # ----------------------------------------------------------------------------
+# Supply pads
+# ----------------------------------------------------------------------------
+
+# Each supply pad's current in the sign-off IR run against its DC limit
+PAD_EM_RUN   ?= $(BUILD)/signoff/cm_chip
+
+.PHONY: pad-em
+
+pad-em:
+	$(PYTHON) scripts/pad_em.py $(PAD_EM_RUN)
+
+# ----------------------------------------------------------------------------
 # Pinout
 # ----------------------------------------------------------------------------
 

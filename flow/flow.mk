@@ -241,7 +241,7 @@ SIGNOFF_OUT     = $(CHIP_DIR)/build/signoff/cm_chip
 # From a clean checkout: synthesis to GDS, the sign-off command, then the
 # project's own checks and reports on the same layout. A failure of any of
 # them fails the target, after all have run.
-SIGNOFF_SCRIPTS = check-floorplan scan-flush xcheck-netlist bus-plan
+SIGNOFF_SCRIPTS = check-floorplan scan-flush xcheck-netlist bus-plan pad-em
 
 signoff: $(FINAL_GDS) $(FINAL_DEF)
 	status=0; \

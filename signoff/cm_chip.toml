@@ -77,6 +77,8 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 # Bond pads of the pad ring, from the flow's platform
 [[macro]]
 name = "bondpad_70x70"
+lib   = "flow/cells/bondpad_70x70.lib"
+model = ["flow/cells/bondpad_70x70.v"]
 
 # ----------------------------------------------------------------------------
 # Output pads against the board load
