@@ -770,8 +770,10 @@ reach ``clk_core`` through different multiplexers and trees. The error-injection
 13. Figures from synthesis and layout
 =====================================
 
-The figures below come only from runs, and each is entered with the run that gave it once
-that run has been made.
+The figures below come only from runs, and each is entered with the run that gave it. Run
+F1 is the first whole sign-off run on the routed layout, recorded in the run table. The RTL
+was frozen at commit ``6006ec4``, after the first synthesis, and the die was fixed at
+2,322 um from the placed scan netlist by ``make die-size``.
 
 .. table:: Figures from runs
 
@@ -780,16 +782,16 @@ that run has been made.
    ===================================================  ====================  ========  ================================================
    Cell count and cell area                             first synthesis       4.1, 6    21,795 cells, 357,000 um2 of standard cells
    ``MATRIX_WINDOW`` chosen, 5 to 7                     first synthesis       4.1       7
-   Register count and cell area of the scan netlist     scan insertion        6, 12     not yet run
-   Die side at RTL freeze                               from the row above    6         not yet run
+   Register count and cell area of the scan netlist     scan insertion        6, 12     4,076 scan flops, 443,849 um2 placed
+   Die side at RTL freeze                               from the row above    6         2,322 um by the ring, 2,307 um by area
    Utilization and global-route overflow                first placement       10, 11    52.6%, no overflow
-   Chain lengths                                        scan stitching        12        not yet run
-   Bus plan table                                       routed database       11.4      not yet run
-   Port slack at slow and fast                          sign-off timing       7         not yet run
-   Hold slack at the SRAM pins, fast corner (estimate)  sign-off timing       8         not yet run
-   Power on the sustained workload                      sign-off power        9.1       not yet run
-   Static IR drop of each rail, supply pad currents     sign-off IR analysis  9.2, 9.3  not yet run
-   Latency and its spread, RTL and final netlist        testbench             4.3       not yet run
+   Chain lengths                                        scan stitching        12        four of 510 and four of 509 flops
+   Bus plan table                                       routed database       11.4      in "Bushbuck-CM bus plan"
+   Port slack at slow and fast                          sign-off timing       7         setup +0.262 ns (tbus_d input), run F1
+   Hold slack at the SRAM pins, fast corner (estimate)  sign-off timing       8         met in run F1 (estimate)
+   Power on the sustained workload                      sign-off power        9.1       46.6 mW, run F1
+   Static IR drop of each rail, supply pad currents     sign-off IR analysis  9.2, 9.3  0.90% and 0.62%, at most 18.1 mA a pad, F1
+   Latency and its spread, RTL and final netlist        testbench             4.3       15 and 0 cycles on both
    ===================================================  ====================  ========  ================================================
 
 The overflow is read at the matrix, at the channel mouths and on Metal5 over the SRAMs.

@@ -11,51 +11,70 @@ zero-suppressed, with BCID, L1 ID and CRC-8, on one 80 Mb/s line. An SPI slave
 holds the configuration, which is parity-checked every cycle, with the latency
 and control registers triplicated.
 
-![Placed die](runs/first_placement.png)
+![Routed die](runs/first_route.png)
 
-The picture is the placed die of the first full-size placement (pads, the six
-SRAMs in three slices, standard cells in red).
+The picture is the routed die of run F1: the pad ring, the six SRAMs in three
+slices (doublet south-west, triplet north-east, candidates and BCID
+south-east) and the standard cells.
 
 ## Targets and results
 
-Figures are from commit `3b80a1e` and later runs named in the last column.
+The figures come from commit `1a0270f` and the runs named in the last column.
+Run F1 is the first whole sign-off run on the routed layout with scan
+(`runs/first_route.rst`); it did not finish LVS before it was stopped.
 
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 160.32 MHz (6.2375 ns) | setup slack +0.88 ns at placement, ideal clocks, slow corner | `runs/first_placement.rst` |
+| Core clock, setup at slow 1.08 V 125 C with 5% OCV | 160.32 MHz, no negative slack | +0.262 ns worst (a triplet input pin path) | F1 sign-off |
+| Hold at fast 1.32 V -40 C | no negative slack | -0.021 ns in F1 (one scan hop); +0.033 ns in F2 | F1, F2 |
 | Throughput | one crossing per 4 core cycles | 4 | bench `workload` |
-| Hit capture to first candidate beat | at most 20 core cycles | 15 (RTL) | bench `workload` |
-| Latency spread within a run | 0 | 0 (RTL) | bench `workload` |
-| Cells | about 31,000, at most 62,000 | 21,795 at first synthesis | `runs/first_synthesis.rst` |
-| Matrix window | ±5 to ±7 | ±7 | `runs/first_synthesis.rst` |
-| Die | square, larger of 56% utilization and the 84-pad ring | 2,322 um, set by the ring (2,259 um by utilization) | `runs/first_placement.rst` |
-| Utilization | 56% sets the die | 52.6% at placement | `runs/first_placement.rst` |
-| Global-route overflow at placement | none | none | `runs/first_placement.rst` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `make mutants` |
-| Static IR drop | 3% per rail | not yet measured | |
-| Timing with OCV, slow and fast corners | no negative slack | not yet signed off | |
+| Hit capture to first candidate beat | at most 20 core cycles | 15 on the RTL and on the final netlist | bench, F1 gate simulation |
+| Latency spread within a run | 0 | 0 on the RTL and on the final netlist | bench, F1 gate simulation |
+| Cells | about 31,000, at most 62,000 | 21,795 at synthesis, 25,738 placed with scan | `runs/first_synthesis.rst`, `make die-size` |
+| Matrix window | +-5 to +-7 | +-7 | `runs/first_synthesis.rst` |
+| Die | square, larger of 56% utilization and the 84-pad ring | 2,322 um, set by the ring (2,307 um by utilization) | `make die-size` |
+| Static IR drop | 3% per rail | 0.90% VDD, 0.62% VSS | F1 sign-off |
+| Supply pad current | DC limit of each pad | 18.1 mA worst against 155 mA (estimated limit) | `make pad-em` on F1 |
+| Signals on Metal1 to Metal5 | no signal above Metal5 | ports on TopMetal2 in F1; on Metal5 in F2 | F1, F2 |
+| DRC with seal ring and fill | no marker | 869,175 fill markers in F1 (fill script fault) | F1 sign-off |
+| Power on the workload | none | 46.6 mW | F1 sign-off |
+| Coverage | 90% of lines and branches | 99.1% and 99.0% | `make ci` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `make ci` |
 
 ## Status
+
+The RTL is frozen at commit `6006ec4`. The die is fixed at 2,322 um, set by
+the 84-pad ring, since the scan netlist's cells and the SRAMs need a die of
+2,307 um at 56% utilization.
 
 Closed:
 
 - The specification (`doc/interface.rst`), plan (`doc/plan.rst`), design review
-  table (`doc/design_review.rst`), integration notes and pinout by pad.
+  table (`doc/design_review.rst`), integration notes, pinout by pad
+  (`doc/pinout.rst`) and bus plan (`doc/bus_plan.rst`).
 - The full RTL in `rtl/`, the reference model in `model/`, and the testbench
-  `tb/cm_tb.sv`, whose eleven runs pass on the RTL.
-- Constraints for the `func` and `shift` modes in `constraints/`, which pass the
-  sign-off command's early checks on the placed design.
-- The flow through placement on the designed floorplan, with pad ring, SRAM
-  slices and power grid, and the equivalence of the placed netlist to the RTL.
+  `tb/cm_tb.sv`, whose eleven runs pass on the RTL and on the synthesized and
+  final netlists from random starts.
+- Constraints for the `func` and `shift` modes in `constraints/`.
+- The flow from synthesis to a routed, sealed and filled GDS, with scan
+  (eight chains of 509 or 510 flops, flushed in simulation), a designed clock
+  tree, and equivalence of the placed netlist to the RTL.
 
-Open (each listed in `signoff/pending` where the sign-off command judges it):
+Open, each listed in `signoff/pending`:
 
-- Clock tree, routing, GDS with seal ring and fill, and the whole sign-off run.
-- Scan insertion and the chain flush simulation.
-- Coverage and RTL freeze.
+- DRC: the fill of run F1 met the pads' and SRAMs' metal, and its density is
+  short on GatPoly and on Metal1 to Metal5 in some windows. The keep-out is
+  fixed; the density needs a closer fill pitch.
+- The hold miss and the port layers of F1 are fixed in F2, which passed slack
+  and routing in a partial run, and the bond pad now has a timing view and a
+  model. A whole sign-off run on the fixed layout has not finished.
+- LVS of the routed layout has not completed in any run.
 - Two mutants survive: one is a race that zero-delay simulation cannot show,
   and the other removes a reset from a register that reloads its reset value
   one clock later.
+- The bus plan's slack comes from the layout tool's timer with the flow's
+  parasitics, which gave -0.376 ns on the triplet pin bus where sign-off gave
+  +0.262 ns.
 
 The design is not signed off.
 
@@ -77,6 +96,10 @@ committed.
 
 | Target | What it does |
 | --- | --- |
+| `make signoff` | everything from synthesis to GDS, the sign-off command and the project's checks (outside CI) |
+| `make pad-em` | supply pad currents of a sign-off run against their limit |
+| `make bus-plan`, `make views` | the bus plan table, and the hand-off views in `build/views/` |
+| `make scan-flush`, `make xcheck` | scan shift through every chain; four-state reset check |
 | `make bench` | sign-off function checks on the RTL |
 | `make mutants` | the sign-off mutant check |
 | `make synth` | synthesis to `build/flow/synth/cm_chip.v` |
