@@ -15,15 +15,17 @@ def   = "build/flow/final/cm_chip.def"
 gds   = "build/flow/final/cm_chip.gds"
 
 # ----------------------------------------------------------------------------
-# Cell views: the kit's cells and its pad cells
+# Cell views: the kit's cells, its pad cells and the flow's bond pad
 # ----------------------------------------------------------------------------
 
 [platform]
 lef     = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
            "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
-           "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"]
+           "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+           "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 gds     = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds",
-           "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"]
+           "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
+           "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
 netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl",
            "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
 
@@ -74,11 +76,6 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
-# Bond pads of the pad ring, from the flow's platform
-[[macro]]
-name = "bondpad_70x70"
-lib   = "flow/cells/bondpad_70x70.lib"
-model = ["flow/cells/bondpad_70x70.v"]
 
 # ----------------------------------------------------------------------------
 # Output pads against the board load
