@@ -25,6 +25,8 @@ R1     routed, no scan            sign-off timing  +0.545      0         +0.065 
 F1     routed with scan           full sign-off    +0.262      0         -0.021      1         0      1,534,847 um2 (all)
 F2     F1, divider hold cell,     sign-off timing  +0.323      0         +0.033      2         0      -
        ports on Metal5            and routing
+F3     F2 rebuilt from synthesis  full sign-off    +0.323      0         +0.033      2         0      -
+       through GDS
 =====  =========================  ===============  ==========  ========  ==========  ========  =====  ====================
 
 The records are:
@@ -32,3 +34,4 @@ The records are:
 - P3: first placement (``first_placement.rst``).
 - C1, C2: clock tree (``clock_tree.rst``).
 - G1, G2, R1, F1, F2: first route and sign-off (``first_route.rst``).
+- F3: second whole sign-off (``second_signoff.rst``).

@@ -19,27 +19,29 @@ south-east) and the standard cells.
 
 ## Targets and results
 
-The figures come from commit `1a0270f` and the runs named in the last column.
-Run F1 is the first whole sign-off run on the routed layout with scan
-(`runs/first_route.rst`); it did not finish LVS before it was stopped.
+The figures come from commit `6627df5` and the runs named in the last column.
+Run F3 is the second whole sign-off run on the routed layout with scan
+(`runs/second_signoff.rst`); its DRC, LVS and macro checks had not finished
+when it was stopped. Run F1 (`runs/first_route.rst`) is the first.
 
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at slow 1.08 V 125 C with 5% OCV | 160.32 MHz, no negative slack | +0.262 ns worst (a triplet input pin path) | F1 sign-off |
-| Hold at fast 1.32 V -40 C | no negative slack | -0.021 ns in F1 (one scan hop); +0.033 ns in F2 | F1, F2 |
+| Core clock, setup at slow 1.08 V 125 C with 5% OCV | 160.32 MHz, no negative slack | +0.323 ns worst (a triplet input pin path) | F3 sign-off |
+| Hold at fast 1.32 V -40 C, both modes | no negative slack | +0.033 ns worst (a scan shift path) | F3 sign-off |
 | Throughput | one crossing per 4 core cycles | 4 | bench `workload` |
-| Hit capture to first candidate beat | at most 20 core cycles | 15 on the RTL and on the final netlist | bench, F1 gate simulation |
-| Latency spread within a run | 0 | 0 on the RTL and on the final netlist | bench, F1 gate simulation |
+| Hit capture to first candidate beat | at most 20 core cycles | 15 on the RTL and on the final netlist | bench, F3 gate simulation |
+| Latency spread within a run | 0 | 0 on the RTL and on the final netlist | bench, F3 gate simulation |
 | Cells | about 31,000, at most 62,000 | 21,795 at synthesis, 25,738 placed with scan | `runs/first_synthesis.rst`, `make die-size` |
 | Matrix window | +-5 to +-7 | +-7 | `runs/first_synthesis.rst` |
 | Die | square, larger of 56% utilization and the 84-pad ring | 2,322 um, set by the ring (2,307 um by utilization) | `make die-size` |
-| Static IR drop | 3% per rail | 0.90% VDD, 0.62% VSS | F1 sign-off |
-| Supply pad current | DC limit of each pad | 18.1 mA worst against 155 mA (estimated limit) | `make pad-em` on F1 |
-| Signals on Metal1 to Metal5 | no signal above Metal5 | ports on TopMetal2 in F1; on Metal5 in F2 | F1, F2 |
-| DRC with seal ring and fill | no marker | 869,175 fill markers in F1 (fill script fault) | F1 sign-off |
+| Static IR drop | 3% per rail | 0.79% VDD, 0.57% VSS | F3 sign-off |
+| Supply pad current | DC limit of each pad | 18.1 mA worst against 155 mA (estimated limit) | `make pad-em` on F3 |
+| Signals on Metal1 to Metal5 | no signal above Metal5 | met, no router marker | F3 sign-off |
+| DRC with seal ring and fill | no marker | 869,175 fill markers in F1; F3 not finished | F1 sign-off |
+| LVS | no error | not completed in any run | |
 | Power on the workload | none | 46.6 mW | F1 sign-off |
-| Coverage | 90% of lines and branches | 99.1% and 99.0% | `make ci` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `make ci` |
+| Coverage | 90% of lines and branches | 99.1% and 99.0% | `make ci`, F3 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `make ci`, F3 |
 
 ## Status
 
@@ -60,21 +62,21 @@ Closed:
   (eight chains of 509 or 510 flops, flushed in simulation), a designed clock
   tree, and equivalence of the placed netlist to the RTL.
 
-Open, each listed in `signoff/pending`:
+Open, each listed in `signoff/pending` where the sign-off command judges it:
 
 - DRC: the fill of run F1 met the pads' and SRAMs' metal, and its density is
   short on GatPoly and on Metal1 to Metal5 in some windows. The keep-out is
-  fixed; the density needs a closer fill pitch.
-- The hold miss and the port layers of F1 are fixed in F2, which passed slack
-  and routing in a partial run, and the bond pad now has a timing view and a
-  model. A whole sign-off run on the fixed layout has not finished.
+  fixed and was streamed in F3, whose DRC had not finished; the density needs
+  a closer fill pitch.
 - LVS of the routed layout has not completed in any run.
+- The bond pad is now a platform cell of the sign-off configuration; a partial
+  run passed `macros` and `equiv` with it, and no whole run has.
 - Two mutants survive: one is a race that zero-delay simulation cannot show,
   and the other removes a reset from a register that reloads its reset value
   one clock later.
 - The bus plan's slack comes from the layout tool's timer with the flow's
-  parasitics, which gave -0.376 ns on the triplet pin bus where sign-off gave
-  +0.262 ns.
+  parasitics on the F1 layout, which gave -0.376 ns on the triplet pin bus
+  where sign-off gave +0.262 ns on F1 and +0.323 ns on F3.
 
 The design is not signed off.
 
