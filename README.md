@@ -75,8 +75,8 @@ Open, each listed in `signoff/pending` where the sign-off command judges it:
   and the other removes a reset from a register that reloads its reset value
   one clock later.
 - The bus plan's slack comes from the layout tool's timer with the flow's
-  parasitics on the F1 layout, which gave -0.376 ns on the triplet pin bus
-  where sign-off gave +0.262 ns on F1 and +0.323 ns on F3.
+  parasitics on the F3 layout, which gives -0.290 ns on the triplet pin bus
+  where sign-off gives +0.323 ns on the same layout with its own extraction.
 
 The design is not signed off.
 
