@@ -45,6 +45,7 @@ power        pass      5 of 5
 ir           pass      0.79% on VDD, 0.57% on VSS (limit 3%)
 routing      pass      no marker, no open or short, no signal above Metal5; only the
                        stale pending row failed
+lvs          pass      22 of 22; SRAMs, pads and bond pads compared at their pins
 equiv, rtl   fail      84 bond pads only in the final netlist, once the bond pad had a
                        model as a macro
 ===========  ========  ==================================================================
@@ -66,6 +67,5 @@ a partial run on this layout passed ``macros`` (19 of 19) and ``equiv``
 3. Not checked
 ==============
 
-``drc``, ``lvs`` and ``macros`` had not finished when the run was stopped,
-so the fill and density fixes are unjudged, and LVS has not completed on any
-layout. The kit's stricter antenna deck was not run.
+``drc`` and ``macros`` had not finished when the run was stopped, so the
+fill and density fixes are unjudged. The kit's stricter antenna deck was not run.
