@@ -6,6 +6,7 @@
 # The input is the flow's GDS with the kit's seal ring placed in it.
 
 import fnmatch
+import sys
 import time
 
 import pya
@@ -25,19 +26,27 @@ FILLER     = 22
 NO_FILL    = 23
 SLIT       = 24
 
-# Fill shapes and spaces (um), as the kit's own fill scripts draw them.
-# Metal1 to Metal5 take 3.5 um squares where they fit and 1 um squares in
-# what is left; the top metals take 5 x 10 um bars.
-METALS = [
-    # name        layer  space
-    ("Metal1",    8,     1.5),
-    ("Metal2",    10,    1.5),
-    ("Metal3",    30,    2.0),
-    ("Metal4",    50,    2.0),
-    ("Metal5",    67,    2.0),
-]
+# Fill shapes and spaces (um), after the kit's filler rules (MFil.a1 width
+# 1.0, MFil.b space 0.42, MFil.c space to metal 0.42, MFil.a2 width 5.0 at
+# most). Metal1 to Metal5 take 3 um squares in open areas and 1 um squares
+# in what routing leaves, in four interleaved passes; Metal1 also takes bars
+# between the rails of each standard-cell row. The open squares' pitch grows
+# with the layer (the gaps stay under the small squares' 1 um plus margins),
+# since the upper layers cross the SRAMs and the pad cells
+# are dense there: the global density stays under the kit's 60%. The top
+# metals take 5 x 10 um bars.
+METALS           = [("Metal1", 8, 4.0), ("Metal2", 10, 4.0), ("Metal3", 30, 4.5),
+                    ("Metal4", 50, 4.5), ("Metal5", 67, 4.8)]   # name, layer, pitch
+METAL_CLEARANCE  = 0.43
+METAL_SPACE      = 0.5
+OPEN_SQUARE      = 3.0
+SMALL_SQUARE     = (1.0, 1.5)            # side, pitch
+SMALL_ORIGINS    = [(0.0, 0.0), (0.75, 0.75), (0.75, 0.0), (0.0, 0.75)]
+ROW_HEIGHT       = 3.78
+ROW_RAIL         = 0.22                  # half the width of a cell row's rail
+ROW_BAR          = (4.0, 2.4, 4.5)       # width, height, pitch along the row
+ROW_STUB         = (1.0, 2.4, 1.5)
 TOP_METALS       = [("TopMetal1", 126), ("TopMetal2", 134)]
-METAL_CLEARANCE  = 0.42
 TOP_BAR          = (5.0, 10.0)
 TOP_SPACE        = 3.05
 TOP_CLEARANCE    = 3.0
@@ -47,15 +56,28 @@ GATPOLY_BAR      = (5.0, 1.4)
 GATPOLY_PITCH    = (10.0, 2.5)
 DEVICE_CLEARANCE = 1.5
 
-# Cells whose layouts carry their own fill rules
-PAD_CELLS  = ["sg13g2_IOPad*", "sg13g2_Corner*", "sg13g2_Filler*", "bondpad*"]
+# Cells whose layouts carry their own fill rules. The I/O cells take metal
+# fill around their own shapes; the SRAMs take none below Metal5; device fill
+# stays clear of both. The bond pads hold no device and no Metal1, so device
+# and Metal1 fill run under them.
+IO_CELLS   = ["sg13g2_IOPad*", "sg13g2_Corner*", "sg13g2_Filler*"]
+BOND_CELLS = ["bondpad*"]
 SRAM_CELLS = ["RM_IHPSG13*"]
+ROW_CELLS  = ["sg13g2_fill_*", "sg13g2_decap_*"]
 
 layout = pya.Layout()
 layout.read(input)  # noqa: F821 (given by -rd)
 top = layout.top_cell()
 dbu = layout.dbu
 started = time.time()
+
+
+def fail(text):
+    # klayout ends with status 0 on SystemExit with a message: say it and
+    # exit with a status of 1
+    sys.stderr.write(f"chip_fill: {text}\n")
+    sys.stderr.flush()
+    sys.exit(1)
 
 
 def um(value):
@@ -79,8 +101,14 @@ def region_of(spec, skip=(), deep=True):
     return region
 
 
+fill_cells = []
+
+
 def fill_cell(name, spec, width, height):
+    if layout.has_cell(name):
+        fail(f"the input already has a cell {name}")
     cell = layout.create_cell(name)
+    fill_cells.append(name)
     cell.shapes(layout.layer(*spec)).insert(pya.Box(0, 0, um(width), um(height)))
     return cell
 
@@ -88,6 +116,21 @@ def fill_cell(name, spec, width, height):
 def tile(region, cell, pitch_x, pitch_y):
     footprint = pya.Box(0, 0, um(pitch_x), um(pitch_y))
     top.fill_region(region, cell.cell_index(), footprint, pya.Point(0, 0))
+
+
+def tile_passes(region, name, spec, passes, margin):
+    """Fill a region in passes of (width, height, pitch_x, pitch_y, origin_x,
+    origin_y); each pass fills what the ones before left, at a margin from
+    their shapes. Returns the region that the last pass left."""
+    for number, (width, height, pitch_x, pitch_y, origin_x, origin_y) in enumerate(passes):
+        cell = fill_cell(f"{name}_FILL_{number}", spec, width, height)
+        left = pya.Region()
+        top.fill_region(region, cell.cell_index(), pya.Box(0, 0, um(width), um(height)),
+                        pya.Vector(um(pitch_x), 0), pya.Vector(0, um(pitch_y)),
+                        pya.Point(um(origin_x), um(origin_y)),
+                        left, pya.Vector(um(margin), um(margin)), None)
+        region = left
+    return region
 
 
 # ----------------------------------------------------------------------------
@@ -106,7 +149,7 @@ for index in seal_cells:
 
 seal = region_of(EDGE_SEAL, deep=False)
 if seal.is_empty():
-    raise SystemExit("chip_fill: the input has no seal ring (EdgeSeal 39/0)")
+    fail("the input has no seal ring (EdgeSeal 39/0)")
 inside = seal.holes()
 inside.merge()
 log(f"seal ring interior {inside.area() * dbu * dbu / 1e6:.3f} mm2")
@@ -115,21 +158,38 @@ log(f"seal ring interior {inside.area() * dbu * dbu / 1e6:.3f} mm2")
 # Keep-outs
 # ----------------------------------------------------------------------------
 
+def matches(name, patterns):
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+
+
 cells = pya.Region()
-pads = pya.Region()
+io_cells = pya.Region()
+bond_cells = pya.Region()
 srams = pya.Region()
+row_offsets = {}
 for instance in top.each_inst():
     name = instance.cell.name
-    cells.insert(instance.bbox())
-    if any(fnmatch.fnmatchcase(name, pattern) for pattern in PAD_CELLS):
-        pads.insert(instance.bbox())
-    if any(fnmatch.fnmatchcase(name, pattern) for pattern in SRAM_CELLS):
+    if matches(name, BOND_CELLS):
+        bond_cells.insert(instance.bbox())
+    else:
+        cells.insert(instance.bbox())
+    if matches(name, IO_CELLS):
+        io_cells.insert(instance.bbox())
+    if matches(name, SRAM_CELLS):
         srams.insert(instance.bbox())
+    if matches(name, ROW_CELLS):
+        offset = instance.trans.disp.y % um(ROW_HEIGHT)
+        row_offsets[offset] = row_offsets.get(offset, 0) + 1
 cells.merge()
-pads.merge()
+io_cells.merge()
 srams.merge()
-if pads.is_empty() or srams.is_empty():
-    raise SystemExit("chip_fill: no pad or SRAM cell found for the keep-outs")
+if io_cells.is_empty() or srams.is_empty() or not row_offsets:
+    fail("no I/O, SRAM or row fill cell found")
+# The rows' origin, from the row fill cells (an instance flipped about x has
+# its origin on the row's upper edge, one row height further)
+row_origin = max(row_offsets, key=row_offsets.get)
+log(f"rows at {row_origin * dbu:.3f} um modulo {ROW_HEIGHT} um "
+    f"({row_offsets[row_origin]} of {sum(row_offsets.values())} fill cells)")
 transistors = region_of(TRANS)
 no_metal = region_of(NO_METAL)
 
@@ -137,23 +197,28 @@ no_metal = region_of(NO_METAL)
 # Metal1 to Metal5
 # ----------------------------------------------------------------------------
 
-# Metal1 to Metal4 stay off the SRAMs, whose pins and straps fill them.
-# Metal5 crosses the SRAMs, as the buses and straps do.
-skip = PAD_CELLS + SRAM_CELLS
-for name, number, space in METALS:
-    keep_out = region_of((number, 0), skip).sized(um(METAL_CLEARANCE))
-    keep_out += transistors.sized(um(1.0)) + no_metal + pads
-    keep_out += region_of((number, NO_FILL), skip) + region_of((number, SLIT), skip)
+# The shapes of every cell but the SRAMs are keep-outs at the fill's
+# clearance. Metal1 to Metal4 stay off the SRAMs, whose arrays are dense on
+# those layers; Metal5 crosses them, as the buses and straps do.
+side, pitch = SMALL_SQUARE
+small_passes = [(side, side, pitch, pitch, x, y) for x, y in SMALL_ORIGINS]
+row_y = row_origin * dbu + ROW_RAIL + METAL_CLEARANCE + 0.04
+row_passes = [(width, height, pitch, ROW_HEIGHT, 0.0, row_y)
+              for width, height, pitch in (ROW_BAR, ROW_STUB)]
+for name, number, open_pitch in METALS:
+    open_pass = [(OPEN_SQUARE, OPEN_SQUARE, open_pitch, open_pitch, 0.0, 0.0)]
+    keep_out = region_of((number, 0), SRAM_CELLS).sized(um(METAL_CLEARANCE))
+    keep_out += transistors.sized(um(1.0)) + no_metal
+    keep_out += region_of((number, NO_FILL), SRAM_CELLS)
+    keep_out += region_of((number, SLIT), SRAM_CELLS)
     if name != "Metal5":
         keep_out += srams
     free = inside - keep_out
-
-    large = 2.0 + space
-    tile(free, fill_cell(f"{name}_FILL_L", (number, FILLER), large, large),
-         large + space, large + space)
-    placed = region_of((number, FILLER), skip).sized(um(space))
-    tile(free - placed, fill_cell(f"{name}_FILL_S", (number, FILLER), 1.0, 1.0),
-         1.0 + space, 1.0 + space)
+    spec = (number, FILLER)
+    if name == "Metal1":
+        free = tile_passes(free, name + "_ROW", spec, row_passes, METAL_SPACE)
+    free = tile_passes(free, name + "_OPEN", spec, open_pass, METAL_SPACE)
+    tile_passes(free, name + "_SMALL", spec, small_passes, METAL_SPACE)
     log(f"{name} filled")
 
 # ----------------------------------------------------------------------------
@@ -161,8 +226,9 @@ for name, number, space in METALS:
 # ----------------------------------------------------------------------------
 
 for name, number in TOP_METALS:
-    keep_out = region_of((number, 0), PAD_CELLS).sized(um(TOP_CLEARANCE))
-    keep_out += transistors.sized(um(4.9)) + no_metal + pads
+    keep_out = region_of((number, 0), IO_CELLS + BOND_CELLS) + io_cells + bond_cells
+    keep_out = keep_out.sized(um(TOP_CLEARANCE))
+    keep_out += transistors.sized(um(4.9)) + no_metal
     free = inside - keep_out
     width, height = TOP_BAR
     tile(free, fill_cell(f"{name}_FILL", (number, FILLER), width, height),
@@ -173,8 +239,9 @@ for name, number in TOP_METALS:
 # Activ and GatPoly
 # ----------------------------------------------------------------------------
 
-# Device fill stays clear of every cell outline, so that no device layer
-# lies over a cell, and of the seal ring's own diffusion and implants.
+# Device fill stays clear of every cell outline but the bond pads', so that
+# no device layer lies over a cell, and of the seal ring's own diffusion and
+# implants.
 devices = pya.Region()
 for spec in (ACTIV, GATPOLY, CONT, NSD_BLOCK, PSD, SALBLOCK, NWELL, TRANS):
     devices += region_of(spec, deep=False)
@@ -189,11 +256,10 @@ log("Activ and GatPoly filled")
 # Output
 # ----------------------------------------------------------------------------
 
-# Fill goes into the top cell as plain shapes, and the fill cells are
-# deleted with their instances.
-fill_names = [cell.name for cell in layout.each_cell()
-              if cell.name.endswith(("_FILL", "_FILL_L", "_FILL_S"))]
-for name in fill_names:
+# Fill goes into the top cell as plain shapes, and the fill cells that this
+# script made are deleted with their instances (the SRAMs have cells of
+# their own with FILL in the name).
+for name in fill_cells:
     cell = layout.cell(name)
     for index in layout.layer_indexes():
         if cell.shapes(index).is_empty():
@@ -204,7 +270,8 @@ for name in fill_names:
         top.shapes(index).insert(pya.Region(shapes))
     layout.delete_cell(cell.cell_index())
 if len(layout.top_cells()) != 1:
-    raise SystemExit(f"chip_fill: {len(layout.top_cells())} top cells in the output")
+    names = ", ".join(cell.name for cell in layout.top_cells())
+    fail(f"{len(layout.top_cells())} top cells in the output: {names}")
 log("fill moved into the top cell")
 
 options = pya.SaveLayoutOptions()
