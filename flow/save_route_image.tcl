@@ -7,11 +7,15 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(ROUTED_DEF)
 
-# Signal routes on Metal2 to Metal5. Metal1, the grid and the fill cells
-# would hide them.
+# Signal routes on Metal2 to Metal5. Metal1, the grid, the fill cells, the
+# tracks and the rows would hide them.
 set view {
   gui::fit
   gui::set_display_controls "*" visible true
+  gui::set_display_controls "Tracks/*" visible false
+  gui::set_display_controls "Rows/*" visible false
+  gui::set_display_controls "Misc/GCell grid" visible false
+  gui::set_display_controls "Misc/Instances/Blockages" visible false
   gui::set_display_controls "Layers/Metal1" visible false
   gui::set_display_controls "Layers/Via1" visible false
   gui::set_display_controls "Layers/TopMetal*" visible false
