@@ -50,10 +50,14 @@ TOP_METALS       = [("TopMetal1", 126), ("TopMetal2", 134)]
 TOP_BAR          = (5.0, 10.0)
 TOP_SPACE        = 3.05
 TOP_CLEARANCE    = 3.0
-ACTIV_SQUARE     = 3.4
-ACTIV_PITCH      = 5.0
-GATPOLY_BAR      = (5.0, 1.4)
-GATPOLY_PITCH    = (10.0, 2.5)
+# Device fill: one pattern of a 3.4 um Activ square, a GatPoly bar across it
+# that overhangs it by 0.4 um at each end (GFil.j asks 0.18), and a narrower
+# GatPoly bar in the gap above it, on a 5 um pitch (AFil.b 0.42 and GFil.c
+# 0.8 um between neighbours).
+DEVICE_PITCH     = 5.0
+DEVICE_SHAPES    = [(ACTIV,   (0.0, 0.0, 3.4, 3.4)),
+                    (GATPOLY, (-0.4, 1.0, 3.8, 2.4)),
+                    (GATPOLY, (-0.4, 3.8, 3.8, 4.6))]
 DEVICE_CLEARANCE = 1.5
 
 # Cells whose layouts carry their own fill rules. The I/O cells take metal
@@ -212,7 +216,8 @@ for name, number, open_pitch in METALS:
     keep_out += region_of((number, NO_FILL), SRAM_CELLS)
     keep_out += region_of((number, SLIT), SRAM_CELLS)
     if name != "Metal5":
-        keep_out += srams
+        # the SRAMs' own metal reaches their outline
+        keep_out += srams.sized(um(METAL_CLEARANCE))
     free = inside - keep_out
     spec = (number, FILLER)
     if name == "Metal1":
@@ -247,9 +252,14 @@ for spec in (ACTIV, GATPOLY, CONT, NSD_BLOCK, PSD, SALBLOCK, NWELL, TRANS):
     devices += region_of(spec, deep=False)
 free = inside - cells.sized(um(DEVICE_CLEARANCE)) - devices.sized(um(DEVICE_CLEARANCE))
 
-tile(free, fill_cell("Activ_FILL", (ACTIV[0], FILLER), ACTIV_SQUARE, ACTIV_SQUARE),
-     ACTIV_PITCH, ACTIV_PITCH)
-tile(free, fill_cell("GatPoly_FILL", (GATPOLY[0], FILLER), *GATPOLY_BAR), *GATPOLY_PITCH)
+cell = layout.create_cell("Device_FILL")
+fill_cells.append(cell.name)
+for spec, (left, bottom, right, top_edge) in DEVICE_SHAPES:
+    cell.shapes(layout.layer(spec[0], FILLER)).insert(
+        pya.Box(um(left), um(bottom), um(right), um(top_edge)))
+top.fill_region(free, cell.cell_index(), cell.bbox(),
+                pya.Vector(um(DEVICE_PITCH), 0), pya.Vector(0, um(DEVICE_PITCH)),
+                pya.Point(0, 0), pya.Region(), pya.Vector(0, 0), None)
 log("Activ and GatPoly filled")
 
 # ----------------------------------------------------------------------------
