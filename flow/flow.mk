@@ -242,11 +242,14 @@ SIGNOFF_OUT     = $(CHIP_DIR)/build/signoff/cm_chip
 # project's own checks and reports on the same layout. A failure of any of
 # them fails the target, after all have run.
 SIGNOFF_SCRIPTS = check-floorplan scan-flush xcheck-netlist bus-plan pad-em
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which
+# the sign-off command's record check holds later runs to.
+SIGNOFF_FLAGS   ?=
 
 signoff: $(FINAL_GDS) $(FINAL_DEF)
 	status=0; \
 	cd $(CHIP_DIR) && $(PINNED) signoff run signoff/cm_chip.toml --out $(SIGNOFF_OUT) \
-	  -j $(NUM_CORES) || status=1; \
+	  -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	for target in $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) --no-print-directory -C $(CHIP_DIR) $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
