@@ -26,3 +26,6 @@ include $(TOOLS_DIR)/eqcheck.mk
 
 # Four-state simulation after reset
 include $(TOOLS_DIR)/xcheck.mk
+
+# Two-state gate simulation from Verilator's options (scan flush)
+SIM_VERILATE    = $(POPPY) verilate
