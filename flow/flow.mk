@@ -130,7 +130,7 @@ $(SCAN_NETLIST): $(SCAN_ODB)
 # Every chain shifts a known pattern from dbus_d to cand_d in test mode.
 scan-flush: $(SCAN_NETLIST)
 	$(PINNED) $(PYTHON) $(CHIP_DIR)/scripts/scan_flush.py --netlist $< --work $(SCAN_DIR)/flush \
-	  --threads $(NUM_CORES)
+	  --threads $(NUM_CORES) --simulator "$(SIM_VERILATE)"
 
 # ----------------------------------------------------------------------------
 # Clock tree

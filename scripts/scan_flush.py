@@ -6,6 +6,7 @@
 import argparse
 import os
 import re
+import shlex
 import subprocess
 import sys
 from pathlib import Path
@@ -34,6 +35,8 @@ def run(command, log, cwd=None):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
+parser.add_argument("--simulator", required=True,
+                    help="command that builds a simulation from Verilator's options")
 parser.add_argument("--work", required=True)
 parser.add_argument("--threads", type=int, default=8)
 parser.add_argument("--margin", type=int, default=64)
@@ -95,7 +98,7 @@ longest = -(-scan_flops // CHAINS)
 cycles = longest + 2 * args.margin
 
 build = work / "obj_dir"
-run(["verilator", "--binary", "--timing", "--top-module", "scan_flush_tb",
+run(shlex.split(args.simulator) + ["--binary", "--timing", "--top-module", "scan_flush_tb",
      "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
      "--x-assign", "unique", "--x-initial", "unique",
      "-j", str(args.threads), "--build-jobs", str(args.threads), "-CFLAGS", "-O1",
