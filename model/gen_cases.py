@@ -86,6 +86,11 @@ def chip_reset(r, time, width=100000, spi_after=True, command=True):
         lose(r, r.label_at(time - 3 * XP), r.label_at(time) + 2)
     _, release, bound = r.rstn(time, width, command=command)
     r.new_epoch(0, None, None, time)
+
+    # The readout leaves reset only after rst_n rises, so a loss of pairing
+    # at rst_n must not mark the events that follow.
+    r.epochs[-1].release = (release, bound)
+
     r.cand_region(time + TB, C_IDLE)
     r.ro_region(time + TB, R_ZERO)
     r.ro_region(bound, R_LIVE)
@@ -617,6 +622,16 @@ def run_resets():
 
     paired_at = reset_domain(r, m.CONTROL_TRIG)
     r.wait_to(paired_at + latency + 4)
+    l1as()
+
+    # rst_n while paired, with both bus clocks running
+    time = r.t(r.now) + 2000
+    release, bound = chip_reset(r, time)
+    r.write(m.REG_LATENCY, latency)
+    b = max(r.now + 2, r.label_at(bound) + 8)
+    p = r.pair(b, train_from=r.label_at(time) + 3)
+    after_pair(r, p)
+    r.wait_to(b + latency + 4)
     l1as()
 
     # readout reset while a frame is on the line
