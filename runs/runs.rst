@@ -27,6 +27,9 @@ F2     F1, divider hold cell,     sign-off timing  +0.323      0         +0.033 
        ports on Metal5            and routing
 F3     F2 rebuilt from synthesis  full sign-off    +0.323      0         +0.033      2         0      -
        through GDS
+F4     F3 with the new fill       full sign-off    +0.323      0         +0.033      2         0      496,374 um2 (cells)
+F5     F4, fill at SRAM edges     full sign-off    +0.323      0         +0.033      2         0      496,374 um2 (cells)
+       and device pattern
 =====  =========================  ===============  ==========  ========  ==========  ========  =====  ====================
 
 The records are:
@@ -35,3 +38,4 @@ The records are:
 - C1, C2: clock tree (``clock_tree.rst``).
 - G1, G2, R1, F1, F2: first route and sign-off (``first_route.rst``).
 - F3: second whole sign-off (``second_signoff.rst``).
+- F4, F5: density fill and the last whole sign-off runs (``fill_signoff.rst``).
