@@ -771,7 +771,7 @@ reach ``clk_core`` through different multiplexers and trees. The error-injection
 =====================================
 
 The figures below come only from runs, and each is entered with the run that gave it. Run
-F1 is the first whole sign-off run on the routed layout, recorded in the run table. The RTL
+F5 is the last whole sign-off run on the routed and filled layout, recorded in the run table. The RTL
 was frozen at commit ``6006ec4``, after the first synthesis, and the die was fixed at
 2,322 um from the placed scan netlist by ``make die-size``.
 
@@ -787,10 +787,11 @@ was frozen at commit ``6006ec4``, after the first synthesis, and the die was fix
    Utilization and global-route overflow                first placement       10, 11    52.6%, no overflow
    Chain lengths                                        scan stitching        12        four of 510 and four of 509 flops
    Bus plan table                                       routed database       11.4      in "Bushbuck-CM bus plan"
-   Port slack at slow and fast                          sign-off timing       7         setup +0.262 ns (tbus_d input), run F1
-   Hold slack at the SRAM pins, fast corner (estimate)  sign-off timing       8         met in run F1 (estimate)
-   Power on the sustained workload                      sign-off power        9.1       46.6 mW, run F1
-   Static IR drop of each rail, supply pad currents     sign-off IR analysis  9.2, 9.3  0.90% and 0.62%, at most 18.1 mA a pad, F1
+   Port slack at slow and fast                          sign-off timing       7         setup +0.323 ns (tbus_d input), run F5
+   Hold slack at the SRAM pins, fast corner (estimate)  sign-off timing       8         met in run F5 (estimate)
+   Power on the sustained workload                      sign-off power        9.1       59.9 mW with the pads, run F5
+   Static IR drop of each rail, supply pad currents     sign-off IR analysis  9.2, 9.3  0.79% worst, at most 18.1 mA a pad, F5
+   Placed cells and their area, as sign-off counts      sign-off              6         30,130 cells, 496,374 um2, run F5
    Latency and its spread, RTL and final netlist        testbench             4.3       15 and 0 cycles on both
    ===================================================  ====================  ========  ================================================
 

@@ -11,43 +11,54 @@ zero-suppressed, with BCID, L1 ID and CRC-8, on one 80 Mb/s line. An SPI slave
 holds the configuration, which is parity-checked every cycle, with the latency
 and control registers triplicated.
 
-![Routed die](runs/first_route.png)
+![Routed die](runs/final_layout.png)
 
-The picture is the routed die of run F1: the pad ring, the six SRAMs in three
-slices (doublet south-west, triplet north-east, candidates and BCID
-south-east) and the standard cells.
+The picture is the routed die of runs F3 to F5 (`make final-picture`): the pad
+ring with its bond pads, the six SRAMs in three slices (doublet south-west,
+triplet north-east, candidates and BCID south-east), the standard cells and
+the signal routing on Metal2 to Metal5. The supply grid, Metal1 and the fill
+are hidden.
 
 ## Targets and results
 
-The figures come from commit `6627df5` and the runs named in the last column.
-Run F3 is the second whole sign-off run on the routed layout with scan
-(`runs/second_signoff.rst`); its DRC and macro checks had not finished
-when it was stopped. Run F1 (`runs/first_route.rst`) is the first.
+The figures come from sign-off run F5 (`runs/fill_signoff.rst`), a whole run
+of the sign-off command at commit `92e6f99` on the layout of run F3 with the
+final fill, and from the runs named in the last column. `runs/signoff.csv`
+holds F5's figures, which later runs are held to.
 
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at slow 1.08 V 125 C with 5% OCV | 160.32 MHz, no negative slack | +0.323 ns worst (a triplet input pin path) | F3 sign-off |
-| Hold at fast 1.32 V -40 C, both modes | no negative slack | +0.033 ns worst (a scan shift path) | F3 sign-off |
+| Core clock, setup at slow 1.08 V 125 C with 5% OCV | 160.32 MHz, no negative slack | +0.323 ns worst (a triplet input pin path) | F5 sign-off |
+| Hold at fast 1.32 V -40 C, both modes | no negative slack | +0.033 ns worst (a scan shift path) | F5 sign-off |
 | Throughput | one crossing per 4 core cycles | 4 | bench `workload` |
-| Hit capture to first candidate beat | at most 20 core cycles | 15 on the RTL and on the final netlist | bench, F3 gate simulation |
-| Latency spread within a run | 0 | 0 on the RTL and on the final netlist | bench, F3 gate simulation |
-| Cells | about 31,000, at most 62,000 | 21,795 at synthesis, 25,738 placed with scan | `runs/first_synthesis.rst`, `make die-size` |
+| Hit capture to first candidate beat | at most 20 core cycles | 15 on the RTL and on the final netlist | bench, F5 gate simulation |
+| Latency spread within a run | 0 | 0 on the RTL and on the final netlist | bench, F5 gate simulation |
+| Cells | about 31,000, at most 62,000 | 21,777 at synthesis, 30,130 placed, as sign-off counts them | F5 sign-off |
 | Matrix window | +-5 to +-7 | +-7 | `runs/first_synthesis.rst` |
 | Die | square, larger of 56% utilization and the 84-pad ring | 2,322 um, set by the ring (2,307 um by utilization) | `make die-size` |
-| Static IR drop | 3% per rail | 0.79% VDD, 0.57% VSS | F3 sign-off |
-| Supply pad current | DC limit of each pad | 18.1 mA worst against 155 mA (estimated limit) | `make pad-em` on F3 |
-| Signals on Metal1 to Metal5 | no signal above Metal5 | met, no router marker | F3 sign-off |
-| DRC with seal ring and fill | no marker | 869,175 fill markers in F1; F3 not finished | F1 sign-off |
-| LVS | no error | 22 of 22 items pass | F3 sign-off |
-| Power on the workload | none | 46.6 mW | F1 sign-off |
-| Coverage | 90% of lines and branches | 99.1% and 99.0% | `make ci`, F3 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `make ci`, F3 |
+| Static IR drop | 3% per rail | 0.79% worst | F5 sign-off |
+| Supply pad current | DC limit of each pad | 18.1 mA worst against 155 mA (estimated limit) | `make pad-em` on F5 |
+| Signals on Metal1 to Metal5 | no signal above Metal5 | met, no router marker | F5 sign-off |
+| DRC with seal ring and fill | no marker | no counted marker (the 861 Pad.fR markers where the kit's bond pad meets its I/O cell are noted, not counted) | F5 sign-off |
+| Density | the kit's rules | Activ 40.5%, GatPoly 18.5%, Metal1 to Metal5 47.0 to 54.8% of the die, every 800 um window within its bounds | F5 sign-off |
+| LVS | no error | 22 of 22 items pass | F5 sign-off |
+| Power on the workload | none | 59.9 mW, pads included | F5 sign-off |
+| Coverage | 90% of lines and branches | 99.07% and 98.95% | `make ci`, F5 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `make ci`, F5 |
 
 ## Status
 
 The RTL is frozen at commit `6006ec4`. The die is fixed at 2,322 um, set by
 the 84-pad ring, since the scan netlist's cells and the SRAMs need a die of
 2,307 um at 56% utilization.
+
+Run F5, at commit `92e6f99`, ended in **SIGNOFF PASS**: every check of the
+sign-off command passed in both modes (`func`, `shift`) at the three corners,
+DRC with the seal ring and fill and LVS included, and `signoff/pending` is
+empty. The later commits change no layout: they run the scan flush in the
+project's simulator, make the `resets` run check `L1ID_INVALID` after a chip
+reset (judged by a partial run of bench, coverage, gate simulation and
+mutants, with F5's figures), and update these records.
 
 Closed:
 
@@ -60,24 +71,28 @@ Closed:
 - Constraints for the `func` and `shift` modes in `constraints/`.
 - The flow from synthesis to a routed, sealed and filled GDS, with scan
   (eight chains of 509 or 510 flops, flushed in simulation), a designed clock
-  tree, and equivalence of the placed netlist to the RTL.
+  tree, equivalence of the placed netlist to the RTL, and density fill that
+  meets the kit's rules.
 
-Open, each listed in `signoff/pending` where the sign-off command judges it:
+Open:
 
-- DRC: the fill of run F1 met the pads' and SRAMs' metal, and its density is
-  short on GatPoly and on Metal1 to Metal5 in some windows. The keep-out is
-  fixed and was streamed in F3, whose DRC had not finished; the density needs
-  a closer fill pitch.
-- The bond pad is now a platform cell of the sign-off configuration; a partial
-  run passed `macros` and `equiv` with it, and no whole run has.
-- Two mutants survive: one is a race that zero-delay simulation cannot show,
-  and the other removes a reset from a register that reloads its reset value
-  one clock later.
+- Three mutants survive the sign-off draw, within its bars. Two remove the
+  reset of a register: `tcap_reset_q` reloads its reset value on the first
+  core clock of a chip reset, which the interface requires to last four, so
+  no legal input shows it; `paired_q` of the derandomizer keeps loading the
+  pairing state while the readout is in reset, and differs only when pairing
+  drops in the one `clk_rd` cycle after a readout reset ends, a case the
+  specification does not define. The third inverts `rank_valid` in the
+  candidate select, which moves the candidate update onto a rising `clk_rd`
+  edge, a race that zero-delay simulation cannot show.
 - The bus plan's slack comes from the layout tool's timer with the flow's
   parasitics on the F3 layout, which gives -0.290 ns on the triplet pin bus
   where sign-off gives +0.323 ns on the same layout with its own extraction.
-
-The design is not signed off.
+- The pad DC current limit of 155 mA is an estimate from the technology LEF,
+  since the kit gives none for its pad cells.
+- The kit's antenna deck with the diode credit removed found no marker on the
+  GDS of run F4 (a run of the kit's deck, not of the sign-off command); it
+  was not repeated on F5, whose fill adds no metal that joins a gate.
 
 ## Building and checking
 
@@ -97,7 +112,7 @@ committed.
 
 | Target | What it does |
 | --- | --- |
-| `make signoff` | everything from synthesis to GDS, the sign-off command and the project's checks (outside CI) |
+| `make signoff` | everything from synthesis to GDS, the sign-off command and the project's checks (outside CI); `SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv` |
 | `make pad-em` | supply pad currents of a sign-off run against their limit |
 | `make bus-plan`, `make views` | the bus plan table, and the hand-off views in `build/views/` |
 | `make scan-flush`, `make xcheck` | scan shift through every chain; four-state reset check |
