@@ -142,3 +142,9 @@ max = 20
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+# Die outline fixed at RTL freeze: a square of 2,322 um, set by the 84-pad
+# ring, which exceeds the 2,307 um that 56% core utilization gives.
+[[goal]]
+figure = "die_area_um2"
+max = 5391684
