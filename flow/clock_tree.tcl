@@ -84,14 +84,17 @@ read_sdc $::env(CHIP_SDC)
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Divider tap
+# Root of the core and readout trees
 # ----------------------------------------------------------------------------
 
-# clk_rd leaves the divider register, so its registers see the core tree up
-# to the divider, the divider itself and the whole readout tree. The divider
-# is moved up the core tree, to the branch that brings the mean readout
-# arrival nearest the mean core arrival, which saves hold cells on the wide
-# crossings from the trigger path into the latency buffer.
+# clk_rd registers see the divider, the readout mux and the readout tree,
+# which together take about 1.3 ns (slow) longer than the core tree. The
+# divider and the readout mux's test input move to the pad's net, and the
+# core tree is delayed by a chain of delay cells between the pad and its
+# first buffer, so that both trees end at the same time. The test inputs of
+# the bus and SCLK muxes stay ahead of the delay too: the tester drives the
+# bus pins against clk_core at its pin, and a later bus clock in test mode
+# would take more hold delay on those pins than their setup budget allows.
 set core_pins {}
 set readout_pins {}
 foreach pin [get_pins -of_objects [all_registers -cells -edge_triggered] -filter "is_clock==1"] {
@@ -103,59 +106,127 @@ foreach pin [get_pins -of_objects [all_registers -cells -edge_triggered] -filter
   }
 }
 
-set divider [[net_driver [[[find_cell $block u_core/u_clkrst/u_mux_rd/u_cell] findITerm A0] getNet]] getInst]
+set root_net [[[$block findInst u_pad_clk_core] findITerm p2c] getNet]
+set root_loads {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend root_loads $iterm
+  }
+}
+if {[llength $root_loads] != 1} {
+  utl::error FLW 35 "The clk_core pad drives [llength $root_loads] cells, not the tree's first buffer alone."
+}
+set first_buffer [[lindex $root_loads 0] getInst]
+set first_input [get_pins [$first_buffer getName]/[[[lindex $root_loads 0] getMTerm] getName]]
+
+set rd_mux [find_cell $block u_core/u_clkrst/u_mux_rd/u_cell]
+set divider [[net_driver [[$rd_mux findITerm A0] getNet]] getInst]
 if {![[$divider getMaster] isSequential]} {
   utl::error FLW 34 "The readout clock mux is not fed by the divider register."
 }
 set divider_pin [clock_pin $divider]
 set divider_clock [get_pins [$divider getName]/[[$divider_pin getMTerm] getName]]
+set rd_test [get_pins [$rd_mux getName]/A1]
+disconnect_pin [[$divider_pin getNet] getName] $divider_clock
+disconnect_pin [[[$rd_mux findITerm A1] getNet] getName] $rd_test
+connect_pin [$root_net getName] $divider_clock
+connect_pin [$root_net getName] $rd_test
 
-# Branches between the divider's leaf and the pad, leaf first
-set branches {}
-set net [$divider_pin getNet]
-while {1} {
-  set driver [[net_driver $net] getInst]
-  if {[string match sg13g2_IOPad* [[$driver getMaster] getName]]} {
-    break
-  }
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isInputSignal]} {
-      set net [$iterm getNet]
+# The divider and the readout mux lie a millimetre from the pad, so their
+# branch gets a buffer of its own beside the core tree's first buffer.
+insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $divider_clock $rd_test] \
+  -buffer_name clkbuf_readout_root -net_name clknet_readout_root
+set first_location [$first_buffer getLocation]
+set readout_root [[net_driver [$divider_pin getNet]] getInst]
+$readout_root setLocation [lindex $first_location 0] [lindex $first_location 1]
+$readout_root setPlacementStatus PLACED
+[$divider_pin getNet] setSigType CLOCK
+estimate_parasitics -placement
+
+set gap [expr {[mean_arrival $readout_pins] - [mean_arrival $core_pins]}]
+puts [format "Core delay: none, readout %+.3f ns from core" $gap]
+set stage 0
+set delay_cells {}
+while {$stage < 8} {
+  set best ""
+  foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1} {
+    insert_buffer -buffer_cell $cell -load_pins $first_input \
+      -buffer_name core_delay_try -net_name core_delay_try
+    set trial_buffer [[net_driver [[$first_buffer findITerm [[[lindex $root_loads 0] getMTerm] getName]] getNet]] getInst]
+    $trial_buffer setLocation [lindex $first_location 0] [lindex $first_location 1]
+    $trial_buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set trial [expr {[mean_arrival $readout_pins] - [mean_arrival $core_pins]}]
+
+    # remove_buffers with a name that matches nothing strips every buffer.
+    if {![string match core_delay_try* [$trial_buffer getName]]} {
+      utl::error FLW 36 "The trial delay cell was not found ahead of [$first_buffer getName]."
+    }
+    remove_buffers [$trial_buffer getName]
+    if {$best eq "" || abs($trial) < abs([lindex $best 1])} {
+      set best [list $cell $trial]
     }
   }
-  lappend branches $net
-}
-
-set best_net [$divider_pin getNet]
-set best_gap [expr {[mean_arrival $readout_pins] - [mean_arrival $core_pins]}]
-puts [format "Divider tap: leaf %s, readout %+.3f ns from core" [$best_net getName] $best_gap]
-set current $best_net
-foreach net $branches {
-  # The kit's fanout limit of 8 holds on every clock net.
-  if {[llength [$net getITerms]] > 8} {
-    continue
+  if {abs([lindex $best 1]) >= abs($gap)} {
+    break
   }
-  disconnect_pin [$current getName] $divider_clock
-  connect_pin [$net getName] $divider_clock
-  set current $net
+  lassign $best cell gap
+  insert_buffer -buffer_cell $cell -load_pins $first_input \
+    -buffer_name core_delay_$stage -net_name core_delay_net_$stage
+  set delay_cell [[net_driver [[$first_buffer findITerm [[[lindex $root_loads 0] getMTerm] getName]] getNet]] getInst]
+  $delay_cell setLocation [lindex $first_location 0] [lindex $first_location 1]
+  $delay_cell setPlacementStatus PLACED
   estimate_parasitics -placement
-  set gap [expr {[mean_arrival $readout_pins] - [mean_arrival $core_pins]}]
-  puts [format "Divider tap: branch %s, readout %+.3f ns from core" [$net getName] $gap]
-  if {abs($gap) < abs($best_gap)} {
-    set best_net $net
-    set best_gap $gap
-  }
+  puts [format "Core delay: stage %d %s, readout %+.3f ns from core" $stage $cell $gap]
+  lappend delay_cells $cell
+  incr stage
 }
-disconnect_pin [$current getName] $divider_clock
-connect_pin [$best_net getName] $divider_clock
-estimate_parasitics -placement
-puts [format "Divider tap: %s kept, readout %+.3f ns from core" [$best_net getName] $best_gap]
 
-# The divider's output is a clock net, which repair leaves alone, and the
-# early tap takes hold margin from registers that it feeds (the scan hop).
-# Those loads move behind a delay cell of their own, where repair can reach
-# them. The toggle feedback stays, as it returns to the divider itself.
-set divider_net [[[find_cell $block u_core/u_clkrst/u_mux_rd/u_cell] findITerm A0] getNet]
+set delayed_net [[$first_buffer findITerm [[[lindex $root_loads 0] getMTerm] getName]] getNet]
+set test_inputs {}
+foreach mux {u_mux_dbus u_mux_tbus u_mux_sclk} {
+  set inst [find_cell $block u_core/u_clkrst/$mux/u_cell]
+  set test_input [get_pins [$inst getName]/A1]
+  disconnect_pin [[[$inst findITerm A1] getNet] getName] $test_input
+  connect_pin [$root_net getName] $test_input
+  lappend test_inputs $test_input
+}
+insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $test_inputs \
+  -buffer_name clkbuf_test_root -net_name clknet_test_root
+set test_root [[net_driver [[[find_cell $block u_core/u_clkrst/u_mux_dbus/u_cell] findITerm A1] getNet]] getInst]
+$test_root setLocation [lindex $first_location 0] [lindex $first_location 1]
+$test_root setPlacementStatus PLACED
+foreach net [list $root_net $delayed_net [[[find_cell $block u_core/u_clkrst/u_mux_dbus/u_cell] findITerm A1] getNet]] {
+  $net setSigType CLOCK
+}
+estimate_parasitics -placement
+puts [format "Core delay: %d stages, readout %+.3f ns from core" \
+  $stage [expr {[mean_arrival $readout_pins] - [mean_arrival $core_pins]}]]
+
+# The tester drives rst_n and scan_en against clk_core at its pin, so each
+# gets the core tree's delay cells behind its pad. Their removal and hold in
+# test mode then stay as they were without the delay, and repair need not
+# put delay on the reset tree that the synchronizers share in operation.
+foreach port {rst_n scan_en} {
+  set pad_net [[[$block findInst u_pad_$port] findITerm p2c] getNet]
+  foreach cell [lreverse $delay_cells] {
+    set loads {}
+    foreach iterm [$pad_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    insert_buffer -buffer_cell $cell -load_pins $loads \
+      -buffer_name ${port}_delay -net_name ${port}_delay_net
+  }
+  puts "Test input delay: [llength $delay_cells] delay cells behind the $port pad"
+}
+estimate_parasitics -placement
+
+# The divider's output is a clock net, which repair leaves alone. Registers
+# that it feeds as data (the scan hop) move behind a delay cell of their own,
+# where repair can reach them. The toggle feedback stays.
+set divider_net [[$rd_mux findITerm A0] getNet]
 set data_loads {}
 foreach iterm [$divider_net getITerms] {
   set inst [$iterm getInst]
@@ -167,7 +238,7 @@ if {[llength $data_loads] > 0} {
   insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $data_loads \
     -buffer_name divider_hold -net_name divider_data
   estimate_parasitics -placement
-  puts "Divider tap: [llength $data_loads] register loads moved behind a delay cell"
+  puts "Divider: [llength $data_loads] register loads moved behind a delay cell"
 }
 
 # ----------------------------------------------------------------------------
@@ -279,13 +350,10 @@ puts [format "Forwarded clock: clkbuf_clk_out (%s) on %s beside %s, pad %+.3f ns
   $best_master [$branch_net getName] [$leaf_buffer getName] $best_gap]
 
 # ----------------------------------------------------------------------------
-# Setup and hold repair
+# Legal placement
 # ----------------------------------------------------------------------------
 
-repair_timing_helper
+# Repair follows in sessions of one corner each (repair_hold.tcl,
+# repair_setup.tcl).
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
