@@ -132,6 +132,10 @@ export CHIP_SDC                =  $(SDC_FILE)
 # ----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL    =  $(CHIP_FLOW_DIR)/route_layers.tcl
+
+# Repair after the tree runs one corner a session (flow/repair.tcl). The
+# router's own repair would load both corners again.
+export SKIP_INCREMENTAL_REPAIR =  1
 export MAX_REPAIR_ANTENNAS_ITER_GRT =  5
 export MAX_REPAIR_ANTENNAS_ITER_DRT =  3
 

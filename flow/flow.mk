@@ -140,13 +140,48 @@ CTS_ODB         = $(ORFS_RESULTS)/4_cts.odb
 CLOCK_DIR       = $(FLOW_BUILD)/clock
 CLOCK_STAGE    ?= cts
 CLOCK_SDC       = $(CHIP_DIR)/constraints/cm_chip_func.sdc
+HOLD_MARGIN_CTS  ?= 0.05
+
+# Capacitance of the RC corners that sign-off pairs with the slow, typical and
+# fast cell corners (max, nominal, min)
+CAP_SCALE_slow   = 1.12
+CAP_SCALE_typ    = 1.00
+CAP_SCALE_fast   = 0.88
+SETUP_MARGIN_CTS ?= 0.1
 
 .PHONY: cts clock-report
 
 cts: $(CTS_ODB)
 
-$(CTS_ODB): $(PLACED_DEF) $(addprefix $(CHIP_DIR)/flow/,clock_roots.tcl clock_tree.tcl)
-	$(orfs) do-cts
+REPAIR_SCRIPT   = $(CHIP_DIR)/flow/repair.tcl
+repair_env      = PLATFORM_DIR=$(PLATFORM_DIR_IHP) SRAM_LIB_DIR=$(SRAM_DIR_IHP)/lib \
+  SRAM_MACROS="$(SRAM_MACROS)" DONT_USE_CELLS="$(call config_value,DONT_USE_CELLS)"
+
+# The tree, then repair in sessions of one corner each, against one mode's
+# sign-off constraints: hold at the fast corner, then at the slow corner,
+# where the pads and the designed test-mode skew make some hold paths worst,
+# then setup at the slow corner on failing paths alone, then hold again where
+# the setup repair took margin.
+REPAIR_STEPS    = hold:fast:func hold:fast:shift hold:slow:func hold:slow:shift setup:slow:func \
+                  hold:fast:func hold:fast:shift hold:slow:func hold:slow:shift
+
+$(CTS_ODB): $(PLACED_DEF) $(addprefix $(CHIP_DIR)/flow/,clock_roots.tcl clock_tree.tcl repair.tcl)
+	$(orfs) do-4_1_cts
+	cp $(ORFS_RESULTS)/4_1_cts.odb $(ORFS_RESULTS)/4_2_repair_0.odb
+	step=0; for item in $(REPAIR_STEPS); do \
+	  IFS=: read kind corner mode <<< "$$item"; \
+	  margin=$$([ $$kind = hold ] && echo $(HOLD_MARGIN_CTS) || echo $(SETUP_MARGIN_CTS)); \
+	  scale=$$([ $$corner = slow ] && echo $(CAP_SCALE_slow) || echo $(CAP_SCALE_fast)); \
+	  log=$(ORFS_LOGS)/4_2_repair_$$((step + 1))_$${kind}_$${corner}_$$mode.log; \
+	  $(repair_env) REPAIR_IN=$(ORFS_RESULTS)/4_2_repair_$$step.odb \
+	    REPAIR_OUT=$(ORFS_RESULTS)/4_2_repair_$$((step + 1)).odb \
+	    REPAIR_SDC=$(CHIP_DIR)/constraints/cm_chip_$$mode.sdc REPAIR_CORNER=$$corner REPAIR_KIND=$$kind \
+	    REPAIR_MARGIN=$$margin REPAIR_CAP_SCALE=$$scale REPAIR_PARASITICS=placement \
+	    $(PINNED) $(PNR_RUN) $(REPAIR_SCRIPT) > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	  echo "$$item: $$(grep -h 'RSZ-0032\|RSZ-0040' $$log | tr '\n' ' ') $$(grep 'worst slack' $$log | tail -2 | tr '\n' ' ')"; \
+	  step=$$((step + 1)); \
+	done; \
+	cp $(ORFS_RESULTS)/4_2_repair_$$step.odb $(CTS_ODB)
 
 # Insertion delay and skew by domain, one corner a session. CLOCK_STAGE=final
 # reads the routed database with its extracted parasitics.
@@ -182,8 +217,50 @@ $(GRT_ODB): $(CTS_ODB) $(CHIP_DIR)/flow/route_layers.tcl
 
 route: $(ROUTE_ODB)
 
-$(ROUTE_ODB): $(GRT_ODB)
-	$(orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# Hold misses left after detailed routing are repaired on the routed layout,
+# timed with its own extraction at each corner, one corner and mode a
+# session, before the fill cells go in.
+ECO_STEPS       = fast:func fast:shift slow:func slow:shift
+HOLD_MARGIN_ECO ?= 0.02
+ECO_DIR         = $(FLOW_BUILD)/eco
+EXTRACT_RULES   = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# The layout tool's extraction differs from sign-off's: it counts the metal of
+# the bond pad and pad cell on each pad net (1.6 pF), and puts up to 10%
+# more or less on single nets. The open OpenROAD extracts with the kit's
+# rules instead, from the DEF.
+extract_def = LAYOUT_ODB=$(1) PLACED_ODB=$(1) PLACED_DEF=$(2).def \
+	  $(PINNED) $(PNR_RUN) $(CHIP_DIR)/flow/write_def.tcl > $(2).def.log 2>&1 \
+	  || { tail -5 $(2).def.log; exit 1; }; \
+	EXTRACT_LEFS="$(LAYOUT_LEFS)" EXTRACT_DEF=$(2).def EXTRACT_RULES=$(EXTRACT_RULES) EXTRACT_SPEF=$(2).spef \
+	  $(PINNED) openroad -no_init -exit $(CHIP_DIR)/flow/extract.tcl > $(2).spef.log 2>&1 \
+	  || { tail -5 $(2).spef.log; exit 1; }
+
+# A SPEF of each RC corner, its capacitance scaled as sign-off scales it
+corner_spef = sed '0,/^\*C_UNIT/s/^\*C_UNIT .*/*C_UNIT $(CAP_SCALE_$(2)) PF/' $(1) > $(3)
+
+$(ROUTE_ODB): $(GRT_ODB) $(addprefix $(CHIP_DIR)/flow/,eco_hold.tcl extract.tcl)
+	$(orfs) do-5_2_route
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_DIR)
+	cp $(ORFS_RESULTS)/5_2_route.odb $(ECO_DIR)/eco_0.odb
+	step=0; for item in $(ECO_STEPS); do \
+	  IFS=: read corner mode <<< "$$item"; \
+	  current=$(ECO_DIR)/eco_$$step; \
+	  $(call extract_def,$$current.odb,$$current); \
+	  scale=$$([ $$corner = slow ] && echo $(CAP_SCALE_slow) || echo $(CAP_SCALE_fast)); \
+	  sed "0,/^\*C_UNIT/s/^\*C_UNIT .*/*C_UNIT $$scale PF/" $$current.spef > $$current.$$corner.spef; \
+	  $(repair_env) ECO_IN=$$current.odb ECO_OUT=$(ECO_DIR)/eco_$$((step + 1)).odb \
+	    ECO_SPEF=$$current.$$corner.spef ECO_SDC=$(CHIP_DIR)/constraints/cm_chip_$$mode.sdc \
+	    ECO_CORNER=$$corner ECO_MARGIN=$(HOLD_MARGIN_ECO) \
+	    $(PINNED) $(PNR_RUN) $(CHIP_DIR)/flow/eco_hold.tcl > $(ECO_DIR)/eco_$$((step + 1))_$${corner}_$$mode.log 2>&1 \
+	    || { tail -5 $(ECO_DIR)/eco_$$((step + 1))_$${corner}_$$mode.log; exit 1; }; \
+	  echo "$$item: $$(grep -h 'worst slack min\|RSZ-0032\|nets to route' $(ECO_DIR)/eco_$$((step + 1))_$${corner}_$$mode.log | tr '\n' ' ')"; \
+	  step=$$((step + 1)); \
+	done; \
+	cp $(ORFS_RESULTS)/5_2_route.odb $(ORFS_RESULTS)/5_2_route_before_eco.odb; \
+	cp $(ECO_DIR)/eco_$$step.odb $(ORFS_RESULTS)/5_2_route.odb
+	$(orfs) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ----------------------------------------------------------------------------
 # Final layout
@@ -231,17 +308,61 @@ $(FINAL_IMAGE): $(FINAL_DEF) $(CHIP_DIR)/flow/save_route_image.tcl
 	magick $@ -resize 720x720 -colors 48 $@
 
 # ----------------------------------------------------------------------------
-# Sign-off
+# Final timing
 # ----------------------------------------------------------------------------
 
+FINAL_SPEF      = $(FINAL_DIR)/cm_chip.spef
+TIMING_DIR      = $(FLOW_BUILD)/timing
 SIGNOFF_OUT     = $(CHIP_DIR)/build/signoff/cm_chip
+
+.PHONY: flow-timing timing-compare hold-census
+
+$(FINAL_SPEF): $(FINAL_DEF) $(CHIP_DIR)/flow/extract.tcl
+	EXTRACT_LEFS="$(LAYOUT_LEFS)" EXTRACT_DEF=$(FINAL_DEF) EXTRACT_RULES=$(EXTRACT_RULES) EXTRACT_SPEF=$@ \
+	  $(PINNED) openroad -no_init -exit $(CHIP_DIR)/flow/extract.tcl > $(FINAL_DIR)/extract.log 2>&1 \
+	  || { tail -5 $(FINAL_DIR)/extract.log; rm -f $@; exit 1; }
+
+# The flow's own timing of the final layout: every endpoint of each mode at
+# the slow and fast corners, one corner a session, with the corner's SPEF.
+flow-timing: $(FINAL_SPEF)
+	mkdir -p $(TIMING_DIR)
+	for corner in slow typ fast; do \
+	  $(call corner_spef,$(FINAL_SPEF),$$corner,$(FINAL_DIR)/cm_chip_$$corner.spef); \
+	done
+	for mode in func shift; do for corner in slow fast; do \
+	  TIMING_DB=$(FINAL_ODB) TIMING_SPEF=$(FINAL_DIR)/cm_chip_$$corner.spef \
+	  TIMING_SDC=$(CHIP_DIR)/constraints/cm_chip_$$mode.sdc TIMING_CORNER=$$corner \
+	  TIMING_OUT=$(TIMING_DIR)/$${mode}_$$corner.tsv \
+	    $(PINNED) $(PNR_RUN) $(CHIP_DIR)/scripts/flow_timing.tcl > $(TIMING_DIR)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(TIMING_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+
+# The flow's worst path of each class against the last sign-off run's
+timing-compare: flow-timing
+	$(PYTHON) $(CHIP_DIR)/scripts/timing_compare.py --flow $(TIMING_DIR) --signoff $(SIGNOFF_OUT) \
+	  --out $(TIMING_DIR)/compare.csv
+
+# Hold misses with and without the hold cells, by class, fast corner alone
+hold-census: $(FINAL_ODB)
+	mkdir -p $(TIMING_DIR)
+	for mode in func shift; do \
+	  CENSUS_DB=$(FINAL_ODB) CENSUS_SDC=$(CHIP_DIR)/constraints/cm_chip_$$mode.sdc CENSUS_MODE=$$mode \
+	  CENSUS_OUT=$(TIMING_DIR)/census_$$mode.tsv \
+	    $(PINNED) $(PNR_RUN) $(CHIP_DIR)/scripts/hold_census.tcl > $(TIMING_DIR)/census_$$mode.log 2>&1 \
+	    || { tail -5 $(TIMING_DIR)/census_$$mode.log; exit 1; }; \
+	done
+	$(PYTHON) $(CHIP_DIR)/scripts/hold_census.py $(TIMING_DIR)/census_func.tsv $(TIMING_DIR)/census_shift.tsv
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
 
 .PHONY: signoff
 
 # From a clean checkout: synthesis to GDS, the sign-off command, then the
 # project's own checks and reports on the same layout. A failure of any of
 # them fails the target, after all have run.
-SIGNOFF_SCRIPTS = check-floorplan scan-flush xcheck-netlist bus-plan pad-em
+SIGNOFF_SCRIPTS = check-floorplan scan-flush xcheck-netlist bus-plan pad-em timing-compare hold-census
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which
 # the sign-off command's record check holds later runs to.
 SIGNOFF_FLAGS   ?=
