@@ -1,0 +1,143 @@
+# ----------------------------------------------------------------------------
+# hold_census.tcl : hold misses without the hold cells, by class
+# ----------------------------------------------------------------------------
+
+# Inputs from the environment
+#   CENSUS_DB    routed database
+#   CENSUS_SDC   constraints of one mode
+#   CENSUS_MODE  name of that mode
+#   CENSUS_OUT   table written here (tab-separated)
+foreach name {CENSUS_DB CENSUS_SDC CENSUS_MODE CENSUS_OUT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts stderr "hold_census: $name is not set."
+    exit 1
+  }
+}
+
+# Fast corner alone
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_liberty $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+foreach macro {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist
+               RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
+  read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+}
+read_db $::env(CENSUS_DB)
+set ::clock_tree_built 1
+read_sdc $::env(CENSUS_SDC)
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+set holds {}
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    lappend holds $inst
+  }
+}
+if {[llength $holds] == 0} {
+  puts stderr "hold_census: the database has no hold cells."
+  exit 1
+}
+
+# Endpoints in the fanout of each net, through combinational cells
+proc endpoints {net} {
+  global fanout
+  set id [$net getId]
+  if {[info exists fanout($id)]} {
+    return $fanout($id)
+  }
+  set fanout($id) {}
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock] || [$master isPad]} {
+      lappend found [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend found {*}[endpoints [$output getNet]]
+      }
+    }
+  }
+  set fanout($id) [lsort -unique $found]
+  return $fanout($id)
+}
+
+set served [dict create]
+foreach inst $holds {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      dict set served [$inst getName] [endpoints [$iterm getNet]]
+    }
+  }
+}
+
+# Classes of a hold path
+proc path_class {path} {
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  set start_name [get_full_name $start]
+  set end_name [get_full_name $end]
+  set start_clock [get_property $path startpoint_clock]
+  set end_clock [get_property $path endpoint_clock]
+  set start_clock [expr {$start_clock eq "" ? "" : [get_name $start_clock]}]
+  set end_clock [expr {$end_clock eq "" ? "" : [get_name $end_clock]}]
+  if {[regexp {^(dbus_|tbus_)} $start_name]} {
+    return "bus pins"
+  }
+  if {[regexp {/(A_|B_)[A-Z_]+(\[\d+\])?$} $end_name] && [string match *u_mem* $end_name]} {
+    return "SRAM pins"
+  }
+  if {[string match */SCD $end_name]} {
+    return "scan shift"
+  }
+  if {$start_clock eq "clk_core" && $end_clock eq "clk_rd"} {
+    return "trigger to readout"
+  }
+  if {[get_property $start is_port]} {
+    return "other inputs"
+  }
+  return "other"
+}
+
+proc census {label} {
+  set result [dict create]
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0] {
+    dict set result [get_full_name [get_property $path endpoint]] \
+      [list [path_class $path] [format %.3f [get_property $path slack]]]
+  }
+  puts "$label: [dict size $result] hold misses"
+  return $result
+}
+
+estimate_parasitics -placement
+set with [census "$::env(CENSUS_MODE) with hold cells"]
+
+set names [lmap inst $holds {$inst getName}]
+remove_buffers {*}$names
+estimate_parasitics -placement
+set without [census "$::env(CENSUS_MODE) without hold cells"]
+
+set out [open $::env(CENSUS_OUT) w]
+dict for {end entry} $with {
+  puts $out [join [list left $::env(CENSUS_MODE) $end {*}$entry] \t]
+}
+dict for {end entry} $without {
+  puts $out [join [list miss $::env(CENSUS_MODE) $end {*}$entry] \t]
+}
+dict for {name ends} $served {
+  set classes {}
+  foreach end $ends {
+    if {[dict exists $without $end]} {
+      lappend classes [lindex [dict get $without $end] 0]
+    }
+  }
+  puts $out [join [list cell $::env(CENSUS_MODE) $name [join [lsort -unique $classes] ,]] \t]
+}
+close $out
+puts "hold_census: [llength $holds] hold cells, [dict size $without] misses without them in $::env(CENSUS_MODE)"
