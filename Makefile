@@ -18,6 +18,7 @@ help:
 	@echo "make synth | place   synthesis, flow through global placement"
 	@echo "make early           sign-off constraint checks on the placed design"
 	@echo "make die-size        die side by the ring and by 56% utilization"
+	@echo "make cell-count      cells of the synthesized netlist by unit"
 	@echo "make signoff         full rebuild to GDS and sign-off (outside CI)"
 	@echo "make bus-plan        bus plan table of the routed layout"
 	@echo "make views           hand-off views of the routed layout"
@@ -56,6 +57,20 @@ DIE_LEFS      = $(PLATFORM_DIR_IHP)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR_IHP)/l
 
 die-size: $(SCAN_NETLIST)
 	$(PYTHON) scripts/die_size.py $(SCAN_NETLIST) $(DIE_LEFS)
+
+# ----------------------------------------------------------------------------
+# Cell count
+# ----------------------------------------------------------------------------
+
+# Cells of the synthesized netlist by unit, read from its instance paths
+COUNT_LIBS    = $(PLATFORM_DIR_IHP)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                $(PLATFORM_DIR_IHP)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                $(foreach m,$(SRAM_MACROS),$(SRAM_DIR_IHP)/lib/$(m)_slow_1p08V_125C.lib)
+
+.PHONY: cell-count
+
+cell-count: $(SYNTH_NETLIST)
+	$(PYTHON) scripts/cell_count.py $(SYNTH_NETLIST) $(COUNT_LIBS)
 
 # ----------------------------------------------------------------------------
 # Supply pads
