@@ -32,12 +32,12 @@ eqcheck_write_netlist = PLACED_ODB=$(EQCHECK_PLACED_DB) NETLIST=$(EQCHECK_IN)/cm
   $(PNR_RUN) -no_init -no_splash $(TOOLS_DIR)/eqcheck_netlist.tcl > $(EQCHECK_RUN)/netlist.log 2>&1 \
   || { tail -5 $(EQCHECK_RUN)/netlist.log; exit 1; }
 
-.PHONY: eqcheck
+.PHONY: equivalence
 
 $(EQCHECK_DIR):
 	mkdir -p $@
 
-eqcheck: $(if $(EQCHECK_NETLIST),,place) | $(EQCHECK_DIR)
+equivalence: $(if $(EQCHECK_NETLIST),,place) | $(EQCHECK_DIR)
 	rm -rf $(EQCHECK_IN) $(EQCHECK_RUN)/job.yaml $(EQCHECK_RUN)/report.json $(EQCHECK_RUN)/eqcheck.log
 	mkdir $(EQCHECK_IN)
 
