@@ -165,7 +165,7 @@ views: $(FINAL_ODB)
 ci-function:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
 
-ci: ci-function xcheck place check-floorplan scan-flush xcheck-netlist early eqcheck
+ci: ci-function xcheck place check-floorplan scan-flush xcheck-netlist early equivalence
 
 clean:
 	rm -rf $(BUILD)/*

@@ -122,7 +122,7 @@ committed.
 | `make place` | floorplan, pad ring, grid and placement; `build/flow/place/cm_chip.def` |
 | `make check-floorplan` | holds the placed design to the floorplan targets |
 | `make early` | the sign-off command's constraint checks on the placed DEF |
-| `make eqcheck` | proves the placed netlist equal to the RTL |
+| `make equivalence` | proves the placed netlist equal to the RTL |
 | `make pinout` | writes `doc/pinout.rst` from the DEF |
 | `make cases` | writes the testbench cases from the reference model |
 
