@@ -19,6 +19,7 @@ help:
 	@echo "make early           sign-off constraint checks on the placed design"
 	@echo "make die-size        die side by the ring and by 56% utilization"
 	@echo "make cell-count      cells of the synthesized netlist by unit"
+	@echo "make readout-queue   readout time and BUSY probability by L1A rate"
 	@echo "make signoff         full rebuild to GDS and sign-off (outside CI)"
 	@echo "make bus-plan        bus plan table of the routed layout"
 	@echo "make views           hand-off views of the routed layout"
@@ -71,6 +72,18 @@ COUNT_LIBS    = $(PLATFORM_DIR_IHP)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 
 cell-count: $(SYNTH_NETLIST)
 	$(PYTHON) scripts/cell_count.py $(SYNTH_NETLIST) $(COUNT_LIBS)
+
+# ----------------------------------------------------------------------------
+# Readout queue
+# ----------------------------------------------------------------------------
+
+# Mean L1A rates in kHz at which the derandomizer's BUSY is estimated
+READOUT_RATES ?= 100 130
+
+.PHONY: readout-queue
+
+readout-queue:
+	$(PYTHON) scripts/readout_queue.py $(addprefix --rate ,$(READOUT_RATES))
 
 # ----------------------------------------------------------------------------
 # Supply pads
