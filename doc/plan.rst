@@ -10,9 +10,9 @@ Bushbuck-CM is the coincidence-matrix chip of the endcap muon trigger. It is one
 SG13G2 die with a ring of 84 pads, a core clocked at 160.32 MHz that takes one bunch
 crossing every four core cycles, and six single-port SRAMs that hold the level-1 latency
 buffer and the derandomizer. The top module ``cm_chip`` holds the pad cells and one
-instance ``u_core`` of ``cm_core``. The chip is laid out flat, because at about 31,000
-cells a partition would add boundary budgets and timing abstracts without saving run
-time. The ports, the registers and the behaviour seen outside are specified in
+instance ``u_core`` of ``cm_core``. The chip is laid out flat, because at 21,795 cells
+(section 4.4) a partition would add boundary budgets and timing abstracts without saving
+run time. The ports, the registers and the behaviour seen outside are specified in
 "Bushbuck-CM interface", to which this plan refers by section.
 
 1. Function
@@ -175,8 +175,8 @@ cycle after each reset ends.
 ---------
 
 The units are listed below in data-flow order. The register counts are those of the RTL
-as elaborated before synthesis, and are estimates of the netlist's. The count of the first
-synthesis is given in section 13.
+as elaborated before synthesis, and are estimates of the netlist's. The counts of the first
+synthesis are given by unit in section 4.4.
 
 .. table:: Units
 
@@ -206,9 +206,9 @@ step to the event's start, the 12-bit L1 ID and three flags) is the largest sing
 
 The SRAMs, synchronizers and clock multiplexers stand behind the wrappers ``cm_sram_*``,
 ``cm_sync`` and ``cm_clkmux``. The design has no clock gate. ``MATRIX_WINDOW`` is a
-parameter of ``cm_matrix``, planned at 7 and legal from 5 to 7. It is set after the first
-synthesis to the value that comes nearest to the planned 31,000 cells, and the value
-chosen is given in section 13.
+parameter of ``cm_matrix``, planned at 7 and legal from 5 to 7. After the first synthesis
+it was set to the value that came nearest to the specification's 31,000 cells, which is 7,
+the top of its range (section 4.4).
 
 4.2 Pipeline
 ------------
@@ -278,6 +278,65 @@ chip stays paired. ``READ_DELAY`` moves the read in steps that keep it in a cycl
 ``clk_rd`` high, and at its largest value of 3 the worst case reaches 20. The testbench
 measures the latency and its spread on the RTL and on the final netlist, and the figures
 are given in section 13.
+
+4.4 Size
+--------
+
+The planned size of the chip is 21,795 cells, the count of its first synthesis with
+``MATRIX_WINDOW`` at 7. It replaces the 31,000 cells that the plan had taken from the
+specification. A smaller window would only have moved the count further from that figure
+(run record "First synthesis by unit"), and no logic was added or removed to approach it.
+The die is unchanged at 2,322 um, because the 84-pad ring sets it (section 6), and the
+specification's ceiling of 62,000 cells still applies.
+
+The plan estimated the registers of each unit (section 4.1), but the cells only for the
+whole chip, as about 4,100 registers and 27,000 other cells (section 9.1). The counts below
+were made by ``make synth`` and ``make cell-count`` at commit ``60797f0``, on the RTL frozen
+at ``6006ec4``. That netlist is the one of the first synthesis, with the same 21,795 cells
+and 4,076 registers. A unit counts every cell under its instance path, including its SRAM
+wrappers and synchronizers, so some figures differ slightly from the first synthesis
+record, which counts by module. The registers and cells of each unit are compared below.
+
+.. table:: Cells by unit at the first synthesis
+
+   =====================  ============  =========  =========  ======  ======  ===========================================
+   Module                 Instance      Registers  Registers  Other   Cells   Where the plan and the count part
+                                        planned    counted    cells
+   =====================  ============  =========  =========  ======  ======  ===========================================
+   ``cm_derandomizer``    ``u_derand``  1,316      1,316      3,807   5,123   three SRAMs among the other cells
+   ``cm_latency_buffer``  ``u_lbuf``    642        644        2,019   2,663   two registers more than planned, three SRAMs
+   ``cm_matrix``          ``u_matrix``  254        254        2,172   2,426
+   ``cm_regs``            ``u_regs``    386        386        1,530   1,916
+   ``cm_formatter``       ``u_fmt``     73         56         1,634   1,690   the plan counted 17 registers too many
+   ``cm_align``           ``u_align``   385        385        1,264   1,649
+   ``cm_decluster``       ``u_decl``    97         97         1,370   1,467
+   ``cm_select``          ``u_select``  174        174        1,271   1,445
+   ``cm_capture``         ``u_tcap``    297        289        763     1,052   no L1A, BCR or frame-error registers on the
+                                                                              triplet bus
+   ``cm_capture``         ``u_dcap``    297        297        727     1,024
+   ``cm_majority``        ``u_maj``     29         29         231     260
+   ``cm_spi``             ``u_spi``     65         67         171     238     frame guard and acknowledge registers added
+                                                                              after the plan
+   ``cm_ttc``             ``u_ttc``     47         49         188     237     two registers more than planned
+   ``cm_cand_tx``         ``u_candtx``  11         11         24      35
+   ``cm_clkrst``          ``u_clkrst``  22         22         9       31
+   ``cm_core``            ``u_core``    none       0          450     450     logic that synthesis moved across the unit
+                                                                              borders
+   ``cm_chip``            top           none       0          89      89      84 pad cells and 5 inverters
+   Total                                about      4,076      17,719  21,795  31,000 cells planned
+                                        4,100
+   =====================  ============  =========  =========  ======  ======  ===========================================
+
+The chip holds 4,076 registers against the 4,095 planned by unit, so the difference of
+about 9,200 cells lies in the logic between the registers. The plan's 27,000 other cells
+come to 6.6 for each register, and the synthesis gives 17,629 cells of logic, or 4.3 for
+each. Most registers hold data rather than compute. The derandomizer, the latency buffer,
+the register file, the alignment, both capture units, the SPI slave, the counters, the
+candidate output and the clock unit hold 3,466 registers with 10,496 cells of logic, about
+three for each register, mostly load enables and read selection. The matrix, the
+declustering, the selection, the majorities and the formatter hold 610 registers with 6,678
+cells of logic, and 455 cells lie outside the units. The matrix is already at the largest
+window that the specification allows.
 
 5. Memories
 ===========
@@ -354,6 +413,73 @@ overlap, and needs at most one write per crossing. Formatter reads use the cycle
 a write. The derandomizer holds 512 words and 64 events, and accepts an L1A by the rule of
 section 4.2 of the interface. Only byte-wide data, with the slice's non-zero flags and
 parity partials, leave each slice for the formatter.
+
+5.4 Derandomizer depth and BUSY
+-------------------------------
+
+An event's window is three crossings, and each crossing is one word in each of the three
+derandomizer SRAMs (section 5.2). An event therefore takes three words of each SRAM, or
+one or two where its window overlaps the previous event's. The queue holds 64 events, so
+at most 192 of the 512 words of each SRAM hold waiting data. The write address steps
+through all 512 words in turn, so every word is written, but no more than 192 are in use
+at once.
+
+The formatter sends one bit per ``clk_rd`` cycle, at 80.16 Mb/s. A frame holds the start
+bit, four header bytes, three crossing blocks and the CRC byte, and each block holds its
+two mask bytes, its non-zero data bytes and the two candidate beats (interface section
+4.3). Between two frames the formatter spends eight cycles: two idle bits, and six cycles
+in which it reads the next event's three words for the parity check. An ``EMPTY`` event
+reads no word. A read that meets a derandomizer write waits one cycle, which adds at most
+three cycles to an event. The readout time of each kind of event is below. The typical
+event holds one muon in the centre crossing, whose hits in the seven layers, pivot row and
+triplet majority channel fall in nine data bytes, and no other hit. The specification
+states no occupancy, so the typical figures are estimates.
+
+.. table:: Readout time by event (``make readout-queue``)
+
+   ===========  ==========  ==========  ======================  =========  ==================
+   Event        Data bytes  Frame bits  Cycles, start to start  Time (us)  Largest rate (kHz)
+   ===========  ==========  ==========  ======================  =========  ==================
+   Full         48          521         529                     6.60       151.5
+   Typical      9           209         217                     2.71       369.4
+   No hit       0           137         145                     1.81       552.8
+   ``EMPTY``    none        41          43                      0.54       1,864
+   ===========  ==========  ==========  ======================  =========  ==================
+
+The largest rate is the L1A rate at which the line never rests. No queue depth lets the
+chip send full events faster than 151.5 kHz.
+
+The specification states no L1A rate, so the dead time is estimated at 100 kHz, the
+usual level-1 rate at the LHC, and at 130 kHz. L1As are taken as random in time
+(Poisson), and the events of one run as equal in size, which makes the queue an M/D/1
+queue. ``ro_busy`` rises at ``BUSY_THRESHOLD`` words, which at the reset value of 144 is
+48 events of three words, before the limit of 56 events applies. The time with
+``ro_busy`` asserted is the dead time that the derandomizer adds.
+
+.. table:: BUSY by L1A rate (estimate, ``make readout-queue``)
+
+   =========  ==========  ============  ===================  ======================
+   Event      Rate (kHz)  Line load     Mean events waiting  Time with ``ro_busy``
+   =========  ==========  ============  ===================  ======================
+   Full       100         0.660         1.30                 9.0e-17
+   Typical    100         0.271         0.32                 2.5e-46
+   Full       130         0.858         3.45                 7.1e-7
+   Typical    130         0.352         0.45                 3.9e-38
+   =========  ==========  ============  ===================  ======================
+
+At 100 kHz the derandomizer adds no dead time worth counting, even with every event
+full. BUSY at 48 events keeps the time with ``ro_busy`` asserted below 10^-6 up to 130 kHz
+of full events, or 86% of the line. Above that the line decides the dead time, and a
+deeper queue would only delay BUSY. The 64 entries leave room above BUSY for the L1As
+that the trigger system sends while it reacts: 16 events of three words above 144 words,
+or 8 events above the limit of 56, which overlapping windows reach first because they
+take one word each. The trigger system can therefore send 8 L1As after ``ro_busy`` rises
+before one is dropped, and one more for each event that the line sends meanwhile.
+
+The queue, not the SRAM, limits the store, so 320 words of each SRAM stay unused. Filling
+them would take a queue of 170 events, about 1,800 more registers, and would not raise the
+rate that the line carries. The 512-word macros are those that the specification names,
+although the PDK's 256-word macros would hold the 192 words as well.
 
 6. Die and core size
 ====================
@@ -537,7 +663,7 @@ flop.
    ====================  ================================================================  ==========
    Latency-buffer SRAMs  one read and one write per crossing in each of three macros,      20.5
                          512.7 pJ per crossing at 40.08 MHz
-   Derandomizer SRAMs    one word written and read per stored crossing, at most 153,000    0.2
+   Derandomizer SRAMs    one word written and read per stored crossing, at most 151,500    0.2
                          events per second on the serial line (15.1 in a burst of one
                          word per crossing)
    Register clocks       1,950 registers at 160.32 MHz and 2,080 at 80.16 MHz, 0.035 pJ    26.4
@@ -780,7 +906,7 @@ was frozen at commit ``6006ec4``, after the first synthesis, and the die was fix
    ===================================================  ====================  ========  ================================================
    Figure                                               Run                   Section   Value
    ===================================================  ====================  ========  ================================================
-   Cell count and cell area                             first synthesis       4.1, 6    21,795 cells, 357,000 um2 of standard cells
+   Cell count and cell area                             first synthesis       4.4, 6    21,795 cells, 357,000 um2 of standard cells
    ``MATRIX_WINDOW`` chosen, 5 to 7                     first synthesis       4.1       7
    Register count and cell area of the scan netlist     scan insertion        6, 12     4,076 scan flops, 443,849 um2 placed
    Die side at RTL freeze                               from the row above    6         2,322 um by the ring, 2,307 um by area

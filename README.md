@@ -33,7 +33,7 @@ holds F5's figures, which later runs are held to.
 | Throughput | one crossing per 4 core cycles | 4 | bench `workload` |
 | Hit capture to first candidate beat | at most 20 core cycles | 15 on the RTL and on the final netlist | bench, F5 gate simulation |
 | Latency spread within a run | 0 | 0 on the RTL and on the final netlist | bench, F5 gate simulation |
-| Cells | about 31,000, at most 62,000 | 21,777 at synthesis, 30,130 placed, as sign-off counts them | F5 sign-off |
+| Cells | about 31,000, at most 62,000 (planned size 21,795 since the first synthesis) | 21,777 at synthesis, 30,130 placed, as sign-off counts them | F5 sign-off |
 | Matrix window | +-5 to +-7 | +-7 | `runs/first_synthesis.rst` |
 | Die | square, larger of 56% utilization and the 84-pad ring | 2,322 um, set by the ring (2,307 um by utilization) | `make die-size` |
 | Static IR drop | 3% per rail | 0.79% worst | F5 sign-off |
@@ -52,13 +52,22 @@ The RTL is frozen at commit `6006ec4`. The die is fixed at 2,322 um, set by
 the 84-pad ring, since the scan netlist's cells and the SRAMs need a die of
 2,307 um at 56% utilization.
 
+The planned size is 21,795 cells, the count of the first synthesis with the
+matrix window at its largest value of 7, in place of the specification's
+31,000. No logic was added or removed to approach that figure, and the die is
+unchanged, because the pad ring sets it. The plan (`doc/plan.rst`) gives the
+count by unit and where it parts from the estimate in section 4.4, and derives
+the derandomizer's depth and BUSY threshold in section 5.4.
+
 Run F5, at commit `92e6f99`, ended in **SIGNOFF PASS**: every check of the
 sign-off command passed in both modes (`func`, `shift`) at the three corners,
 DRC with the seal ring and fill and LVS included, and `signoff/pending` is
 empty. The later commits change no layout: they run the scan flush in the
 project's simulator, make the `resets` run check `L1ID_INVALID` after a chip
 reset (judged by a partial run of bench, coverage, gate simulation and
-mutants, with F5's figures), and update these records.
+mutants, with F5's figures), name the equivalence step `make equivalence`,
+add the cell count by unit and the readout estimate of the plan, and update
+these records.
 
 Closed:
 
@@ -114,6 +123,8 @@ committed.
 | --- | --- |
 | `make signoff` | everything from synthesis to GDS, the sign-off command and the project's checks (outside CI); `SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv` |
 | `make pad-em` | supply pad currents of a sign-off run against their limit |
+| `make cell-count` | cells of the synthesized netlist by unit |
+| `make readout-queue` | readout time by event and BUSY probability by L1A rate |
 | `make bus-plan`, `make views` | the bus plan table, and the hand-off views in `build/views/` |
 | `make scan-flush`, `make xcheck` | scan shift through every chain; four-state reset check |
 | `make bench` | sign-off function checks on the RTL |
