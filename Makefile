@@ -20,6 +20,7 @@ help:
 	@echo "make die-size        die side by the ring and by 56% utilization"
 	@echo "make signoff         full rebuild to GDS and sign-off (outside CI)"
 	@echo "make bus-plan        bus plan table of the routed layout"
+	@echo "make pinout          pinout by pad from the final DEF"
 	@echo "make views           hand-off views of the routed layout"
 
 # ----------------------------------------------------------------------------
@@ -73,14 +74,15 @@ pad-em:
 # Pinout
 # ----------------------------------------------------------------------------
 
-# The pinout is read from the DEF as it stands, without a rebuild of the
-# layout. PINOUT_DEF=$(FINAL_DEF) takes it from the final layout.
-PINOUT_DEF   ?= $(PLACED_DEF)
+# The pinout is read from the final DEF as it stands, without a rebuild of
+# the layout.
+PINOUT_DEF   ?= $(FINAL_DEF)
+PINOUT_OUT   ?= doc/pinout.rst
 
 .PHONY: pinout
 
 pinout:
-	$(PYTHON) scripts/pinout.py --def $(PINOUT_DEF) --out doc/pinout.rst
+	$(PYTHON) scripts/pinout.py --def $(PINOUT_DEF) --out $(PINOUT_OUT)
 
 # ----------------------------------------------------------------------------
 # Bus plan

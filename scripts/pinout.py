@@ -11,8 +11,9 @@ import textwrap
 from pathlib import Path
 
 CHIP_DIR = Path(__file__).resolve().parent.parent
-DEFAULT_DEF = CHIP_DIR / "build/flow/place/cm_chip.def"
+DEFAULT_DEF = CHIP_DIR / "build/flow/final/cm_chip.def"
 DEFAULT_RING = CHIP_DIR / "flow/pad_ring.tcl"
+DEFAULT_RTL = CHIP_DIR / "rtl/cm_chip.sv"
 DEFAULT_OUT = CHIP_DIR / "doc/pinout.rst"
 PLATFORM_LEF = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2/lef"
 DEFAULT_LEFS = [PLATFORM_LEF / "sg13g2_io.lef", PLATFORM_LEF / "bondpad_70x70.lef"]
@@ -25,6 +26,7 @@ EDGE_ORDER = {
     "west": "south to north",
 }
 BOND_PREFIX = "IO_BOND_"
+DIRECTIONS = {"INPUT": "in", "OUTPUT": "out", "INOUT": "inout"}
 
 # Supply pad cells have no pad pin, so the net they bring in is known only
 # from the cell. The bond pad's special net is checked against it.
@@ -34,6 +36,29 @@ SUPPLY_NETS = {
     "sg13g2_IOPadIOVdd": "IOVDD",
     "sg13g2_IOPadIOVss": "IOVSS",
 }
+
+# Scan ports of the interface, section 1: chain k runs from dbus_d[k] to
+# cand_d[k] while test_mode is 1.
+SCAN_INPUTS = [f"dbus_d[{k}]" for k in range(8)]
+SCAN_OUTPUTS = [f"cand_d[{k}]" for k in range(8)]
+SCAN_ENABLE = "scan_en"
+TEST_MODE = "test_mode"
+
+# Roles in test mode that the DEF cannot show, from the interface and the
+# design plan, section 2.2
+TEST_ROLES = {
+    "clk_core": "clock of every register",
+    "rst_n": "resets every register directly",
+    "clk_out": "forwards clk_core",
+}
+
+# Clock inputs that reach only the functional side of the test clock
+# multiplexers, which the DEF confirms
+UNUSED_IN_TEST = ["dbus_clk", "tbus_clk", "spi_sclk"]
+
+REPEATER = re.compile(r"^sg13g2_(buf|dlygate|dlyb|clkbuf|inv|clkinv)\w*")
+OUTPUT_PINS = ("X", "Y", "Q", "Q_N", "p2c")
+MUX = re.compile(r"^sg13g2_mux2_\d+$")
 
 
 class PinoutError(Exception):
@@ -78,6 +103,32 @@ def read_ring(path):
     if missing:
         raise PinoutError(f"{path} gives no pad order for the {', '.join(missing)} edge")
     return order
+
+
+def read_rtl_ports(path):
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        raise PinoutError(f"cannot read the RTL {path}: {error.strerror}")
+    header = re.search(r"\bmodule\s+cm_chip\s*\((.*?)\);", text, re.S)
+    if header is None:
+        raise PinoutError(f"{path} has no module cm_chip")
+    ports = {}
+    for line in header.group(1).splitlines():
+        line = line.split("//")[0].strip().rstrip(",")
+        if not line:
+            continue
+        match = re.fullmatch(r"(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s+)?(\w+)", line)
+        if match is None:
+            raise PinoutError(f"{path}: unreadable port '{line}'")
+        direction, high, low, name = match.groups()
+        short = {"input": "in", "output": "out", "inout": "inout"}[direction]
+        if high is None:
+            ports[name] = short
+        else:
+            for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+                ports[f"{name}[{bit}]"] = short
+    return ports
 
 
 def def_section(text, name, path):
@@ -169,6 +220,65 @@ def read_def(path):
 
 
 # ----------------------------------------------------------------------------
+# Connectivity
+# ----------------------------------------------------------------------------
+
+class Netlist:
+    def __init__(self, design):
+        self.components = design["components"]
+        self.net_pins = {}
+        self.pin_net = {}
+        for section in ("nets", "special_nets"):
+            for net, pairs in design[section].items():
+                self.net_pins.setdefault(net, []).extend(pairs)
+                for instance, pin in pairs:
+                    if instance not in ("*", "PIN"):
+                        self.pin_net[(instance, pin)] = net
+
+    def master(self, instance):
+        return self.components[instance]["master"]
+
+    def loads(self, net, parity=0, depth=0):
+        """Cell pins that a net reaches through repeaters, with the number of
+        inversions on the way (0 or 1)."""
+        reached = []
+        for instance, pin in self.net_pins.get(net, []):
+            if instance in ("*", "PIN") or instance not in self.components or pin in OUTPUT_PINS:
+                continue
+            master = self.master(instance)
+            if master.startswith("sg13g2_antenna"):
+                continue
+            repeater = REPEATER.match(master)
+            if repeater and pin == "A":
+                inverting = "inv" in repeater.group(1)
+                output = self.pin_net.get((instance, "Y" if inverting else "X"))
+                if output is not None and depth < 64:
+                    reached += self.loads(output, parity ^ inverting, depth + 1)
+            elif not repeater:
+                reached.append((instance, pin, parity))
+        return reached
+
+    def source(self, net):
+        """Driver of a net, followed back through repeaters, with its parity."""
+        parity = 0
+        for _ in range(64):
+            drivers = [(instance, pin) for instance, pin in self.net_pins.get(net, [])
+                       if instance not in ("*", "PIN") and instance in self.components
+                       and pin in OUTPUT_PINS]
+            if len(drivers) != 1:
+                return None
+            instance, pin = drivers[0]
+            repeater = REPEATER.match(self.master(instance))
+            if not repeater:
+                return instance, pin, parity
+            parity ^= "inv" in repeater.group(1)
+            net = self.pin_net.get((instance, "A"))
+            if net is None:
+                return None
+        return None
+
+
+# ----------------------------------------------------------------------------
 # Pads
 # ----------------------------------------------------------------------------
 
@@ -191,7 +301,11 @@ def nearest_edge(point, die):
     return min(distances, key=distances.get)
 
 
-def build_pinout(design, macros, ring):
+def pad_name(instance):
+    return re.sub(r"_(\d+)$", r"[\1]", instance[len("u_pad_"):])
+
+
+def build_pinout(design, macros, ring, rtl_ports):
     errors = []
     components = design["components"]
 
@@ -199,65 +313,65 @@ def build_pinout(design, macros, ring):
         lef = macros.get(master)
         return lef is not None and lef["class"].startswith("PAD") and lef["class"] != "PAD SPACER"
 
-    # Connectivity
     # Port nets may be written as special nets, so both sections are searched.
+    netlist = Netlist(design)
     port_of_net = {}
     for pin, fields in design["pins"].items():
         port_of_net.setdefault(fields["net"], []).append(pin)
-    net_pins = {}
-    for section in ("nets", "special_nets"):
-        for net, pairs in design[section].items():
-            net_pins.setdefault(net, []).extend(pairs)
-    net_of_pin = {}
-    for net, pairs in net_pins.items():
-        for instance, pin in pairs:
-            if instance not in ("*", "PIN"):
-                net_of_pin[(instance, pin)] = net
 
-    has_bond_pads = any(name.startswith(BOND_PREFIX) for name in components)
+    # Pads by edge, in the order of their centres along it
+    by_edge = {edge: [] for edge in EDGES}
+    for instance, component in sorted(components.items()):
+        master = component["master"]
+        if not is_pad(master):
+            continue
+        if component["place"] is None:
+            errors.append(f"pad {instance} is not placed")
+            continue
+        if macros[master]["size"] is None:
+            errors.append(f"the LEF gives no size for {master}")
+            continue
+        pad_centre = centre(component, macros)
+        edge = nearest_edge(pad_centre, design["die"])
+        along = pad_centre[0] if edge in ("north", "south") else pad_centre[1]
+        by_edge[edge].append((along, instance, pad_centre))
 
-    rows = {}
-    placed_pads = set()
+    rows = []
     for edge in EDGES:
-        rows[edge] = []
-        previous = None
-        for slot, name in enumerate(ring[edge]):
-            instance = "u_pad_" + name.replace("[", "_").replace("]", "")
+        pads = sorted(by_edge[edge])
+        names = [pad_name(instance) for _, instance, _ in pads]
+        for name in ring[edge]:
+            if name not in names:
+                errors.append(f"pad {name} of the ring script's {edge} edge is not on that edge")
+        for name in names:
+            if name not in ring[edge]:
+                errors.append(f"pad {name} on the {edge} edge has no slot there in the ring script")
+        if sorted(names) == sorted(ring[edge]) and names != ring[edge]:
+            slot = next(index for index, (found, planned) in enumerate(zip(names, ring[edge])) if found != planned)
+            errors.append(f"the {edge} edge holds {names[slot]} in slot {slot}, "
+                          f"where the ring script puts {ring[edge][slot]}")
+        for slot, (_, instance, pad_centre) in enumerate(pads):
             where = f"{edge} slot {slot}"
-            component = components.get(instance)
-            if component is None:
-                errors.append(f"pad {instance} ({name}, {where}) is not in the DEF")
-                continue
-            placed_pads.add(instance)
+            component = components[instance]
             master = component["master"]
-            if not is_pad(master):
-                errors.append(f"{instance} ({where}) is a {master}, not a pad cell of the LEF")
-                continue
-            if component["place"] is None:
-                errors.append(f"pad {instance} ({where}) is not placed")
-                continue
-            if macros[master]["size"] is None:
-                errors.append(f"the LEF gives no size for {master}")
-                continue
 
-            pad_centre = centre(component, macros)
-            found_edge = nearest_edge(pad_centre, design["die"])
-            if found_edge != edge:
-                errors.append(f"pad {instance} belongs on the {edge} edge and is placed on the {found_edge} edge")
-            along = pad_centre[0] if edge in ("north", "south") else pad_centre[1]
-            if previous is not None and along <= previous:
-                errors.append(f"pad {instance} ({where}) is out of the ring order along the {edge} edge")
-            previous = along
-
-            bond_centre = None
             bond = BOND_PREFIX + instance
-            if has_bond_pads:
-                if bond not in components or components[bond]["place"] is None:
-                    errors.append(f"pad {instance} ({where}) has no placed bond pad {bond}")
-                elif components[bond]["master"] not in macros or macros[components[bond]["master"]]["size"] is None:
-                    errors.append(f"the LEF gives no size for the bond pad {components[bond]['master']}")
-                else:
-                    bond_centre = centre(components[bond], macros)
+            bond_centre = None
+            if bond not in components or components[bond]["place"] is None:
+                errors.append(f"pad {instance} ({where}) has no placed bond pad {bond}")
+            elif macros.get(components[bond]["master"], {}).get("size") is None:
+                errors.append(f"the LEF gives no size for the bond pad {components[bond]['master']}")
+            else:
+                bond_centre = centre(components[bond], macros)
+                axis = 0 if edge in ("north", "south") else 1
+                if nearest_edge(bond_centre, design["die"]) != edge or \
+                        abs(bond_centre[axis] - pad_centre[axis]) > 1.0:
+                    errors.append(f"bond pad {bond} does not face its pad cell ({where})")
+
+            row = {
+                "edge": edge, "slot": slot, "instance": instance, "master": master,
+                "orientation": component["place"][2], "bond": bond_centre, "role": "",
+            }
 
             if master in SUPPLY_NETS:
                 net = SUPPLY_NETS[master]
@@ -265,49 +379,138 @@ def build_pinout(design, macros, ring):
                 if not ports:
                     errors.append(f"supply pad {instance} ({where}) brings {net}, which is no port of the DEF")
                     continue
-                if has_bond_pads and net_of_pin.get((bond, "pad")) not in (None, net):
-                    errors.append(f"bond pad {bond} is on {net_of_pin[(bond, 'pad')]}, its pad cell {master} brings {net}")
-                use = design["pins"][ports[0]]["use"]
-                rows[edge].append((slot, instance, master, net, use.lower(), pad_centre, bond_centre))
+                if netlist.pin_net.get((bond, "pad")) not in (None, net):
+                    errors.append(f"bond pad {bond} is on {netlist.pin_net[(bond, 'pad')]}, "
+                                  f"its pad cell {master} brings {net}")
+                row.update(name=net, direction=design["pins"][ports[0]]["use"].lower(), drive="", supply=True)
+                rows.append(row)
                 continue
 
-            net = net_of_pin.get((instance, "pad"))
+            net = netlist.pin_net.get((instance, "pad"))
             ports = port_of_net.get(net, []) if net else []
             if len(ports) != 1:
                 errors.append(f"pad {instance} ({where}) reaches {len(ports)} ports instead of one")
                 continue
             port = ports[0]
-            if port != name:
-                errors.append(f"pad {instance} ({where}) carries port {port}, the ring script puts {name} there")
+            if port != pad_name(instance):
+                errors.append(f"pad {instance} ({where}) carries port {port}")
             direction = design["pins"][port]["direction"]
             pad_class = macros[master]["class"].split()[-1]
             if pad_class != direction:
                 errors.append(f"port {port} is {direction or 'without direction'} on a {master} pad")
-            if has_bond_pads and (bond, "pad") not in net_pins.get(net, []):
+            short = DIRECTIONS.get(direction, direction.lower())
+            if rtl_ports.get(port) != short:
+                errors.append(f"port {port} is {short} in the DEF and {rtl_ports.get(port, 'absent')} in the RTL")
+            if (bond, "pad") not in netlist.net_pins.get(net, []):
                 errors.append(f"bond pad {bond} is not on the net of port {port}")
-            short = {"INPUT": "in", "OUTPUT": "out", "INOUT": "inout"}.get(direction, direction.lower())
-            rows[edge].append((slot, instance, master, port, short, pad_centre, bond_centre))
-
-    # Pads outside the ring order
-    for name, component in sorted(components.items()):
-        if is_pad(component["master"]) and name not in placed_pads:
-            errors.append(f"pad {name} of the DEF has no slot in the ring script")
+            drive = re.search(r"(\d+)mA", master)
+            if short != "in" and drive is None:
+                errors.append(f"the drive of output pad cell {master} is not known")
+            row.update(name=port, direction=short, drive=f"{drive.group(1)} mA" if drive else "", supply=False)
+            rows.append(row)
 
     # Ports without a pad
-    padded = {row[3] for edge in EDGES for row in rows[edge]}
+    padded = {row["name"] for row in rows}
     for pin, fields in sorted(design["pins"].items()):
-        if fields["use"] in ("POWER", "GROUND"):
-            if fields["net"] not in padded:
-                errors.append(f"supply port {pin} has no supply pad")
-        elif pin not in padded:
-            pads = [instance for instance, pin_name in net_pins.get(fields["net"], [])
-                    if pin_name == "pad" and instance in components and is_pad(components[instance]["master"])]
-            if not pads:
-                errors.append(f"port {pin} has no pad")
+        if pin not in padded and fields["net"] not in padded:
+            errors.append(f"port {pin} has no pad")
+    for port in sorted(set(rtl_ports) - set(design["pins"])):
+        errors.append(f"port {port} of the RTL is not in the DEF")
 
     if errors:
         raise PinoutError("\n".join(errors))
-    return rows, has_bond_pads
+    return rows, netlist
+
+
+# ----------------------------------------------------------------------------
+# Scan and test mode
+# ----------------------------------------------------------------------------
+
+def trace_test(rows, netlist):
+    errors = []
+    pad_of = {row["name"]: row for row in rows if not row["supply"]}
+    for name in SCAN_INPUTS + SCAN_OUTPUTS + [SCAN_ENABLE, TEST_MODE] + list(TEST_ROLES) + UNUSED_IN_TEST:
+        if name not in pad_of:
+            raise PinoutError(f"test port {name} has no pad")
+
+    def core_net(name, pin):
+        net = netlist.pin_net.get((pad_of[name]["instance"], pin))
+        if net is None:
+            raise PinoutError(f"pad of {name} has no {pin} net")
+        return net
+
+    # Multiplexers that test_mode selects, with the input it picks in test mode
+    test_muxes = {}
+    for instance, pin, parity in netlist.loads(core_net(TEST_MODE, "p2c")):
+        if pin == "S" and MUX.match(netlist.master(instance)):
+            test_muxes[instance] = "A0" if parity else "A1"
+
+    # Scan flops, and those that scan_en reaches
+    scan_flops = {instance for (instance, pin) in netlist.pin_net if pin == "SCE"}
+    enabled = {instance for instance, pin, _ in netlist.loads(core_net(SCAN_ENABLE, "p2c")) if pin == "SCE"}
+    if not scan_flops:
+        raise PinoutError("the DEF holds no scan flop")
+    if enabled != scan_flops:
+        errors.append(f"scan_en reaches {len(enabled)} of the {len(scan_flops)} scan flops")
+
+    # Each chain from its scan input through the scan data pins to the test
+    # multiplexer ahead of its scan output pad
+    chains = []
+    for chain, (scan_in, scan_out) in enumerate(zip(SCAN_INPUTS, SCAN_OUTPUTS)):
+        driver = netlist.source(core_net(scan_out, "c2p"))
+        if driver is None or driver[0] not in test_muxes:
+            errors.append(f"{scan_out} is not driven by a multiplexer that test_mode selects")
+            continue
+        end = (driver[0], test_muxes[driver[0]])
+        heads = [instance for instance, pin, _ in netlist.loads(core_net(scan_in, "p2c")) if pin == "SCD"]
+        if len(heads) != 1:
+            errors.append(f"{scan_in} reaches {len(heads)} scan data pins instead of one")
+            continue
+        flop = heads[0]
+        seen = set()
+        while True:
+            if flop in seen:
+                errors.append(f"chain {chain} from {scan_in} closes on itself")
+                break
+            seen.add(flop)
+            outputs = [netlist.pin_net[(flop, pin)] for pin in ("Q", "Q_N") if (flop, pin) in netlist.pin_net]
+            steps = []
+            for net in outputs:
+                for instance, pin, _ in netlist.loads(net):
+                    if pin == "SCD" or (instance, pin) == end:
+                        steps.append((instance, pin))
+            if len(steps) != 1:
+                errors.append(f"chain {chain} from {scan_in} has {len(steps)} next steps after "
+                              f"{flop.replace(chr(92), '')}")
+                break
+            if steps[0] == end:
+                chains.append((chain, scan_in, scan_out, len(seen)))
+                break
+            flop = steps[0][0]
+    if errors:
+        raise PinoutError("\n".join(errors))
+    in_chains = sum(length for *_, length in chains)
+    if in_chains != len(scan_flops):
+        raise PinoutError(f"the chains hold {in_chains} of the {len(scan_flops)} scan flops")
+
+    # Clock inputs that only the functional side of a test multiplexer takes
+    for name in UNUSED_IN_TEST:
+        for instance, pin, _ in netlist.loads(core_net(name, "p2c")):
+            if instance not in test_muxes or pin in ("S", test_muxes[instance]):
+                raise PinoutError(f"{name} reaches {instance.replace(chr(92), '')}/{pin}, "
+                                  "which test mode uses")
+
+    roles = dict(TEST_ROLES)
+    for chain, scan_in, scan_out, _ in chains:
+        roles[scan_in] = f"scan in, chain {chain}"
+        roles[scan_out] = f"scan out, chain {chain}"
+    roles[SCAN_ENABLE] = "scan shift enable"
+    roles[TEST_MODE] = "test mode when 1"
+    for name in UNUSED_IN_TEST:
+        roles[name] = "not used"
+    for row in rows:
+        row["role"] = roles.get(row["name"], "") if not row["supply"] else ""
+    return chains, len(scan_flops), len(test_muxes)
 
 
 # ----------------------------------------------------------------------------
@@ -325,6 +528,15 @@ def table(title, header, body):
     return [f".. table:: {title}", "", rule, line(header), rule] + [line(row) for row in body] + [rule]
 
 
+def section(number, title):
+    heading = f"{number}. {title}"
+    return [heading, "=" * len(heading), ""]
+
+
+def paragraph(text):
+    return textwrap.wrap(text, width=90) + [""]
+
+
 def relative(path):
     try:
         return str(Path(os.path.abspath(path)).relative_to(CHIP_DIR))
@@ -332,20 +544,17 @@ def relative(path):
         return str(path)
 
 
-def write_pinout(rows, has_bond_pads, design, def_path, out_path):
-    def_name = relative(def_path)
-    command = "make pinout"
-    if os.path.abspath(def_path) != str(DEFAULT_DEF):
-        command += f" PINOUT_DEF={def_name}"
+def write_pinout(rows, chains, scan_flops, test_muxes, design, out_path):
     die_width = design["die"][2] - design["die"][0]
     die_height = design["die"][3] - design["die"][1]
-    all_rows = [row for edge in EDGES for row in rows[edge]]
-    supply = [row for row in all_rows if row[4] in ("power", "ground")]
-    per_edge = {len(rows[edge]) for edge in EDGES}
-    per_edge_text = f"{per_edge.pop()} on each edge" if len(per_edge) == 1 else "on four edges"
+    supply = [row for row in rows if row["supply"]]
+    counts = {len([row for row in rows if row["edge"] == edge]) for edge in EDGES}
+    per_edge = f"{counts.pop()} on each edge" if len(counts) == 1 else "on four edges"
 
+    # The header names no path or date, so that a rebuild of the same layout
+    # gives the same file.
     lines = [
-        f".. Generated by '{command}' (scripts/pinout.py) from {def_name}. Do not edit.",
+        ".. Generated by 'make pinout' (scripts/pinout.py) from the final DEF. Do not edit.",
         ".. ----------------------------------------------------------------------------",
         ".. pinout.rst : pinout of the chip by pad",
         ".. ----------------------------------------------------------------------------",
@@ -355,44 +564,75 @@ def write_pinout(rows, has_bond_pads, design, def_path, out_path):
         "==================",
         "",
     ]
-    text = (
-        f"The die is {die_width:,.0f} x {die_height:,.0f} um. It holds {len(all_rows)} pads, "
-        f"{per_edge_text}, of which {len(all_rows) - len(supply)} carry signals and {len(supply)} "
-        "supplies. The tables give the pads of each edge by slot. Slots are counted from 0 at the "
-        "west end of the north and south edges and at the south end of the east and west edges. "
-        "Coordinates are in um from the south-west corner of the die and give the centre of the "
-        + ("pad cell and of its bond pad. " if has_bond_pads else "pad cell. ")
-        + "The ports are described in \"Bushbuck-CM interface\", section 1, and the supplies in "
-        "\"Bushbuck-CM integration notes\", section 1."
-    )
-    lines += textwrap.wrap(text, width=90) + [""]
+    lines += paragraph(
+        f"The die is {die_width:,.0f} x {die_height:,.0f} um and holds {len(rows)} pads, "
+        f"{per_edge}, of which {len(rows) - len(supply)} carry signals and {len(supply)} supplies. "
+        "Every pad cell has a bond pad outside it, toward the die edge, which is the bonding "
+        "target. The pads, their cells and bond pads, their nets and the scan chains are read "
+        "from the routed DEF, and the port directions are checked against the RTL. The ports are "
+        "described in \"Bushbuck-CM interface\", section 1, and the supplies, board loads and "
+        "test mode in \"Bushbuck-CM integration notes\".")
 
-    header = ["Slot", "Pad instance", "Cell", "Port or net", "Dir", "Pad x", "Pad y"]
-    if has_bond_pads:
-        header += ["Bond pad x", "Bond pad y"]
-    for number, edge in enumerate(EDGES, start=1):
-        title = f"{number}. {edge.capitalize()} edge"
-        lines += [title, "=" * len(title), ""]
-        lines += [f"The {edge} edge holds the pads below, from {EDGE_ORDER[edge]}.", ""]
-        body = []
-        for slot, instance, master, port, direction, pad_centre, bond_centre in rows[edge]:
-            cells = [str(slot), f"``{instance}``", f"``{master}``", f"``{port}``", direction,
-                     f"{pad_centre[0]:.1f}", f"{pad_centre[1]:.1f}"]
-            if has_bond_pads:
-                cells += [f"{bond_centre[0]:.1f}", f"{bond_centre[1]:.1f}"]
-            body.append(cells)
-        lines += table(f"{edge.capitalize()} edge pads", header, body) + [""]
+    lines += section(1, "Edges")
+    lines += paragraph(
+        "Slots are counted from 0 along each edge in the direction given below. Coordinates "
+        "are in um from the south-west corner of the die.")
+    body = []
+    for edge in EDGES:
+        on_edge = [row for row in rows if row["edge"] == edge]
+        orientations = sorted({row["orientation"] for row in on_edge})
+        body.append([edge.capitalize(), str(len(on_edge)),
+                     str(len([row for row in on_edge if not row["supply"]])),
+                     str(len([row for row in on_edge if row["supply"]])),
+                     EDGE_ORDER[edge], ", ".join(orientations)])
+    lines += table("Edges", ["Edge", "Pads", "Signal", "Supply", "Slot order", "Pad cell orientation"],
+                   body) + [""]
+
+    lines += section(2, "Pads")
+    lines += paragraph(
+        "Every pad is listed below by edge and slot, with the centre of its bond pad. Drive is "
+        "the output current of the pad cell. Test mode gives the pad's role while ``test_mode`` is 1, "
+        "and a dash where the pad has none.")
+    header = ["Edge", "Slot", "Signal or rail", "Dir", "Drive", "Pad cell", "Pad instance",
+              "Bond pad x", "Bond pad y", "Test mode"]
+    body = []
+    for row in rows:
+        body.append([row["edge"].capitalize(), str(row["slot"]), f"``{row['name']}``", row["direction"],
+                     row["drive"] or "-", f"``{row['master']}``", f"``{row['instance']}``",
+                     f"{row['bond'][0]:.1f}", f"{row['bond'][1]:.1f}", row["role"] or "-"])
+    lines += table("Pads", header, body) + [""]
+
+    lines += section(3, "Supply pads")
+    lines += paragraph("The supply pads of each rail are listed below by edge and slot.")
+    body = []
+    for net in sorted({row["name"] for row in supply}, key=lambda name: list(SUPPLY_NETS.values()).index(name)):
+        pads = [row for row in supply if row["name"] == net]
+        body.append([f"``{net}``", pads[0]["direction"], f"``{pads[0]['master']}``", str(len(pads)),
+                     ", ".join(f"{row['edge']} {row['slot']}" for row in pads)])
+    lines += table("Supply pads", ["Rail", "Use", "Pad cell", "Pads", "Slots"], body) + [""]
+
+    lines += section(4, "Scan chains")
+    lines += paragraph(
+        "Each chain below is traced in the DEF from its scan input pad through the scan data "
+        "pins of its flops, past buffers and delay cells, to the multiplexer ahead of its scan "
+        f"output pad. The chains hold all {scan_flops:,} scan flops of the DEF, and ``scan_en`` "
+        f"reaches the scan enable of every one. ``test_mode`` selects {test_muxes} multiplexers, "
+        "the scan outputs among them.")
+    body = [[str(chain), f"``{scan_in}``", f"``{scan_out}``", str(length)]
+            for chain, scan_in, scan_out, length in chains]
+    lines += table("Scan chains", ["Chain", "Scan in", "Scan out", "Flops"], body)
 
     try:
-        Path(out_path).write_text("\n".join(lines))
+        Path(out_path).write_text("\n".join(lines) + "\n")
     except OSError as error:
         raise PinoutError(f"cannot write {out_path}: {error.strerror}")
 
 
 def main():
     parser = argparse.ArgumentParser(description="Pinout by pad from the layout DEF.")
-    parser.add_argument("--def", dest="def_path", default=str(DEFAULT_DEF), help="placed or final DEF")
+    parser.add_argument("--def", dest="def_path", default=str(DEFAULT_DEF), help="routed DEF")
     parser.add_argument("--ring", default=str(DEFAULT_RING), help="pad ring script with the pad order")
+    parser.add_argument("--rtl", default=str(DEFAULT_RTL), help="chip top with the port directions")
     parser.add_argument("--lef", action="append", help="pad and bond pad LEF, repeatable")
     parser.add_argument("--out", default=str(DEFAULT_OUT), help="reStructuredText output")
     args = parser.parse_args()
@@ -400,17 +640,19 @@ def main():
     try:
         macros = read_lef(args.lef or DEFAULT_LEFS)
         ring = read_ring(args.ring)
+        rtl_ports = read_rtl_ports(args.rtl)
         design = read_def(args.def_path)
-        rows, has_bond_pads = build_pinout(design, macros, ring)
-        write_pinout(rows, has_bond_pads, design, args.def_path, args.out)
+        rows, netlist = build_pinout(design, macros, ring, rtl_ports)
+        chains, scan_flops, test_muxes = trace_test(rows, netlist)
+        write_pinout(rows, chains, scan_flops, test_muxes, design, args.out)
     except PinoutError as error:
         for line in str(error).splitlines():
             print(f"pinout: ERROR {line}", file=sys.stderr)
         print(f"pinout: FAIL, {args.out} not written", file=sys.stderr)
         return 1
 
-    count = sum(len(rows[edge]) for edge in EDGES)
-    print(f"pinout: {count} pads from {relative(args.def_path)} written to {relative(args.out)}")
+    print(f"pinout: {len(rows)} pads and {len(chains)} scan chains from {relative(args.def_path)} "
+          f"written to {relative(args.out)}")
     return 0
 
 

@@ -123,7 +123,7 @@ committed.
 | `make check-floorplan` | holds the placed design to the floorplan targets |
 | `make early` | the sign-off command's constraint checks on the placed DEF |
 | `make eqcheck` | proves the placed netlist equal to the RTL |
-| `make pinout` | writes `doc/pinout.rst` from the DEF |
+| `make pinout` | writes `doc/pinout.rst` from the final DEF: every pad's edge, slot, bond pad, cell, drive and test role, and the scan chains traced in the layout |
 | `make cases` | writes the testbench cases from the reference model |
 
 ## Repository
