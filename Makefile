@@ -91,6 +91,7 @@ pinout:
 FINAL_ODB    = $(ORFS_RESULTS)/6_final.odb
 FINAL_SPEF   = $(ORFS_RESULTS)/6_final.spef
 BUS_DIR      = $(BUILD)/bus_plan
+BUS_PLAN    ?= doc/bus_plan.rst
 
 .PHONY: bus-plan
 
@@ -98,7 +99,7 @@ BUS_DIR      = $(BUILD)/bus_plan
 bus-plan: $(FINAL_ODB) $(FINAL_SPEF)
 	mkdir -p $(BUS_DIR)
 	BUS_DB=$(FINAL_ODB) BUS_SPEF=$(FINAL_SPEF) BUS_SDC=constraints/cm_chip_func.sdc \
-	  BUS_COMMAND="make bus-plan" BUS_PLAN=doc/bus_plan.rst \
+	  BUS_COMMAND="make bus-plan" BUS_PLAN=$(BUS_PLAN) \
 	  $(PINNED) $(PNR_RUN) scripts/bus_plan.tcl > $(BUS_DIR)/bus_plan.log 2>&1 \
 	  || { tail -5 $(BUS_DIR)/bus_plan.log; exit 1; }
 	sed -n '/^Bus plan written/,$$p' $(BUS_DIR)/bus_plan.log
