@@ -21,6 +21,7 @@ help:
 	@echo "make signoff         full rebuild to GDS and sign-off (outside CI)"
 	@echo "make bus-plan        bus plan table of the routed layout"
 	@echo "make pinout          pinout by pad from the final DEF"
+	@echo "make doc-check       bus plan and pinout against the routed layout"
 	@echo "make views           hand-off views of the routed layout"
 
 # ----------------------------------------------------------------------------
@@ -103,6 +104,25 @@ bus-plan: $(FINAL_ODB) $(FINAL_SPEF)
 	  $(PINNED) $(PNR_RUN) scripts/bus_plan.tcl > $(BUS_DIR)/bus_plan.log 2>&1 \
 	  || { tail -5 $(BUS_DIR)/bus_plan.log; exit 1; }
 	sed -n '/^Bus plan written/,$$p' $(BUS_DIR)/bus_plan.log
+
+# ----------------------------------------------------------------------------
+# Documents against the database
+# ----------------------------------------------------------------------------
+
+# Both documents are written again into the build folder from the final
+# layout and compared with the committed copies, which this target never
+# writes. A missing database or a failed generator fails it too.
+DOC_CHECK_DIR = $(BUILD)/doc_check
+
+.PHONY: doc-check
+
+doc-check:
+	rm -rf $(DOC_CHECK_DIR)
+	mkdir -p $(DOC_CHECK_DIR)
+	$(MAKE) --no-print-directory bus-plan BUS_PLAN=$(DOC_CHECK_DIR)/bus_plan.rst BUS_DIR=$(DOC_CHECK_DIR)
+	$(MAKE) --no-print-directory pinout PINOUT_DEF=$(FINAL_DEF) PINOUT_OUT=$(DOC_CHECK_DIR)/pinout.rst
+	$(PYTHON) scripts/doc_check.py doc/bus_plan.rst=$(DOC_CHECK_DIR)/bus_plan.rst \
+	  doc/pinout.rst=$(DOC_CHECK_DIR)/pinout.rst
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -115,6 +115,7 @@ committed.
 | `make signoff` | everything from synthesis to GDS, the sign-off command and the project's checks (outside CI); `SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv` |
 | `make pad-em` | supply pad currents of a sign-off run against their limit |
 | `make bus-plan`, `make views` | the bus plan table, and the hand-off views in `build/views/` |
+| `make doc-check` | regenerates the bus plan and the pinout into `build/doc_check/` and fails where they differ from `doc/` (run by `make signoff`) |
 | `make scan-flush`, `make xcheck` | scan shift through every chain; four-state reset check |
 | `make bench` | sign-off function checks on the RTL |
 | `make mutants` | the sign-off mutant check |
