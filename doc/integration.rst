@@ -15,48 +15,78 @@ the registers and the behaviour at the pins are specified in "Bushbuck-CM interf
 the position of every pad in "Bushbuck-CM pinout". These notes give what the board and the
 trigger system must provide, and the order in which the chip is brought into data taking.
 
-1. Supplies and pads
-====================
+The measured figures come from run F5, the last whole sign-off run, on the routed and
+filled layout of run F3 (commit ``92e6f99``), unless another run is named. Figures from the
+design plan are estimates made before layout and are marked so.
+
+1. Supplies, pads and board loads
+=================================
 
 1.1 Supplies
 ------------
 
-The core and the I/O ring have their own supplies. Each supply net has three pads, spread
-over the edges, as listed below.
+The core and the I/O ring have their own supplies, each with three supply and three ground
+pads spread over the edges. The supplies are listed below with the range over which the
+chip is timed.
 
-.. table:: Supply pads
+.. table:: Supplies
 
-   =========  ===========  =======  =====================  =========================================
-   Net        Supply       Nominal  Pad cell               Pads
-   =========  ===========  =======  =====================  =========================================
-   ``VDD``    core         1.2 V    ``sg13g2_IOPadVdd``    ``u_pad_vdd_w``, ``u_pad_vdd_e``,
-                                                           ``u_pad_vdd_s``
-   ``VSS``    core ground  0 V      ``sg13g2_IOPadVss``    ``u_pad_vss_w``, ``u_pad_vss_n``,
-                                                           ``u_pad_vss_e``
-   ``IOVDD``  I/O          3.3 V    ``sg13g2_IOPadIOVdd``  ``u_pad_iovdd_w``, ``u_pad_iovdd_n``,
-                                                           ``u_pad_iovdd_s``
-   ``IOVSS``  I/O ground   0 V      ``sg13g2_IOPadIOVss``  ``u_pad_iovss_n``, ``u_pad_iovss_e``,
-                                                           ``u_pad_iovss_s``
-   =========  ===========  =======  =====================  =========================================
+   =========  ===========  =======  ==============  =====================  =========================================
+   Net        Supply       Nominal  Timed range     Pad cell               Pads
+   =========  ===========  =======  ==============  =====================  =========================================
+   ``VDD``    core         1.2 V    1.08 to 1.32 V  ``sg13g2_IOPadVdd``    ``u_pad_vdd_w``, ``u_pad_vdd_e``,
+                                                                           ``u_pad_vdd_s``
+   ``VSS``    core ground  0 V                      ``sg13g2_IOPadVss``    ``u_pad_vss_w``, ``u_pad_vss_n``,
+                                                                           ``u_pad_vss_e``
+   ``IOVDD``  I/O          3.3 V    3.0 to 3.6 V    ``sg13g2_IOPadIOVdd``  ``u_pad_iovdd_w``, ``u_pad_iovdd_n``,
+                                                                           ``u_pad_iovdd_s``
+   ``IOVSS``  I/O ground   0 V                      ``sg13g2_IOPadIOVss``  ``u_pad_iovss_n``, ``u_pad_iovss_e``,
+                                                                           ``u_pad_iovss_s``
+   =========  ===========  =======  ==============  =====================  =========================================
 
-Every supply pad must be bonded and connected, because the pad currents and the IR-drop
-estimate of "Bushbuck-CM design plan", sections 9.2 and 9.3, take each of them as a
-source. ``VSS`` and ``IOVSS`` are separate nets on the die, so the board joins both to its
-ground. Timing is checked with the core at 1.08 V and 1.32 V and the I/O cells at 3.0 V
-and 3.6 V, from -40 C to 125 C.
+Timing is signed off from -40 C to 125 C, with the core at 1.08 V and the I/O cells at 3.0
+V at the slow corner, and 1.32 V and 3.6 V at the fast corner. Every supply pad must be
+bonded and connected. The grid was sized with all six core pads as sources, and the IR
+drop and pad currents of run F5 assume the same. ``VSS`` and ``IOVSS`` are separate nets
+on the die, so the board joins both to its ground.
 
-The core current is estimated in section 9.1 of the plan, which sizes the supply pads and
-the grid for about twice that estimate. The I/O supply carries mainly the switching of the
-board loads on the outputs.
+1.2 Supply currents
+-------------------
 
-1.2 Signal pads
+On the testbench's sustained workload at the typical corner (1.2 V, 25 C), run F5 gives
+59.9 mW for the chip, of which 13.3 mW is in the pad cells. The core draws 38.9 mA from
+``VDD``, shared among the pads as below (``make pad-em`` on the IR analysis of run F5). The
+worst static IR drop is 0.79% of 1.2 V (9.4 mV), against the specification's 3%.
+
+.. table:: Core supply pad currents, run F5
+
+   ==================  ================  ============
+   Pad                 Edge and slot     Current (mA)
+   ==================  ================  ============
+   ``u_pad_vdd_w``     west 10           18.1
+   ``u_pad_vdd_s``     south 3           5.6
+   ``u_pad_vdd_e``     east 3            15.2
+   ``u_pad_vss_w``     west 3            15.3
+   ``u_pad_vss_n``     north 3           8.0
+   ``u_pad_vss_e``     east 10           15.5
+   ==================  ================  ============
+
+The grid and the supply pads are sized for 100 mA on each core rail ("Bushbuck-CM design
+plan", section 9.1), which covers the rise of dynamic power at 1.32 V and the
+derandomizer's bursts. Each core pad is held to 155 mA, an estimate (section 9). The I/O
+supply carries mainly the switching of the board loads, at most 15 mA by the plan's
+estimate (5 mA on each ``IOVDD`` pad). The sign-off IR analysis covers ``VDD`` and
+``VSS`` only, so no I/O current was measured.
+
+1.3 Signal pads
 ---------------
 
 The 72 signal pads carry the ports of "Bushbuck-CM interface", section 1, one port per
 pad. Inputs are plain input cells (``sg13g2_IOPadIn``) at the 3.3 V levels of ``IOVDD``.
-Every output uses the 16 mA cell (``sg13g2_IOPadOut16mA``), which is timed into the board
-load given in that section. The interfaces are grouped by edge as below, and the slot of
-each pad is given in "Bushbuck-CM pinout".
+Every output uses the 16 mA cell (``sg13g2_IOPadOut16mA``), because the 4 mA cell takes
+8.7 ns into the board load at the slow corner, more than the candidate budget leaves
+("Bushbuck-CM design plan", section 7.1). The interfaces are grouped by edge as below, and
+the slot of each pad is given in "Bushbuck-CM pinout".
 
 .. table:: Interfaces by edge
 
@@ -71,13 +101,35 @@ each pad is given in "Bushbuck-CM pinout".
            ``tbus_d[6:0]`` at the east end
    ======  ===================================================================
 
+1.4 Board loads
+---------------
+
+The chip is timed with the board loads below, which are those of the constraints of both
+modes. A heavier load or a slower input edge uses up the margins of section 7.
+
+.. table:: Board loads assumed
+
+   =============  ==========================================================================
+   Pins           Load or driver
+   =============  ==========================================================================
+   Every output   10 pF, ``clk_out`` included
+   Every input    driven like a ``sg13g2_buf_8`` cell, an edge of about 0.19 ns into the
+                  0.22 pF of the input pad at the slow corner
+   =============  ==========================================================================
+
+The 16 mA pad is timed into 10 pF, beyond the largest load that it states (section 9).
+Into 10 pF it takes 4.31 ns (rise) and 4.05 ns (fall) at the slow corner ("Bushbuck-CM
+design plan", section 7.1).
+
 2. Clocks
 =========
 
+2.1 Clocks at the pins
+----------------------
+
 All timing of the chip derives from ``clk_core``, which enters through its own pad. The
 chip divides it by two for the readout and forwards that clock on ``clk_out``, with a
-phase fixed by the end of ``rst_n``. The frequencies and relations are those of
-"Bushbuck-CM interface", section 1, and are summarized below for the board.
+phase fixed by the end of ``rst_n``. The clocks at the pins are summarized below.
 
 .. table:: Clocks at the pins
 
@@ -86,23 +138,40 @@ phase fixed by the end of ``rst_n``. The frequencies and relations are those of
    ============  =====  ==============  ====================================================
    ``clk_core``  in     160.32 MHz      reference, from the board
    ``clk_out``   out    80.16 MHz       ``clk_core`` divided by two, phase set by ``rst_n``
-   ``dbus_clk``  in     80.16 MHz       same frequency as ``clk_out``, fixed unknown phase
-   ``tbus_clk``  in     80.16 MHz       same frequency as ``clk_out``, fixed unknown phase
+   ``dbus_clk``  in     80.16 MHz       locked in frequency, fixed unknown phase
+   ``tbus_clk``  in     80.16 MHz       locked in frequency, fixed unknown phase
    ``spi_sclk``  in     10 MHz at most  asynchronous, idle low between frames
    ============  =====  ==============  ====================================================
 
-The bus clocks must be locked in frequency to ``clk_core``, because the chip reads one
-crossing from each bus every four core cycles. Their phase to ``clk_core`` may take any
-value at pairing but must then stay within the tolerance of "Bushbuck-CM interface",
-section 2.4. A larger drift is seen as a slip and loses pairing. The bus data timing at
-the pins is given in section 2.1 of the interface, and the board must keep the skew
-between each bus clock and its data within it.
+The chip uses only the rising edges of its clocks. The divider toggles on every rising
+edge of ``clk_core``, so ``clk_rd`` and ``clk_out`` have a 50% duty cycle whatever the
+duty cycle of ``clk_core``. The bus clocks must be locked in frequency to ``clk_core``,
+because the chip reads one crossing from each bus every four core cycles. The bus data
+timing at the pins is given in section 2.1 of the interface and in section 7 below.
 
-The candidates, ``ro_d``, ``ro_busy`` and ``seu_flag`` are launched on ``clk_out``, and
-their receivers sample them with ``clk_out`` as stated in sections 3.2 and 4.3 of the
-interface. Each of these lines is routed with ``clk_out`` so that the receiver sees both
-with the same board delay. ``spi_miso`` follows ``spi_sclk`` (section 5.1 of the
-interface).
+2.2 Jitter and phase
+--------------------
+
+Every clock is timed with a setup uncertainty of 0.19 ns and a hold uncertainty of 50 ps,
+while the skew of the clock trees is taken from the routed trees themselves. The setup
+uncertainty is therefore the whole allowance for jitter. The period jitter of
+``clk_core`` (peak, cycle to cycle) must stay within 0.19 ns, and so must that of each bus
+clock and of ``spi_sclk``. The worst setup slack of run F5, +0.323 ns at the slow corner,
+lies on top of that allowance and is not counted on. Hold is checked between launch and
+capture on the same clock edge, so period jitter does not reach it, and the 50 ps covers
+only the noise between two branches of one edge. Jitter between a bus clock and its own
+data belongs to the sender's 5.6 ns (section 7).
+
+``clk_out`` carries the jitter of ``clk_core`` over two periods, together with the delay
+of its own pad. The receivers of the candidates and the readout sample with ``clk_out``
+itself (section 6), so that this jitter is common to data and clock.
+
+The phase of each bus clock against ``clk_core`` may take any value at pairing. After
+pairing it must stay within one core cycle (6.24 ns) of the phase found at pairing,
+because the read is placed with one core cycle of margin ("Bushbuck-CM interface", section
+2.4). A drift of two core cycles is seen as a slip and loses pairing. The bus clocks and
+``clk_core`` should therefore come from one source on the board, with no element that can
+shift their phase by several nanoseconds during a run.
 
 3. Power-up and reset
 =====================
@@ -111,11 +180,19 @@ The chip has no power-on reset. Every register, the clock divider included, is c
 ``rst_n``. The board brings the chip up as follows.
 
 #. ``rst_n`` is held low while both supplies ramp, and ``test_mode`` and ``scan_en`` are
-   held at 0.
+   held at 0. The design assumes no order between the two supplies.
 #. ``clk_core``, ``dbus_clk`` and ``tbus_clk`` are started. ``rst_n`` stays low for at
-   least the number of cycles of each clock that section 1 of the interface requires.
-#. ``rst_n`` is released. ``clk_out`` starts with its phase set by that release, and each
-   clock domain leaves reset on its own clock.
+   least four cycles of ``clk_core`` and of each bus clock ("Bushbuck-CM interface",
+   section 1).
+#. ``rst_n`` is released while ``spi_sclk`` is low and ``spi_cs_n`` is high. ``clk_out``
+   starts with its phase set by that release, and each clock domain leaves reset on its
+   own clock.
+
+The release of ``rst_n`` may come at any time against ``clk_core`` and the bus clocks,
+since each domain takes it through a two-flop synchronizer on its own clock. The path from
+the pad to every synchronizer is bounded to one core period and meets it with +1.366 ns
+at the slow corner (run F5). The SPI slave has no such synchronizer, because ``spi_sclk``
+runs only inside frames, so ``spi_sclk`` must not toggle while ``rst_n`` rises.
 
 After the release every register holds its reset value ("Bushbuck-CM interface", section
 5.2). The chip is unpaired, so ``cand_d`` is idle, ``ro_busy`` is asserted and L1As are
@@ -124,23 +201,43 @@ ignored (section 2.4 of the interface). An SPI frame whose first rising edge of
 nothing (section 5.1).
 
 Later resets use the ``CONTROL`` bits, which reset one domain each and leave the register
-file and the SPI slave as they are. What each of them does is stated in section 6 of the
-interface. ``rst_n`` is needed again only to restart the whole chip, and it then sets the
-phase of ``clk_out`` again.
+file and the SPI slave as they are. Each reset ends within 16 core cycles and three cycles
+of the domain's own clock after the write that clears its bit takes effect, and what each
+of them does is stated in section 6 of the interface. ``rst_n`` is needed again only to
+restart the whole chip, and it then sets the phase of ``clk_out`` again.
 
-4. Configuration
-================
+4. Configuration through SPI
+============================
 
-The registers are read and written through SPI in mode 0 with 32-bit frames ("Bushbuck-CM
-interface", section 5.1). A read returns the register in the same frame, and a write takes
-effect within the time given there. A read of ``CHIP_ID`` checks the link.
+4.1 SPI
+-------
+
+The registers are read and written through SPI in mode 0 (``spi_sclk`` idle low, data
+sampled on its rising edge) at up to 10 MHz, with 32-bit frames as specified in
+"Bushbuck-CM interface", section 5.1, which also gives the gap between frames and the time
+that a write takes. A read returns the addressed register in the same frame, and a read of
+``CHIP_ID`` (``0xCB01``) checks the link.
+
+The chip leaves each SPI direction 45% of the SCLK period, which at 10 MHz is 45 ns:
+
+- ``spi_mosi`` and ``spi_cs_n`` must be valid within 45 ns after a rising edge of
+  ``spi_sclk`` and held until the next one.
+- ``spi_miso`` changes on the rising edge after the master has sampled it and leaves 45 ns
+  of the period to the board and the master's setup.
+
+Run F5 leaves more than 46 ns beyond either budget at the slow corner (section 7), so a
+master that changes ``spi_mosi`` on the falling edge (50 ns at 10 MHz) meets the input
+budget with room for its board delay.
+
+4.2 Configuration sequence
+--------------------------
 
 The reset values of section 5.2 of the interface let the chip run with every channel
 enabled, no alignment and no OR masks. The values that depend on the detector and the
 trigger system must be written before data taking:
 
 - ``LATENCY``, the distance *L* in crossings from a crossing to its L1A on ``dbus_l1a``
-  (section 4.1 of the interface),
+  (section 4.1 of the interface, reset value 100),
 - ``CENTER_A`` to ``CENTER_C``, the triplet channel at the centre of each pivot row,
 - ``ALIGN``, the delay of each layer, and ``READ_DELAY`` where the candidates must leave
   later,
@@ -152,32 +249,30 @@ The configuration is written with the trigger path and the readout held in reset
 no candidate or event comes from a partly written configuration. The sequence is:
 
 #. Write ``CONTROL`` with ``TRIG_RESET`` and ``RO_RESET`` set. The capture units keep
-   running, so the buses can be brought up in parallel (section 5 below).
+   running, so the buses can be brought up in parallel (section 5).
 #. Write every configuration register and read each back.
 #. Clear ``ERRORS`` by writing 1 to each bit, and read it back as 0.
 
-``ALIGN`` and ``READ_DELAY`` add to the trigger latency of section 3.3 of the interface,
-so the sector logic must be set for the latency that results.
-
-5. Bring-up of the hit buses
-============================
+5. Bus training and pairing
+===========================
 
 5.1 Doublet bus
 ---------------
 
 The doublet capture frames on the first beat with ``dbus_bcr`` high and then checks that
 frame at every BCR ("Bushbuck-CM interface", section 2.2). The sender holds ``dbus_bcr``
-high for both beats of the BCR crossing, and every BCR after the first must start on beat
-0. ``STATUS.DLOCK`` reads 1 after the first BCR.
+and ``dbus_l1a`` for both beats of their crossing, and every BCR after the first must
+start on beat 0. ``STATUS.DLOCK`` reads 1 after the first BCR.
 
 5.2 Triplet bus
 ---------------
 
-The triplet sender sends training crossings whenever ``STATUS.PAIRED`` reads 0, and a
-marker crossing in the crossing that carries BCR on the doublet bus (section 2.3 of the
-interface). The trigger system must align the marker with the doublet BCR as seen at the
-chip's pins, counting the delays of both front-end links. ``STATUS.TLOCK`` reads 1 once
-the capture has locked on the training pattern.
+The triplet sender sends training crossings (``P0`` then ``P1``) whenever
+``STATUS.PAIRED`` reads 0, and a marker crossing (``P0`` then ``PM``) in the crossing that
+carries BCR on the doublet bus (section 2.3 of the interface). The trigger system must
+align the marker with the doublet BCR as seen at the chip's pins, counting the delays of
+both front-end links. ``STATUS.TLOCK`` reads 1 once the capture has locked on the training
+pattern.
 
 5.3 Pairing
 -----------
@@ -189,7 +284,10 @@ and then tells the triplet sender to send hits. Training crossings that still ar
 taken as crossings without hits, so the hand-over needs no exact timing.
 
 The read phase is found at pairing and kept until pairing is lost. The trigger latency is
-then the same for every crossing (section 3.3 of the interface).
+then the same for every crossing, 15 core cycles with every ``ALIGN`` field and
+``READ_DELAY`` at 0, on the RTL and on the final netlist (testbench of run F5, limit 20).
+``ALIGN`` and ``READ_DELAY`` add to it (section 3.3 of the interface), so the sector logic
+must be set for the latency that results.
 
 5.4 Loss of pairing
 -------------------
@@ -204,35 +302,40 @@ Every event after the loss carries ``L1ID_INVALID`` until the readout is reset (
 of the interface), so the run control resets the readout once pairing is back, and clears
 ``ERRORS``.
 
-6. Candidate output
-===================
+6. Trigger and readout
+======================
 
-Each crossing gives two beats on ``cand_d`` with ``clk_out``. No pin marks beat 0, so the
-sector logic finds it from the training pair that the chip sends while
-``CONTROL.CAND_TRAIN`` is 1 ("Bushbuck-CM interface", section 3.2). Training is done after
+6.1 Candidate output
+--------------------
+
+Each crossing gives two beats on ``cand_d`` with ``clk_out``, and the sector logic samples
+each beat at the rising edge of ``clk_out`` after its launch ("Bushbuck-CM interface",
+section 3.2). No pin marks beat 0, so the sector logic finds it from the training pair that
+the chip sends while ``CONTROL.CAND_TRAIN`` is 1. Training is done after
 ``STATUS.PAIRED`` reads 1, because before pairing the training pair runs on a free phase.
 The read phase is found again at each pairing, so the sector logic trains again after
 every new pairing. ``CAND_TRAIN`` is then cleared, and the beats carry candidates once the
 write takes effect.
 
-7. Readout and BUSY
-===================
+6.2 Readout and BUSY
+--------------------
 
-``ro_d`` carries one event for every accepted L1A, in the frame of "Bushbuck-CM
-interface", section 4.3, and the receiver checks each event by its CRC-8. The readout is
-started by clearing ``RO_RESET`` once the chip is paired. The L1 ID of the first L1A after
-that is 0 (section 4.3 of the interface), and ``ro_busy`` stays asserted until *L* + 2
-crossings have been written (section 4.2).
+``ro_d`` carries one event for every accepted L1A at one bit per ``clk_out`` cycle, in the
+frame of "Bushbuck-CM interface", section 4.3, and the receiver checks each event by its
+CRC-8. The readout is started by clearing ``RO_RESET`` once the chip is paired. The L1 ID
+of the first L1A after that is 0, and ``ro_busy`` stays asserted until *L* + 2 crossings
+have been written (section 4.2 of the interface). The line carries at most about 153,000
+full events per second ("Bushbuck-CM design plan", section 9.1, estimate).
 
 The trigger system must hold back L1As while ``ro_busy`` is asserted. An L1A that arrives
-after ``ro_busy`` has been low for the time given in section 4.2 of the interface is never
-dropped. L1As sent while the BUSY loop reacts are still accepted below the event limit of
-that section, and one that is dropped is counted in the L1 ID and reported by ``OVERFLOW``
-in the next event and in ``ERRORS``. Through SPI, ``STATUS.BUSY`` reads ``ro_busy`` and
-``DERAND_WORDS`` the fill of the derandomizer.
+after ``ro_busy`` has been low for the previous 16 crossings is never dropped. L1As sent
+while the BUSY loop reacts are still accepted while fewer than 64 events wait, and one
+that is dropped is counted in the L1 ID and reported by ``OVERFLOW`` in the next event and
+in ``ERRORS``. Through SPI, ``STATUS.BUSY`` reads ``ro_busy`` and ``DERAND_WORDS`` the
+fill of the derandomizer.
 
-8. Upset monitoring
-===================
+6.3 Upset monitoring
+--------------------
 
 The configuration is protected against upsets as stated in "Bushbuck-CM interface",
 section 5.3. ``seu_flag`` is a sticky output that rises on either of the two upset bits of
@@ -254,17 +357,100 @@ the latency sets ``ERRORS.TMR`` and ``seu_flag`` but never changes the voted lat
 injection into a configuration register does change its value, so it is followed by a
 normal write of that register.
 
-9. Test mode and scan
+7. Timing at the pads
+=====================
+
+Each interface is timed at the pins against the rising edge of its clock at that clock's
+own pin, with the board loads of section 1.4, 5% OCV and the uncertainties of section 2.2.
+The budgets and the worst slack of run F5 over its three corners are given below. A setup
+slack is time that the board may add to the budget, for example as flight time or as a
+later launch by the sender. A hold slack at an input is how much earlier than the clock
+edge the data may change, and at an output it is what the receiver's hold time and the
+skew between data and ``clk_out`` on the board may take.
+
+.. table:: Port timing in the functional mode, run F5
+
+   ======================================  ============  =================================  ================  ===============
+   Ports                                   Clock         Budget at the pins                 Setup slack (ns)  Hold slack (ns)
+   ======================================  ============  =================================  ================  ===============
+   ``dbus_d``, ``dbus_l1a``, ``dbus_bcr``  ``dbus_clk``  valid from 5.6 ns after the edge   +1.349 (slow)     +0.387 (fast)
+                                                         until the next edge
+   ``tbus_d``                              ``tbus_clk``  valid from 5.6 ns after the edge   +0.323 (slow)     +0.533 (fast)
+                                                         until the next edge
+   ``cand_d``                              ``clk_out``   valid 6.2 ns before the next edge  +2.381 (slow)     +0.546 (fast)
+   ``ro_d``, ``ro_busy``, ``seu_flag``     ``clk_out``   valid 5.0 ns before the next edge  +3.459 (slow)     +0.423 (fast)
+   ``spi_cs_n``, ``spi_mosi``              ``spi_sclk``  valid from 45 ns after the edge    +51.139 (slow)    at least +0.112
+                                                         until the next edge
+   ``spi_miso``                            ``spi_sclk``  valid 45 ns before the next edge   +46.599 (slow)    +2.517 (fast)
+   ``rst_n``                               none          one core period to every           +1.366 (slow)     not checked
+                                                         synchronizer
+   ======================================  ============  =================================  ================  ===============
+
+The worst setup path of the chip is the triplet input ``tbus_d[12]`` into the triplet
+capture, so the triplet sender has the least room. The outputs timed to ``clk_out`` gain
+the delay of the ``clk_out`` pad, because the receiver samples with ``clk_out`` as it
+arrives. Each of those lines must therefore be routed with ``clk_out`` so that the
+receiver sees both with the same board delay. Run F5 reports the hold of each register
+input by its worst path, which at the SPI registers is an internal one, so the SPI inputs
+have at least the chip's worst functional hold slack (+0.112 ns, fast corner). The shift
+mode has budgets of its own (section 8).
+
+8. Test mode and scan
 =====================
 
 ``test_mode`` and ``scan_en`` must be held at 0 in operation ("Bushbuck-CM interface",
 section 1), and the board ties both low. With ``test_mode`` at 1, ``dbus_d[7:0]`` become
 the inputs and ``cand_d[7:0]`` the outputs of eight scan chains, every register is clocked
-by ``clk_core``, and ``scan_en`` selects shift. The chains shift at up to 20 MHz, and the
-bus clocks and ``spi_sclk`` are not used. In test mode ``rst_n`` clears every register
-directly, so it is held high while the chains shift. The chains and their lengths are
-described in "Bushbuck-CM design plan", sections 12 and 13. The SRAMs are not in the
-chains.
+by ``clk_core``, and ``scan_en`` selects shift. ``clk_out`` then forwards ``clk_core``,
+and the bus clocks and ``spi_sclk`` are not used. ``rst_n`` clears every register directly
+in test mode, so it is held high while the chains shift. The chains hold 510 flops each on
+chains 0 to 3 and 509 on chains 4 to 7 (4,076 in all), as traced in the final DEF of runs
+F3 to F5 ("Bushbuck-CM pinout", section 4). The SRAMs are not in the chains, and their
+built-in test inputs are held inactive, so the memories are tested only through the
+function.
+
+The chains shift at up to 20 MHz, so one load takes 510 cycles, about 25.5 us. Every data
+port has a tester budget of 20% of the 50 ns period (10 ns) against ``clk_core`` at its
+pin. Run F5 meets the shift mode with +29.542 ns of setup slack at the slow corner and
++0.033 ns of hold slack at the fast corner, on ``dbus_d[4]`` into the doublet capture.
+That hold figure is the smallest of the chip, so the tester must not change any input
+before the ``clk_core`` edge at the pins.
+
+9. Estimates
+============
+
+The figures below rest on models or rules that the kit does not state for this use, so
+they are estimates. Each is given with its reason.
+
+.. table:: Estimated figures
+
+   ==================================  ==========================================  ====================================================
+   Figure                              Value                                       Reason
+   ==================================  ==========================================  ====================================================
+   DC limit of a core supply pad       155 mA                                      The PDK gives no DC electromigration limit for its
+                                                                                   pad cells. The limit is taken from the technology
+                                                                                   LEF's current density on one branch of the core
+                                                                                   ring ("Bushbuck-CM design plan", section 9.2). The
+                                                                                   worst pad carries 18.1 mA (run F5).
+   SRAM timing at the fast corner      hold at the SRAM pins met, access times of  The fast corner is at -40 C, and the kit's only
+                                       2.39 to 2.73 ns                             fast SRAM view is at -55 C, which the fast corner
+                                                                                   and the fast timing model take instead (design
+                                                                                   plan, section 8). Hold into the SRAMs is repaired
+                                                                                   with 0.1 ns of margin for this reason.
+   Every SRAM figure                   access, setup and hold times                They come from the PDK's macro timing models, not
+                                                                                   from a characterization of the layout.
+   I/O supply current                  at most 15 mA                               The plan's estimate from the 10 pF loads (design
+                                                                                   plan, section 9.1). No sign-off check measures it.
+   Output pad delay into 10 pF         section 1.4                                 The load exceeds the largest load that the 16 mA pad
+                                                                                   states (2.1 pF at the slow corner, 6.5 pF at the
+                                                                                   fast corner). It lies inside the pad's delay tables,
+                                                                                   which reach 15 pF, and the sign-off configuration
+                                                                                   lists the output pads with this reason.
+   ==================================  ==========================================  ====================================================
+
+The core power and current of section 1.2 are measured at the typical corner on the
+testbench's workload, not at the fast corner or on a worst-case pattern. The grid's sizing
+for each rail (section 1.2) leaves more than twice the measured current for both.
 
 10. Hand-off views
 ==================
