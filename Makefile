@@ -22,6 +22,8 @@ help:
 	@echo "make readout-queue   readout time and BUSY probability by L1A rate"
 	@echo "make signoff         full rebuild to GDS and sign-off (outside CI)"
 	@echo "make bus-plan        bus plan table of the routed layout"
+	@echo "make pinout          pinout by pad from the final DEF"
+	@echo "make doc-check       bus plan and pinout against the routed layout"
 	@echo "make views           hand-off views of the routed layout"
 
 # ----------------------------------------------------------------------------
@@ -101,14 +103,15 @@ pad-em:
 # Pinout
 # ----------------------------------------------------------------------------
 
-# The pinout is read from the DEF as it stands, without a rebuild of the
-# layout. PINOUT_DEF=$(FINAL_DEF) takes it from the final layout.
-PINOUT_DEF   ?= $(PLACED_DEF)
+# The pinout is read from the final DEF as it stands, without a rebuild of
+# the layout.
+PINOUT_DEF   ?= $(FINAL_DEF)
+PINOUT_OUT   ?= doc/pinout.rst
 
 .PHONY: pinout
 
 pinout:
-	$(PYTHON) scripts/pinout.py --def $(PINOUT_DEF) --out doc/pinout.rst
+	$(PYTHON) scripts/pinout.py --def $(PINOUT_DEF) --out $(PINOUT_OUT)
 
 # ----------------------------------------------------------------------------
 # Bus plan
@@ -117,6 +120,7 @@ pinout:
 FINAL_ODB    = $(ORFS_RESULTS)/6_final.odb
 FINAL_SPEF   = $(ORFS_RESULTS)/6_final.spef
 BUS_DIR      = $(BUILD)/bus_plan
+BUS_PLAN    ?= doc/bus_plan.rst
 
 .PHONY: bus-plan
 
@@ -124,10 +128,29 @@ BUS_DIR      = $(BUILD)/bus_plan
 bus-plan: $(FINAL_ODB) $(FINAL_SPEF)
 	mkdir -p $(BUS_DIR)
 	BUS_DB=$(FINAL_ODB) BUS_SPEF=$(FINAL_SPEF) BUS_SDC=constraints/cm_chip_func.sdc \
-	  BUS_COMMAND="make bus-plan" BUS_PLAN=doc/bus_plan.rst \
+	  BUS_COMMAND="make bus-plan" BUS_PLAN=$(BUS_PLAN) \
 	  $(PINNED) $(PNR_RUN) scripts/bus_plan.tcl > $(BUS_DIR)/bus_plan.log 2>&1 \
 	  || { tail -5 $(BUS_DIR)/bus_plan.log; exit 1; }
 	sed -n '/^Bus plan written/,$$p' $(BUS_DIR)/bus_plan.log
+
+# ----------------------------------------------------------------------------
+# Documents against the database
+# ----------------------------------------------------------------------------
+
+# Both documents are written again into the build folder from the final
+# layout and compared with the committed copies, which this target never
+# writes. A missing database or a failed generator fails it too.
+DOC_CHECK_DIR = $(BUILD)/doc_check
+
+.PHONY: doc-check
+
+doc-check:
+	rm -rf $(DOC_CHECK_DIR)
+	mkdir -p $(DOC_CHECK_DIR)
+	$(MAKE) --no-print-directory bus-plan BUS_PLAN=$(DOC_CHECK_DIR)/bus_plan.rst BUS_DIR=$(DOC_CHECK_DIR)
+	$(MAKE) --no-print-directory pinout PINOUT_DEF=$(FINAL_DEF) PINOUT_OUT=$(DOC_CHECK_DIR)/pinout.rst
+	$(PYTHON) scripts/doc_check.py doc/bus_plan.rst=$(DOC_CHECK_DIR)/bus_plan.rst \
+	  doc/pinout.rst=$(DOC_CHECK_DIR)/pinout.rst
 
 # ----------------------------------------------------------------------------
 # Hand-off views

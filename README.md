@@ -126,6 +126,7 @@ committed.
 | `make cell-count` | cells of the synthesized netlist by unit |
 | `make readout-queue` | readout time by event and BUSY probability by L1A rate |
 | `make bus-plan`, `make views` | the bus plan table, and the hand-off views in `build/views/` |
+| `make doc-check` | regenerates the bus plan and the pinout into `build/doc_check/` and fails where they differ from `doc/` (run by `make signoff`) |
 | `make scan-flush`, `make xcheck` | scan shift through every chain; four-state reset check |
 | `make bench` | sign-off function checks on the RTL |
 | `make mutants` | the sign-off mutant check |
@@ -134,7 +135,7 @@ committed.
 | `make check-floorplan` | holds the placed design to the floorplan targets |
 | `make early` | the sign-off command's constraint checks on the placed DEF |
 | `make equivalence` | proves the placed netlist equal to the RTL |
-| `make pinout` | writes `doc/pinout.rst` from the DEF |
+| `make pinout` | writes `doc/pinout.rst` from the final DEF: every pad's edge, slot, bond pad, cell, drive and test role, and the scan chains traced in the layout |
 | `make cases` | writes the testbench cases from the reference model |
 
 ## Repository
