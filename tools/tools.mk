@@ -27,5 +27,8 @@ include $(TOOLS_DIR)/eqcheck.mk
 # Four-state simulation after reset
 include $(TOOLS_DIR)/xcheck.mk
 
+# Testbench runs with the hand-over check
+include $(TOOLS_DIR)/handover.mk
+
 # Two-state gate simulation from Verilator's options (scan flush)
 SIM_VERILATE    = $(POPPY) verilate
