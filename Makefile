@@ -15,6 +15,7 @@ PYTHON       ?= python3
 help:
 	@echo "make ci              checks run on every landing (see .ci/run)"
 	@echo "make bench           sign-off function checks on the RTL"
+	@echo "make handover        testbench runs with the hand-over assertion"
 	@echo "make synth | place   synthesis, flow through global placement"
 	@echo "make early           sign-off constraint checks on the placed design"
 	@echo "make die-size        die side by the ring and by 56% utilization"
@@ -150,7 +151,7 @@ views: $(FINAL_ODB)
 ci-function:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
 
-ci: ci-function xcheck place check-floorplan scan-flush xcheck-netlist early eqcheck
+ci: ci-function xcheck handover place check-floorplan scan-flush xcheck-netlist early eqcheck
 
 clean:
 	rm -rf $(BUILD)/*

@@ -237,6 +237,16 @@ The read is placed in a core cycle in which ``clk_rd`` is high. Stage s8 then ch
 falling edge of ``clk_rd`` and the next rising edge takes it, and the hand-over to
 ``clk_rd`` needs no synchronizer and has no race in simulation.
 
+The latency buffer's hand-over register, which takes the word of s8, loads on the same
+falling edges. A testbench assertion checks the rule on the RTL: ``cand``, ``cand_toggle``
+and the toggle of the hand-over register may change only on a rising ``clk_core`` edge at
+which ``clk_rd`` falls. A change on a rising ``clk_rd`` edge would pass zero-delay
+simulation unseen at the pins, because the ``clk_rd`` registers then take the new value
+where silicon takes the old one. The assertion (``tb/cm_handover_check.sv``) is bound to
+``cm_core`` and runs in every testbench run under the simulator (``make handover``, part of
+``make ci``). It is not part of the sign-off command's testbench, which must not reach
+inside the design, and it is not bound in a netlist, which has no ``cm_core``.
+
 4.3 Latency
 -----------
 

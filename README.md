@@ -101,8 +101,9 @@ The test command is
     make ci
 
 which runs the sign-off command's function checks (lock, design, bench and
-mutants), the flow through placement, the floorplan check, the early constraint
-checks on the placed DEF, and the equivalence check. `.ci/run` calls it.
+mutants), the testbench with the hand-over assertion, the flow through
+placement, the floorplan check, the early constraint checks on the placed DEF,
+and the equivalence check. `.ci/run` calls it.
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with the
 IHP SG13G2 platform, the IHP SG13G2 PDK, Verilator, OpenROAD and Python 3. The
@@ -116,6 +117,7 @@ committed.
 | `make pad-em` | supply pad currents of a sign-off run against their limit |
 | `make bus-plan`, `make views` | the bus plan table, and the hand-off views in `build/views/` |
 | `make scan-flush`, `make xcheck` | scan shift through every chain; four-state reset check |
+| `make handover` | every testbench run in the simulator, with the stage-s8 hand-over assertion bound to the RTL |
 | `make bench` | sign-off function checks on the RTL |
 | `make mutants` | the sign-off mutant check |
 | `make synth` | synthesis to `build/flow/synth/cm_chip.v` |
