@@ -463,6 +463,16 @@ and early L1As give ``EMPTY`` events. A readout reset alone clears the L1 ID and
 every stored event, and a frame in progress stops at once. The register file is
 reset only by ``rst_n``.
 
+A loss of pairing sets ``L1ID_INVALID`` only when the readout has seen the chip
+paired after its reset ended, so a loss while the readout is in reset marks no
+event. One ``CONTROL`` write that clears ``RO_RESET`` and sets ``TRIG_RESET``
+ends pairing before the readout leaves reset, and the events after it have
+``L1ID_INVALID`` clear. When that write sets ``DCAP_RESET`` or ``TCAP_RESET``
+instead, the loss and the end of the readout reset come within two ``clk_out``
+cycles of each other, in an order set by the ``clk_out`` phase at which the
+write takes effect. That order is free, and the events after the write may have
+``L1ID_INVALID`` set or clear.
+
 7. Requests that meet
 =====================
 
@@ -481,4 +491,7 @@ The outcome is fixed wherever two requests meet on one address or resource.
    ``rst_n`` during an SPI frame                         the frame changes nothing
    Readout reset during a readout frame                  the frame stops, ``ro_d`` goes to 0
    Latency buffer read at the address being written      the read returns the old word
+   One write clears ``RO_RESET``, sets ``TRIG_RESET``    pairing lost first, ``L1ID_INVALID`` clear after
+   One write clears ``RO_RESET``, sets ``DCAP_RESET``    order free, ``L1ID_INVALID`` set or clear after
+   or ``TCAP_RESET``
    ====================================================  =================================================

@@ -149,6 +149,8 @@ class Pairing:
         self.end_max = None
         self.train_ref = False
         self.phase_check = False
+        self.loss_write = None
+        self.loss_bits = 0
 
 
 class Epoch:
@@ -159,6 +161,7 @@ class Epoch:
         self.end = None
         self.time = time
         self.release = (time, time)
+        self.release_write = None
 
 
 class Run:
@@ -600,8 +603,16 @@ class Expected:
             # L1ID_INVALID: a loss of pairing inside this epoch before the L1A
             flags = 0
             tolerance = 0
+            release_free = False
             for other in run.pairings:
                 if other.end_min is None:
+                    continue
+                # The trigger path's reset, set by the write that ends the
+                # readout reset, drops pairing before the readout leaves it.
+                # A capture reset in that write is left to the overlap test
+                # below, which leaves the flag free.
+                if (other.loss_write is not None and other.loss_write == epoch.release_write
+                        and other.loss_bits & m.CONTROL_TRIG):
                     continue
                 loss_first = run.t(other.end_min)
                 loss_last = run.t(other.end_max)
@@ -611,6 +622,7 @@ class Expected:
                     flags |= m.FLAG_L1ID_INVALID
                 elif loss_first <= release_max and loss_last >= release_min:
                     tolerance |= EV_TOL_L1ID
+                    release_free = True
             if pairing.end_min is not None:
                 end = epoch.end if epoch.end is not None else 1 << 60
                 if run.t(pairing.end_min) < end:
@@ -623,7 +635,8 @@ class Expected:
                 data = m.event_bytes(flags, l1id, words[1].bcid, words)
             self.events.append({
                 "label": label, "epoch": epoch_index, "l1id": l1id, "kind": kind,
-                "tolerance": tolerance, "bytes": data, "latency": latency,
+                "tolerance": tolerance, "release_free": release_free,
+                "bytes": data, "latency": latency,
                 "window": (oldest, newest), "valid_window": kind != EV_EMPTY,
             })
 
@@ -633,7 +646,8 @@ class Expected:
         for event, end in zip(self.events, ends):
             pairing = self.pairing_of(event["label"])
             epoch = self.run.epochs[event["epoch"]]
-            if pairing.end_min is not None and event["tolerance"] & EV_TOL_L1ID:
+            if (pairing.end_min is not None and event["tolerance"] & EV_TOL_L1ID
+                    and not event["release_free"]):
                 if end + 20 * XP < self.run.t(pairing.end_min - 8):
                     event["tolerance"] &= ~EV_TOL_L1ID
             if epoch.end is not None and end + 20 * XP < epoch.end:

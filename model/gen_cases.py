@@ -103,14 +103,32 @@ def chip_reset(r, time, width=100000, spi_after=True, command=True):
     return release, bound
 
 
-def ro_reset(r, writes=()):
-    """Readout reset with optional writes inside it. Returns the first live crossing."""
+def readout_hold(r):
+    """Readout reset set by a write of its own."""
     control = r.regs[m.REG_CONTROL]
     start_time, edge32, effect, end = r.write(m.REG_CONTROL, control | m.CONTROL_RO)
     r.busy_region(edge32 - XP, B_OFF)
     r.busy_region(effect + 2 * TB, B_ONE)
     r.ro_region(effect + 2 * TB, R_ZERO)
     r.new_epoch(None, None, None, edge32)
+
+
+def readout_release(r, timing):
+    """End of a readout reset by the write of timing, with no pairing to restart."""
+    start_time, edge32, effect, end = timing
+    bound = edge32 + RESET_END
+    epoch = r.epochs[-1]
+    epoch.release = (edge32, bound)
+    epoch.release_write = edge32
+    epoch.live_from = r.label_at(bound)
+    r.ro_region(bound, R_LIVE)
+    return bound
+
+
+def ro_reset(r, writes=()):
+    """Readout reset with optional writes inside it. Returns the first live crossing."""
+    control = r.regs[m.REG_CONTROL]
+    readout_hold(r)
     for address, value in writes:
         r.write(address, value)
     start2, edge2, effect2, end2 = r.write(m.REG_CONTROL, control)
@@ -557,14 +575,22 @@ def run_l1a_busy():
     return r
 
 
-def reset_domain(r, bit, shift=0, bcr_inside=True, read_status=True):
-    """Domain reset in mid-traffic and release; re-pairs where pairing was lost."""
-    control = r.regs[m.REG_CONTROL]
-    timing = r.write(m.REG_CONTROL, control | bit)
+def reset_domain(r, bit, shift=0, bcr_inside=True, read_status=True, clear=0, lead=0):
+    """Domain reset in mid-traffic and release; re-pairs where pairing was lost.
+
+    The write that starts the reset also clears the CONTROL bits in clear,
+    and comes lead ps after its usual time.
+    """
+    control = r.regs[m.REG_CONTROL] & ~clear
+    timing = r.write(m.REG_CONTROL, control | bit, after=lead)
     loses = bit & (m.CONTROL_DCAP | m.CONTROL_TCAP | m.CONTROL_TRIG)
     if loses:
         p = write_loss(r, timing)
+        p.loss_write = timing[1]
+        p.loss_bits = bit
         r.train(p.end_min, p.end_max + 4000)
+    if clear & m.CONTROL_RO:
+        readout_release(r, timing)
     if bit & m.CONTROL_DCAP:
         r.status["dlock"] = 0
     if bit & m.CONTROL_TCAP:
@@ -644,24 +670,26 @@ def run_resets():
     r.wait_to(first + latency + 4)
     l1as()
 
+    # one write ends the readout reset and starts a trigger-path reset, at
+    # both clk_out phases, and the later events keep L1ID_INVALID clear;
+    # after a capture reset in that write the flag is free
+    for bit in (m.CONTROL_TRIG, m.CONTROL_DCAP):
+        for lead in (0, TC):
+            r.wait_to(r.now + 300)
+            readout_hold(r)
+            paired_at = reset_domain(r, bit, clear=m.CONTROL_RO, lead=lead)
+            r.wait_to(paired_at + latency + 4)
+            l1as()
+
     # pairing lost and the readout released while unpaired: L1ID_INVALID stays 0
     r.wait_to(r.now + 300)
     control = r.regs[m.REG_CONTROL]
-    start_time, edge32, effect, end = r.write(m.REG_CONTROL, control | m.CONTROL_RO)
-    r.busy_region(edge32 - XP, B_OFF)
-    r.busy_region(effect + 2 * TB, B_ONE)
-    r.ro_region(effect + 2 * TB, R_ZERO)
-    r.new_epoch(None, None, None, edge32)
+    readout_hold(r)
     timing = r.write(m.REG_CONTROL, control | m.CONTROL_RO | m.CONTROL_TRIG)
     loss = write_loss(r, timing)
     r.train(loss.end_min, loss.end_max + 4000)
     r.write(m.REG_CONTROL, control | m.CONTROL_RO)
-    start_time, edge32, effect, end = r.write(m.REG_CONTROL, control)
-    bound = edge32 + RESET_END
-    epoch = r.epochs[-1]
-    epoch.release = (edge32, bound)
-    epoch.live_from = r.label_at(bound)
-    r.ro_region(bound, R_LIVE)
+    bound = readout_release(r, r.write(m.REG_CONTROL, control))
     b = r.label_at(bound) + 6
     r.train_set -= set(range(b, b + 4000))
     paired = r.pair(b)
