@@ -120,8 +120,9 @@ design plan".
      - high
      - ``ro_busy`` is asserted while the chip is unpaired, and every event after pairing
        was lost carries ``L1ID_INVALID`` until a readout reset (interface 2.4, 4.3 and 6).
-     - ``resets`` (capture and trigger resets in mid-traffic, and a later loss of
-       pairing that marks the events after it), ``slip``
+     - ``resets`` (capture and trigger resets in mid-traffic, a later loss of
+       pairing that marks the events after it, and one write that ends a readout
+       reset and resets the trigger path, at both ``clk_out`` phases), ``slip``
    * - S3
      - After lock, a slip of one beat on the triplet bus went undetected, and every
        triplet hit moved by a beat.

@@ -58,7 +58,14 @@ DRC with the seal ring and fill and LVS included, and `signoff/pending` is
 empty. The later commits change no layout: they run the scan flush in the
 project's simulator, make the `resets` run check `L1ID_INVALID` after a chip
 reset (judged by a partial run of bench, coverage, gate simulation and
-mutants, with F5's figures), and update these records.
+mutants, with F5's figures), and update these records. After them the
+specification settles one write that ends a readout reset and resets another
+domain, the `resets` run tests it at both `clk_out` phases, and a testbench
+assertion checks the stage-s8 hand-over on the RTL (`make handover`). A partial
+run of lock, design, bench, coverage and mutants passed with 99.07% of lines,
+98.95% of branches, 29 of 30 mutants and 19 of 20 in control, the `paired_q`
+mutant now caught by `resets`. Gate simulation passed on the synthesized
+netlist, and was not run on the final one, which was not rebuilt.
 
 Closed:
 
@@ -76,15 +83,18 @@ Closed:
 
 Open:
 
-- Three mutants survive the sign-off draw, within its bars. Two remove the
-  reset of a register: `tcap_reset_q` reloads its reset value on the first
-  core clock of a chip reset, which the interface requires to last four, so
-  no legal input shows it; `paired_q` of the derandomizer keeps loading the
-  pairing state while the readout is in reset, and differs only when pairing
-  drops in the one `clk_rd` cycle after a readout reset ends, a case the
-  specification does not define. The third inverts `rank_valid` in the
-  candidate select, which moves the candidate update onto a rising `clk_rd`
-  edge, a race that zero-delay simulation cannot show.
+- Two mutants survive the sign-off draw, within its bars. One removes the
+  reset of `tcap_reset_q`, which then takes its reset value from the register
+  file on the first core clock of a chip reset. A legal chip reset lasts at
+  least four core clocks, and `rst_n` holds the triplet capture's
+  synchronizers meanwhile, so no legal input shows it. The other inverts
+  `rank_valid` as the enable of `cand_toggle` in the candidate select, which
+  moves the candidate update onto a rising `clk_rd` edge and changes nothing
+  at the pins in zero-delay simulation. The hand-over assertion of
+  `make handover` fails on it in the RTL, but the sign-off testbench must stay
+  at the pins and the sign-off command simulates its mutants as one flat
+  module whose nets have no names, so no check in its mutant runs sees the
+  phase.
 - The bus plan's slack comes from the layout tool's timer with the flow's
   parasitics on the F3 layout, which gives -0.290 ns on the triplet pin bus
   where sign-off gives +0.323 ns on the same layout with its own extraction.
