@@ -255,7 +255,7 @@ $(ROUTE_ODB): $(GRT_ODB) $(addprefix $(CHIP_DIR)/flow/,eco_hold.tcl extract.tcl)
 	    ECO_CORNER=$$corner ECO_MARGIN=$(HOLD_MARGIN_ECO) \
 	    $(PINNED) $(PNR_RUN) $(CHIP_DIR)/flow/eco_hold.tcl > $(ECO_DIR)/eco_$$((step + 1))_$${corner}_$$mode.log 2>&1 \
 	    || { tail -5 $(ECO_DIR)/eco_$$((step + 1))_$${corner}_$$mode.log; exit 1; }; \
-	  echo "$$item: $$(grep -h 'worst slack min\|RSZ-0032\|nets to route' $(ECO_DIR)/eco_$$((step + 1))_$${corner}_$$mode.log | tr '\n' ' ')"; \
+	  echo "$$item: $$(grep -h 'worst slack min\|eco_hold:' $(ECO_DIR)/eco_$$((step + 1))_$${corner}_$$mode.log | tr '\n' ' ')"; \
 	  step=$$((step + 1)); \
 	done; \
 	cp $(ORFS_RESULTS)/5_2_route.odb $(ORFS_RESULTS)/5_2_route_before_eco.odb; \
@@ -311,24 +311,24 @@ $(FINAL_IMAGE): $(FINAL_DEF) $(CHIP_DIR)/flow/save_route_image.tcl
 # Final timing
 # ----------------------------------------------------------------------------
 
-FINAL_SPEF      = $(FINAL_DIR)/cm_chip.spef
+EXTRACTED_SPEF  = $(FINAL_DIR)/cm_chip.spef
 TIMING_DIR      = $(FLOW_BUILD)/timing
 SIGNOFF_OUT     = $(CHIP_DIR)/build/signoff/cm_chip
 
 .PHONY: flow-timing timing-compare hold-census
 
-$(FINAL_SPEF): $(FINAL_DEF) $(CHIP_DIR)/flow/extract.tcl
+$(EXTRACTED_SPEF): $(FINAL_DEF) $(CHIP_DIR)/flow/extract.tcl
 	EXTRACT_LEFS="$(LAYOUT_LEFS)" EXTRACT_DEF=$(FINAL_DEF) EXTRACT_RULES=$(EXTRACT_RULES) EXTRACT_SPEF=$@ \
 	  $(PINNED) openroad -no_init -exit $(CHIP_DIR)/flow/extract.tcl > $(FINAL_DIR)/extract.log 2>&1 \
 	  || { tail -5 $(FINAL_DIR)/extract.log; rm -f $@; exit 1; }
 
 # The flow's own timing of the final layout: every endpoint of each mode at
 # the slow and fast corners, one corner a session, with the corner's SPEF.
-flow-timing: $(FINAL_SPEF)
+flow-timing: $(EXTRACTED_SPEF)
 	mkdir -p $(TIMING_DIR)
-	for corner in slow typ fast; do \
-	  $(call corner_spef,$(FINAL_SPEF),$$corner,$(FINAL_DIR)/cm_chip_$$corner.spef); \
-	done
+	$(call corner_spef,$(EXTRACTED_SPEF),slow,$(FINAL_DIR)/cm_chip_slow.spef)
+	$(call corner_spef,$(EXTRACTED_SPEF),typ,$(FINAL_DIR)/cm_chip_typ.spef)
+	$(call corner_spef,$(EXTRACTED_SPEF),fast,$(FINAL_DIR)/cm_chip_fast.spef)
 	for mode in func shift; do for corner in slow fast; do \
 	  TIMING_DB=$(FINAL_ODB) TIMING_SPEF=$(FINAL_DIR)/cm_chip_$$corner.spef \
 	  TIMING_SDC=$(CHIP_DIR)/constraints/cm_chip_$$mode.sdc TIMING_CORNER=$$corner \
