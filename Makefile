@@ -109,21 +109,42 @@ VIEWS_DIR    = $(BUILD)/views
 VIEW_LOGS    = $(VIEWS_DIR)/logs
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES   = func shift
-VIEW_FILES   = cm_chip.lef cm_chip.v cm_chip.spef \
+VIEW_FILES   = cm_chip.gds cm_chip.lef cm_chip.v \
                $(foreach mode,$(VIEW_MODES),cm_chip_$(mode).sdc) \
-               $(foreach corner,$(VIEW_CORNERS),cm_chip_$(corner).lib)
+               $(foreach corner,$(VIEW_CORNERS),cm_chip_$(corner).spef cm_chip_$(corner).lib)
+
+# The kit's extraction rules hold one model, so one extraction serves every
+# corner. Each corner's file scales its capacitance through the SPEF unit, as
+# the sign-off times its max and min RC corners.
+VIEW_CAP_slow_1p08V_125C = 1.12
+VIEW_CAP_typ_1p20V_25C   = 1
+VIEW_CAP_fast_1p32V_m40C = 0.88
 
 .PHONY: views
 
+# The layout tool's own extraction gives about 9% more capacitance than the
+# sign-off's on the same DEF, so OpenROAD extracts the views from the DEF.
 # Each timing model is written in a session of its own corner, from the
 # functional constraints without their board drivers, because the model
 # would count the driving cell into every arc.
 views: $(FINAL_ODB)
+	for file in $(FINAL_DEF) $(FINAL_GDS); do \
+	  test -s $$file || { echo "views: $$file is missing"; exit 1; }; \
+	done
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEW_LOGS)
+	cp $(FINAL_GDS) $(VIEWS_DIR)/cm_chip.gds
 	VIEW_DB=$(FINAL_ODB) VIEW_DIR=$(VIEWS_DIR) \
 	  $(PINNED) $(PNR_RUN) scripts/views_layout.tcl > $(VIEW_LOGS)/layout.log 2>&1 \
 	  || { tail -5 $(VIEW_LOGS)/layout.log; exit 1; }
+	VIEW_LEFS="$(LAYOUT_LEFS)" VIEW_DEF=$(FINAL_DEF) VIEW_RULES=$(PLATFORM_DIR_IHP)/rcx_patterns.rules \
+	  VIEW_SPEF=$(VIEW_LOGS)/cm_chip.spef \
+	  $(PINNED) openroad -no_splash -exit scripts/views_parasitics.tcl > $(VIEW_LOGS)/parasitics.log 2>&1 \
+	  || { tail -5 $(VIEW_LOGS)/parasitics.log; exit 1; }
+	$(foreach corner,$(VIEW_CORNERS),sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT $(VIEW_CAP_$(corner)) PF/' \
+	  $(VIEW_LOGS)/cm_chip.spef > $(VIEWS_DIR)/cm_chip_$(corner).spef && \
+	  grep -q '^\*C_UNIT $(VIEW_CAP_$(corner)) PF$$' $(VIEWS_DIR)/cm_chip_$(corner).spef &&) true
+	rm -f $(VIEW_LOGS)/cm_chip.spef
 	for mode in $(VIEW_MODES); do \
 	  VIEW_DB=$(FINAL_ODB) VIEW_MODE_SDC=constraints/cm_chip_$$mode.sdc \
 	  VIEW_SDC=$(VIEWS_DIR)/cm_chip_$$mode.sdc \
@@ -132,11 +153,13 @@ views: $(FINAL_ODB)
 	done
 	grep -v '^set_driving_cell' constraints/cm_chip_func.sdc > $(VIEW_LOGS)/cm_chip_func_model.sdc
 	for corner in $(VIEW_CORNERS); do \
-	  VIEW_DB=$(FINAL_ODB) VIEW_SPEF=$(VIEWS_DIR)/cm_chip.spef \
+	  VIEW_DB=$(FINAL_ODB) VIEW_SPEF=$(VIEWS_DIR)/cm_chip_$$corner.spef \
 	  VIEW_SDC=$(VIEW_LOGS)/cm_chip_func_model.sdc VIEW_CORNER=$$corner \
-	  VIEW_LIB=$(VIEWS_DIR)/cm_chip_$$corner.lib \
+	  VIEW_LIB=$(VIEWS_DIR)/cm_chip_$$corner.lib VIEW_CLOCK_LIB=$(VIEW_LOGS)/cm_chip_$${corner}_clock.lib \
 	  $(PINNED) $(PNR_RUN) scripts/views_timing.tcl > $(VIEW_LOGS)/$$corner.log 2>&1 \
 	    || { tail -5 $(VIEW_LOGS)/$$corner.log; exit 1; }; \
+	  $(PYTHON) scripts/views_clock_arc.py --model $(VIEWS_DIR)/cm_chip_$$corner.lib \
+	    --clock-model $(VIEW_LOGS)/cm_chip_$${corner}_clock.lib --pin clk_out || exit 1; \
 	done
 	for file in $(VIEW_FILES); do \
 	  test -s $(VIEWS_DIR)/$$file || { echo "views: $$file was not written"; exit 1; }; \

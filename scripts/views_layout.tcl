@@ -1,14 +1,53 @@
 # ----------------------------------------------------------------------------
-# views_layout.tcl : abstract, netlist and parasitics of the final layout
+# views_layout.tcl : abstract and netlist of the final layout
 # ----------------------------------------------------------------------------
 
 # Inputs from the environment
 #   VIEW_DB    final database
 #   VIEW_DIR   views written here
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set view_dir $::env(VIEW_DIR)
 
 read_db $::env(VIEW_DB)
+set block [ord::get_db_block]
+
+# Supply pins on their bond pads
+# Each supply port also holds the grid straps, which lie under the
+# passivation. The abstract keeps only the shapes that coincide with a bond
+# pad, so that a supply is connected where it is bonded. The database is not
+# written back.
+set bond_pads {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "COVER"} {
+    set box [$inst getBBox]
+    lappend bond_pads [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  set kept {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {$corners in $bond_pads} {
+        lappend kept [list [$box getTechLayer] {*}$corners]
+      }
+    }
+    odb::dbBPin_destroy $bpin
+  }
+  if {![llength $kept]} {
+    puts stderr "views_layout: [$bterm getName] has no shape on a bond pad"
+    exit 1
+  }
+  foreach shape $kept {
+    lassign $shape layer x_min y_min x_max y_max
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $layer $x_min $y_min $x_max $y_max
+    $pin setPlacementStatus FIRM
+  }
+}
 
 # Abstract
 write_abstract_lef -bloat_occupied_layers $view_dir/cm_chip.lef
@@ -23,8 +62,3 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 write_verilog -remove_cells $physical_only $view_dir/cm_chip.v
-
-# Parasitics, with the kit's only extraction model
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $view_dir/cm_chip.spef

@@ -3,11 +3,12 @@
 # ----------------------------------------------------------------------------
 
 # Inputs from the environment
-#   VIEW_DB      final database
-#   VIEW_SPEF    its extracted parasitics
-#   VIEW_SDC     functional constraints without board drivers
-#   VIEW_CORNER  slow_1p08V_125C, typ_1p20V_25C or fast_1p32V_m40C
-#   VIEW_LIB     model written here
+#   VIEW_DB         final database
+#   VIEW_SPEF       its extracted parasitics at this corner
+#   VIEW_SDC        functional constraints without board drivers
+#   VIEW_CORNER     slow_1p08V_125C, typ_1p20V_25C or fast_1p32V_m40C
+#   VIEW_LIB        model written here
+#   VIEW_CLOCK_LIB  model of the forwarded clock alone, written here
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set io_lib   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -45,4 +46,17 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 read_spef $::env(VIEW_SPEF)
 
+# rst_n is bounded from its pad with the clock latency ignored, which no
+# Liberty arc can state, and a setup arc to a clock pin would hide the tree
+# latency in its figure. The model leaves rst_n without arcs.
+set_false_path -from [get_ports rst_n]
+
 write_timing_model -library_name cm_chip_$corner -cell_name cm_chip $::env(VIEW_LIB)
+
+# Forwarded clock
+# clk_out is a generated clock, so the model above gives it no arc. Without
+# the readout clocks the divider output reaches clk_out as data, and this
+# second model holds the arc from clk_core to clk_out. Its registers in the
+# readout domain are unclocked here, so only the clk_out arc is taken from it.
+delete_generated_clock [get_clocks {clk_out clk_rd}]
+write_timing_model -library_name cm_chip_$corner -cell_name cm_chip $::env(VIEW_CLOCK_LIB)
