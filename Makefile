@@ -164,6 +164,14 @@ views: $(FINAL_ODB)
 	for file in $(VIEW_FILES); do \
 	  test -s $(VIEWS_DIR)/$$file || { echo "views: $$file was not written"; exit 1; }; \
 	done
+	# Views against the GDS, the DEF and the sign-off run of the same layout
+	$(PINNED) $(PYTHON) scripts/views_check.py --views $(VIEWS_DIR) --def $(FINAL_DEF) \
+	  --gds $(VIEWS_DIR)/cm_chip.gds --lef $(LAYOUT_LEFS) --tech-lef $(PLATFORM_DIR_IHP)/lef/sg13g2_tech.lef \
+	  --layer-map $(PLATFORM_DIR_IHP)/sg13g2.map --layer-props $(PLATFORM_DIR_IHP)/sg13g2.lyp \
+	  --cell-lib-dir $(PLATFORM_DIR_IHP)/lib \
+	  --cell-lib $(PLATFORM_DIR_IHP)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    $(PLATFORM_DIR_IHP)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib --signoff $(SIGNOFF_OUT) \
+	  --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) --timer "$(PNR_RUN)" --work $(VIEW_LOGS)/check
 	ls -l $(VIEWS_DIR)
 
 # ----------------------------------------------------------------------------
