@@ -240,8 +240,9 @@ SIGNOFF_OUT     = $(CHIP_DIR)/build/signoff/cm_chip
 
 # From a clean checkout: synthesis to GDS, the sign-off command, then the
 # project's own checks and reports on the same layout. A failure of any of
-# them fails the target, after all have run.
-SIGNOFF_SCRIPTS = check-floorplan scan-flush xcheck-netlist bus-plan pad-em
+# them fails the target, after all have run. The hand-off views come last,
+# since their checks read the sign-off run.
+SIGNOFF_SCRIPTS = check-floorplan scan-flush xcheck-netlist bus-plan pad-em views
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which
 # the sign-off command's record check holds later runs to.
 SIGNOFF_FLAGS   ?=
