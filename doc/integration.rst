@@ -269,46 +269,97 @@ chains.
 10. Hand-off views
 ==================
 
-The chip is handed over as the views below, all taken from the final routed database.
-``make signoff`` builds that database with the GDS and DEF and runs the sign-off checks,
-and ``make views`` then writes the abstract, the timing models, the netlist, the
-parasitics and the constraints into ``build/views``. ``make bus-plan`` writes
-"Bushbuck-CM bus plan" from the same database.
+``make views`` writes the views below into ``build/views`` from the final routed database
+and checks each against the GDS, the DEF or the sign-off run of the same layout, and
+``make signoff`` runs it after the sign-off command.
 
-.. table:: Hand-off views
+.. list-table:: Hand-off views
+   :header-rows: 1
+   :widths: 22 26 26 26
 
-   =======  ===============================================  ==============================================
-   View     Path                                             Contents
-   =======  ===============================================  ==============================================
-   GDS      ``build/flow/final/cm_chip.gds``                 full chip with pads, bond pads, SRAMs, seal
-                                                             ring and fill
-   DEF      ``build/flow/final/cm_chip.def``                 routed layout, the source of the pinout
-   LEF      ``build/views/cm_chip.lef``                      abstract of the 2,322 um die, each port on its
-                                                             bond pad in TopMetal2, every layer blocked
-   Liberty  ``build/views/cm_chip_slow_1p08V_125C.lib``      timing model at 1.08 V and 125 C
-   Liberty  ``build/views/cm_chip_typ_1p20V_25C.lib``        timing model at 1.2 V and 25 C
-   Liberty  ``build/views/cm_chip_fast_1p32V_m40C.lib``      timing model at 1.32 V and -40 C
-   Netlist  ``build/views/cm_chip.v``                        gate netlist without fill, decap and antenna
-                                                             cells, pad spacers and bond pads
-   SPEF     ``build/views/cm_chip.spef``                     parasitics extracted from the final database
-   SDC      ``build/views/cm_chip_func.sdc``                 functional mode, on the final netlist
-   SDC      ``build/views/cm_chip_shift.sdc``                scan shift mode, on the final netlist
-   =======  ===============================================  ==============================================
+   * - File
+     - Contents
+     - Made by
+     - Checked against
+   * - ``cm_chip.gds``
+     - full chip with pads, bond pads, SRAMs, seal ring and fill
+     - copy of ``build/flow/final/cm_chip.gds``
+     - the SHA-256 of the GDS that the sign-off run read for DRC and LVS
+   * - ``cm_chip.lef``
+     - 2,322 um outline, 72 signal pins on Metal5 and 12 supply pins on TopMetal2, each
+       on its bond pad, and every layer obstructed
+     - abstract of the final database, with the supply pins cut to their bond pads
+     - outline against the GDS die area and extent, each pin shape against the GDS pin
+       shape, label, pad metal of its layer and passivation opening, pin names against
+       the DEF
+   * - ``cm_chip.v``
+     - flat gate netlist without fill, decap and antenna cells, pad spacers and bond pads
+     - netlist of the final database
+     - every instance and its master against the DEF less its cells without logic (30,173
+       instances), 72 ports against the DEF's signal pins
+   * - ``cm_chip_CORNER.spef``
+     - parasitics at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+     - one extraction of the final DEF by OpenROAD with the kit's rules, capacitance unit
+       1.12, 1 and 0.88 pF
+     - line for line against the sign-off run's parasitics of the same corner, the date
+       aside
+   * - ``cm_chip_CORNER.lib``
+     - timing model of the functional mode at each corner, with an arc from ``clk_core``
+       to ``clk_out`` and none for ``rst_n``
+     - timer on the final database with that corner's libraries and SPEF alone, one
+       corner a session
+     - port slacks in context against the sign-off run's port paths of the corner
+       (section 10.1), pins against the netlist's ports
+   * - ``cm_chip_func.sdc``, ``cm_chip_shift.sdc``
+     - constraints of each mode on the final netlist, with propagated clocks
+     - timer, from ``constraints/cm_chip_MODE.sdc`` with the clock tree built
+     - every command against the constraints that the sign-off read in that mode at
+       each corner, the capacitance unit aside
 
-Each timing model covers the functional mode and is written in a session that loads only
-its own corner, because a second corner in the same session would mix into the latency
-of the generated clocks. The constraints that it is written from leave out the board
-drivers (``set_driving_cell``), since the model would otherwise add the driver's delay
-to every arc. The outputs are timed from ``clk_core``, and ``clk_out`` is a clock output
-without an arc of its own. The models leave out the exceptions between clocks, which
-only time paths inside the chip. One extraction serves all three corners, and the fast
-model takes the SRAMs' -55 C view, as the sign-off does.
+The views are build products and are not kept in the repository. The kit's
+extraction rules hold one model, so the three SPEF files carry one extraction
+and differ only in their capacitance unit, the scaling with which the sign-off
+times its slow (max RC) and fast (min RC) corners. The fast model takes the
+SRAMs' -55 C view, as the sign-off does. The pin capacitance of the models is
+that of the pad cell, since neither the SPEF nor the sign-off counts the bond
+pad's own plate.
 
-The SDC files are written by the timer from ``constraints/cm_chip_func.sdc`` and
-``constraints/cm_chip_shift.sdc`` with the clock tree built, so they state propagated
-clocks and name the flat netlist's pins. They carry no comments, and the reason for each
-exception stands in the source files. The netlist is the same as the flow's
-``6_final.v``. The flow's ``6_final.sdc`` holds the layout constraints with both test
-inputs free, which serve repair and are not a hand-off view. The pinout is written into
-"Bushbuck-CM pinout" from the final DEF by ``make pinout
-PINOUT_DEF=build/flow/final/cm_chip.def``.
+10.1 Timing models in context
+-----------------------------
+
+Each model is checked as an integrator would use it. A netlist holding one
+instance of the model is timed with the abstract, the board drivers of the
+kit's cell Liberty at the same corner and ``cm_chip_func.sdc`` less the
+readout clock, which has no pin in the model. Each port's worst slack is then
+compared with the port paths in the sign-off run's timing of that corner. The
+same context applies in use:
+
+- ``clk_out`` is a clock generated from ``clk_core`` divided by two at the
+  ``clk_out`` pin, and it is timed through the model's arc from ``clk_core``.
+- The outputs on ``clk_out`` leave on every second ``clk_core`` edge, so a
+  multicycle of 2 for setup and 1 for hold, counted in ``clk_core`` cycles at
+  the start, applies from ``clk_core`` to ``clk_out``.
+- The delay arcs carry no derate, while the setup and hold arcs of the inputs
+  include it, so the 5% early and late cell and net derates of the constraints
+  are applied in context.
+- ``rst_n`` has no arc. It is asynchronous to every clock, and its bound of
+  one core period from the pad is met inside the chip (slack +1.366 ns at the
+  slow corner in sign-off run F5).
+
+The tolerances are given in the table below. The 25 ps covers the
+interpolation of the model's tables between the slews and loads at which they
+were written. Outputs on ``clk_out`` are allowed more pessimism because the flat timing removes the derates on the
+clock path of about 2.4 ns (slow) that the output registers share with
+``clk_out``, while the model's two arcs cannot share it. An input whose own
+worst endpoint is listed under another start in the sign-off is held between
+the worst sign-off slack of the endpoints that it reaches and the path listed
+for it, and the worst input of each clock is compared outright.
+
+.. table:: Tolerances of the models against sign-off
+
+   ================================  =================  ===================  ========================================
+   Ports                             Model above        Model below          Seen (layout F3, sign-off run F5)
+   ================================  =================  ===================  ========================================
+   Inputs, ``spi_miso``              25 ps              25 ps                -22 to +8 ps
+   Outputs on ``clk_out``            25 ps              300 ps               74 to 245 ps below
+   ================================  =================  ===================  ========================================
