@@ -342,16 +342,17 @@ timing-compare: flow-timing
 	$(PYTHON) $(CHIP_DIR)/scripts/timing_compare.py --flow $(TIMING_DIR) --signoff $(SIGNOFF_OUT) \
 	  --out $(TIMING_DIR)/compare.csv
 
-# Hold misses with and without the hold cells, by class, fast corner alone
+# Hold misses with and without the hold cells, by class, each mode at the
+# fast and slow corners, one corner a session
 hold-census: $(FINAL_ODB)
 	mkdir -p $(TIMING_DIR)
-	for mode in func shift; do \
+	for mode in func shift; do for corner in fast slow; do \
 	  CENSUS_DB=$(FINAL_ODB) CENSUS_SDC=$(CHIP_DIR)/constraints/cm_chip_$$mode.sdc CENSUS_MODE=$$mode \
-	  CENSUS_OUT=$(TIMING_DIR)/census_$$mode.tsv \
-	    $(PINNED) $(PNR_RUN) $(CHIP_DIR)/scripts/hold_census.tcl > $(TIMING_DIR)/census_$$mode.log 2>&1 \
-	    || { tail -5 $(TIMING_DIR)/census_$$mode.log; exit 1; }; \
-	done
-	$(PYTHON) $(CHIP_DIR)/scripts/hold_census.py $(TIMING_DIR)/census_func.tsv $(TIMING_DIR)/census_shift.tsv
+	  CENSUS_CORNER=$$corner CENSUS_OUT=$(TIMING_DIR)/census_$${mode}_$$corner.tsv \
+	    $(PINNED) $(PNR_RUN) $(CHIP_DIR)/scripts/hold_census.tcl > $(TIMING_DIR)/census_$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(TIMING_DIR)/census_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	$(PYTHON) $(CHIP_DIR)/scripts/hold_census.py $(TIMING_DIR)/census_*_*.tsv | tee $(TIMING_DIR)/census.txt
 
 # ----------------------------------------------------------------------------
 # Sign-off

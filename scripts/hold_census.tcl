@@ -6,31 +6,52 @@
 #   CENSUS_DB    routed database
 #   CENSUS_SDC   constraints of one mode
 #   CENSUS_MODE  name of that mode
+#   CENSUS_CORNER  fast or slow
 #   CENSUS_OUT   table written here (tab-separated)
-foreach name {CENSUS_DB CENSUS_SDC CENSUS_MODE CENSUS_OUT} {
+foreach name {CENSUS_DB CENSUS_SDC CENSUS_MODE CENSUS_CORNER CENSUS_OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts stderr "hold_census: $name is not set."
     exit 1
   }
 }
 
-# Fast corner alone
+# One corner alone
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-read_liberty $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+switch $::env(CENSUS_CORNER) {
+  slow { lassign {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C 1.12} cells pads srams scale }
+  fast { lassign {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C 0.88} cells pads srams scale }
+  default {
+    puts stderr "hold_census: unknown corner $::env(CENSUS_CORNER)."
+    exit 1
+  }
+}
+read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
+read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_$pads.lib
 foreach macro {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist
                RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
-  read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+  read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_$srams.lib
 }
 read_db $::env(CENSUS_DB)
 set ::clock_tree_built 1
 read_sdc $::env(CENSUS_SDC)
-source $platform/setRC.tcl
 
+# The platform's wire RC with the RC corner's capacitance
+set rc_file [open $platform/setRC.tcl]
+foreach line [split [read $rc_file] "\n"] {
+  if {[regexp {^(set_layer_rc|set_wire_rc)\s.*-capacitance\s+(\S+)} $line -> command value]} {
+    regsub -- {-capacitance\s+\S+} $line "-capacitance [expr {$value * $scale}]" line
+  }
+  if {[string trim $line] ne "" && ![string match #* [string trim $line]]} {
+    eval $line
+  }
+}
+close $rc_file
+
+set label $::env(CENSUS_MODE)/$::env(CENSUS_CORNER)
 set block [ord::get_db_block]
 set holds {}
 foreach inst [$block getInsts] {
-  if {[string match hold* [$inst getName]]} {
+  if {[regexp {^(hold|eco_hold)} [$inst getName]]} {
     lappend holds $inst
   }
 }
@@ -96,6 +117,10 @@ proc path_class {path} {
   if {[string match */SCD $end_name]} {
     return "scan shift"
   }
+  global label
+  if {[string match shift* $label] && ![get_property $start is_port]} {
+    return "test capture"
+  }
   if {$start_clock eq "clk_core" && $end_clock eq "clk_rd"} {
     return "trigger to readout"
   }
@@ -116,19 +141,19 @@ proc census {label} {
 }
 
 estimate_parasitics -placement
-set with [census "$::env(CENSUS_MODE) with hold cells"]
+set with [census "$label with hold cells"]
 
 set names [lmap inst $holds {$inst getName}]
 remove_buffers {*}$names
 estimate_parasitics -placement
-set without [census "$::env(CENSUS_MODE) without hold cells"]
+set without [census "$label without hold cells"]
 
 set out [open $::env(CENSUS_OUT) w]
 dict for {end entry} $with {
-  puts $out [join [list left $::env(CENSUS_MODE) $end {*}$entry] \t]
+  puts $out [join [list left $label $end {*}$entry] \t]
 }
 dict for {end entry} $without {
-  puts $out [join [list miss $::env(CENSUS_MODE) $end {*}$entry] \t]
+  puts $out [join [list miss $label $end {*}$entry] \t]
 }
 dict for {name ends} $served {
   set classes {}
@@ -137,7 +162,7 @@ dict for {name ends} $served {
       lappend classes [lindex [dict get $without $end] 0]
     }
   }
-  puts $out [join [list cell $::env(CENSUS_MODE) $name [join [lsort -unique $classes] ,]] \t]
+  puts $out [join [list cell $label $name [join [lsort -unique $classes] ,]] \t]
 }
 close $out
-puts "hold_census: [llength $holds] hold cells, [dict size $without] misses without them in $::env(CENSUS_MODE)"
+puts "hold_census: [llength $holds] hold cells, [dict size $without] misses without them in $label"
