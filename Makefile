@@ -119,20 +119,37 @@ pinout:
 # ----------------------------------------------------------------------------
 
 FINAL_ODB    = $(ORFS_RESULTS)/6_final.odb
-FINAL_SPEF   = $(ORFS_RESULTS)/6_final.spef
 BUS_DIR      = $(BUILD)/bus_plan
 BUS_PLAN    ?= doc/bus_plan.rst
+BUS_DB      ?= $(FINAL_ODB)
+BUS_SPEF_slow ?= $(FINAL_DIR)/cm_chip_slow.spef
+BUS_SPEF_fast ?= $(FINAL_DIR)/cm_chip_fast.spef
+TCLSH       ?= tclsh
 
 .PHONY: bus-plan
 
-# Timed at the slow corner in the functional mode, with the flow's extraction
-bus-plan: $(FINAL_ODB) $(FINAL_SPEF)
+# The final database is written with the flow's GDS
+$(FINAL_ODB): $(FLOW_GDS)
+
+# A corner's SPEF from the final extraction, as flow-timing writes it
+$(FINAL_DIR)/cm_chip_%.spef: $(FINAL_DIR)/cm_chip.spef
+	$(call corner_spef,$<,$*,$@)
+
+# One session of one corner, in the functional mode
+bus_session = BUS_DB=$(BUS_DB) BUS_SPEF=$(BUS_SPEF_$(1)) BUS_CAP_SCALE=$(CAP_SCALE_$(1)) \
+	  BUS_SDC=constraints/cm_chip_func.sdc BUS_CORNER=$(1) BUS_TABLE=$(BUS_DIR)/buses_$(1).txt \
+	  $(PINNED) $(PNR_RUN) scripts/bus_plan.tcl > $(BUS_DIR)/bus_plan_$(1).log 2>&1 \
+	  || { tail -5 $(BUS_DIR)/bus_plan_$(1).log; exit 1; }
+
+# Setup at the slow corner and hold at the fast corner, one session each
+bus-plan: $(BUS_DB) $(BUS_SPEF_slow) $(BUS_SPEF_fast)
 	mkdir -p $(BUS_DIR)
-	BUS_DB=$(FINAL_ODB) BUS_SPEF=$(FINAL_SPEF) BUS_SDC=constraints/cm_chip_func.sdc \
-	  BUS_COMMAND="make bus-plan" BUS_PLAN=$(BUS_PLAN) \
-	  $(PINNED) $(PNR_RUN) scripts/bus_plan.tcl > $(BUS_DIR)/bus_plan.log 2>&1 \
-	  || { tail -5 $(BUS_DIR)/bus_plan.log; exit 1; }
-	sed -n '/^Bus plan written/,$$p' $(BUS_DIR)/bus_plan.log
+	rm -f $(BUS_DIR)/buses_slow.txt $(BUS_DIR)/buses_fast.txt
+	$(call bus_session,slow)
+	$(call bus_session,fast)
+	BUS_SETUP=$(BUS_DIR)/buses_slow.txt BUS_HOLD=$(BUS_DIR)/buses_fast.txt \
+	  BUS_DESIGN_PLAN=doc/plan.rst BUS_COMMAND="make bus-plan" BUS_PLAN=$(BUS_PLAN) \
+	  $(TCLSH) scripts/bus_plan_doc.tcl
 
 # ----------------------------------------------------------------------------
 # Documents against the database

@@ -1,47 +1,89 @@
 # ----------------------------------------------------------------------------
-# bus_plan.tcl : long buses of the routed chip, as a table
+# bus_plan.tcl : long buses of the routed chip at one corner
 # ----------------------------------------------------------------------------
 
 # Inputs from the environment
-#   BUS_DB       routed database
-#   BUS_SPEF     its extracted parasitics
-#   BUS_SDC      functional constraints
-#   BUS_COMMAND  command named in the first line of the output
-#   BUS_PLAN     document written here
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-
+#   BUS_DB         routed database
+#   BUS_SPEF       its extracted parasitics, scaled to the corner
+#   BUS_CAP_SCALE  capacitance unit that this SPEF must carry, in pF
+#   BUS_SDC        functional constraints
+#   BUS_CORNER     slow (setup) or fast (hold)
+#   BUS_TABLE      bus figures written here, one Tcl list a line
 proc fail {text} {
   puts stderr "bus_plan: $text"
   exit 1
 }
 
-foreach name {BUS_DB BUS_SPEF BUS_SDC BUS_COMMAND BUS_PLAN} {
+foreach name {BUS_DB BUS_SPEF BUS_CAP_SCALE BUS_SDC BUS_CORNER BUS_TABLE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set."
   }
 }
 foreach name {BUS_DB BUS_SPEF BUS_SDC} {
-  if {![file readable $::env($name)]} {
+  if {![file readable $::env($name)] || ![file isfile $::env($name)]} {
     fail "$name $::env($name) cannot be read."
   }
 }
 
 # ----------------------------------------------------------------------------
-# Slow corner, routed database and its parasitics
+# One corner, as sign-off times it
 # ----------------------------------------------------------------------------
 
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+# Setup is checked at the slow corner and hold at the fast corner, each in a
+# session that loads only its own corner's libraries and parasitics, so that
+# no clock takes another corner's latency.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set io_lib   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set corner   $::env(BUS_CORNER)
+switch $corner {
+  slow {
+    lassign {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C} cells pads srams
+    set check setup
+    set slack_property slack_max
+    set path_delay max
+  }
+  fast {
+    lassign {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C} cells pads srams
+    set check hold
+    set slack_property slack_min
+    set path_delay min
+  }
+  default {
+    fail "unknown corner $corner, expected slow or fast."
+  }
+}
+
+# The corner SPEFs differ only in their capacitance unit, so the unit is
+# checked to catch a SPEF of the wrong corner.
+set spef [open $::env(BUS_SPEF)]
+set cap_unit ""
+while {[gets $spef line] >= 0} {
+  if {[regexp {^\*C_UNIT\s+(\S+)\s+PF} $line -> cap_unit]} {
+    break
+  }
+  if {[regexp {^\*D_NET} $line]} {
+    break
+  }
+}
+close $spef
+if {![string is double -strict $cap_unit]} {
+  fail "$::env(BUS_SPEF) has no *C_UNIT in pF ahead of its nets."
+}
+if {abs($cap_unit - $::env(BUS_CAP_SCALE)) > 1e-6} {
+  fail "$::env(BUS_SPEF) carries *C_UNIT $cap_unit PF, the $corner corner takes $::env(BUS_CAP_SCALE) PF."
+}
+
+read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
+read_liberty $io_lib/sg13g2_io_$pads.lib
 foreach macro {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist
                RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
-  read_liberty $sram_lib/${macro}_slow_1p08V_125C.lib
+  read_liberty $sram_lib/${macro}_$srams.lib
 }
 
 read_db $::env(BUS_DB)
 set ::clock_tree_built 1
 read_sdc $::env(BUS_SDC)
-source $platform/setRC.tcl
 read_spef $::env(BUS_SPEF)
 
 sta::redirect_string_begin
@@ -146,7 +188,7 @@ proc output_nets {inst} {
 # kept only if some path through it arrives there.
 proc reach {net stations depth} {
   global bus_from bus_through bus_to control_pins max_stations max_logic_depth
-  global memo kept_nets kept_cells kept_pins arrivals
+  global memo kept_nets kept_cells station_pins arrivals
   set key "[$net getId],$stations"
   if {[dict exists $memo $key]} {
     return [dict get $memo $key]
@@ -182,6 +224,7 @@ proc reach {net stations depth} {
           if {[reach $out [expr {$stations + 1}] 0]} {
             set onward 1
             dict set kept_cells $name station
+            dict set station_pins "$name/$pin_name" 1
           }
         }
       }
@@ -195,7 +238,6 @@ proc reach {net stations depth} {
     }
     if {$onward} {
       set found 1
-      dict set kept_pins "$name/$pin_name" 1
     }
   }
   if {$found} {
@@ -275,15 +317,14 @@ foreach inst [$block getInsts] {
   lappend instances [list [plain_name $inst] $inst]
 }
 
-set rows {}
-set share_rows {}
-set end_rows {}
 set routing_layers {}
 foreach layer [[$block getTech] getLayers] {
   if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > 0} {
     lappend routing_layers [$layer getName]
   }
 }
+
+set output [list [list corner $corner $check] [list layers $routing_layers]]
 
 foreach bus $buses {
   lassign $bus bus_name bus_from bus_through bus_to
@@ -309,11 +350,11 @@ foreach bus $buses {
     }
   }
 
-  set memo       [dict create]
-  set kept_nets  [dict create]
-  set kept_cells [dict create]
-  set kept_pins  [dict create]
-  set arrivals   {}
+  set memo         [dict create]
+  set kept_nets    [dict create]
+  set kept_cells   [dict create]
+  set station_pins [dict create]
+  set arrivals     {}
   foreach inst $sources {
     foreach out [output_nets $inst] {
       reach $out 0 0
@@ -370,34 +411,59 @@ foreach bus $buses {
     }
   }
 
-  # Worst setup slack of the paths through the kept pins
+  # The bus is timed where its data arrive, at the destination and at each
+  # station. A pin's slack is that of the worst path through it.
+  set timing_pins [dict create]
+  foreach name [dict keys $station_pins] {
+    dict set timing_pins $name 0
+  }
+  foreach arrival $arrivals {
+    set iterm [lindex $arrival 0]
+    dict set timing_pins "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]" \
+      [expr {[[[$iterm getInst] getMaster] getType] eq "BLOCK"}]
+  }
   set worst ""
-  foreach name [dict keys $kept_pins] {
+  set worst_pin ""
+  foreach name [lsort [dict keys $timing_pins]] {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
       fail "$bus_name: timing has no pin $name."
     }
-    set slack [get_property $pin slack_max]
-    if {![string is double -strict $slack]} {
+    set slack [get_property $pin $slack_property]
+    if {![string is double -strict $slack] || abs($slack) > 1e20} {
       continue
     }
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
+      set worst_pin $pin
+      set at_macro [dict get $timing_pins $name]
     }
   }
   if {$worst eq ""} {
     fail "$bus_name: no constrained path passes through the bus."
   }
 
+  # The worst path's ends are logged, to compare with an endpoint report
+  set path [lindex [find_timing_paths -through $worst_pin -path_delay $path_delay \
+    -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
+  if {$path eq ""} {
+    fail "$bus_name: no $check path through [get_full_name $worst_pin]."
+  }
+  set startpoint [get_full_name [get_property $path startpoint]]
+  set endpoint   [get_full_name [get_property $path endpoint]]
+
+  # Hold repair names its cells hold after the clock tree and eco_hold on the
+  # routed layout, and they are counted apart from the other repeaters.
   set repeaters 0
-  set for_hold 0
+  set hold_cells 0
   dict for {name kind} $kept_cells {
-    if {$kind eq "repeater"} {
+    if {$kind ne "repeater"} {
+      continue
+    }
+    if {[string match hold* $name] || [string match eco_hold* $name]} {
+      incr hold_cells
+    } else {
       incr repeaters
-      set master [[[$block findInst $name] getMaster] getName]
-      if {[string match hold* $name] || [string match sg13g2_dlygate* $master]} {
-        incr for_hold
-      }
     }
   }
 
@@ -418,139 +484,31 @@ foreach bus $buses {
     set stations "[lindex $station_counts 0] to [lindex $station_counts end]"
   }
 
-  set bit_count [dict size $bits]
-  lappend rows [list $bus_name $bit_count [llength $net_lengths] [format %.0f $mean] \
-    [format %.0f $longest] [format %.0f [expr {$wire / $bit_count}]] $layers $stations \
-    $repeaters $for_hold [format %.3f $worst]]
-  set shares [list $bus_name [format %.0f $wire]]
+  set shares {}
   foreach layer $routing_layers {
-    if {[dict exists $by_layer $layer]} {
-      lappend shares [format %.0f [expr {100.0 * [dict get $by_layer $layer] / $wire}]]
-    } else {
-      lappend shares 0
-    }
+    set length [expr {[dict exists $by_layer $layer] ? [dict get $by_layer $layer] : 0.0}]
+    lappend shares [format %.0f [expr {100.0 * $length / $wire}]]
   }
-  lappend share_rows $shares
 
-  # One name a line, the bus named on the first
-  set lines [expr {max([llength $bus_from], [llength $bus_through], [llength $bus_to])}]
-  for {set line 0} {$line < $lines} {incr line} {
-    set row [list [expr {$line == 0 ? $bus_name : ""}]]
-    foreach patterns [list $bus_from $bus_through $bus_to] {
-      set pattern [lindex $patterns $line]
-      lappend row [expr {$pattern eq "" ? "" : "``$pattern``"}]
-    }
-    lappend end_rows $row
-  }
+  lappend output [list bus $bus_name [dict create \
+    bits       [dict size $bits] \
+    nets       [llength $net_lengths] \
+    mean       [format %.0f $mean] \
+    longest    [format %.0f $longest] \
+    total      [format %.0f $wire] \
+    layers     $layers \
+    shares     $shares \
+    stations   $stations \
+    repeaters  $repeaters \
+    hold_cells $hold_cells \
+    from       $bus_from \
+    through    $bus_through \
+    to         $bus_to]]
+  lappend output [list slack $bus_name [format %.3f $worst] $at_macro $startpoint $endpoint]
+  puts [format "bus_plan: %-22s %s %7.3f ns from %s to %s" $bus_name $check $worst $startpoint $endpoint]
 }
 
-# ----------------------------------------------------------------------------
-# Document
-# ----------------------------------------------------------------------------
-
-proc table {title header rows} {
-  set widths {}
-  foreach cell $header {
-    lappend widths [string length $cell]
-  }
-  foreach row $rows {
-    set column 0
-    foreach cell $row {
-      lset widths $column [expr {max([lindex $widths $column], [string length $cell])}]
-      incr column
-    }
-  }
-  set rule [join [lmap width $widths {string repeat = $width}] "  "]
-  set lines [list ".. table:: $title" "" "   $rule"]
-  foreach row [concat [list $header] [list rule] $rows] {
-    if {$row eq "rule"} {
-      lappend lines "   $rule"
-      continue
-    }
-    set cells {}
-    foreach cell $row width $widths {
-      lappend cells [format "%-*s" $width $cell]
-    }
-    lappend lines [string trimright "   [join $cells {  }]"]
-  }
-  lappend lines "   $rule" ""
-  return [join $lines "\n"]
-}
-
-proc checkout_path {path} {
-  set here [pwd]/
-  if {[string first $here $path] == 0} {
-    return [string range $path [string length $here] end]
-  }
-  return $path
-}
-
-# The header names no path or date, so that a rebuild of the same layout
-# gives the same file.
-set text [list \
-  ".. Generated by '$::env(BUS_COMMAND)' (scripts/bus_plan.tcl) from the routed database. Do not edit." \
-  ".. ----------------------------------------------------------------------------" \
-  ".. bus_plan.rst : long buses of the routed chip" \
-  ".. ----------------------------------------------------------------------------" \
-  "" \
-  "====================" \
-  "Bushbuck-CM bus plan" \
-  "====================" \
-  "" \
-  "The long buses of \"Bushbuck-CM design plan\", section 11.4, are measured here on the" \
-  "routed layout. Lengths and layers are those of the routed wires, and slack is timed" \
-  "with the layout's extracted parasitics at the slow corner (1.08 V, 125 C), in the" \
-  "functional mode with propagated clocks." \
-  "" \
-  "1. Buses" \
-  "========" \
-  "" \
-  "Each bus is listed below with its routed nets, the registers and repeaters on them" \
-  "and the worst setup slack of the paths through it. Lengths are in um." \
-  "" \
-  [table "Long buses" \
-    {Bus Bits Nets "Mean net" "Longest net" "Wire per bit" Layers Stations Repeaters "For hold" "Slack (ns)"} \
-    $rows] \
-  "2. Wire by layer" \
-  "================" \
-  "" \
-  "The share of each bus's wire on each routing layer is given below in percent." \
-  "" \
-  [table "Wire by layer" [concat {Bus "Wire (um)"} $routing_layers] $share_rows] \
-  "3. Ends of the buses" \
-  "====================" \
-  "" \
-  "A bus starts at the outputs of the cells under From and ends at data inputs of the" \
-  "cells under To, and may pass the logic under Through. The cells are found in the" \
-  "routed netlist by the names below, which leave out bit indices and the suffix that" \
-  "synthesis gives a register." \
-  "" \
-  [table "Ends of the buses" {Bus From Through To} $end_rows] \
-  "4. Counting" \
-  "===========" \
-  "" \
-  "The nets of a bus are those on a path from its start to its end. Such a path may pass" \
-  "buffers, inverters and delay cells, registers other than those it starts from, and" \
-  "ahead of the first such register the logic under Through, such as the register's load" \
-  "enable. Scan, clock and reset pins end no path. Each signal that arrives at the end is" \
-  "one bit, with the repeaters that drive it, so the derandomizer's bits are the read" \
-  "latch outputs that reach the formatter." \
-  "" \
-  "A net's length is its whole routed wire, branches to other loads included. The mean" \
-  "and the longest net are taken over the bus's nets, and the wire per bit is the bus's" \
-  "total wire over its bits. Stations are the registers that a bit passes on its way, so" \
-  "a load enable and its register count once. Repeaters are the buffers, inverters and" \
-  "delay cells on the nets, and those that hold repair inserted (delay cells and cells" \
-  "named hold) are also counted alone. The slack is the least setup slack at the pins" \
-  "that the bus drives." \
-]
-
-set plan $::env(BUS_PLAN)
-set file [open $plan.new w]
-puts $file [join $text "\n"]
-close $file
-file rename -force $plan.new $plan
-
-puts "Bus plan written to [checkout_path $plan]"
-puts [join [lmap row $rows {format "%-22s %4s bits  mean %5s um  longest %5s um  stations %-6s  repeaters %4s  slack %s ns" \
-  {*}[lrange $row 0 1] {*}[lrange $row 3 4] [lindex $row 7] [lindex $row 8] [lindex $row 10]}] "\n"]
+set table [open $::env(BUS_TABLE) w]
+puts $table [join $output "\n"]
+close $table
+puts "bus_plan: [llength $buses] buses timed for $check at the $corner corner, written to $::env(BUS_TABLE)"
