@@ -184,10 +184,11 @@ $(CTS_ODB): $(PLACED_DEF) $(addprefix $(CHIP_DIR)/flow/,clock_roots.tcl clock_tr
 	cp $(ORFS_RESULTS)/4_2_repair_$$step.odb $(CTS_ODB)
 
 # Insertion delay and skew by domain, one corner a session. CLOCK_STAGE=final
-# reads the routed database with its extracted parasitics.
+# reads the routed database with the final extraction of each RC corner
+# (make flow-timing writes it).
 clock_db_cts    = $(CTS_ODB)
 clock_db_final  = $(ORFS_RESULTS)/6_final.odb
-clock_spef_final = $(ORFS_RESULTS)/6_final.spef
+clock_spef_final = $(FINAL_DIR)/cm_chip_$$corner.spef
 
 clock-report: $(clock_db_$(CLOCK_STAGE))
 	mkdir -p $(CLOCK_DIR)
@@ -342,12 +343,14 @@ timing-compare: flow-timing
 	$(PYTHON) $(CHIP_DIR)/scripts/timing_compare.py --flow $(TIMING_DIR) --signoff $(SIGNOFF_OUT) \
 	  --out $(TIMING_DIR)/compare.csv
 
-# Hold misses with and without the hold cells, by class, each mode at the
-# fast and slow corners, one corner a session
-hold-census: $(FINAL_ODB)
+# Hold misses without the hold cells (placement estimate), and the hold cells
+# that a miss needs (extracted), by class, each mode at the fast and slow
+# corners, one corner a session
+hold-census: $(FINAL_ODB) flow-timing
 	mkdir -p $(TIMING_DIR)
 	for mode in func shift; do for corner in fast slow; do \
 	  CENSUS_DB=$(FINAL_ODB) CENSUS_SDC=$(CHIP_DIR)/constraints/cm_chip_$$mode.sdc CENSUS_MODE=$$mode \
+	  CENSUS_SPEF=$(FINAL_DIR)/cm_chip_$$corner.spef \
 	  CENSUS_CORNER=$$corner CENSUS_OUT=$(TIMING_DIR)/census_$${mode}_$$corner.tsv \
 	    $(PINNED) $(PNR_RUN) $(CHIP_DIR)/scripts/hold_census.tcl > $(TIMING_DIR)/census_$${mode}_$$corner.log 2>&1 \
 	    || { tail -5 $(TIMING_DIR)/census_$${mode}_$$corner.log; exit 1; }; \

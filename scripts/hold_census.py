@@ -32,14 +32,14 @@ def main():
                     sys.exit(f"hold_census: unparsed line in {path}: {line.strip()}")
     if not serves:
         sys.exit("hold_census: no hold cell was listed")
-    print("Misses without hold cells (left with them), fast corner:")
+    print("Misses without hold cells (left with them), by mode and corner:")
     for mode in sorted(set(modes)):
         for name in sorted({key[1] for key in misses if key[0] == mode}):
             print(f"  {mode:6} {name:20} {misses[(mode, name)]:6} ({left[(mode, name)]})")
     cells = collections.Counter()
     for classes in serves.values():
-        cells[" + ".join(sorted(classes)) if classes else "no miss seen"] += 1
-    print(f"Hold cells by the misses they serve ({len(serves)} cells):")
+        cells[" + ".join(sorted(classes)) if classes else "no miss needs it"] += 1
+    print(f"Hold and ECO cells by the misses that need them ({len(serves)} cells):")
     for name, count in cells.most_common():
         print(f"  {name:40} {count:6}")
 

@@ -7,8 +7,9 @@
 #   CENSUS_SDC   constraints of one mode
 #   CENSUS_MODE  name of that mode
 #   CENSUS_CORNER  fast or slow
+#   CENSUS_SPEF  extracted parasitics of the corner
 #   CENSUS_OUT   table written here (tab-separated)
-foreach name {CENSUS_DB CENSUS_SDC CENSUS_MODE CENSUS_CORNER CENSUS_OUT} {
+foreach name {CENSUS_DB CENSUS_SDC CENSUS_MODE CENSUS_CORNER CENSUS_SPEF CENSUS_OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts stderr "hold_census: $name is not set."
     exit 1
@@ -60,44 +61,6 @@ if {[llength $holds] == 0} {
   exit 1
 }
 
-# Endpoints in the fanout of each net, through combinational cells
-proc endpoints {net} {
-  global fanout
-  set id [$net getId]
-  if {[info exists fanout($id)]} {
-    return $fanout($id)
-  }
-  set fanout($id) {}
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isSequential] || [$master isBlock] || [$master isPad]} {
-      lappend found [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend found {*}[endpoints [$output getNet]]
-      }
-    }
-  }
-  set fanout($id) [lsort -unique $found]
-  return $fanout($id)
-}
-
-set served [dict create]
-foreach inst $holds {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      dict set served [$inst getName] [endpoints [$iterm getNet]]
-    }
-  }
-}
-
 # Classes of a hold path
 proc path_class {path} {
   set start [get_property $path startpoint]
@@ -140,8 +103,68 @@ proc census {label} {
   return $result
 }
 
-estimate_parasitics -placement
+# A chain of hold cells serves a miss where the worst hold path through it,
+# timed with the extraction, would miss without the chain's own delay.
+read_spef $::env(CENSUS_SPEF)
 set with [census "$label with hold cells"]
+proc hold_cell {inst} {
+  return [regexp {^(hold|eco_hold)} [$inst getName]]
+}
+proc pin_of {inst direction} {
+  foreach iterm [$inst getITerms] {
+    if {($direction eq "in" && [$iterm isInputSignal]) || ($direction eq "out" && [$iterm isOutputSignal])} {
+      return $iterm
+    }
+  }
+  return ""
+}
+set chain_need [dict create]
+foreach inst $holds {
+  set input [pin_of $inst in]
+  set driver ""
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set net_loads [llength [[$input getNet] getITerms]]
+  if {$driver ne "" && [hold_cell $driver] && $net_loads == 2} {
+    continue
+  }
+  set chain [list $inst]
+  set last $inst
+  while {1} {
+    set net [[pin_of $last out] getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+    if {[llength $loads] == 1 && [hold_cell [lindex $loads 0]]} {
+      set last [lindex $loads 0]
+      lappend chain $last
+    } else {
+      break
+    }
+  }
+  set first_pin [get_pins [string map {\\ {}} [$inst getName]]/[[[pin_of $inst in] getMTerm] getName]]
+  set last_pin [get_pins [string map {\\ {}} [$last getName]]/[[[pin_of $last out] getMTerm] getName]]
+  set slack [get_property $last_pin slack_min]
+  set late [get_property $last_pin arrival_min]
+  set early [get_property $first_pin arrival_min]
+  set class ""
+  set timed 1
+  foreach value [list $slack $late $early] {
+    if {![string is double -strict $value] || abs($value) > 1e20} {
+      set timed 0
+    }
+  }
+  if {$timed && $slack - ($late - $early) < 0} {
+    set path [lindex [find_timing_paths -path_delay min -through $last_pin] 0]
+    set class [path_class $path]
+  }
+  foreach member $chain {
+    dict set chain_need [$member getName] $class
+  }
+}
+
+estimate_parasitics -placement
 
 set names [lmap inst $holds {$inst getName}]
 remove_buffers {*}$names
@@ -155,14 +178,8 @@ dict for {end entry} $with {
 dict for {end entry} $without {
   puts $out [join [list miss $label $end {*}$entry] \t]
 }
-dict for {name ends} $served {
-  set classes {}
-  foreach end $ends {
-    if {[dict exists $without $end]} {
-      lappend classes [lindex [dict get $without $end] 0]
-    }
-  }
-  puts $out [join [list cell $label $name [join [lsort -unique $classes] ,]] \t]
+dict for {name class} $chain_need {
+  puts $out [join [list cell $label $name $class] \t]
 }
 close $out
 puts "hold_census: [llength $holds] hold cells, [dict size $without] misses without them in $label"
