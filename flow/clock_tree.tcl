@@ -182,6 +182,18 @@ while {$stage < 8} {
   incr stage
 }
 
+# In shift mode the divider is a scan flop like any other, and its clock must
+# stay within 1.5 ns (3% of the test period) of the mean register arrival.
+# A delay cell of its own takes it later. The balance above, judged on the
+# placement estimate, leaves the core about 0.3 ns (slow) late on the
+# extracted layout, which this cell takes back.
+insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list $divider_clock] \
+  -buffer_name divider_clock_delay -net_name divider_clock_net
+[$divider_pin getNet] setSigType CLOCK
+estimate_parasitics -placement
+puts [format "Divider clock delay: readout %+.3f ns from core" \
+  [expr {[mean_arrival $readout_pins] - [mean_arrival $core_pins]}]]
+
 set delayed_net [[$first_buffer findITerm [[[lindex $root_loads 0] getMTerm] getName]] getNet]
 set test_inputs {}
 foreach mux {u_mux_dbus u_mux_tbus u_mux_sclk} {
