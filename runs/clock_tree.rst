@@ -107,15 +107,47 @@ The candidate registers lie within 48 ps of the ``clk_rd`` mean, and the
 16 ps after it at the fast corner. The SRAMs are clocked up to 0.7 ns before
 the readout registers, which the tree builder chose for their read paths.
 
-4. Open points
-==============
+4. Balanced root
+================
 
-The readout registers still arrive 1.29 ns (slow) and 0.54 ns (fast) after the
-core registers. The crossings from the trigger path into the latency buffer
-take most of the 2,273 hold buffers that repair inserted after the tree on the
-scan netlist. Delaying the core tree instead would move the same skew into
-scan, where the tester's reset and scan enable are timed against
-``clk_core`` at the pin. The flow repairs hold with both corners in one
-session, which gives the divided clock the slow corner's latency up to the
-divider, so part of these buffers may serve misses that sign-off does not
-see.
+The readout registers arrived 1.29 ns (slow) and 0.54 ns (fast) after the
+core registers of run F3, and the crossings from the trigger path into the
+latency buffer took most of its hold cells. From run H1 on, the tree script
+(``flow/clock_tree.tcl``) builds the root as below, and the arrivals of run
+H6, with the final extraction of each RC corner, are given after it.
+
+- The divider and the readout mux's test input hang on a buffer
+  (``sg13g2_buf_8``) at the ``clk_core`` pad, the divider behind a delay
+  cell of its own (``sg13g2_dlygate4sd1_1``), which keeps it within 1.5 ns
+  of the mean register arrival in shift mode, as the sign-off clock check
+  requires.
+- The core tree starts behind two ``sg13g2_dlygate4sd3_1`` and one
+  ``sg13g2_dlygate4sd1_1``, chosen one at a time by the mean arrivals of the
+  core and readout registers on the placement estimate.
+- The test inputs of the bus and SCLK muxes take a buffer of their own at
+  the pad, ahead of the delay, since the bus pins could not take the extra
+  hold delay within their setup budget in operation (run H5).
+- ``rst_n`` and ``scan_en`` get the core delay's three cells behind their
+  pads, so their removal and hold at the registers in test mode stay as they
+  were. Without them, repair put the delay for the removal of ``rst_n`` on
+  the reset tree that the synchronizers share in operation (run H1).
+
+.. table:: Mean arrivals of run H6 (ns)
+
+   =========  =============================  ==============  ==============
+   Clock      Sinks                          Slow            Fast
+   =========  =============================  ==============  ==============
+   clk_core   1,951 registers                2.656           1.186
+   clk_rd     1,589 registers                2.557           1.083
+   clk_rd     6 SRAMs                        2.355           1.001
+   dbus_clk   236 registers                  1.064           0.446
+   tbus_clk   233 registers                  1.219           0.514
+   spi_sclk   67 registers                   1.195           0.505
+   =========  =============================  ==============  ==============
+
+The earlier statement that delaying the core tree only moves the skew into
+scan was tested. The tester's reset and scan enable at the pin cost the six
+delay cells above, against the 41 hold cells that served them in F3. The
+skew moves instead into the test-capture paths from the bus and SPI
+registers to the core registers in shift mode, which took 262 hold cells in
+H6 (``hold_closure.rst``).

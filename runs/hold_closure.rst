@@ -6,9 +6,9 @@
 Hold repair, balanced clocks and flow timing
 ============================================
 
-Runs H1 to H5 rebuild the layout of run F3 from its placement with a new
+Runs H1 to H6 rebuild the layout of run F3 from its placement with a new
 clock root, repair in sessions of one corner each, and a hold ECO on the
-routed layout. Run H4 is kept, and run F6 rebuilds it from a clean checkout
+routed layout. Run H6 is kept, and run F6 rebuilds it from a clean checkout
 and signs it off. Slack in this record is the sign-off command's (``signoff
 run --only slack``) unless a line names the flow.
 
@@ -26,19 +26,24 @@ without the chain's own delay. The census of F3 gave:
 
 .. table:: Endpoints that miss without hold cells, run F3
 
-   ====================  ===========  ===========  ============  ============
-   Class                 func, fast   func, slow   shift, fast   shift, slow
-   ====================  ===========  ===========  ============  ============
-   Bus pins              148          139          326           257
-   Trigger to readout    203          196          -             -
-   Test capture          -            -            224           215
-   Reset and scan enable -            -            1,805         1,331
-   Scan shift            8            7            18            12
-   SRAM pins             1            0            1             0
-   Other                 10           6            0             0
-   ====================  ===========  ===========  ============  ============
+   ========================  ===========  ===========  ============  ============
+   Class                     func, fast   func, slow   shift, fast   shift, slow
+   ========================  ===========  ===========  ============  ============
+   Bus pins                  148          139          326           257
+   Trigger to readout        203          196          -             -
+   Test capture              -            -            224           215
+   Reset and scan enable     -            -            1,805         1,331
+   Scan shift                8            7            18            12
+   SRAM pins                 1            0            1             0
+   Other                     10           6            0             0
+   ========================  ===========  ===========  ============  ============
 
-Of the 2,695 cells, 1,724 lay on no path that would miss without them. The
+On run H6 (section 3) the same census finds no trigger-to-readout and no
+reset or scan-enable endpoint that would miss without hold cells. The bus
+pins (146, 139, 227 and 176 endpoints in the four columns), the test
+capture (143 and 136 in shift) and the scan hops (1, 1, 21 and 20) remain.
+
+Of F3's 2,695 cells, 1,724 lay on no path that would miss without them. The
 other 971 served the trigger-to-readout and test-capture crossings (568),
 the bus pins (247), the reset and scan enable (41), scan hops (36), SRAM
 pins (34) and other paths (45). Three causes account for the cells that no
@@ -87,8 +92,8 @@ Each endpoint that misses a margin of 20 ps gets delay cells ahead of its own
 pin, and only the nets whose pins changed or whose cells moved are routed
 again. The layout tool's own hold repair, timed from the same SPEF, had
 inserted 609 cells on run H3's layout, where sign-off saw 74 endpoints miss at
-the fast corner. Delay cells at the
-endpoints took 162 on run H4's.
+the fast corner. Delay cells at the endpoints took 162 on run H4's and 150 on
+run H6's.
 
 3. Runs
 =======
@@ -106,6 +111,7 @@ endpoints took 162 on run H4's.
    H4     H3, hold ECO on the routed layout                   +0.882          +0.017            666
    H5     H4, bus pins delayed and bus test clocks behind     -1.501 (flow,   -                 -
           the core delay                                      tree stage)
+   H6     H4, delay cell on the divider's clock               +0.767          +0.020            660
    =====  ==================================================  ==============  ================  ============
 
 Run H5 tried to give the bus registers in test mode the core's delay, so
@@ -114,26 +120,37 @@ carried the pad delay in operation as well, and hold repair still had to
 cover the bus clock's multiplexer and tree in test mode, so the triplet and
 doublet pins missed setup by 1.5 ns at the slow corner. It was not routed.
 
-The hold census of H4 is below. 624 of its 666 cells lie on paths that would
-miss at sign-off without them. The other 42 are the margins of the repair
+Run H4 passed every check of the sign-off command that it ran, drc and lvs
+left out, but one: in shift mode the divider, a scan flop on the pad's
+buffer, arrived 1.62 ns before the mean register at the slow corner, where
+the clock check allows 1.5 ns (3% of the test period). Run H6 gives the
+divider's clock a delay cell (``sg13g2_dlygate4sd1_1``) of its own, which
+also takes back the 0.3 ns by which the balance, judged on the placement
+estimate, had left the core late on the extracted layout. ``make
+clock-report CLOCK_STAGE=final`` on H6 gives the readout registers a mean
+arrival 0.10 ns before the core registers at both corners (2.557 against
+2.656 ns slow, 1.083 against 1.186 ns fast), where F3 had them 1.29 and 0.54
+ns after. Slack and clocks passed on H6.
+
+The hold census of H6 is below. 621 of its 660 cells lie on paths that would
+miss at sign-off without them. The other 39 are the margins of the repair
 (50 ps after the tree, 20 ps in the ECO).
 
 .. table:: Hold and ECO cells by the misses that need them
 
    ======================  ==========  ==========
-   Class                   Run F3      Run H4
+   Class                   Run F3      Run H6
    ======================  ==========  ==========
-   Test capture            37          268
-   Bus pins                247         212
-   Scan shift              36          59
-   SRAM pins               34          54
-   Trigger to readout      531 (with   0
-                           test
-                           capture)
+   Trigger to readout and  531         0
+   test capture together
+   Test capture            37          262
+   Bus pins                247         218
+   Scan shift              36          54
+   SRAM pins               34          56
    Reset and scan enable   41          0
-   Other                   45          31
-   No miss needs it        1,724       42
-   Total                   2,695       666
+   Other                   48          31
+   No miss needs it        1,724       39
+   Total                   2,695       660
    ======================  ==========  ==========
 
 The test-capture class is the price of the balanced trees: in shift mode the
@@ -142,7 +159,8 @@ paths from the capture units' write side to their read registers, which the
 shift mode times with ``scan_en`` free, need the delay instead. The
 trigger-to-readout crossings need none.
 
-The figures of cells, area and power before and after stand in section 5.
+The figures of cells, area and power before and after, from the sign-off
+runs F5 and F6, stand in ``closure_signoff.rst``.
 
 4. Flow timing against sign-off
 ===============================
@@ -171,27 +189,27 @@ the same in both once one corner was loaded a session, and the flow's SDC is
 no longer used for repair or timing after the tree. The flow now extracts
 the final and the ECO layouts with OpenROAD and the kit's rules
 (``flow/extract.tcl``) and writes one SPEF for each RC corner, which its
-timer reads. ``make timing-compare`` on run H4 against its sign-off run:
+timer reads. ``make timing-compare`` on run H6 against its sign-off run:
 
-.. table:: Worst path of each class, flow against sign-off, run H4 (ns)
+.. table:: Worst path of each class, flow against sign-off, run H6 (ns)
 
    ======  ======  ===================  ======  ======  ========  ==========
    Mode    Corner  Class                Check   Flow    Sign-off  Difference
    ======  ======  ===================  ======  ======  ========  ==========
-   func    slow    bus pins             setup   1.413   1.411     +0.001
-   func    slow    SRAM pins            setup   3.018   3.027     -0.010
-   func    slow    trigger to readout   setup   1.248   1.278     -0.029
-   func    slow    outputs              setup   2.774   2.763     +0.011
-   func    fast    bus pins             hold    0.166   0.165     +0.000
-   func    fast    SRAM pins            hold    0.022   0.022     -0.000
-   func    fast    trigger to readout   hold    0.260   0.259     +0.001
-   func    fast    outputs              hold    0.115   0.114     +0.001
-   shift   slow    scan shift           setup   38.168  38.163    +0.005
-   shift   fast    scan shift           hold    0.021   0.017     +0.004
+   func    slow    bus pins             setup   1.394   1.392     +0.001
+   func    slow    SRAM pins            setup   2.944   2.957     -0.013
+   func    slow    trigger to readout   setup   1.428   1.457     -0.029
+   func    slow    outputs              setup   2.778   2.769     +0.009
+   func    fast    bus pins             hold    0.177   0.177     +0.000
+   func    fast    SRAM pins            hold    0.022   0.022     +0.000
+   func    fast    trigger to readout   hold    0.204   0.203     +0.000
+   func    fast    outputs              hold    0.123   0.123     +0.000
+   shift   slow    scan shift           setup   38.197  38.191    +0.006
+   shift   fast    scan shift           hold    0.021   0.021     +0.000
    ======  ======  ===================  ======  ======  ========  ==========
 
-All 28 figures (both checks at both corners in both modes) agree within 12
-ps but one. The worst trigger-to-readout setup path is 29 ps more pessimistic
+All 28 figures (both checks at both corners in both modes) agree within 13
+ps but one, on H4 as on H6. The worst trigger-to-readout setup path is 29 ps more pessimistic
 in the flow: on the same input slew (49 ps) and load (16.6 fF), the flow's
 timer gives the B1-to-Y arc of one ``sg13g2_o21ai_1`` 205 ps where sign-off
 gives 177 ps. The cell has a default and a state-dependent (``!A1 * A2``)

@@ -30,6 +30,17 @@ F3     F2 rebuilt from synthesis  full sign-off    +0.323      0         +0.033 
 F4     F3 with the new fill       full sign-off    +0.323      0         +0.033      2         0      496,374 um2 (cells)
 F5     F4, fill at SRAM edges     full sign-off    +0.323      0         +0.033      2         0      496,374 um2 (cells)
        and device pattern
+H1     balanced clock root,       sign-off timing  +0.906      0         -0.791      -         0      -
+       repair one corner a
+       session
+H2     delay behind rst_n and     sign-off timing  +0.587      0         -0.199      -         0      -
+       scan_en, slow hold
+H3     RC-corner capacitance      sign-off timing  +0.882      0         -0.219      -         0      -
+H4     routed hold ECO            sign-off timing  +0.882      0         +0.017      -         0      -
+                                  and checks
+H5     bus pins delayed           clock tree       -1.501      -         -           -         -      -
+H6     divider clock delay        sign-off timing  +0.767      0         +0.020      -         0      -
+                                  and clocks
 =====  =========================  ===============  ==========  ========  ==========  ========  =====  ====================
 
 The records are:
@@ -38,4 +49,6 @@ The records are:
 - C1, C2: clock tree (``clock_tree.rst``).
 - G1, G2, R1, F1, F2: first route and sign-off (``first_route.rst``).
 - F3: second whole sign-off (``second_signoff.rst``).
-- F4, F5: density fill and the last whole sign-off runs (``fill_signoff.rst``).
+- F4, F5: density fill and the sign-off runs of F3's layout (``fill_signoff.rst``).
+- H1 to H6: hold repair, the balanced clock root and the flow's timing
+  (``hold_closure.rst``, ``clock_tree.rst``).
