@@ -16,7 +16,7 @@ the position of every pad in "Bushbuck-CM pinout". These notes give what the boa
 trigger system must provide, and the order in which the chip is brought into data taking.
 
 The measured figures come from run F6, a whole sign-off run of the layout built from a
-clean checkout of commit ``5fddc67``, unless another run is named. The release run R1
+clean checkout of commit ``5fddc67``, unless another run is named. The release run V1
 rebuilds the same layout. Figures from the design plan are estimates made before layout
 and are marked so.
 

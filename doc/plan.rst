@@ -651,8 +651,9 @@ In the cycles of section 5.3, the latency buffer's read data reach the derandomi
 wire across the channel against a negative setup. The derandomizer's read data have
 12.475 - 6.55 - 0.19 = 5.74 ns to the read latches beside it. Address, data and control
 come from ``clk_rd`` registers with nearly the whole period. Hold into the SRAMs (up to
-0.93 ns on ``A_DIN`` at slow) is repaired with 0.1 ns of margin, and the fast-corner hold
-slack at the SRAM pins is recorded as an estimate. ``A_CLK`` needs a pulse width of
+0.93 ns on ``A_DIN`` at slow) is repaired at the fast and slow corners, one corner a
+session, with 50 ps of margin after the tree and 20 ps on the routed layout, and the
+fast-corner hold slack at the SRAM pins is recorded as an estimate. ``A_CLK`` needs a pulse width of
 0.4 ns against a high phase of 6.24 ns.
 
 9. Power and IR drop
@@ -907,7 +908,8 @@ reach ``clk_core`` through different multiplexers and trees. The error-injection
 =====================================
 
 The figures below come only from runs, and each is entered with the run that gave it. Run
-F5 is the last whole sign-off run on the routed and filled layout, recorded in the run table. The RTL
+F6 is the last whole sign-off run on the routed and filled layout, a rebuild from a clean
+checkout of commit ``5fddc67``, recorded in the run table. The RTL
 was frozen at commit ``6006ec4``, after the first synthesis, and the die was fixed at
 2,322 um from the placed scan netlist by ``make die-size``.
 
@@ -923,12 +925,12 @@ was frozen at commit ``6006ec4``, after the first synthesis, and the die was fix
    Utilization and global-route overflow                first placement       10, 11    52.6%, no overflow
    Chain lengths                                        scan stitching        12        four of 510 and four of 509 flops
    Bus plan table                                       routed database       11.4      in "Bushbuck-CM bus plan"
-   Port slack at slow and fast                          sign-off timing       7         setup +0.323 ns (tbus_d input), run F5
-   Hold slack at the SRAM pins, fast corner (estimate)  sign-off timing       8         met in run F5 (estimate)
-   Power on the sustained workload                      sign-off power        9.1       59.9 mW with the pads, run F5
-   Static IR drop of each rail, supply pad currents     sign-off IR analysis  9.2, 9.3  0.79% worst, at most 18.1 mA a pad, F5
-   Placed cells and their area, as sign-off counts      sign-off              6         30,130 cells, 496,374 um2, run F5
-   Latency and its spread, RTL and final netlist        testbench             4.3       15 and 0 cycles on both
+   Worst setup and hold slack                           sign-off timing       7         setup +0.767 ns, hold +0.020 ns, run F6
+   Hold slack at the SRAM pins, fast corner (estimate)  sign-off timing       8         +0.022 ns in run F6 (estimate)
+   Power on the sustained workload                      sign-off power        9.1       59.9 mW with the pads, run F6
+   Static IR drop of each rail, supply pad currents     sign-off IR analysis  9.2, 9.3  0.69% worst, at most 18.1 mA a pad, F6
+   Placed cells and their area, as sign-off counts      sign-off              6         27,358 cells, 467,204 um2, run F6
+   Latency and its spread, RTL and final netlist        testbench             4.3       15 and 0 cycles on both, run F6
    ===================================================  ====================  ========  ================================================
 
 The overflow is read at the matrix, at the channel mouths and on Metal5 over the SRAMs.

@@ -13,83 +13,96 @@ and control registers triplicated.
 
 ![Routed die](runs/final_layout.png)
 
-The picture is the routed die of runs F3 to F5 (`make final-picture`): the pad
-ring with its bond pads, the six SRAMs in three slices (doublet south-west,
+The picture is the routed die of run F6 (`make final-picture`): the pad ring
+with its bond pads, the six SRAMs in three slices (doublet south-west,
 triplet north-east, candidates and BCID south-east), the standard cells and
 the signal routing on Metal2 to Metal5. The supply grid, Metal1 and the fill
 are hidden.
 
 ## Targets and results
 
-The figures come from sign-off run F5 (`runs/fill_signoff.rst`), a whole run
-of the sign-off command at commit `92e6f99` on the layout of run F3 with the
-final fill, and from the runs named in the last column. `runs/signoff.csv`
-holds F5's figures, which later runs are held to.
+The figures come from sign-off run F6 (`runs/closure_signoff.rst`), a whole
+run of `make signoff` from a clean checkout of commit `5fddc67`, and from the
+runs named in the last column. `runs/signoff.csv` holds F6's figures, which
+later runs are held to.
 
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at slow 1.08 V 125 C with 5% OCV | 160.32 MHz, no negative slack | +0.323 ns worst (a triplet input pin path) | F5 sign-off |
-| Hold at fast 1.32 V -40 C, both modes | no negative slack | +0.033 ns worst (a scan shift path) | F5 sign-off |
-| Throughput | one crossing per 4 core cycles | 4 | bench `workload` |
-| Hit capture to first candidate beat | at most 20 core cycles | 15 on the RTL and on the final netlist | bench, F5 gate simulation |
-| Latency spread within a run | 0 | 0 on the RTL and on the final netlist | bench, F5 gate simulation |
-| Cells | about 31,000, at most 62,000 (planned size 21,795 since the first synthesis) | 21,777 at synthesis, 30,130 placed, as sign-off counts them | F5 sign-off |
+| Core clock, setup at slow 1.08 V 125 C with 5% OCV | 160.32 MHz, no negative slack | +0.767 ns worst (matrix to candidate select) | F6 sign-off |
+| Hold at every corner, both modes | no negative slack | +0.020 ns worst (shift, fast) | F6 sign-off |
+| Throughput | one crossing per 4 core cycles | 4 | F6 bench |
+| Hit capture to first candidate beat | at most 20 core cycles | 15 on the RTL and on the final netlist | F6 bench and gate simulation |
+| Latency spread within a run | 0 | 0 on the RTL and on the final netlist | F6 bench and gate simulation |
+| Cells | planned 21,795 (corrected from 31,000), at most 62,000 | 21,777 at synthesis and 27,358 placed, as sign-off counts them | F6 sign-off |
 | Matrix window | +-5 to +-7 | +-7 | `runs/first_synthesis.rst` |
-| Die | square, larger of 56% utilization and the 84-pad ring | 2,322 um, set by the ring (2,307 um by utilization) | `make die-size` |
-| Static IR drop | 3% per rail | 0.79% worst | F5 sign-off |
-| Supply pad current | DC limit of each pad | 18.1 mA worst against 155 mA (estimated limit) | `make pad-em` on F5 |
-| Signals on Metal1 to Metal5 | no signal above Metal5 | met, no router marker | F5 sign-off |
-| DRC with seal ring and fill | no marker | no counted marker (the 861 Pad.fR markers where the kit's bond pad meets its I/O cell are noted, not counted) | F5 sign-off |
-| Density | the kit's rules | Activ 40.5%, GatPoly 18.5%, Metal1 to Metal5 47.0 to 54.8% of the die, every 800 um window within its bounds | F5 sign-off |
-| LVS | no error | 22 of 22 items pass | F5 sign-off |
-| Power on the workload | none | 59.9 mW, pads included | F5 sign-off |
-| Coverage | 90% of lines and branches | 99.07% and 98.95% | `make ci`, F5 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `make ci`, F5 |
+| Die | square, the larger of 56% utilization and the 84-pad ring; at most 5,391,684 um2 | 2,322 um square, 5,391,684 um2, set by the ring | F6 sign-off (goal) |
+| Static IR drop | 3% per rail | 0.69% worst | F6 sign-off |
+| Supply pad current | DC limit of each pad | 18.1 mA worst against 155 mA (estimated limit) | `make pad-em` on F6 |
+| Signals on Metal1 to Metal5 | no signal above Metal5 | met, no router marker | F6 sign-off |
+| DRC with seal ring and fill | no marker | no counted marker (the 861 Pad.fR markers where the kit's bond pad meets its I/O cell are noted, not counted) | F6 sign-off |
+| Antenna, kit's deck without diode credit | no marker | no marker | by hand on F6's GDS |
+| Density | the kit's rules | Activ 40.4%, GatPoly 18.6%, Metal1 to Metal5 47.1 to 54.8% of the die | F6 sign-off |
+| LVS | no error | 22 of 22 items pass | F6 sign-off |
+| Power on the workload | none | 59.9 mW, pads included | F6 sign-off |
+| Coverage | 90% of lines and branches | 99.07% and 98.95% | F6 sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | F6 sign-off |
+
+The closure work of runs H1 to H6 (`runs/hold_closure.rst`) cut the hold
+cells from 2,695 in F5 to 660, of which 621 lie on paths that would miss at
+sign-off without them (`make hold-census`), and the placed cells from 30,130
+to 27,358. The readout and core clock trees now end within 0.10 ns of each
+other at both corners, where the readout tree ended 1.29 ns (slow) after the
+core tree before (`runs/clock_tree.rst`). The flow's own timing of the final
+layout agrees with sign-off within 13 ps on 27 of the 28 worst paths by class
+(`make timing-compare`).
 
 ## Status
 
 The RTL is frozen at commit `6006ec4`. The die is fixed at 2,322 um, set by
-the 84-pad ring, since the scan netlist's cells and the SRAMs need a die of
-2,307 um at 56% utilization.
+the 84-pad ring, and held to the locked goal of 5,391,684 um2.
 
 The planned size is 21,795 cells, the count of the first synthesis with the
 matrix window at its largest value of 7, in place of the specification's
-31,000. No logic was added or removed to approach that figure, and the die is
-unchanged, because the pad ring sets it. The plan (`doc/plan.rst`) gives the
-count by unit and where it parts from the estimate in section 4.4, and derives
-the derandomizer's depth and BUSY threshold in section 5.4.
+31,000. No logic was added or removed to approach that figure. The plan
+(`doc/plan.rst`) gives the count by unit and where it parts from the estimate
+in section 4.4, and derives the derandomizer's depth and BUSY threshold in
+section 5.4.
 
-Run F5, at commit `92e6f99`, ended in **SIGNOFF PASS**: every check of the
-sign-off command passed in both modes (`func`, `shift`) at the three corners,
-DRC with the seal ring and fill and LVS included, and `signoff/pending` is
-empty. The later commits change no layout: they run the scan flush in the
-project's simulator, make the `resets` run check `L1ID_INVALID` after a chip
-reset (judged by a partial run of bench, coverage, gate simulation and
-mutants, with F5's figures), and update these records. After them the
-specification settles one write that ends a readout reset and resets another
-domain, the `resets` run tests it at both `clk_out` phases, and a testbench
-assertion checks the stage-s8 hand-over on the RTL (`make handover`). A partial
-run of lock, design, bench, coverage and mutants passed with 99.07% of lines,
-98.95% of branches, 29 of 30 mutants and 19 of 20 in control, the `paired_q`
-mutant now caught by `resets`. Gate simulation passed on the synthesized
-netlist, and was not run on the final one, which was not rebuilt.
+Run F6, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
+`5fddc67`, ended in **SIGNOFF PASS**: every check of the sign-off command
+passed in both modes (`func`, `shift`) at the three corners, DRC with the
+seal ring and fill, LVS and the die goal included, and `signoff/pending` is
+empty. The project's checks that `make signoff` runs after it passed but one,
+the comparison of the flow's timing with sign-off's (below).
 
 Closed:
 
 - The specification (`doc/interface.rst`), plan (`doc/plan.rst`), design review
-  table (`doc/design_review.rst`), integration notes, pinout by pad
-  (`doc/pinout.rst`) and bus plan (`doc/bus_plan.rst`).
+  table (`doc/design_review.rst`), integration notes (`doc/integration.rst`),
+  pinout by pad (`doc/pinout.rst`) and bus plan (`doc/bus_plan.rst`), the last
+  two regenerated from the routed database and held to it by `make doc-check`.
 - The full RTL in `rtl/`, the reference model in `model/`, and the testbench
   `tb/cm_tb.sv`, whose eleven runs pass on the RTL and on the synthesized and
   final netlists from random starts.
 - Constraints for the `func` and `shift` modes in `constraints/`.
 - The flow from synthesis to a routed, sealed and filled GDS, with scan
-  (eight chains of 509 or 510 flops, flushed in simulation), a designed clock
-  tree, equivalence of the placed netlist to the RTL, and density fill that
-  meets the kit's rules.
+  (eight chains of 509 or 510 flops, flushed in simulation), a balanced clock
+  root, repair one corner a session, a hold ECO on the routed layout,
+  equivalence of the placed netlist to the RTL, and density fill.
+- The hand-off views (`make views`): GDS, LEF abstract, Liberty at three
+  corners, netlist, SPEF of each corner and the SDC of each mode, each checked
+  against the layout or the sign-off run (`doc/integration.rst`, section 10).
 
 Open:
 
+- The flow's timing of the final layout differs from sign-off's by 29 ps on
+  one class, the worst trigger-to-readout setup path at the slow corner
+  (1.428 ns in the flow, 1.457 ns in sign-off), where 25 ps is the bound. On
+  the same slew and load the two timers take different arcs of one
+  `sg13g2_o21ai_1` (a default and a state-dependent arc from B1), and the
+  flow's figure is the more pessimistic. `make timing-compare` reports it as
+  a failure, so `make signoff` ends with an error after all its steps have
+  run. The other 27 figures agree within 13 ps.
 - Two mutants survive the sign-off draw, within its bars. One removes the
   reset of `tcap_reset_q`, which then takes its reset value from the register
   file on the first core clock of a chip reset. A legal chip reset lasts at
@@ -101,15 +114,19 @@ Open:
   `make handover` fails on it in the RTL, but the sign-off testbench must stay
   at the pins and the sign-off command simulates its mutants as one flat
   module whose nets have no names, so no check in its mutant runs sees the
-  phase.
-- The bus plan's slack comes from the layout tool's timer with the flow's
-  parasitics on the F3 layout, which gives -0.290 ns on the triplet pin bus
-  where sign-off gives +0.323 ns on the same layout with its own extraction.
+  phase. The `paired_q` mutant is caught by the `resets` run since the
+  specification settled the write that ends a readout reset and resets a
+  capture, but only through the zero-delay order of two clock edges.
+- Most of the 660 hold cells serve the test-capture paths from the bus and
+  SPI registers to the core registers in shift mode (262) and the bus pins
+  (218). The test clocks of the bus and SPI registers stay ahead of the core
+  tree's delay, because the bus pins could not take the extra hold delay
+  within their setup budget in operation (run H5).
 - The pad DC current limit of 155 mA is an estimate from the technology LEF,
-  since the kit gives none for its pad cells.
-- The kit's antenna deck with the diode credit removed found no marker on the
-  GDS of run F4 (a run of the kit's deck, not of the sign-off command); it
-  was not repeated on F5, whose fill adds no metal that joins a gate.
+  since the kit gives none for its pad cells, and the SRAM hold figures rest
+  on the kit's only fast SRAM view, at -55 C.
+- The specification gives no L1A rate, so the derandomizer's depth is derived
+  for the 100 kHz usual at the LHC (plan section 5.4).
 
 ## Building and checking
 
@@ -131,6 +148,9 @@ committed.
 | Target | What it does |
 | --- | --- |
 | `make signoff` | everything from synthesis to GDS, the sign-off command and the project's checks (outside CI); `SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv` |
+| `make flow-timing`, `make timing-compare` | the flow's timing of every endpoint, one corner a session, from OpenROAD's extraction of the final layout, and its worst path of each class against the last sign-off run |
+| `make hold-census` | hold misses without the hold cells, and the hold cells that a miss needs, by class |
+| `make clock-report CLOCK_STAGE=final` | clock arrivals by domain at the slow and fast corners |
 | `make pad-em` | supply pad currents of a sign-off run against their limit |
 | `make cell-count` | cells of the synthesized netlist by unit |
 | `make readout-queue` | readout time by event and BUSY probability by L1A rate |
