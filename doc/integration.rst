@@ -16,9 +16,10 @@ the position of every pad in "Bushbuck-CM pinout". These notes give what the boa
 trigger system must provide, and the order in which the chip is brought into data taking.
 
 The measured figures come from run F6, a whole sign-off run of the layout built from a
-clean checkout of commit ``5fddc67``, unless another run is named. The release run V1
-rebuilds the same layout. Figures from the design plan are estimates made before layout
-and are marked so.
+clean checkout of commit ``5fddc67``, unless another run is named. The release run V1,
+from a clean checkout of commit ``37cf606`` (release 1.0), rebuilt the same layout, byte
+for byte in its DEF, and gave the same figures. Figures from the design plan are
+estimates made before layout and are marked so.
 
 1. Supplies, pads and board loads
 =================================

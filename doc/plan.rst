@@ -930,7 +930,7 @@ was frozen at commit ``6006ec4``, after the first synthesis, and the die was fix
    Power on the sustained workload                      sign-off power        9.1       59.9 mW with the pads, run F6
    Static IR drop of each rail, supply pad currents     sign-off IR analysis  9.2, 9.3  0.69% worst, at most 18.1 mA a pad, F6
    Placed cells and their area, as sign-off counts      sign-off              6         27,358 cells, 467,204 um2, run F6
-   Latency and its spread, RTL and final netlist        testbench             4.3       15 and 0 cycles on both, run F6
+   Latency and its spread, RTL and final netlist        testbench             4.3       15 and 0 cycles on both, run V1
    ===================================================  ====================  ========  ================================================
 
 The overflow is read at the matrix, at the channel mouths and on Metal5 over the SRAMs.

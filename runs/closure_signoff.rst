@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------------
-.. closure_signoff.rst : sign-off run F6 of the rebuilt layout
+.. closure_signoff.rst : sign-off run F6 and release run V1
 .. ----------------------------------------------------------------------------
 
-=========================================
-Sign-off run F6 of the rebuilt layout
-=========================================
+===================================================
+Sign-off run F6 and release run V1
+===================================================
 
 Run F6 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
 commit ``5fddc67`` with an empty build folder and an empty ``HOME``, on eight
@@ -105,3 +105,29 @@ The pad DC current limit is an estimate from the technology LEF, and the
 SRAM hold figures rest on the kit's -55 C view. Capture in test mode is timed
 by the shift mode, whose constraints leave ``scan_en`` free, and has no mode
 of its own.
+
+6. Release run V1
+=================
+
+Run V1 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of
+commit ``37cf606``, which holds F6's recorded figures, with an empty build
+folder and an empty ``HOME``. Its DEF equals F6's byte for byte. The sign-off
+command in its release form ended in SIGNOFF PASS, the record check included,
+which holds every main figure to within 2% of F6's::
+
+    note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    SIGNOFF PASS cm_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+In its release form the command left the kit's extra DRC rules out, as its
+note says, and ran 591 rules where F6 ran 863 on a GDS that differs from
+V1's only in the time stamps of its headers (2,196 bytes of the same size);
+F6's run of all 863 found no counted marker. Its figures equal F6's: setup +0.767 ns, hold +0.020 ns, 27,358 placed cells,
+467,204 um2, 59.87 mW, IR drop 0.69%, 29 of 30 and 19 of 20 mutants, 99.07%
+of lines and 98.95% of branches. The testbench gave a latency of 15 core
+cycles with a spread of 0 on the RTL, and the same on the final netlist from
+all four starts of the gate simulation (``FIGURE latency_cycles 15``,
+``FIGURE latency_spread_cycles 0`` in each ``workload`` log). The project's
+checks gave the same results as on F6: all passed, the views and their
+checks included, but the timing comparison, with the same 29 ps on the same
+path. The whole target took 82 minutes. Commit ``37cf606`` is release 1.0,
+tagged ``v1.0``.

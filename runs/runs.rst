@@ -43,6 +43,8 @@ H6     divider clock delay        sign-off timing  +0.767      0         +0.020 
                                   and clocks
 F6     H6 rebuilt from a clean    full sign-off    +0.767      0         +0.020      -         0      467,204 um2 (cells)
        checkout at 5fddc67
+V1     release 1.0, clean         full sign-off,   +0.767      0         +0.020      -         0      467,204 um2 (cells)
+       checkout at 37cf606        release form
 =====  =========================  ===============  ==========  ========  ==========  ========  =====  ====================
 
 The records are:
@@ -54,5 +56,5 @@ The records are:
 - F4, F5: density fill and the sign-off runs of F3's layout (``fill_signoff.rst``).
 - H1 to H6: hold repair, the balanced clock root and the flow's timing
   (``hold_closure.rst``, ``clock_tree.rst``).
-- F6: the clean rebuild and whole sign-off run of H6's layout
-  (``closure_signoff.rst``).
+- F6, V1: the clean rebuild and whole sign-off run of H6's layout, and the
+  release run (``closure_signoff.rst``).

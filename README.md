@@ -19,20 +19,36 @@ triplet north-east, candidates and BCID south-east), the standard cells and
 the signal routing on Metal2 to Metal5. The supply grid, Metal1 and the fill
 are hidden.
 
+## Release 1.0
+
+Release 1.0 is commit `37cf606`, tagged `v1.0`. Run V1, `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of that commit, ended in
+**SIGNOFF PASS** in the sign-off command's release form (30 checks passed,
+the record check included; frozen, rebuilt, levels and faults had nothing to
+judge). It rebuilt the layout of run F6 byte for byte and gave its figures,
+below. In its release form the command ran 591 of the kit's DRC rules and
+left the extra rules out for a design of over 10,000 cells, as its note
+says; run F6 ran all 863, with no counted marker, on a GDS that differs
+from V1's only in the time stamps of its headers. The project's checks that `make signoff` runs after the sign-off
+command passed, the document check and the hand-off views included, but the
+comparison of the flow's timing with sign-off's (see Open), so the target
+ends with an error. `runs/closure_signoff.rst` records F6 and V1.
+
 ## Targets and results
 
 The figures come from sign-off run F6 (`runs/closure_signoff.rst`), a whole
-run of `make signoff` from a clean checkout of commit `5fddc67`, and from the
-runs named in the last column. `runs/signoff.csv` holds F6's figures, which
-later runs are held to.
+run of `make signoff` from a clean checkout of commit `5fddc67`, which release
+run V1 at commit `37cf606` repeated with the same figures, and from the runs
+named in the last column. `runs/signoff.csv` holds F6's figures, which later
+runs are held to.
 
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Core clock, setup at slow 1.08 V 125 C with 5% OCV | 160.32 MHz, no negative slack | +0.767 ns worst (matrix to candidate select) | F6 sign-off |
 | Hold at every corner, both modes | no negative slack | +0.020 ns worst (shift, fast) | F6 sign-off |
 | Throughput | one crossing per 4 core cycles | 4 | F6 bench |
-| Hit capture to first candidate beat | at most 20 core cycles | 15 on the RTL and on the final netlist | F6 bench and gate simulation |
-| Latency spread within a run | 0 | 0 on the RTL and on the final netlist | F6 bench and gate simulation |
+| Hit capture to first candidate beat | at most 20 core cycles | 15 on the RTL and on the final netlist | V1 bench and gate simulation |
+| Latency spread within a run | 0 | 0 on the RTL and on the final netlist | V1 bench and gate simulation |
 | Cells | planned 21,795 (corrected from 31,000), at most 62,000 | 21,777 at synthesis and 27,358 placed, as sign-off counts them | F6 sign-off |
 | Matrix window | +-5 to +-7 | +-7 | `runs/first_synthesis.rst` |
 | Die | square, the larger of 56% utilization and the 84-pad ring; at most 5,391,684 um2 | 2,322 um square, 5,391,684 um2, set by the ring | F6 sign-off (goal) |
@@ -72,8 +88,11 @@ Run F6, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
 `5fddc67`, ended in **SIGNOFF PASS**: every check of the sign-off command
 passed in both modes (`func`, `shift`) at the three corners, DRC with the
 seal ring and fill, LVS and the die goal included, and `signoff/pending` is
-empty. The project's checks that `make signoff` runs after it passed but one,
-the comparison of the flow's timing with sign-off's (below).
+empty. Release run V1 at commit `37cf606` repeated it in the release form.
+The project's checks that `make signoff` runs after the sign-off command
+passed in both runs but one, the comparison of the flow's timing with
+sign-off's (below). The figures in this README come from commits `5fddc67`
+(F6) and `37cf606` (V1); later commits change only records.
 
 Closed:
 
