@@ -91,7 +91,25 @@ export GPL_ROUTABILITY_DRIVEN  =  1
 # placement, and the chains are stitched after the timing-driven one, before
 # repair buffers scan_en and the scan nets.
 export POST_FLOORPLAN_TCL      =  $(CHIP_FLOW_DIR)/scan_replace.tcl
-export POST_GLOBAL_PLACE_TCL   =  $(CHIP_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL   =  $(CHIP_FLOW_DIR)/global_place_post.tcl
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Clusters of spare cells for metal-only changes go in after the scan stitch
+# (flow/spare_cells.tcl, plan section 14). Every standard cell at global
+# placement, and the core edge beside every signal pad, lies within
+# SPARE_RADIUS um of a cluster, leaving 20 um of the 200 um that the final
+# layout must hold for later moves. The cover is computed on SPARE_BIN um
+# bins, and a cluster is packed into rows of SPARE_ROW_WIDTH um. The pad
+# region is the cells within SPARE_PAD_REACH of the candidate and readout
+# pads, a slice's region those within SPARE_SLICE_REACH of its SRAMs.
+export SPARE_RADIUS            =  180
+export SPARE_BIN               =  20
+export SPARE_ROW_WIDTH         =  20
+export SPARE_PAD_REACH         =  200
+export SPARE_SLICE_REACH       =  200
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -111,7 +111,7 @@ check-floorplan: $(PLACED_DEF)
 # Scan
 # ----------------------------------------------------------------------------
 
-SCAN_SCRIPTS    = $(addprefix $(CHIP_DIR)/flow/,scan_replace.tcl scan_stitch.tcl)
+SCAN_SCRIPTS    = $(addprefix $(CHIP_DIR)/flow/,scan_replace.tcl scan_stitch.tcl global_place_post.tcl spare_cells.tcl)
 SCAN_DIR        = $(FLOW_BUILD)/scan
 SCAN_ODB       ?= $(ORFS_RESULTS)/3_place.odb
 SCAN_NETLIST    = $(SCAN_DIR)/cm_chip.v

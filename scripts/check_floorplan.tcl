@@ -424,10 +424,29 @@ proc pin_net {inst_name pin} {
   return [[$inst findITerm $pin] getNet]
 }
 
+# Spare flops (flow/spare_cells.tcl) stand outside the chains: a register
+# named spare_* whose outputs are all open is one, and is not counted.
+proc is_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Registers and scan flops
 set registers {}
 set plain_registers {}
+set spare_flops 0
 foreach inst $cells {
+  if {[is_spare $inst]} {
+    incr spare_flops [is_register [$inst getMaster]]
+    continue
+  }
   if {[is_register [$inst getMaster]]} {
     lappend registers $inst
     if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
@@ -437,7 +456,7 @@ foreach inst $cells {
 }
 set scan_cells [expr {[llength $registers] - [llength $plain_registers]}]
 check [expr {[llength $registers] > 0 && [llength $plain_registers] == 0}] [format \
-  "every register is a scan flop (%d registers%s)" [llength $registers] \
+  "every register but the %d spare flops is a scan flop (%d registers%s)" $spare_flops [llength $registers] \
   [expr {[llength $plain_registers] ? ", not: [lrange $plain_registers 0 4]" : ""}]]
 
 # Last stage of each synchronizer (cm_sync flops sync_q[0], sync_q[1], ...)
