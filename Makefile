@@ -10,7 +10,7 @@ PYTHON       ?= python3
 -include tools/tools.mk
 -include flow/flow.mk
 
-.PHONY: help ci ci-function cases bench mutants early clean
+.PHONY: help ci ci-function ci-spares cases bench mutants early clean
 
 help:
 	@echo "make ci              checks run on every landing (see .ci/run)"
@@ -26,6 +26,7 @@ help:
 	@echo "make pinout          pinout by pad from the final DEF"
 	@echo "make doc-check       bus plan and pinout against the routed layout"
 	@echo "make views           hand-off views of the routed layout"
+	@echo "make spare-check     spare clusters and their reach on the final DEF"
 
 # ----------------------------------------------------------------------------
 # Function
@@ -244,13 +245,40 @@ views: $(FINAL_ODB)
 	ls -l $(VIEWS_DIR)
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Spare clusters of a DEF as it stands (the final one by default): contents,
+# ties, clock, open outputs, and the distance from every standard cell to the
+# nearest spare of each type. The self-test plants faults in copies of the
+# same DEF and fails unless the check catches each of them.
+SPARE_DEF    ?= $(FINAL_DEF)
+SPARE_DIR     = $(BUILD)/spare_check
+SPARE_REPORT ?= $(SPARE_DIR)/spare_check.txt
+spare_check   = $(PINNED) $(PYTHON) scripts/spare_check.py --def $(SPARE_DEF) --lef $(LAYOUT_LEFS) \
+	  --config flow/config.mk
+
+.PHONY: spare-check spare-check-self-test
+
+spare-check:
+	mkdir -p $(SPARE_DIR)
+	$(spare_check) --out $(SPARE_REPORT) --csv $(SPARE_REPORT:.txt=.csv)
+
+spare-check-self-test:
+	$(spare_check) --self-test
+
+# ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
 
 ci-function:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
 
-ci: ci-function xcheck handover place check-floorplan scan-flush xcheck-netlist early equivalence
+ci-spares: $(PLACED_DEF)
+	$(MAKE) --no-print-directory spare-check SPARE_DEF=$(PLACED_DEF) SPARE_REPORT=$(SPARE_DIR)/placed.txt
+	$(MAKE) --no-print-directory spare-check-self-test SPARE_DEF=$(PLACED_DEF)
+
+ci: ci-function xcheck handover place check-floorplan ci-spares scan-flush xcheck-netlist early equivalence
 
 clean:
 	rm -rf $(BUILD)/*
