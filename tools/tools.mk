@@ -21,6 +21,9 @@ SYNTH_SUMMARY   = grep "FLOW-040"
 PNR_EXE         = $(LAYPNR)
 PNR_RUN         = $(LAYPNR) -exit
 
+# Sourced by every timing session of the layout tool after its constraints
+export PNR_TIMER_TCL = $(TOOLS_DIR)/timer.tcl
+
 # Equivalence
 include $(TOOLS_DIR)/eqcheck.mk
 
