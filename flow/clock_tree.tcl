@@ -81,6 +81,7 @@ proc mean_arrival {pins} {
 # tree gives, so the constraints are read again before repair.
 set ::clock_tree_built 1
 read_sdc $::env(CHIP_SDC)
+source $::env(PNR_TIMER_TCL)
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -31,6 +31,7 @@ foreach macro $::env(SRAM_MACROS) {
 read_db $::env(ECO_IN)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
+source $::env(PNR_TIMER_TCL)
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef $::env(ECO_SPEF)
 set_dont_use $::env(DONT_USE_CELLS)

@@ -40,6 +40,7 @@ foreach macro $::env(SRAM_MACROS) {
 read_db $::env(REPAIR_IN)
 set ::clock_tree_built 1
 read_sdc $::env(REPAIR_SDC)
+source $::env(PNR_TIMER_TCL)
 # The platform's wire RC, with capacitance scaled to the corner's RC corner
 # as sign-off scales its extraction (max at slow, min at fast)
 set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]

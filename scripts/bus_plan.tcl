@@ -84,6 +84,7 @@ foreach macro {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist
 read_db $::env(BUS_DB)
 set ::clock_tree_built 1
 read_sdc $::env(BUS_SDC)
+source $::env(PNR_TIMER_TCL)
 read_spef $::env(BUS_SPEF)
 
 sta::redirect_string_begin

@@ -37,6 +37,7 @@ foreach macro {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist
 read_db $::env(CLOCK_DB)
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
+source $::env(PNR_TIMER_TCL)
 source $platform/setRC.tcl
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)

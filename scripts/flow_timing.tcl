@@ -37,6 +37,7 @@ foreach macro {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist
 read_db $::env(TIMING_DB)
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
+source $::env(PNR_TIMER_TCL)
 read_spef $::env(TIMING_SPEF)
 
 proc clock_name {clock} {

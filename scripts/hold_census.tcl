@@ -35,6 +35,7 @@ foreach macro {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist
 read_db $::env(CENSUS_DB)
 set ::clock_tree_built 1
 read_sdc $::env(CENSUS_SDC)
+source $::env(PNR_TIMER_TCL)
 
 # The platform's wire RC with the RC corner's capacitance
 set rc_file [open $platform/setRC.tcl]

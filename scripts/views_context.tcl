@@ -19,6 +19,7 @@ link_design cm_chip_context
 
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_CONTEXT_SDC)
+source $::env(PNR_TIMER_TCL)
 
 # Worst path of each port
 set slacks [open $::env(VIEW_SLACKS) w]

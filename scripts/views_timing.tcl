@@ -44,6 +44,7 @@ foreach macro {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist
 read_db $::env(VIEW_DB)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
+source $::env(PNR_TIMER_TCL)
 read_spef $::env(VIEW_SPEF)
 
 # rst_n is bounded from its pad with the clock latency ignored, which no
