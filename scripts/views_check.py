@@ -675,6 +675,7 @@ def check_models(args, report):
 
         exact = bounded = unlisted = 0
         worst = {}
+        seen = {"inputs and spi_miso": [], "outputs on clk_out": []}
         for key in sorted(set(signoff) | set(model_slacks)):
             port, side = key
             theirs = signoff.get(key)
@@ -694,6 +695,8 @@ def check_models(args, report):
                 pessimism = FORWARDED_PESSIMISM_NS if model_clocks[key] in forwarded else PORT_TOLERANCE_NS
                 if -pessimism <= ours - theirs <= PORT_TOLERANCE_NS:
                     exact += 1
+                    seen["outputs on clk_out" if model_clocks[key] in forwarded
+                         else "inputs and spi_miso"].append(ours - theirs)
                 else:
                     report.fail("models", f"{where}: model {ours:+.3f} against sign-off {theirs:+.3f} ns")
                 continue
@@ -718,6 +721,7 @@ def check_models(args, report):
                 bounded += 1
             else:
                 exact += 1
+                seen["inputs and spi_miso"].append(ours - theirs)
             group = (input_clocks.get(port, "-"), side)
             mine, listed = worst.get(group, (float("inf"), float("inf")))
             worst[group] = (min(mine, ours), min(listed, theirs))
@@ -726,6 +730,11 @@ def check_models(args, report):
             if abs(ours - theirs) > PORT_TOLERANCE_NS:
                 report.fail("models", f"{corner} {side} inputs on {clock}: worst {ours:+.3f} in the model "
                             f"against {theirs:+.3f} ns in sign-off")
+        for group, differences in seen.items():
+            if differences:
+                report.note("models", f"{corner}: {group}, model minus sign-off from "
+                            f"{1000 * min(differences):+.0f} to {1000 * max(differences):+.0f} ps "
+                            f"over {len(differences)} port paths")
         report.note("models", f"{corner}: {exact} port paths within tolerance of sign-off; {bounded} "
                     f"input paths below the path that sign-off lists for them and {unlisted} that it lists "
                     f"under other starts, each within the worst slack of the endpoints it reaches")
