@@ -936,3 +936,126 @@ was frozen at commit ``6006ec4``, after the first synthesis, and the die was fix
 The overflow is read at the matrix, at the channel mouths and on Metal5 over the SRAMs.
 The bus plan table gives each long bus's routed length, layers, stations, repeaters and
 worst extracted slack.
+
+14. Spare cells
+===============
+
+The base layers of release 1.1 carry clusters of spare cells, so that a change of function
+found after release can be made in the metal and via layers alone. The contents of a
+cluster follow from the changes this chip is likely to meet, and their number and places
+from the distance that an ECO wire may run.
+
+14.1 Likely changes
+-------------------
+
+The changes below are those expected after release, by unit, with the gates that each
+takes.
+
+.. table:: Likely changes and the gates they take
+
+   ====================================  ===============================================  ===============================================
+   Unit                                  Change                                           Gates
+   ====================================  ===============================================  ===============================================
+   ``cm_matrix``, ``cm_select``          a changed term of a row or of the candidate      a NAND2 or NOR2 and an inverter for a term, an
+                                         compare                                          AND-OR-invert for a term with an enable, an
+                                                                                          XOR2 for a compare bit
+   ``cm_regs``, ``cm_spi``               a changed reset value of a register bit          two inverters, one ahead of the flop and one
+                                                                                          after it, so that it holds the complement
+   ``cm_regs``                           a new register bit                               a reset flop, a MUX2 for its write enable, and
+                                                                                          a NAND2 or AND-OR-invert into the read mux
+   ``cm_formatter``                      a changed field term or BUSY threshold term      NAND2, NOR2, MUX2 and an inverter
+   ``cm_formatter``                      a changed CRC-8 tap                              an XOR2
+   ``cm_capture``                        a changed mask or alignment term                 a MUX2, a NAND2 or NOR2
+   any                                   a new wire over several hundred um               a buffer
+   ====================================  ===============================================  ===============================================
+
+A single change takes at most two flops, one MUX2, one XOR2 and four two-input gates, which
+sets the contents of one cluster.
+
+14.2 Cluster contents
+---------------------
+
+Each cluster holds the cells below, 15 cells and 218 um2 in all.
+
+.. table:: Cells of one cluster
+
+   ==================  =====  ==========  ==============================================
+   Cell                Count  Name        Use
+   ==================  =====  ==========  ==============================================
+   ``sg13g2_dfrbp_1``  2      ``dff``     new register bit, with asynchronous reset
+   ``sg13g2_mux2_1``   1      ``mux``     write enable or select
+   ``sg13g2_xor2_1``   1      ``xor``     CRC tap or compare bit
+   ``sg13g2_nand2_1``  2      ``nand``    term
+   ``sg13g2_nor2_1``   2      ``nor``     term
+   ``sg13g2_inv_1``    2      ``inv``     polarity, reset value
+   ``sg13g2_a21oi_1``  1      ``aoi``     term with an enable, read mux input
+   ``sg13g2_buf_2``    1      ``buf``     long wire
+   ``sg13g2_tielo``    3      ``tie``     holds the inputs low, eight at most each
+   ==================  =====  ==========  ==============================================
+
+A spare is named ``spare_<region>_<nn>_<name><k>`` (``spare_slice_d_03_nand1``, for
+example), and its tie nets ``spare_<region>_<nn>_lo<k>``. The kit's fanout limit of 8 also
+holds on a tie, so the 23 inputs of a cluster share three tie cells.
+
+14.3 Number and places
+----------------------
+
+Every standard cell of the final layout must have a spare of every type within 200 um in
+a straight line, which an ECO wire covers on Metal2 and Metal3 in about 280 um of route at
+most. Each region of section 11 where logic stands must also hold a cluster of its own:
+
+- the matrix region;
+- the cells within 200 um of the candidate and readout pads on the north edge;
+- the readout and SPI logic (``u_fmt``, ``u_spi``, ``u_regs``);
+- the logic within 200 um of each SRAM slice (D, T and C);
+- the trigger path between them.
+
+The clusters are placed after global placement. Their places cover, at 180 um, every
+standard cell, every free row site and the core edge beside every signal pad, because the
+tree and repair later put buffers where global placement left the rows empty. The
+remaining 20 um are left for legalization. The cover is found on 20 um bins, by
+farthest-point seeding with each centre moved to the middle of the points nearest to it,
+and a centre whose points the others still cover is dropped. A region that the cover leaves without a cluster of its own gets one at its
+centre. Each cluster is packed into rows of 20 um, so that legalization moves it little.
+
+The cover gave 36 clusters, 540 spare cells or 2.0% of the placed cells, in the regions
+below. On the final layout of run F7 the spare check found every standard cell within
+177 um of a spare of every type.
+
+.. table:: Spare clusters by region, run F7
+
+   ==========  ==========  ========  ===========  ============================
+   Region      Cells       Clusters  Spare cells  Worst distance (um), all types
+   ==========  ==========  ========  ===========  ============================
+   Matrix      3,702       3         45           153
+   Pads        106         4         60           166
+   Readout     3,647       1         15           177
+   Slice C     3,497       7         105          166
+   Slice D     5,298       9         135          166
+   Slice T     4,499       7         105          161
+   Trigger     7,176       5         75           173
+   ==========  ==========  ========  ===========  ============================
+
+By type the chip holds 72 reset flops, 72 each of NAND2, NOR2 and inverters, 36 each of
+MUX2, XOR2, AND-OR-invert and buffers, and 108 tie cells. The 95th percentile of the
+distance lies between 139 and 144 um for the nine types.
+
+14.4 Holding and using the spares
+---------------------------------
+
+Every input of a spare gate, and the D and ``RESET_B`` pins of the spare flops, are tied
+low, and every output is left open. The gates, the ties and the tie nets are marked
+dont_touch, so that repair neither removes nor sizes them. The spare flops are not marked,
+because the tree builder must reach them. Their clock pins join the core clock before the
+tree is built, so each spare flop is a balanced sink of the ``clk_core`` tree and is held
+at 0 by its reset. They are added after the scan chains are stitched and stay out of them.
+
+A metal-only ECO on the final database clears dont_touch on the tie nets that it uses,
+moves the inputs of the chosen spares from their tie nets to the functional nets, and
+connects their outputs. A spare flop that joins the core domain keeps its clock pin, and
+its ``RESET_B`` moves from the tie to the reset net of the register file or trigger path
+(``rst_regs_n``, ``rst_trig_n``). A spare flop for another domain has its clock pin moved
+to a leaf net of that domain's tree with fewer than eight sinks, and its hold is repaired
+on the routed layout with the spare buffers of the nearest clusters. The router then
+reroutes the touched nets, and the project's checks and the sign-off run again on the
+result, with a scan chain that does not include the new flop.
