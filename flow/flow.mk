@@ -302,6 +302,17 @@ $(FINAL_GDS): $(FLOW_GDS) $(CHIP_DIR)/flow/chip_fill.py
 
 final-picture: $(FINAL_IMAGE)
 
+# The spare clusters over the placed cells
+SPARE_IMAGE     = $(FINAL_DIR)/spare_cells.png
+
+.PHONY: spare-picture
+
+spare-picture: $(FINAL_DEF) $(CHIP_DIR)/flow/save_spare_image.tcl
+	LEF_FILES="$(LAYOUT_LEFS)" \
+	  ROUTED_DEF=$(FINAL_DEF) IMAGE=$(SPARE_IMAGE) IMAGE_RESOLUTION=3.0 QT_QPA_PLATFORM=offscreen \
+	  $(PINNED) openroad -no_init -exit $(CHIP_DIR)/flow/save_spare_image.tcl > $(FINAL_DIR)/spare_picture.log 2>&1
+	magick $(SPARE_IMAGE) -resize 720x720 -colors 48 $(SPARE_IMAGE)
+
 $(FINAL_IMAGE): $(FINAL_DEF) $(CHIP_DIR)/flow/save_route_image.tcl
 	LEF_FILES="$(LAYOUT_LEFS)" \
 	  ROUTED_DEF=$< IMAGE=$@ IMAGE_RESOLUTION=3.0 QT_QPA_PLATFORM=offscreen \
