@@ -380,7 +380,8 @@ hold-census: $(FINAL_ODB) flow-timing
 # bus-plan, which would rewrite the committed bus plan before it could be
 # compared. The hand-off views come last, since their checks read the
 # sign-off run.
-SIGNOFF_SCRIPTS = check-floorplan spare-check scan-flush xcheck-netlist doc-check pad-em timing-compare hold-census views
+SIGNOFF_SCRIPTS = check-floorplan spare-check scan-flush xcheck-netlist equivalence doc-check pad-em timing-compare \
+                  hold-census views
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which
 # the sign-off command's record check holds later runs to.
 SIGNOFF_FLAGS   ?=
