@@ -15,11 +15,12 @@ the registers and the behaviour at the pins are specified in "Bushbuck-CM interf
 the position of every pad in "Bushbuck-CM pinout". These notes give what the board and the
 trigger system must provide, and the order in which the chip is brought into data taking.
 
-The measured figures come from run F6, a whole sign-off run of the layout built from a
-clean checkout of commit ``5fddc67``, unless another run is named. The release run V1,
-from a clean checkout of commit ``37cf606`` (release 1.0), rebuilt the same layout, byte
-for byte in its DEF, and gave the same figures. Figures from the design plan are
-estimates made before layout and are marked so.
+Release 1.1 adds 36 clusters of spare cells in the base layers, so its layout differs
+from that of release 1.0. The measured figures come from run F7, a whole sign-off run of
+the layout built from a clean checkout of commit ``1d5d4a4``, unless another run is named.
+The release run V2, from a clean checkout of commit ``c1dd268`` (release 1.1),
+rebuilt the same layout, byte for byte in its DEF, and gave the same figures. Figures from
+the design plan are estimates made before layout and are marked so.
 
 1. Supplies, pads and board loads
 =================================
@@ -49,28 +50,28 @@ chip is timed.
 Timing is signed off from -40 C to 125 C, with the core at 1.08 V and the I/O cells at 3.0
 V at the slow corner, and 1.32 V and 3.6 V at the fast corner. Every supply pad must be
 bonded and connected. The grid was sized with all six core pads as sources, and the IR
-drop and pad currents of run F6 assume the same. ``VSS`` and ``IOVSS`` are separate nets
+drop and pad currents of run F7 assume the same. ``VSS`` and ``IOVSS`` are separate nets
 on the die, so the board joins both to its ground.
 
 1.2 Supply currents
 -------------------
 
-On the testbench's sustained workload at the typical corner (1.2 V, 25 C), run F6 gives
-59.9 mW for the chip, of which 13.3 mW is in the pad cells. The core draws 38.8 mA from
-``VDD``, shared among the pads as below (``make pad-em`` on the IR analysis of run F6). The
-worst static IR drop is 0.69% of 1.2 V (8.3 mV), against the specification's 3%.
+On the testbench's sustained workload at the typical corner (1.2 V, 25 C), run F7 gives
+61.1 mW for the chip, of which 13.3 mW is in the pad cells. The core draws 39.8 mA from
+``VDD``, shared among the pads as below (``make pad-em`` on the IR analysis of run F7). The
+worst static IR drop is 0.82% of 1.2 V (9.8 mV), against the specification's 3%.
 
-.. table:: Core supply pad currents, run F6
+.. table:: Core supply pad currents, run F7
 
    ==================  ================  ============
    Pad                 Edge and slot     Current (mA)
    ==================  ================  ============
-   ``u_pad_vdd_w``     west 10           18.1
-   ``u_pad_vdd_s``     south 3           5.6
-   ``u_pad_vdd_e``     east 3            15.2
-   ``u_pad_vss_w``     west 3            15.3
-   ``u_pad_vss_n``     north 3           8.0
-   ``u_pad_vss_e``     east 10           15.5
+   ``u_pad_vdd_w``     west 10           18.6
+   ``u_pad_vdd_s``     south 3           5.7
+   ``u_pad_vdd_e``     east 3            15.6
+   ``u_pad_vss_w``     west 3            15.7
+   ``u_pad_vss_n``     north 3           8.2
+   ``u_pad_vss_e``     east 10           15.9
    ==================  ================  ============
 
 The grid and the supply pads are sized for 100 mA on each core rail ("Bushbuck-CM design
@@ -161,7 +162,7 @@ Every clock is timed with a setup uncertainty of 0.19 ns and a hold uncertainty 
 while the skew of the clock trees is taken from the routed trees themselves. The setup
 uncertainty is therefore the whole allowance for jitter. The period jitter of
 ``clk_core`` (peak, cycle to cycle) must stay within 0.19 ns, and so must that of each bus
-clock and of ``spi_sclk``. The worst setup slack of run F6, +0.767 ns at the slow corner,
+clock and of ``spi_sclk``. The worst setup slack of run F7, +0.670 ns at the slow corner,
 lies on top of that allowance and is not counted on. Hold is checked between launch and
 capture on the same clock edge, so period jitter does not reach it, and the 50 ps covers
 only the noise between two branches of one edge. Jitter between a bus clock and its own
@@ -198,7 +199,7 @@ since each domain takes it through a two-flop synchronizer on its own clock. Beh
 pad, ``rst_n`` passes three delay cells that match those ahead of the core clock tree, so
 that its timing in test mode stays at the pin (section 8). Its path from the pad to every
 synchronizer and test-mode reset multiplexer, the delay cells included, is bounded to one
-core period and meets it with +1.005 ns at the slow corner (run F6). The SPI slave has no
+core period and meets it with +0.750 ns at the slow corner (run F7). The SPI slave has no
 such synchronizer, because ``spi_sclk`` runs only inside frames, so ``spi_sclk`` must not
 toggle while ``rst_n`` rises.
 
@@ -233,7 +234,7 @@ The chip leaves each SPI direction 45% of the SCLK period, which at 10 MHz is 45
 - ``spi_miso`` changes on the rising edge after the master has sampled it and leaves 45 ns
   of the period to the board and the master's setup.
 
-Run F6 leaves more than 46 ns beyond either budget at the slow corner (section 7), so a
+Run F7 leaves more than 46 ns beyond either budget at the slow corner (section 7), so a
 master that changes ``spi_mosi`` on the falling edge (50 ns at 10 MHz) meets the input
 budget with room for its board delay.
 
@@ -293,7 +294,7 @@ taken as crossings without hits, so the hand-over needs no exact timing.
 
 The read phase is found at pairing and kept until pairing is lost. The trigger latency is
 then the same for every crossing, 15 core cycles with every ``ALIGN`` field and
-``READ_DELAY`` at 0, on the RTL and on the final netlist (testbench of run F6, limit 20).
+``READ_DELAY`` at 0, on the RTL and on the final netlist (testbench of run F7, limit 20).
 ``ALIGN`` and ``READ_DELAY`` add to it (section 3.3 of the interface), so the sector logic
 must be set for the latency that results.
 
@@ -370,38 +371,38 @@ normal write of that register.
 
 Each interface is timed at the pins against the rising edge of its clock at that clock's
 own pin, with the board loads of section 1.4, 5% OCV and the uncertainties of section 2.2.
-The budgets and the worst slack of run F6 over its three corners are given below. A setup
+The budgets and the worst slack of run F7 over its three corners are given below. A setup
 slack is time that the board may add to the budget, for example as flight time or as a
 later launch by the sender. A hold slack at an input is how much earlier than the clock
 edge the data may change, and at an output it is what the receiver's hold time and the
 skew between data and ``clk_out`` on the board may take.
 
-.. table:: Port timing in the functional mode, run F6
+.. table:: Port timing in the functional mode, run F7
 
    ======================================  ============  =================================  ================  ===============
    Ports                                   Clock         Budget at the pins                 Setup slack (ns)  Hold slack (ns)
    ======================================  ============  =================================  ================  ===============
-   ``dbus_d``, ``dbus_l1a``, ``dbus_bcr``  ``dbus_clk``  valid from 5.6 ns after the edge   +1.392 (slow)     +0.218 (fast)
+   ``dbus_d``, ``dbus_l1a``, ``dbus_bcr``  ``dbus_clk``  valid from 5.6 ns after the edge   +2.787 (slow)     +0.187 (fast)
                                                          until the next edge
-   ``tbus_d``                              ``tbus_clk``  valid from 5.6 ns after the edge   +2.738 (slow)     +0.177 (fast)
+   ``tbus_d``                              ``tbus_clk``  valid from 5.6 ns after the edge   +2.608 (slow)     +0.153 (fast)
                                                          until the next edge
-   ``cand_d``                              ``clk_out``   valid 6.2 ns before the next edge  +2.769 (slow)     +0.449 (fast)
-   ``ro_d``, ``ro_busy``, ``seu_flag``     ``clk_out``   valid 5.0 ns before the next edge  +3.687 (slow)     +0.123 (fast)
-   ``spi_cs_n``, ``spi_mosi``              ``spi_sclk``  valid from 45 ns after the edge    +53.094 (slow)    +0.120 (fast)
+   ``cand_d``                              ``clk_out``   valid 6.2 ns before the next edge  +2.706 (slow)     +0.408 (fast)
+   ``ro_d``, ``ro_busy``, ``seu_flag``     ``clk_out``   valid 5.0 ns before the next edge  +4.254 (slow)     +0.120 (fast)
+   ``spi_cs_n``, ``spi_mosi``              ``spi_sclk``  valid from 45 ns after the edge    +53.158 (slow)    +0.105 (fast)
                                                          until the next edge
-   ``spi_miso``                            ``spi_sclk``  valid 45 ns before the next edge   +46.392 (slow)    +2.574 (fast)
-   ``rst_n``                               none          one core period from the pad to    +1.005 (slow)     not checked
+   ``spi_miso``                            ``spi_sclk``  valid 45 ns before the next edge   +46.842 (slow)    +2.461 (fast)
+   ``rst_n``                               none          one core period from the pad to    +0.750 (slow)     not checked
                                                          every synchronizer and reset mux
    ======================================  ============  =================================  ================  ===============
 
-Among the inputs timed to a clock, the doublet bus has the least setup room (``dbus_bcr``
-into the doublet capture), while the worst setup path of the chip (+0.767 ns) lies inside
-the core. The outputs timed to ``clk_out`` gain the delay of the ``clk_out`` pad, because
-the receiver samples with ``clk_out`` as it arrives. Each of those lines must therefore be
-routed with ``clk_out`` so that the receiver sees both with the same board delay. The
-worst hold path of the SPI inputs runs from ``spi_mosi`` into the address register, and no
-other path into an SPI register has less hold slack. The shift mode has budgets of its own
-(section 8).
+Among the inputs timed to a clock, the triplet bus has the least setup room (``tbus_d[12]``
+into the triplet capture), while the worst setup path of the chip (+0.670 ns) lies inside
+the core, from the matrix to the candidate select. The outputs timed to ``clk_out`` gain
+the delay of the ``clk_out`` pad, because the receiver samples with ``clk_out`` as it
+arrives. Each of those lines must therefore be routed with ``clk_out`` so that the
+receiver sees both with the same board delay. The worst hold path of the SPI inputs runs
+from ``spi_mosi`` into the write data register, and no other path into an SPI register
+has less hold slack. The shift mode has budgets of its own (section 8).
 
 8. Test mode and scan
 =====================
@@ -413,18 +414,20 @@ by ``clk_core``, and ``scan_en`` selects shift. ``clk_out`` then forwards ``clk_
 and the bus clocks and ``spi_sclk`` are not used. ``rst_n`` clears every register directly
 in test mode, so it is held high while the chains shift. The chains hold 510 flops each on
 chains 0 to 3 and 509 on chains 4 to 7 (4,076 in all), as traced in the final DEF of run
-F6 ("Bushbuck-CM pinout", section 4). The SRAMs are not in the chains, and their built-in
+F7 ("Bushbuck-CM pinout", section 4). The SRAMs are not in the chains, and their built-in
 test inputs are held inactive, so the memories are tested only through the function.
 
 The chains shift at up to 20 MHz, so one load takes 510 cycles, about 25.5 us. Every data
 port has a tester budget of 20% of the 50 ns period (10 ns) against ``clk_core`` at its
 pin. ``rst_n`` and ``scan_en`` pass three delay cells behind their pads, as ``clk_core``
 does ahead of the core clock tree, so the tester drives them against ``clk_core`` at its
-pin as before, and run F6 gives them +0.177 ns of removal slack and +0.174 ns of hold
-slack at the fast corner. The shift mode is met with +29.018 ns of setup slack at the slow
-corner and +0.020 ns of hold slack at the fast corner (run F6), on ``tbus_d[5]`` into the
-triplet capture. That hold figure is the smallest of the chip, so the tester must not
-change any input before the ``clk_core`` edge at the pins.
+pin as before, and run F7 gives them +0.275 ns of removal slack (``rst_n``) and +0.250 ns
+of hold slack (``scan_en``) at the fast corner. The shift mode is met with +28.883 ns of
+setup slack at the slow corner and +0.016 ns of hold slack at the fast corner (run F7).
+That hold figure, the smallest of the chip, lies on a scan path from the doublet capture
+into the matrix. The worst hold path from an input has +0.021 ns (``tbus_d[6]`` into the
+triplet capture), so the tester must not change any input before the ``clk_core`` edge at
+the pins.
 
 9. Estimates
 ============
@@ -441,9 +444,9 @@ they are estimates. Each is given with its reason.
                                                                                    pad cells. The limit is taken from the technology
                                                                                    LEF's current density on one branch of the core
                                                                                    ring ("Bushbuck-CM design plan", section 9.2). The
-                                                                                   worst pad carries 18.1 mA (run F6).
+                                                                                   worst pad carries 18.6 mA (run F7).
    SRAM timing at the fast corner      hold at the SRAM pins met with +0.022 ns    The fast corner is at -40 C, and the kit's only
-                                       (run F6), access times of 2.39 to 2.73 ns   fast SRAM view is at -55 C, which the fast corner
+                                       (run F7), access times of 2.39 to 2.73 ns   fast SRAM view is at -55 C, which the fast corner
                                                                                    and the fast timing model take instead (design
                                                                                    plan, section 8). Hold into the SRAMs is repaired
                                                                                    with the same margin as every other endpoint, and
@@ -492,8 +495,8 @@ and checks each against the GDS, the DEF or the sign-off run of the same layout,
    * - ``cm_chip.v``
      - flat gate netlist without fill, decap and antenna cells, pad spacers and bond pads
      - netlist of the final database
-     - every instance and its master against the DEF less its cells without logic (27,406
-       instances in run F6), 72 ports against the DEF's signal pins
+     - every instance and its master against the DEF less its cells without logic (28,555
+       instances in run F7), 72 ports against the DEF's signal pins
    * - ``cm_chip_CORNER.spef``
      - parasitics at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
      - one extraction of the final DEF by OpenROAD with the kit's rules, capacitance unit
@@ -540,14 +543,16 @@ same context applies in use:
   include it, so the 5% early and late cell and net derates of the constraints
   are applied in context.
 - ``rst_n`` has no arc. It is asynchronous to every clock, and its bound of
-  one core period from the pad is met inside the chip (slack +1.005 ns at the
-  slow corner in sign-off run F6).
+  one core period from the pad is met inside the chip (slack +0.750 ns at the
+  slow corner in sign-off run F7).
 
-The tolerances are given in the table below. The 25 ps covers the
-interpolation of the model's tables between the slews and loads at which they
-were written. Outputs on ``clk_out`` are allowed more pessimism because the flat timing removes the derates on the
-clock path of about 2.4 ns (slow) that the output registers share with
-``clk_out``, while the model's two arcs cannot share it. An input whose own
+The tolerances are given in the table below, with the range of the model's
+slack less the sign-off slack that the views check of run F7 found over the
+three corners. The 25 ps covers the interpolation of the model's tables
+between the slews and loads at which they were written. Outputs on
+``clk_out`` are allowed more pessimism because the flat timing removes the
+derates on the clock path of about 2.4 ns (slow) that the output registers
+share with ``clk_out``, while the model's two arcs cannot share it. An input whose own
 worst endpoint is listed under another start in the sign-off is held between
 the worst sign-off slack of the endpoints that it reaches and the path listed
 for it, and the worst input of each clock is compared outright.
@@ -555,8 +560,8 @@ for it, and the worst input of each clock is compared outright.
 .. table:: Tolerances of the models against sign-off
 
    ================================  =================  ===================  ========================================
-   Ports                             Model above        Model below          Seen (layout F3, sign-off run F5)
+   Ports                             Model above        Model below          Seen in the views check of run F7
    ================================  =================  ===================  ========================================
-   Inputs, ``spi_miso``              25 ps              25 ps                -22 to +8 ps
-   Outputs on ``clk_out``            25 ps              300 ps               74 to 245 ps below
+   Inputs, ``spi_miso``              25 ps              25 ps                -25 to +7 ps
+   Outputs on ``clk_out``            25 ps              300 ps               76 to 267 ps below
    ================================  =================  ===================  ========================================
