@@ -908,8 +908,9 @@ reach ``clk_core`` through different multiplexers and trees. The error-injection
 =====================================
 
 The figures below come only from runs, and each is entered with the run that gave it. Run
-F6 is the last whole sign-off run on the routed and filled layout, a rebuild from a clean
-checkout of commit ``5fddc67``, recorded in the run table. The RTL
+F7 is the last whole sign-off run on the routed and filled layout of release 1.1, with its
+spare cells, a rebuild from a clean checkout of commit ``1d5d4a4``, recorded in the run
+table. The RTL
 was frozen at commit ``6006ec4``, after the first synthesis, and the die was fixed at
 2,322 um from the placed scan netlist by ``make die-size``.
 
@@ -925,12 +926,13 @@ was frozen at commit ``6006ec4``, after the first synthesis, and the die was fix
    Utilization and global-route overflow                first placement       10, 11    52.6%, no overflow
    Chain lengths                                        scan stitching        12        four of 510 and four of 509 flops
    Bus plan table                                       routed database       11.4      in "Bushbuck-CM bus plan"
-   Worst setup and hold slack                           sign-off timing       7         setup +0.767 ns, hold +0.020 ns, run F6
-   Hold slack at the SRAM pins, fast corner (estimate)  sign-off timing       8         +0.022 ns in run F6 (estimate)
-   Power on the sustained workload                      sign-off power        9.1       59.9 mW with the pads, run F6
-   Static IR drop of each rail, supply pad currents     sign-off IR analysis  9.2, 9.3  0.69% worst, at most 18.1 mA a pad, F6
-   Placed cells and their area, as sign-off counts      sign-off              6         27,358 cells, 467,204 um2, run F6
-   Latency and its spread, RTL and final netlist        testbench             4.3       15 and 0 cycles on both, run V1
+   Worst setup and hold slack                           sign-off timing       7         setup +0.670 ns, hold +0.016 ns, run F7
+   Hold slack at the SRAM pins, fast corner (estimate)  sign-off timing       8         +0.022 ns in run F7 (estimate)
+   Power on the sustained workload                      sign-off power        9.1       61.1 mW with the pads, run F7
+   Static IR drop of each rail, supply pad currents     sign-off IR analysis  9.2, 9.3  0.82% worst, at most 18.6 mA a pad, F7
+   Placed cells and their area, as sign-off counts      sign-off              6         28,501 cells, 480,041 um2, run F7
+   Latency and its spread, RTL and final netlist        testbench             4.3       15 and 0 cycles on both, run F7
+   Spare clusters and cells, reach                      spare check           14        36 and 540, 177 um worst, run F7
    ===================================================  ====================  ========  ================================================
 
 The overflow is read at the matrix, at the channel mouths and on Metal5 over the SRAMs.
