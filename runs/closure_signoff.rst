@@ -130,4 +130,4 @@ all four starts of the gate simulation (``FIGURE latency_cycles 15``,
 checks gave the same results as on F6: all passed, the views and their
 checks included, but the timing comparison, with the same 29 ps on the same
 path. The whole target took 82 minutes. Commit ``37cf606`` is release 1.0,
-tagged ``v1.0``.
+named in the README's release table.

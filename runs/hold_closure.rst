@@ -214,8 +214,10 @@ in the flow: on the same input slew (49 ps) and load (16.6 fF), the flow's
 timer gives the B1-to-Y arc of one ``sg13g2_o21ai_1`` 205 ps where sign-off
 gives 177 ps. The cell has a default and a state-dependent (``!A1 * A2``)
 arc from B1, and the two timers take different ones. No setting of the
-flow's timer changes it, so the comparison reports it as a miss, and it is
-listed in the README.
+flow's timer tried here changed it, so the comparison reports it as a miss.
+The cause was found for release 1.1: the layout tool times inputs of a gate
+that carry one signal as switching together, which sign-off does not, and
+every timing session now turns that off ("Release 1.1 runs", section 2).
 
 Before the fix, the same comparison with the flow's own extraction on F3
 failed 20 of 28 figures (bus-pin setup -0.613 ns, SRAM-pin setup +0.194 ns,

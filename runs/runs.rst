@@ -45,6 +45,21 @@ F6     H6 rebuilt from a clean    full sign-off    +0.767      0         +0.020 
        checkout at 5fddc67
 V1     release 1.0, clean         full sign-off,   +0.767      0         +0.020      -         0      467,204 um2 (cells)
        checkout at 37cf606        release form
+S1     spare clusters, one row    sign-off timing  +0.205      0         +0.018      -         0      -
+       each, 190 um Manhattan
+S2     packed clusters, straight  spare check      -           -         -           -         0      -
+       line, pad points
+S3     clusters on bins of cells  partial          +0.552      0         +0.016      -         0      -
+                                  sign-off
+S4     clusters on free sites     spare check      -           -         -           -         0      -
+S5     every free site covered    sign-off timing  +0.670      0         +0.016      -         0      -
+                                  and spare check
+S6     S5, spare flop clocks      partial          +0.645      0         +0.018      -         0      -
+       tied (not adopted)         sign-off
+F7     S5 rebuilt from a clean    full sign-off    +0.670      0         +0.016      -         0      480,041 um2 (cells)
+       checkout at 1d5d4a4
+V2     release 1.1, clean         full sign-off,   +0.670      0         +0.016      -         0      480,041 um2 (cells)
+       checkout at c1dd268        release form
 =====  =========================  ===============  ==========  ========  ==========  ========  =====  ====================
 
 The records are:
@@ -58,3 +73,5 @@ The records are:
   (``hold_closure.rst``, ``clock_tree.rst``).
 - F6, V1: the clean rebuild and whole sign-off run of H6's layout, and the
   release run (``closure_signoff.rst``).
+- S1 to S5, F7, V2: spare cells, the timer setting, and the sign-off and
+  release runs of release 1.1 (``release_1_1.rst``).
