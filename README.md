@@ -13,64 +13,73 @@ and control registers triplicated.
 
 ![Routed die](runs/final_layout.png)
 
-The picture is the routed die of run F6 (`make final-picture`): the pad ring
+The picture is the routed die of run F7 (`make final-picture`): the pad ring
 with its bond pads, the six SRAMs in three slices (doublet south-west,
 triplet north-east, candidates and BCID south-east), the standard cells and
 the signal routing on Metal2 to Metal5. The supply grid, Metal1 and the fill
 are hidden.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit `37cf606`, tagged `v1.0`. Run V1, `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of that commit, ended in
-**SIGNOFF PASS** in the sign-off command's release form (30 checks passed,
-the record check included; frozen, rebuilt, levels and faults had nothing to
-judge). It rebuilt the layout of run F6 byte for byte and gave its figures,
-below. In its release form the command ran 591 of the kit's DRC rules and
-left the extra rules out for a design of over 10,000 cells, as its note
-says; run F6 ran all 863, with no counted marker, on a GDS that differs
-from V1's only in the time stamps of its headers. The project's checks that `make signoff` runs after the sign-off
-command passed, the document check and the hand-off views included, but the
-comparison of the flow's timing with sign-off's (see Open), so the target
-ends with an error. `runs/closure_signoff.rst` records F6 and V1.
+| Release | Commit | Run | Date | What changed |
+| --- | --- | --- | --- | --- |
+| 1.0 | `37cf606` | V1 | 2026-12-20 | first signed-off release |
+| 1.1 | `c1dd268` | V2 | 2026-12-21 | 36 clusters of spare cells (540 cells) in the base layers for metal-only changes; the layout tool's timer times the inputs of a gate one at a time, as sign-off does, so `make signoff` ends clean |
+
+A release is rebuilt from a clean checkout of its commit with `build/`
+empty, by `make signoff SIGNOFF_FLAGS=--release`. For release 1.0 that is
+`git checkout 37cf606`: its run ends in SIGNOFF PASS and then in make's
+error from the timing comparison, which its README lists as open.
+
+Release 1.1 keeps the RTL, function, outline, pads, clocks, constraints and
+targets of release 1.0, and adds spare cells to the base layers, so that the
+next change of function can be made in the metal and via layers alone (plan
+section 14, `runs/spare_cells.png`). Run V2, `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of commit `c1dd268`, ended in
+**SIGNOFF PASS** in the release form (30 checks passed, the record check
+included; frozen, rebuilt, levels and faults had nothing to judge), and
+every project check that
+`make signoff` runs after the command passed, so the target ended clean.
+Run F7, the same target with `--record` from a clean checkout of commit
+`1d5d4a4`, built the same layout, its DEF byte for byte, and wrote
+`runs/signoff.csv`. `runs/release_1_1.rst` records the spare-cell runs S1 to
+S6, F7 and V2, and compares release 1.1 with release 1.0.
 
 ## Targets and results
 
-The figures come from sign-off run F6 (`runs/closure_signoff.rst`), a whole
-run of `make signoff` from a clean checkout of commit `5fddc67`, which release
-run V1 at commit `37cf606` repeated with the same figures, and from the runs
-named in the last column. `runs/signoff.csv` holds F6's figures, which later
-runs are held to.
+The figures come from sign-off run F7 (`runs/release_1_1.rst`), a whole run
+of `make signoff` from a clean checkout of commit `1d5d4a4`, which release
+run V2 at commit `c1dd268` repeated, and from the runs named in the last
+column. `runs/signoff.csv` holds F7's figures, which later runs are held to.
 
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at slow 1.08 V 125 C with 5% OCV | 160.32 MHz, no negative slack | +0.767 ns worst (matrix to candidate select) | F6 sign-off |
-| Hold at every corner, both modes | no negative slack | +0.020 ns worst (shift, fast) | F6 sign-off |
-| Throughput | one crossing per 4 core cycles | 4 | F6 bench |
-| Hit capture to first candidate beat | at most 20 core cycles | 15 on the RTL and on the final netlist | V1 bench and gate simulation |
-| Latency spread within a run | 0 | 0 on the RTL and on the final netlist | V1 bench and gate simulation |
-| Cells | planned 21,795 (corrected from 31,000), at most 62,000 | 21,777 at synthesis and 27,358 placed, as sign-off counts them | F6 sign-off |
+| Core clock, setup at slow 1.08 V 125 C with 5% OCV | 160.32 MHz, no negative slack | +0.670 ns worst (matrix to candidate select) | F7 sign-off |
+| Hold at every corner, both modes | no negative slack | +0.016 ns worst (shift, fast) | F7 sign-off |
+| Throughput | one crossing per 4 core cycles | 4 | F7 bench |
+| Hit capture to first candidate beat | at most 20 core cycles | 15 on the RTL and on the final netlist | F7 bench and gate simulation |
+| Latency spread within a run | 0 | 0 on the RTL and on the final netlist | F7 bench and gate simulation |
+| Cells | planned 21,795 (corrected from 31,000), at most 62,000 | 21,777 at synthesis and 28,501 placed, 540 spares among them, as sign-off counts them | F7 sign-off |
 | Matrix window | +-5 to +-7 | +-7 | `runs/first_synthesis.rst` |
-| Die | square, the larger of 56% utilization and the 84-pad ring; at most 5,391,684 um2 | 2,322 um square, 5,391,684 um2, set by the ring | F6 sign-off (goal) |
-| Static IR drop | 3% per rail | 0.69% worst | F6 sign-off |
-| Supply pad current | DC limit of each pad | 18.1 mA worst against 155 mA (estimated limit) | `make pad-em` on F6 |
-| Signals on Metal1 to Metal5 | no signal above Metal5 | met, no router marker | F6 sign-off |
-| DRC with seal ring and fill | no marker | no counted marker (the 861 Pad.fR markers where the kit's bond pad meets its I/O cell are noted, not counted) | F6 sign-off |
-| Antenna, kit's deck without diode credit | no marker | no marker | by hand on F6's GDS |
-| Density | the kit's rules | Activ 40.4%, GatPoly 18.6%, Metal1 to Metal5 47.1 to 54.8% of the die | F6 sign-off |
-| LVS | no error | 22 of 22 items pass | F6 sign-off |
-| Power on the workload | none | 59.9 mW, pads included | F6 sign-off |
-| Coverage | 90% of lines and branches | 99.07% and 98.95% | F6 sign-off |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | F6 sign-off |
+| Die | square, the larger of 56% utilization and the 84-pad ring; at most 5,391,684 um2 | 2,322 um square, 5,391,684 um2, set by the ring | F7 sign-off (goal) |
+| Static IR drop | 3% per rail | 0.82% worst | F7 sign-off |
+| Supply pad current | DC limit of each pad | 18.6 mA worst against 155 mA (estimated limit) | `make pad-em` on F7 |
+| Signals on Metal1 to Metal5 | no signal above Metal5 | met, no router marker | F7 sign-off |
+| DRC with seal ring and fill | no marker | no counted marker (the 861 Pad.fR markers where the kit's bond pad meets its I/O cell are noted, not counted) | F7 sign-off |
+| Antenna, kit's deck without diode credit | no marker | no marker | by hand on F7's GDS |
+| Density | the kit's rules | Activ 40.4%, GatPoly 18.5%, Metal1 to Metal5 47.1 to 54.7% of the die | F7 sign-off |
+| LVS | no error | 22 of 22 items pass | F7 sign-off |
+| Power on the workload | none | 61.1 mW, pads included | F7 sign-off |
+| Coverage | 90% of lines and branches | 99.07% and 98.95% | F7 sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | F7 sign-off |
+| Spare cells | a cluster within a stated distance of every standard cell (plan section 14: 200 um) | 36 clusters, every standard cell within 177 um of a spare of every type | `make spare-check` on F7 |
 
 The closure work of runs H1 to H6 (`runs/hold_closure.rst`) cut the hold
-cells from 2,695 in F5 to 660, of which 621 lie on paths that would miss at
-sign-off without them (`make hold-census`), and the placed cells from 30,130
-to 27,358. The readout and core clock trees now end within 0.10 ns of each
-other at both corners, where the readout tree ended 1.29 ns (slow) after the
-core tree before (`runs/clock_tree.rst`). The flow's own timing of the final
-layout agrees with sign-off within 13 ps on 27 of the 28 worst paths by class
-(`make timing-compare`).
+cells from 2,695 in F5 to 660 in release 1.0, and the readout and core clock
+trees end within 0.10 ns of each other at both corners
+(`runs/clock_tree.rst`). Release 1.1 carries 1,127 hold cells (see Open).
+The flow's own timing of the final layout agrees with sign-off within 11 ps
+on all 28 worst paths by class (`make timing-compare`).
 
 ## Status
 
@@ -84,15 +93,16 @@ matrix window at its largest value of 7, in place of the specification's
 in section 4.4, and derives the derandomizer's depth and BUSY threshold in
 section 5.4.
 
-Run F6, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-`5fddc67`, ended in **SIGNOFF PASS**: every check of the sign-off command
+Run F7, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
+`1d5d4a4`, ended in **SIGNOFF PASS**: every check of the sign-off command
 passed in both modes (`func`, `shift`) at the three corners, DRC with the
 seal ring and fill, LVS and the die goal included, and `signoff/pending` is
-empty. Release run V1 at commit `37cf606` repeated it in the release form.
-The project's checks that `make signoff` runs after the sign-off command
-passed in both runs but one, the comparison of the flow's timing with
-sign-off's (below). The figures in this README come from commits `5fddc67`
-(F6) and `37cf606` (V1); later commits change only records.
+empty. Release run V2 at commit `c1dd268` repeated it in the release form.
+Every project check that `make signoff` runs after the sign-off command
+passed in both runs, the spare check, the document check, the timing
+comparison and the hand-off views included. The figures in this README come
+from commits `1d5d4a4` (F7) and `c1dd268` (V2); later commits change only
+records.
 
 Closed:
 
@@ -111,17 +121,15 @@ Closed:
 - The hand-off views (`make views`): GDS, LEF abstract, Liberty at three
   corners, netlist, SPEF of each corner and the SDC of each mode, each checked
   against the layout or the sign-off run (`doc/integration.rst`, section 10).
+- Spare cells for metal-only changes: 36 clusters of 15 cells derived in plan
+  section 14, placed after global placement, out of the scan chains, and held
+  by `make spare-check` to 200 um from every standard cell.
+- The flow's timing agrees with sign-off's within 11 ps on every class, since
+  the layout tool's timer times the inputs of a gate one at a time
+  (`tools/README.rst`).
 
 Open:
 
-- The flow's timing of the final layout differs from sign-off's by 29 ps on
-  one class, the worst trigger-to-readout setup path at the slow corner
-  (1.428 ns in the flow, 1.457 ns in sign-off), where 25 ps is the bound. On
-  the same slew and load the two timers take different arcs of one
-  `sg13g2_o21ai_1` (a default and a state-dependent arc from B1), and the
-  flow's figure is the more pessimistic. `make timing-compare` reports it as
-  a failure, so `make signoff` ends with an error after all its steps have
-  run. The other 27 figures agree within 13 ps.
 - Two mutants survive the sign-off draw, within its bars. One removes the
   reset of `tcap_reset_q`, which then takes its reset value from the register
   file on the first core clock of a chip reset. A legal chip reset lasts at
@@ -136,11 +144,18 @@ Open:
   phase. The `paired_q` mutant is caught by the `resets` run since the
   specification settled the write that ends a readout reset and resets a
   capture, but only through the zero-delay order of two clock edges.
-- Most of the 660 hold cells serve the test-capture paths from the bus and
-  SPI registers to the core registers in shift mode (262) and the bus pins
-  (218). The test clocks of the bus and SPI registers stay ahead of the core
-  tree's delay, because the bus pins could not take the extra hold delay
-  within their setup budget in operation (run H5).
+- Release 1.1 carries 1,127 hold and ECO cells, against 660 in release 1.0.
+  The 72 spare flops hang on the core clock tree in 36 places, which gave
+  the tree more leaf buffers and made the core registers arrive 69 ps
+  later at the slow corner, so the test-capture paths of shift mode from
+  the bus and SPI registers, whose test clocks stay ahead of the core
+  delay, took 624 hold cells against 262. Run S6, with the spare flops'
+  clocks tied until an ECO moves them to the tree, carried 636 and passed
+  the sign-off command's logic and timing checks, and is proposed for the
+  next release (`runs/release_1_1.rst`, section 3). The test clocks of the
+  bus and SPI registers stay ahead of the core tree's delay, because the
+  bus pins could not take the extra hold delay within their setup budget in
+  operation (run H5).
 - The pad DC current limit of 155 mA is an estimate from the technology LEF,
   since the kit gives none for its pad cells, and the SRAM hold figures rest
   on the kit's only fast SRAM view, at -55 C.
@@ -155,8 +170,9 @@ The test command is
 
 which runs the sign-off command's function checks (lock, design, bench and
 mutants), the testbench with the hand-over assertion, the flow through
-placement, the floorplan check, the early constraint checks on the placed DEF,
-and the equivalence check. `.ci/run` calls it.
+placement, the floorplan check, the spare check and its self-test on the
+placed DEF, the early constraint checks on the placed DEF, and the
+equivalence check. `.ci/run` calls it.
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with the
 IHP SG13G2 platform, the IHP SG13G2 PDK, Verilator, OpenROAD and Python 3. The
@@ -168,6 +184,8 @@ committed.
 | --- | --- |
 | `make signoff` | everything from synthesis to GDS, the sign-off command and the project's checks (outside CI); `SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv` |
 | `make flow-timing`, `make timing-compare` | the flow's timing of every endpoint, one corner a session, from OpenROAD's extraction of the final layout, and its worst path of each class against the last sign-off run |
+| `make spare-check` | spares by type and region, their ties and open outputs, and the distance from every standard cell to the nearest spare of each type, on the final DEF (run by `make signoff`); `make spare-check-self-test` plants faults in copies of the DEF |
+| `make spare-picture` | the spare clusters over the placed cells (`runs/spare_cells.png`) |
 | `make hold-census` | hold misses without the hold cells, and the hold cells that a miss needs, by class |
 | `make clock-report CLOCK_STAGE=final` | clock arrivals by domain at the slow and fast corners |
 | `make pad-em` | supply pad currents of a sign-off run against their limit |
