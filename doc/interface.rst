@@ -283,8 +283,21 @@ between events. Bits change on the rising edge of ``clk_out`` and are valid
    1      ``PARITY``          a word of the window fails its parity check
    2      ``L1ID_INVALID``    pairing was lost since the readout reset ended
    3      ``OVERFLOW``        an L1A was dropped since the previous event sent
-   7:4    0
+   4      ``BUSY_SEEN``       ``ro_busy`` was asserted since the previous header
+   7:5    0
    =====  ==================  ====================================================
+
+``BUSY_SEEN`` (release 1.2) is sampled in the header load cycle: the
+``clk_out`` cycle that ends at the rising edge launching the event's start bit,
+at which edge H0 is loaded. H0 bit 4 is 1 when ``ro_busy`` was 1 in any
+``clk_out`` cycle from the previous event's header load cycle up to, and not
+including, this event's header load cycle; for the first event after a readout
+reset, in any cycle since the reset ended. ``ro_busy`` in the header load cycle
+itself is counted for the next event, not for this one. Since ``ro_busy`` is
+asserted for at least *L* + 2 crossings after a readout reset ends (section
+4.2), the first event after a readout reset always has ``BUSY_SEEN`` set. A chip
+reset or a readout reset clears the flag. The CRC covers bit 4 as any other
+header bit.
 
 The L1 ID is the number of L1As received since the readout reset ended, modulo
 4096, so the first L1A has L1 ID 0. The BCID is the one stored with the centre
@@ -366,7 +379,7 @@ nothing. Address 0x40 + *A* is an injection alias of register *A* (section 5.4).
    =======  ==================  ====  ========  ========================================
    Address  Name                Type  Reset     Fields
    =======  ==================  ====  ========  ========================================
-   0x00     ``CHIP_ID``         RO    0xCB01    identifier
+   0x00     ``CHIP_ID``         RO    0xCB02    [15:8] chip 0xCB, [7:0] revision
    0x01     ``CONTROL``         TMR   0x0000    [0] DCAP_RESET, [1] TCAP_RESET,
                                                 [2] TRIG_RESET, [3] RO_RESET,
                                                 [4] CAND_TRAIN
@@ -495,3 +508,21 @@ The outcome is fixed wherever two requests meet on one address or resource.
    One write clears ``RO_RESET``, sets ``DCAP_RESET``    order free, ``L1ID_INVALID`` set or clear after
    or ``TCAP_RESET``
    ====================================================  =================================================
+
+8. Revisions
+============
+
+Each change of this document after the RTL freeze, with the release that first
+carries it. Releases 1.0 and 1.1 follow the text in the *Old* column.
+
+.. table:: Revision notes
+
+   =======  =========  ==================================  ==================================================  ==================================================
+   Release  Section    Old text                            New text                                            Reason
+   =======  =========  ==================================  ==================================================  ==================================================
+   1.2      4.3        Event flags: bits 7:4 are 0         Bit 4 is ``BUSY_SEEN``, sampled in the header        the readout system asks to see, in each event,
+                                                           load cycle; bits 7:5 are 0                           whether the chip was busy since the previous one
+   1.2      5.2        ``CHIP_ID`` reads 0xCB01,           ``CHIP_ID`` reads 0xCB02: [15:8] chip 0xCB,          software must tell a metal revision from its base
+                       "identifier"                        [7:0] revision (0x01 in releases 1.0 and 1.1)
+   =======  =========  ==================================  ==================================================  ==================================================
+

@@ -63,6 +63,7 @@ module cm_formatter (
   logic [1:0]  fetch_loaded;
   logic        ro_d_q;
   logic        ro_busy_q;
+  logic        busy_seen;
 
   // ------------------------------------------------------------------------
   // Byte sources
@@ -124,8 +125,12 @@ module cm_formatter (
       read_word    <= '0;
       ro_d_q       <= 1'b0;
       ro_busy_q    <= 1'b1;
+      busy_seen    <= 1'b0;
     end else begin
       ro_busy_q  <= busy;
+      // BUSY_SEEN (release 1.2): ro_busy since the previous header load; the
+      // load cycle's own ro_busy counts for the next event
+      busy_seen  <= ro_busy_q | (busy_seen && state != START);
       byte_index <= lowest;
 
       case (state)
@@ -165,7 +170,8 @@ module cm_formatter (
         // Start bit, then header byte 0
         START: begin
           ro_d_q    <= 1'b1;
-          shift     <= {4'd0, event_overflow, event_l1id_invalid, parity_error, event_empty};
+          shift     <= {3'd0, busy_seen, event_overflow, event_l1id_invalid, parity_error,
+                        event_empty};
           bit_count <= '0;
           crc       <= '0;
           block     <= '0;

@@ -59,7 +59,8 @@ module cm_regs (
   localparam logic [5:0]  ADDR_DERAND_WORDS = 6'h05;
   localparam logic [5:0]  ADDR_CFG_FIRST    = 6'h08;
 
-  localparam logic [15:0] CHIP_ID           = 16'hCB01;
+  // [15:8] chip, [7:0] revision: 0x01 in releases 1.0 and 1.1, 0x02 in 1.2
+  localparam logic [15:0] CHIP_ID           = 16'hCB02;
   localparam logic [4:0]  CONTROL_RESET     = 5'h00;
   localparam logic [9:0]  LATENCY_RESET     = 10'h064;
 
