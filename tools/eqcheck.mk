@@ -16,7 +16,7 @@ EQCHECK_NETLIST   ?=
 EQCHECK_RUN        = $(or $(realpath $(EQCHECK_DIR)),$(error $(EQCHECK_DIR) is missing))
 EQCHECK_IN         = $(EQCHECK_RUN)/in
 
-EQCHECK_PLACED_DB  = $(ORFS_RESULTS)/3_place.odb
+EQCHECK_PLACED_DB ?= $(ORFS_RESULTS)/3_place.odb
 EQCHECK_PHYSICAL   = bondpad_* sg13g2_Filler* sg13g2_Corner sg13g2_fill_* sg13g2_decap_*
 EQCHECK_SCAN_MUXES = u_scan_out_*
 EQCHECK_LIBS       = $(PLATFORM_DIR_IHP)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -37,7 +37,9 @@ eqcheck_write_netlist = PLACED_ODB=$(EQCHECK_PLACED_DB) NETLIST=$(EQCHECK_IN)/cm
 $(EQCHECK_DIR):
 	mkdir -p $@
 
-equivalence: $(if $(EQCHECK_NETLIST),,place) | $(EQCHECK_DIR)
+# The database is named by the flow, which is read after this file
+.SECONDEXPANSION:
+equivalence: $$(if $$(EQCHECK_NETLIST),,$$(EQCHECK_PLACED_DB)) | $(EQCHECK_DIR)
 	rm -rf $(EQCHECK_IN) $(EQCHECK_RUN)/job.yaml $(EQCHECK_RUN)/report.json $(EQCHECK_RUN)/eqcheck.log
 	mkdir $(EQCHECK_IN)
 
