@@ -9,7 +9,8 @@ Bushbuck-CM design review
 The design plan was reviewed before design work by readers who had only the requirements
 and the plan, and who worked concrete cases through it. Rows R1 to R8 come from the review
 of the first plan, and rows S1 to S4 from a second review of the plan after those fixes.
-Each row is a fault shown by its failing case, and none of the fixes eases a requirement.
+Row C1 is the hazard of the release 1.2 change of function (interface 8). Each row is a
+fault shown by its failing case, and none of the fixes eases a requirement.
 Testbench runs are named as the bench's ``+test`` argument. Sections named "interface"
 are those of "Bushbuck-CM interface", and sections named "plan" those of "Bushbuck-CM
 design plan".
@@ -140,3 +141,19 @@ design plan".
        ``clk_core`` at 50 ns and apply none of the functional asynchronous exceptions
        (plan 2.2).
      - Sign-off hold in the shift mode at the slow and fast corners
+   * - C1
+     - ``BUSY_SEEN`` is new in H0 bit 4. When ``ro_busy`` rises in the ``clk_out`` cycle
+       that loads H0, after a window with ``ro_busy`` low, a flag that the load clears
+       loses that cycle, and a flag that takes the cycle in before the load gives it to
+       the event being loaded. Either way the readout system misses or misplaces a BUSY
+       period.
+     - medium
+     - The load cycle counts for the next event, not the one being loaded. A chip reset
+       or a readout reset clears the flag, and the first event after a readout reset has
+       it set because ``ro_busy`` stays asserted for L + 2 crossings. The CRC covers bit 4,
+       and ``CHIP_ID`` reads 0xCB02 (interface 4.3 and 5.2).
+     - Every run, which checks bit 4 of each event against ``ro_busy`` at the pin since
+       the previous header load, ``l1a_busy`` (``BUSY_THRESHOLD`` set to 0 so that
+       ``ro_busy`` rises across seven cycles around the load cycle, and restored so that it
+       falls across seven), ``resets`` (the first events after every reset), ``regs``
+       and ``seu`` (``CHIP_ID`` and its alias)

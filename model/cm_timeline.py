@@ -581,6 +581,11 @@ class Expected:
                 assert run.t(label) < epoch.end - 8 * XP
             l1id = counts.get(epoch_index, 0)
             counts[epoch_index] = l1id + 1
+
+            # ro_busy stays asserted for L + 2 crossings after the readout
+            # leaves reset, so only the first event of an epoch has a known
+            # BUSY_SEEN. The testbench follows ro_busy for the others.
+            busy_seen = l1id == 0
             cfg = run.config_at(label)
             latency = cfg.latency
             oldest = label - latency - 1
@@ -601,7 +606,7 @@ class Expected:
                 kind = EV_EITHER
 
             # L1ID_INVALID: a loss of pairing inside this epoch before the L1A
-            flags = 0
+            flags = m.FLAG_BUSY_SEEN if busy_seen else 0
             tolerance = 0
             release_free = False
             for other in run.pairings:
@@ -636,7 +641,7 @@ class Expected:
             self.events.append({
                 "label": label, "epoch": epoch_index, "l1id": l1id, "kind": kind,
                 "tolerance": tolerance, "release_free": release_free,
-                "bytes": data, "latency": latency,
+                "busy_seen": busy_seen, "bytes": data, "latency": latency,
                 "window": (oldest, newest), "valid_window": kind != EV_EMPTY,
             })
 

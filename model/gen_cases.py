@@ -570,9 +570,53 @@ def run_l1a_busy():
     r.spi(m.REG_ERRORS)
     r.derand_known_zero_after = r.t(r.now)
     r.spi(m.REG_DERAND_WORDS)
+
+    # BUSY_SEEN: ro_busy rising in, before and after the header load cycle
+    r.traffic(b + 9501, b + 13500, seed + 1, 0x0080, 0x0600)
+    busy_load_sweep(r, 7)
+    busy_load_sweep(r, 7, fall=True)
+    r.busy_seen_needs = (1, 1, 1, 1)
     r.orbit = 512
     r.notes.append("drops from %d" % drops_from)
     return r
+
+
+# With LATENCY 8 and the readout idle, the 32nd SCLK edge of a BUSY_THRESHOLD
+# write 19 clk_out cycles after an L1A's beat 0 changes ro_busy in the header
+# load cycle of that L1A's event. This was read off the pins and only centres
+# the sweeps below. The testbench fails the run if no point meets the cycle.
+BUSY_EDGE_TO_LOAD = 19 * TB
+
+
+def busy_load_sweep(r, points, fall=False):
+    """ro_busy raised by BUSY_THRESHOLD 0 at the header load cycle of an event, or dropped after it.
+
+    Each point moves the write one clk_out cycle later against its event. A
+    second event follows each point. After a rise it takes the BUSY pulse
+    into its flag, so that the next point starts from a clear window. After
+    a fall its flag rests on the load cycle alone.
+    """
+    threshold = r.regs[m.REG_BUSY_THRESHOLD]
+    frame = SPI_FIRST + 31 * SPI_PERIOD
+    for k in range(points):
+        if fall:
+            timing = r.write(m.REG_BUSY_THRESHOLD, 0)
+            r.busy_region(timing[1] - XP, B_OFF)
+            r.busy_region(timing[2] + 4 * TB, B_ONE)
+
+        # ro_busy changes one cycle later for a fall, so that its last high cycle is the load cycle
+        lead = BUSY_EDGE_TO_LOAD + (k - points // 2 + (1 if fall else 0)) * TB
+        label = r.label_at(r.spi_free + frame - lead)
+        r.add_l1a(label)
+        timing = r.write(m.REG_BUSY_THRESHOLD, threshold if fall else 0, time=r.t(label) + lead - frame)
+        r.busy_region(timing[1] - XP, B_OFF)
+        if not fall:
+            r.busy_region(timing[2] + 4 * TB, B_ONE)
+            timing = r.write(m.REG_BUSY_THRESHOLD, threshold)
+            r.busy_region(timing[1] - XP, B_OFF)
+        r.busy_region(timing[2] + 4 * TB, B_READY)
+        r.add_l1a(r.label_at(timing[2]) + 2)
+    r.wait_to(r.label_at(r.spi_free) + 40)
 
 
 def reset_domain(r, bit, shift=0, bcr_inside=True, read_status=True, clear=0, lead=0):
@@ -702,6 +746,7 @@ def run_resets():
     paired_at = reset_domain(r, m.CONTROL_DCAP, bcr_inside=False, read_status=False)
     r.wait_to(paired_at + latency + 4)
     l1as(2)
+    r.busy_seen_needs = (1, 1, 0, 0)
     r.orbit = 256
     last = r.now + 40
     for label in list(r.traffic_map):
@@ -1171,7 +1216,8 @@ def write_case(r, folder):
         data += event["bytes"]
         index.append(event["label"] | (event["epoch"] << 24) | (event["l1id"] << 32)
                      | (event["kind"] << 44) | (event["tolerance"] << 48)
-                     | (len(event["bytes"]) << 52) | (offset << 60) | (event["latency"] << 80))
+                     | (len(event["bytes"]) << 52) | (offset << 60) | (event["latency"] << 80)
+                     | ((1 if event["busy_seen"] else 0) << 90))
     sections.append(index)
     packed = []
     for k in range(0, len(data), 16):
@@ -1194,6 +1240,8 @@ def write_case(r, folder):
     dphase = r.dbus_phase
     tphase = r.tbus_phase
     header1 |= (dphase << 32) | (tphase << 72) | ((1 if r.workload else 0) << 112) | (HALF << 136)
+    seen_set, seen_clear, load_rises, load_only = getattr(r, "busy_seen_needs", (0, 0, 0, 0))
+    header1 |= (seen_set << 152) | (seen_clear << 160) | (load_rises << 168) | (load_only << 172)
     words[0] = header0
     words[1] = header1
 

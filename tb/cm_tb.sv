@@ -135,6 +135,10 @@ module cm_tb;
   longint      extra_width;
   longint      end_time;
   bit          workload;
+  int          min_seen_set;
+  int          min_seen_clear;
+  int          min_load_rises;
+  int          min_load_only;
   bit          active = 1'b0;
   bit          scan_hold = 1'b0;
   int          fails = 0;
@@ -361,6 +365,10 @@ module cm_tb;
 
   function automatic int ev_latency(input int index);
     return int'(entry(SEC_EVENTS, index)[89:80]);
+  endfunction
+
+  function automatic bit ev_busy_seen(input int index);
+    return entry(SEC_EVENTS, index)[90];
   endfunction
 
   function automatic logic [7:0] ev_byte(input int index, input int position);
@@ -983,6 +991,16 @@ module cm_tb;
   int         r_started_count;
   int         r_received_count;
 
+  // BUSY_SEEN reference: ro_busy per clk_out cycle since the last header load
+  bit         busy_last;
+  bit         busy_load;
+  bit         busy_rest;
+  bit         busy_expect;
+  int         seen_set;
+  int         seen_clear;
+  int         load_rises;
+  int         load_only;
+
   function automatic logic [7:0] crc8_update(input logic [7:0] crc, input logic [7:0] value);
     logic [7:0] next;
     next = crc ^ value;
@@ -1078,8 +1096,19 @@ module cm_tb;
     tolerate_l1id = (ev_tolerance(index) & 1) != 0;
     empty         = flags[0];
     ev_overflow[index] = flags[3];
-    if (flags[7:4] !== 4'h0 || flags[1] !== 1'b0)
+    if (flags[7:5] !== 3'h0 || flags[1] !== 1'b0)
       fail($sformatf("event L1 ID %0d: flags 0x%02h", l1id, flags));
+
+    // BUSY_SEEN against ro_busy as seen at the pin
+    if (flags[4] !== busy_expect)
+      fail($sformatf("event L1 ID %0d: BUSY_SEEN = %b, ro_busy since the previous header load gives %b",
+                     l1id, flags[4], busy_expect));
+    if (ev_busy_seen(index) && flags[4] !== 1'b1)
+      fail($sformatf("event L1 ID %0d: BUSY_SEEN clear in the first event after a reset", l1id));
+    if (flags[4] === 1'b1)
+      seen_set++;
+    else
+      seen_clear++;
     if (!tolerate_l1id && flags[2] !== want_flags[2])
       fail($sformatf("event L1 ID %0d: L1ID_INVALID = %0b, expected %0b", l1id, flags[2], want_flags[2]));
     if (kind == EV_FULL && empty)
@@ -1105,9 +1134,15 @@ module cm_tb;
             break;
           end
         end
-        if (flags === want_flags && r_bytes[length - 1] !== ev_byte(index, length - 1))
-          fail($sformatf("event L1 ID %0d: CRC 0x%02h, model 0x%02h",
-                         l1id, r_bytes[length - 1], ev_byte(index, length - 1)));
+        // The model cannot know BUSY_SEEN, so its CRC is taken again with
+        // the flag that ro_busy gives.
+        if (flags[3:0] === want_flags[3:0] && flags[7:5] === want_flags[7:5]) begin
+          crc = crc8_update(8'h00, {want_flags[7:5], busy_expect, want_flags[3:0]});
+          for (int k = 1; k < length - 1; k++)
+            crc = crc8_update(crc, ev_byte(index, k));
+          if (r_bytes[length - 1] !== crc)
+            fail($sformatf("event L1 ID %0d: CRC 0x%02h, model 0x%02h", l1id, r_bytes[length - 1], crc));
+        end
       end
     end
   endtask
@@ -1123,6 +1158,10 @@ module cm_tb;
       if (r_kind == R_CUT) begin
         r_decoding    = 1'b0;
         r_idle_needed = 0;
+
+        // a reset clears the flag
+        busy_load     = 1'b0;
+        busy_rest     = 1'b0;
         epoch_close(1'b0);
         r_epoch++;
         r_last_l1id      = -1;
@@ -1190,7 +1229,27 @@ module cm_tb;
     end
   endtask
 
-  task automatic ro_sample(input logic value);
+  // The header is loaded at the rising edge that launches the start bit, so
+  // the cycle before the start bit is the load cycle. ro_busy in that cycle
+  // opens the window of the next event.
+  task automatic busy_seen_step(input logic busy, input bit start);
+    if (start) begin
+      busy_expect = busy_load | busy_rest;
+      if (busy_load && !busy_rest)
+        load_only++;
+      if (busy_last && !busy_expect)
+        load_rises++;
+      busy_load = busy_last;
+      busy_rest = 1'b0;
+    end else begin
+      busy_rest = busy_rest | busy_last;
+    end
+    busy_last = busy !== 1'b0;
+  endtask
+
+  task automatic ro_sample(input logic value, input logic busy);
+    bit start;
+    start = 1'b0;
     case (r_kind)
       R_CUT: ;
       R_ZERO: begin
@@ -1204,6 +1263,7 @@ module cm_tb;
           r_idle_needed--;
         end else if (!r_decoding) begin
           if (value === 1'b1) begin
+            start        = 1'b1;
             r_decoding   = 1'b1;
             r_bit_count  = 0;
             r_byte_count = 0;
@@ -1235,12 +1295,13 @@ module cm_tb;
       end
       default: ;
     endcase
+    busy_seen_step(busy, start);
   endtask
 
   always @(negedge clk_out) begin
     if (active) begin
       ro_region_step();
-      ro_sample(ro_d);
+      ro_sample(ro_d, ro_busy);
     end
   end
 
@@ -1377,6 +1438,19 @@ module cm_tb;
     epoch_close(1'b1);
     $display("INFO %s: %0d crossings with candidates and %0d events checked", test_name,
              cands_seen, events_seen);
+    $display("INFO %s: BUSY_SEEN set in %0d events and clear in %0d, ro_busy rose in %0d load cycles",
+             test_name, seen_set, seen_clear, load_rises);
+    $display("INFO %s: %0d windows had ro_busy in their first cycle alone", test_name, load_only);
+    if (seen_set < min_seen_set)
+      fail($sformatf("BUSY_SEEN set in %0d events, the case needs %0d", seen_set, min_seen_set));
+    if (seen_clear < min_seen_clear)
+      fail($sformatf("BUSY_SEEN clear in %0d events, the case needs %0d", seen_clear, min_seen_clear));
+    if (load_rises < min_load_rises)
+      fail($sformatf("ro_busy rose in %0d header load cycles, the case needs %0d", load_rises,
+                     min_load_rises));
+    if (load_only < min_load_only)
+      fail($sformatf("%0d windows had ro_busy in the load cycle alone, the case needs %0d", load_only,
+                     min_load_only));
     $display("FIGURE cycles %0d", $time / tc);
     if (workload) begin
       if (run_lat_count < 2) begin
@@ -1433,6 +1507,10 @@ module cm_tb;
     dphase   = longint'(header1[71:32]);
     tphase   = longint'(header1[111:72]);
     workload = header1[112];
+    min_seen_set   = int'(header1[159:152]);
+    min_seen_clear = int'(header1[167:160]);
+    min_load_rises = int'(header1[171:168]);
+    min_load_only  = int'(header1[175:172]);
     if (longint'(header1[151:136]) != half) begin
       $display("BENCH FAIL %s: cases were made for a half period of %0d ps, run has %0d ps",
                test_name, header1[151:136], half);
@@ -1511,6 +1589,14 @@ module cm_tb;
     r_last_l1id      = -1;
     r_started_count  = 0;
     r_received_count = 0;
+    busy_last        = 1'b0;
+    busy_load        = 1'b0;
+    busy_rest        = 1'b0;
+    busy_expect      = 1'b0;
+    seen_set         = 0;
+    seen_clear       = 0;
+    load_rises       = 0;
+    load_only        = 0;
     b_cursor         = 0;
     b_kind           = B_OFF;
     b_threshold      = 0;
