@@ -7,6 +7,27 @@ BUILD        ?= build
 SIGNOFF_CFG  := signoff/cm_chip.toml
 PYTHON       ?= python3
 
+# ----------------------------------------------------------------------------
+# Flow and kit
+# ----------------------------------------------------------------------------
+
+# FLOW_HOME is the flow's folder with platforms/ihp-sg13g2, and PDK_ROOT the
+# folder that holds the IHP SG13G2 kit (ihp-sg13g2/libs.ref)
+ifneq ($(filter-out help clean,$(or $(MAKECMDGOALS),help)),)
+  ifeq ($(strip $(FLOW_HOME)),)
+    $(error FLOW_HOME is not set: set it to the flow's folder that holds platforms/ihp-sg13g2)
+  endif
+  ifeq ($(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lib),)
+    $(error FLOW_HOME=$(FLOW_HOME) has no platforms/ihp-sg13g2/lib)
+  endif
+  ifeq ($(strip $(PDK_ROOT)),)
+    $(error PDK_ROOT is not set: set it to the folder that holds ihp-sg13g2/libs.ref)
+  endif
+  ifeq ($(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref),)
+    $(error PDK_ROOT=$(PDK_ROOT) has no ihp-sg13g2/libs.ref)
+  endif
+endif
+
 -include tools/tools.mk
 -include flow/flow.mk
 
@@ -119,7 +140,6 @@ pinout:
 # Bus plan
 # ----------------------------------------------------------------------------
 
-FINAL_ODB    = $(ORFS_RESULTS)/6_final.odb
 BUS_DIR      = $(BUILD)/bus_plan
 BUS_PLAN    ?= doc/bus_plan.rst
 BUS_DB      ?= $(FINAL_ODB)
@@ -128,9 +148,6 @@ BUS_SPEF_fast ?= $(FINAL_DIR)/cm_chip_fast.spef
 TCLSH       ?= tclsh
 
 .PHONY: bus-plan
-
-# The final database is written with the flow's GDS
-$(FINAL_ODB): $(FLOW_GDS)
 
 # A corner's SPEF from the final extraction, as flow-timing writes it
 $(FINAL_DIR)/cm_chip_%.spef: $(FINAL_DIR)/cm_chip.spef
@@ -255,8 +272,10 @@ views: $(FINAL_ODB)
 SPARE_DEF    ?= $(FINAL_DEF)
 SPARE_DIR     = $(BUILD)/spare_check
 SPARE_REPORT ?= $(SPARE_DIR)/spare_check.txt
+# The final layout carries the patch of release 1.2 (plan section 14.5)
+SPARE_PATCH  ?= doc/plan.rst
 spare_check   = $(PINNED) $(PYTHON) scripts/spare_check.py --def $(SPARE_DEF) --lef $(LAYOUT_LEFS) \
-	  --config flow/config.mk
+	  --config flow/config.mk $(if $(SPARE_PATCH),--patch $(SPARE_PATCH))
 
 .PHONY: spare-check spare-check-self-test
 
@@ -275,8 +294,8 @@ ci-function:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
 
 ci-spares: $(PLACED_DEF)
-	$(MAKE) --no-print-directory spare-check SPARE_DEF=$(PLACED_DEF) SPARE_REPORT=$(SPARE_DIR)/placed.txt
-	$(MAKE) --no-print-directory spare-check-self-test SPARE_DEF=$(PLACED_DEF)
+	$(MAKE) --no-print-directory spare-check SPARE_DEF=$(PLACED_DEF) SPARE_PATCH= SPARE_REPORT=$(SPARE_DIR)/placed.txt
+	$(MAKE) --no-print-directory spare-check-self-test SPARE_DEF=$(PLACED_DEF) SPARE_PATCH=
 
 ci: ci-function xcheck handover place check-floorplan ci-spares scan-flush xcheck-netlist early equivalence
 

@@ -1061,3 +1061,55 @@ to a leaf net of that domain's tree with fewer than eight sinks, and its hold is
 on the routed layout with the spare buffers of the nearest clusters. The router then
 reroutes the touched nets, and the project's checks and the sign-off run again on the
 result, with a scan chain that does not include the new flop.
+
+14.5 Metal revision of release 1.2
+----------------------------------
+
+Release 1.2 adds the ``BUSY_SEEN`` event flag and the revision in ``CHIP_ID`` (interface,
+sections 4.3 and 5.2) in the metal and via layers of release 1.1. The resynthesized RTL
+gives each change as a few gates on nets that the base netlist already holds:
+
+- ``BUSY_SEEN`` is a readout register whose next state is ``ro_busy | (BUSY_SEEN & ~START)``.
+  The base decodes the formatter's ``START`` state on ``u_core/u_fmt/_0072_`` and its
+  complement on ``u_core/u_fmt/_0073_``. The register behind ``ro_busy`` resets to 1, so
+  its flop holds the complement, and ``_010_`` is ``~ro_busy``. H0 bit 4 is
+  loaded only in ``START``, where the old next state of ``shift[4]`` (``u_core/u_fmt/_1032_``)
+  is 0, so the new one is that net OR ``START & BUSY_SEEN``.
+- ``CHIP_ID`` moves from 0xCB01 to 0xCB02. ``u_core/u_regs/_1050_`` is low when the
+  register index is 0, and ``u_core/u_regs/_1062_`` is the complement of ``read_go``, so
+  their NOR is high when ``CHIP_ID`` is read. ``rdata[0]`` takes the complement of its old
+  next state (``_1071_``) NOR that net, and ``rdata[1]`` the complement of its old next
+  state (``_1102_``) NAND its inverse.
+
+Each change takes the cluster nearest to the logic that it joins: ``slice_c_03``, 52 um
+from ``shift[4]``, for the flag, and ``trigger_00``, 162 um from ``rdata[0]``, for the
+identifier. The table below is read by the ECO stage (``flow/eco_patch.tcl``, through
+``scripts/eco_patch.py``). Inputs and outputs give pin and net, and the loads are the pins
+of existing cells that move from their old net to the spare's output. Reach is the largest
+distance from the spare to another pin of its nets, measured by the spare check on the
+patched layout.
+
+.. table:: Patch of release 1.2
+
+   ======================  ==========  =======================  ========================  ==================  ====================================  ==========
+   Spare                   Cluster     Function                 Inputs                    Output              Loads                                 Reach (um)
+   ======================  ==========  =======================  ========================  ==================  ====================================  ==========
+   spare_slice_c_03_dff0   slice_c_03  ``BUSY_SEEN`` register   D=eco_busy_seen_d         Q=eco_busy_seen                                           --
+                                                                CLK=clknet_leaf_59__013_
+                                                                RESET_B=net4021
+   spare_slice_c_03_nand0  slice_c_03  flag held outside START  A=eco_busy_seen           Y=eco_busy_hold_n                                         --
+                                                                B=u_core/u_fmt/_0073_
+   spare_slice_c_03_nand1  slice_c_03  flag next state          A=eco_busy_hold_n         Y=eco_busy_seen_d                                         --
+                                                                B=_010_
+   spare_slice_c_03_aoi0   slice_c_03  H0 bit 4, inverted       A1=u_core/u_fmt/_0072_    Y=eco_h0_flag_n                                           --
+                                                                A2=eco_busy_seen
+                                                                B1=u_core/u_fmt/_1032_
+   spare_slice_c_03_inv1   slice_c_03  H0 bit 4                 A=eco_h0_flag_n           Y=eco_h0_flag       u_core/u_fmt/shift[4]$_DFFE_PP0P_/D   --
+   spare_trigger_00_nor0   trigger_00  ``CHIP_ID`` read         A=u_core/u_regs/_1050_    Y=eco_chip_id_read                                        --
+                                                                B=u_core/u_regs/_1062_
+   spare_trigger_00_nor1   trigger_00  ``rdata[0]`` next state  A=u_core/u_regs/_1071_    Y=eco_rdata0_d      u_core/u_regs/rdata[0]$_DFFE_PP0P_/D  --
+                                                                B=eco_chip_id_read
+   spare_trigger_00_inv0   trigger_00  ``CHIP_ID`` read, low    A=eco_chip_id_read        Y=eco_chip_id_idle                                        --
+   spare_trigger_00_nand0  trigger_00  ``rdata[1]`` next state  A=u_core/u_regs/_1102_    Y=eco_rdata1_d      u_core/u_regs/rdata[1]$_DFFE_PP0P_/D  --
+                                                                B=eco_chip_id_idle
+   ======================  ==========  =======================  ========================  ==================  ====================================  ==========

@@ -4,6 +4,11 @@
 
 # klayout -n sg13g2 -zz -r chip_fill.py -rd input=IN.gds -rd output=OUT.gds
 # The input is the flow's GDS with the kit's seal ring placed in it.
+#
+# A metal-only change adds -rd base=BASE.gds -rd base_routing=ROUTED.gds:
+# the base's final GDS and its flow GDS before seal ring and fill. The
+# base's fill is kept, and Metal1 to Metal5 are filled again only within a
+# few um of the routing that differs from the base's.
 
 import fnmatch
 import sys
@@ -74,6 +79,8 @@ layout.read(input)  # noqa: F821 (given by -rd)
 top = layout.top_cell()
 dbu = layout.dbu
 started = time.time()
+base_gds = globals().get("base")
+base_routing_gds = globals().get("base_routing")
 
 
 def fail(text):
@@ -92,15 +99,20 @@ def log(text):
     print(f"{time.time() - started:6.1f} s  {text}", flush=True)
 
 
-def region_of(spec, skip=(), deep=True):
+def region_of(spec, skip=(), deep=True, within=None):
     index = layout.layer(*spec)
     if deep:
-        shapes = top.begin_shapes_rec(index)
+        if within is None:
+            shapes = top.begin_shapes_rec(index)
+        else:
+            shapes = pya.RecursiveShapeIterator(layout, top, index, within, True)
         for pattern in skip:
             shapes.unselect_cells(pattern)
         region = pya.Region(shapes)
     else:
         region = pya.Region(top.shapes(index))
+    if within is not None:
+        region &= within
     region.merge()
     return region
 
@@ -194,8 +206,62 @@ if io_cells.is_empty() or srams.is_empty() or not row_offsets:
 row_origin = max(row_offsets, key=row_offsets.get)
 log(f"rows at {row_origin * dbu:.3f} um modulo {ROW_HEIGHT} um "
     f"({row_offsets[row_origin]} of {sum(row_offsets.values())} fill cells)")
-transistors = region_of(TRANS)
-no_metal = region_of(NO_METAL)
+
+# ----------------------------------------------------------------------------
+# Base fill of a metal-only change
+# ----------------------------------------------------------------------------
+
+# The base's fill is every shape of its top cell on a fill datatype. A
+# metal's window is where its routing differs from the base's, widened by a
+# fill square and its spaces: the base's fill shapes that reach into it go,
+# and the layer is filled again inside it. The rest of the fill is the base's.
+windows = {}
+kept_fill = {}
+
+
+def top_region(source, spec):
+    index = source.find_layer(*spec)
+    if index is None:
+        return pya.Region()
+    region = pya.Region(source.top_cell().shapes(index))
+    region.merge()
+    return region
+
+
+if base_gds:
+    if not base_routing_gds:
+        fail("base needs base_routing, the base's GDS before seal ring and fill")
+    base_layout = pya.Layout()
+    base_layout.read(base_gds)
+    routing_layout = pya.Layout()
+    routing_layout.read(base_routing_gds)
+    for index in base_layout.layer_indexes():
+        info = base_layout.get_info(index)
+        if info.datatype == FILLER:
+            kept_fill[(info.layer, info.datatype)] = top_region(base_layout, (info.layer, FILLER))
+            if not top_region(routing_layout, (info.layer, FILLER)).is_empty():
+                fail(f"the base's routing already holds shapes on {info.layer}/{FILLER}")
+    if not kept_fill:
+        fail(f"the base {base_gds} holds no fill")
+    margin = um(OPEN_SQUARE + METAL_CLEARANCE + METAL_SPACE)
+    for name, number, _ in METALS:
+        changed = (region_of((number, 0), deep=False) ^ top_region(routing_layout, (number, 0))) & inside
+        windows[name] = changed.sized(margin)
+        windows[name].merge()
+        log(f"{name}: {changed.area() * dbu * dbu:.1f} um2 of routing differ from the base, "
+            f"window {windows[name].area() * dbu * dbu:.0f} um2")
+    for spec, region in kept_fill.items():
+        window = next((windows[name] for name, number, _ in METALS if number == spec[0]), None)
+        if window is not None:
+            region = region.not_interacting(window)
+        top.shapes(layout.layer(*spec)).insert(region)
+        kept_fill[spec] = region
+    log(f"base fill kept on {len(kept_fill)} layers")
+    transistors = None
+    no_metal = None
+else:
+    transistors = region_of(TRANS)
+    no_metal = region_of(NO_METAL)
 
 # ----------------------------------------------------------------------------
 # Metal1 to Metal5
@@ -210,16 +276,29 @@ row_y = row_origin * dbu + ROW_RAIL + METAL_CLEARANCE + 0.04
 row_passes = [(width, height, pitch, ROW_HEIGHT, 0.0, row_y)
               for width, height, pitch in (ROW_BAR, ROW_STUB)]
 for name, number, open_pitch in METALS:
+    window = windows.get(name)
+    search = None
+    if base_gds:
+        if window.is_empty():
+            log(f"{name} kept")
+            continue
+        # shapes just outside the window still hold fill off
+        search = window.sized(um(METAL_CLEARANCE + 1.0))
+        transistors = region_of(TRANS, within=search)
+        no_metal = region_of(NO_METAL, within=search)
     open_pass = [(OPEN_SQUARE, OPEN_SQUARE, open_pitch, open_pitch, 0.0, 0.0)]
-    keep_out = region_of((number, 0), SRAM_CELLS).sized(um(METAL_CLEARANCE))
+    keep_out = region_of((number, 0), SRAM_CELLS, within=search).sized(um(METAL_CLEARANCE))
     keep_out += transistors.sized(um(1.0)) + no_metal
-    keep_out += region_of((number, NO_FILL), SRAM_CELLS)
-    keep_out += region_of((number, SLIT), SRAM_CELLS)
+    keep_out += region_of((number, NO_FILL), SRAM_CELLS, within=search)
+    keep_out += region_of((number, SLIT), SRAM_CELLS, within=search)
     if name != "Metal5":
         # the SRAMs' own metal reaches their outline
         keep_out += srams.sized(um(METAL_CLEARANCE))
     free = inside - keep_out
     spec = (number, FILLER)
+    if base_gds:
+        free &= window
+        free -= kept_fill.get(spec, pya.Region()).sized(um(METAL_SPACE))
     if name == "Metal1":
         free = tile_passes(free, name + "_ROW", spec, row_passes, METAL_SPACE)
     free = tile_passes(free, name + "_OPEN", spec, open_pass, METAL_SPACE)
@@ -230,7 +309,8 @@ for name, number, open_pitch in METALS:
 # TopMetal1 and TopMetal2
 # ----------------------------------------------------------------------------
 
-for name, number in TOP_METALS:
+# A metal-only change keeps the base's TopMetal fill, as its grid is the same.
+for name, number in [] if base_gds else TOP_METALS:
     keep_out = region_of((number, 0), IO_CELLS + BOND_CELLS) + io_cells + bond_cells
     keep_out = keep_out.sized(um(TOP_CLEARANCE))
     keep_out += transistors.sized(um(4.9)) + no_metal
@@ -247,20 +327,22 @@ for name, number in TOP_METALS:
 # Device fill stays clear of every cell outline but the bond pads', so that
 # no device layer lies over a cell, and of the seal ring's own diffusion and
 # implants.
-devices = pya.Region()
-for spec in (ACTIV, GATPOLY, CONT, NSD_BLOCK, PSD, SALBLOCK, NWELL, TRANS):
-    devices += region_of(spec, deep=False)
-free = inside - cells.sized(um(DEVICE_CLEARANCE)) - devices.sized(um(DEVICE_CLEARANCE))
+# A metal-only change keeps the base's device fill as it is.
+if not base_gds:
+    devices = pya.Region()
+    for spec in (ACTIV, GATPOLY, CONT, NSD_BLOCK, PSD, SALBLOCK, NWELL, TRANS):
+        devices += region_of(spec, deep=False)
+    free = inside - cells.sized(um(DEVICE_CLEARANCE)) - devices.sized(um(DEVICE_CLEARANCE))
 
-cell = layout.create_cell("Device_FILL")
-fill_cells.append(cell.name)
-for spec, (left, bottom, right, top_edge) in DEVICE_SHAPES:
-    cell.shapes(layout.layer(spec[0], FILLER)).insert(
-        pya.Box(um(left), um(bottom), um(right), um(top_edge)))
-top.fill_region(free, cell.cell_index(), cell.bbox(),
-                pya.Vector(um(DEVICE_PITCH), 0), pya.Vector(0, um(DEVICE_PITCH)),
-                pya.Point(0, 0), pya.Region(), pya.Vector(0, 0), None)
-log("Activ and GatPoly filled")
+    cell = layout.create_cell("Device_FILL")
+    fill_cells.append(cell.name)
+    for spec, (left, bottom, right, top_edge) in DEVICE_SHAPES:
+        cell.shapes(layout.layer(spec[0], FILLER)).insert(
+            pya.Box(um(left), um(bottom), um(right), um(top_edge)))
+    top.fill_region(free, cell.cell_index(), cell.bbox(),
+                    pya.Vector(um(DEVICE_PITCH), 0), pya.Vector(0, um(DEVICE_PITCH)),
+                    pya.Point(0, 0), pya.Region(), pya.Vector(0, 0), None)
+    log("Activ and GatPoly filled")
 
 # ----------------------------------------------------------------------------
 # Output

@@ -102,8 +102,14 @@ $(PLACED_IMAGE): $(PLACED_DEF)
 	  $(PINNED) openroad -no_init -exit $(CHIP_DIR)/flow/save_image.tcl > $(PLACE_DIR)/picture.log 2>&1
 	test -s $@
 
-check-floorplan: $(PLACED_DEF)
+# FLOOR_DEF=... checks a later DEF of the same floorplan, and FLOOR_PATCH
+# names the document whose patch table connects spare flops in it
+FLOOR_DEF      ?= $(PLACED_DEF)
+FLOOR_PATCH    ?=
+
+check-floorplan: $(FLOOR_DEF)
 	FLOOR_DEF=$< FLOW_CONFIG=$(CHIP_DIR)/flow/config.mk \
+	  FLOOR_PATCH_REGISTERS="$(if $(FLOOR_PATCH),$(shell $(PYTHON) $(CHIP_DIR)/scripts/eco_patch.py --plan $(FLOOR_PATCH) --registers))" \
 	  LEF_FILES="$(LAYOUT_LEFS)" \
 	  $(PINNED) $(PNR_RUN) $(CHIP_DIR)/scripts/check_floorplan.tcl
 
@@ -117,6 +123,9 @@ SCAN_ODB       ?= $(ORFS_RESULTS)/3_place.odb
 SCAN_NETLIST    = $(SCAN_DIR)/cm_chip.v
 
 $(PLACED_DEF): $(SCAN_SCRIPTS)
+
+# The placed database is written with the placed DEF
+$(ORFS_RESULTS)/3_place.odb: $(PLACED_DEF)
 
 .PHONY: scan-netlist scan-flush
 
@@ -187,7 +196,7 @@ $(CTS_ODB): $(PLACED_DEF) $(addprefix $(CHIP_DIR)/flow/,clock_roots.tcl clock_tr
 # reads the routed database with the final extraction of each RC corner
 # (make flow-timing writes it).
 clock_db_cts    = $(CTS_ODB)
-clock_db_final  = $(ORFS_RESULTS)/6_final.odb
+clock_db_final  = $(FINAL_ODB)
 clock_spef_final = $(FINAL_DIR)/cm_chip_$$corner.spef
 
 clock-report: $(clock_db_$(CLOCK_STAGE))
@@ -264,10 +273,92 @@ $(ROUTE_ODB): $(GRT_ODB) $(addprefix $(CHIP_DIR)/flow/,eco_hold.tcl extract.tcl)
 	$(orfs) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ----------------------------------------------------------------------------
+# Base layers of release 1.1
+# ----------------------------------------------------------------------------
+
+# Release 1.2 changes the metal and via layers of release 1.1 alone, so its
+# start is release 1.1's final layout, built again by that commit's own
+# files and flow, and held to the checksum of run F7's final DEF.
+BASE_COMMIT     = c1dd268
+BASE_DIR        = $(CHIP_DIR)/build/base
+BASE_SRC        = $(BASE_DIR)/src
+BASE_FLOW       = $(BASE_SRC)/build/flow
+BASE_RESULTS    = $(BASE_FLOW)/results/ihp-sg13g2/cm_chip/base
+BASE_DEF        = $(BASE_FLOW)/final/cm_chip.def
+BASE_GDS        = $(BASE_FLOW)/final/cm_chip.gds
+BASE_SUM        = $(CHIP_DIR)/runs/release_1_1_final_def.sha256
+BASE_OK         = $(BASE_DIR)/base.ok
+
+.PHONY: base
+
+base: $(BASE_OK)
+
+# The commit's own Makefile runs without this one's variables
+$(BASE_OK): $(BASE_SUM)
+	@git -C $(CHIP_DIR) cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || { \
+	  echo "base: commit $(BASE_COMMIT) of release 1.1 is not in this clone's history."; \
+	  echo "base: release 1.2 is built on it; clone the repository with its history."; \
+	  exit 1; }
+	rm -rf $(BASE_DIR)
+	mkdir -p $(BASE_SRC)/build
+	git -C $(CHIP_DIR) archive $(BASE_COMMIT) | tar -x -C $(BASE_SRC)
+	env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) --no-print-directory -C $(BASE_SRC) final \
+	  NUM_CORES=$(NUM_CORES) CPU_SET=$(CPU_SET) > $(BASE_DIR)/base.log 2>&1 \
+	  || { tail -20 $(BASE_DIR)/base.log; exit 1; }
+	cd $(BASE_FLOW)/final && sha256sum --strict -c $(BASE_SUM)
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Metal revision
+# ----------------------------------------------------------------------------
+
+# The patch table of the plan (section 14.5) connects spare cells of the
+# base; the touched nets are routed again, and the result is the routed
+# database of a flow variant of its own, from which the flow's report and
+# stream steps write the final DEF and GDS.
+ECO_VARIANT     = rev2
+ECO_RESULTS     = $(FLOW_BUILD)/results/ihp-sg13g2/cm_chip/$(ECO_VARIANT)
+ECO_LOGS        = $(FLOW_BUILD)/logs/ihp-sg13g2/cm_chip/$(ECO_VARIANT)
+PATCH_DIR       = $(FLOW_BUILD)/patch
+PATCH_ODB       = $(ECO_RESULTS)/6_1_fill.odb
+PATCH_SCRIPTS   = $(CHIP_DIR)/doc/plan.rst $(addprefix $(CHIP_DIR)/,scripts/eco_patch.py \
+                  flow/eco_patch.tcl flow/route_layers.tcl)
+
+.PHONY: patch
+
+patch: $(PATCH_ODB)
+
+$(PATCH_ODB): $(BASE_OK) $(PATCH_SCRIPTS)
+	rm -rf $(PATCH_DIR) $(ECO_RESULTS) $(ECO_LOGS)
+	mkdir -p $(PATCH_DIR) $(ECO_RESULTS)
+	$(PYTHON) $(CHIP_DIR)/scripts/eco_patch.py --plan $(CHIP_DIR)/doc/plan.rst --tcl $(PATCH_DIR)/patch.tcl
+	ECO_IN=$(BASE_RESULTS)/6_final.odb ECO_TABLE=$(PATCH_DIR)/patch.tcl \
+	  ECO_ROUTE_LAYERS=$(CHIP_DIR)/flow/route_layers.tcl ECO_THREADS=$(NUM_CORES) \
+	  ECO_REPORTS=$(PATCH_DIR) ECO_OUT=$(PATCH_DIR)/patched.odb \
+	  $(PINNED) $(PNR_RUN) $(CHIP_DIR)/flow/eco_patch.tcl > $(PATCH_DIR)/eco_patch.log 2>&1 \
+	  || { tail -20 $(PATCH_DIR)/eco_patch.log; exit 1; }
+	grep "spares connected" $(PATCH_DIR)/eco_patch.log
+	test -f $(PATCH_DIR)/eco_route_drc.rpt && ! test -s $(PATCH_DIR)/eco_route_drc.rpt \
+	  || { echo "patch: the router left violations"; exit 1; }
+	grep -q "Found 0 net violations" $(PATCH_DIR)/eco_patch.log \
+	  || { echo "patch: antenna violations"; exit 1; }
+	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(PATCH_DIR)/patched.odb $@
+
+# Nets whose routing differs from the base's, with their route lengths
+PATCH_NETS      = $(PATCH_DIR)/nets.txt
+
+.PHONY: patch-nets
+
+patch-nets: $(FINAL_DEF) $(BASE_OK)
+	$(PYTHON) $(CHIP_DIR)/scripts/patch_nets.py --base $(BASE_DEF) --patched $(FINAL_DEF) --out $(PATCH_NETS)
+
+# ----------------------------------------------------------------------------
 # Final layout
 # ----------------------------------------------------------------------------
 
-FLOW_GDS        = $(ORFS_RESULTS)/6_final.gds
+FLOW_GDS        = $(ECO_RESULTS)/6_final.gds
+FINAL_ODB       = $(ECO_RESULTS)/6_final.odb
 FINAL_DIR       = $(FLOW_BUILD)/final
 FINAL_DEF       = $(FINAL_DIR)/cm_chip.def
 FINAL_GDS       = $(FINAL_DIR)/cm_chip.gds
@@ -279,17 +370,20 @@ klayout_env     = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) QT_QPA_PLATFORM=of
 
 final: $(FINAL_GDS) $(FINAL_DEF)
 
-# The flow's report step writes the DEF from the final database, and its
+# The flow's report step writes the DEF from the patched database, and its
 # stream step merges the cells, pads, bond pads and SRAMs into one GDS.
-$(FLOW_GDS): $(ROUTE_ODB)
-	$(orfs) do-finish do-gds
+$(FLOW_GDS): $(PATCH_ODB)
+	$(orfs) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+$(FINAL_ODB): $(FLOW_GDS)
 
 $(FINAL_DEF): $(FLOW_GDS)
 	mkdir -p $(FINAL_DIR)
-	cp $(ORFS_RESULTS)/6_final.def $@
+	cp $(ECO_RESULTS)/6_final.def $@
 
-# Seal ring, then metal and front-end fill, then pin shapes, in the top cell
-$(FINAL_GDS): $(FLOW_GDS) $(CHIP_DIR)/flow/chip_fill.py
+# Seal ring, then the base's fill, drawn again on Metal1 to Metal5 only where
+# the routing differs from the base's
+$(FINAL_GDS): $(FLOW_GDS) $(BASE_OK) $(CHIP_DIR)/flow/chip_fill.py
 	mkdir -p $(FINAL_DIR)
 	$(klayout_env) $(PINNED) klayout -n sg13g2 -zz -r $(KLAYOUT_TECH)/tech/scripts/sealring.py \
 	  -rd input=$< -rd output=$(FINAL_DIR)/sealed.gds \
@@ -297,6 +391,7 @@ $(FINAL_GDS): $(FLOW_GDS) $(CHIP_DIR)/flow/chip_fill.py
 	  > $(FINAL_DIR)/sealring.log 2>&1 || { tail -5 $(FINAL_DIR)/sealring.log; exit 1; }
 	$(klayout_env) $(PINNED) klayout -n sg13g2 -zz -r $(CHIP_DIR)/flow/chip_fill.py \
 	  -rd input=$(FINAL_DIR)/sealed.gds -rd output=$@ \
+	  -rd base=$(BASE_GDS) -rd base_routing=$(BASE_RESULTS)/6_final.gds \
 	  > $(FINAL_DIR)/fill.log 2>&1 || { tail -5 $(FINAL_DIR)/fill.log; exit 1; }
 	rm -f $(FINAL_DIR)/sealed.gds
 
@@ -312,6 +407,18 @@ spare-picture: $(FINAL_DEF) $(CHIP_DIR)/flow/save_spare_image.tcl
 	  ROUTED_DEF=$(FINAL_DEF) IMAGE=$(SPARE_IMAGE) IMAGE_RESOLUTION=3.0 QT_QPA_PLATFORM=offscreen \
 	  $(PINNED) openroad -no_init -exit $(CHIP_DIR)/flow/save_spare_image.tcl > $(FINAL_DIR)/spare_picture.log 2>&1
 	magick $(SPARE_IMAGE) -resize 720x720 -colors 48 $(SPARE_IMAGE)
+
+# The spares and nets of the metal revision over the cells
+PATCH_IMAGE     = $(FINAL_DIR)/patch.png
+
+.PHONY: patch-picture
+
+patch-picture: $(FINAL_DEF) $(CHIP_DIR)/flow/save_patch_image.tcl
+	LEF_FILES="$(LAYOUT_LEFS)" ROUTED_DEF=$(FINAL_DEF) IMAGE=$(PATCH_IMAGE) IMAGE_RESOLUTION=3.0 \
+	  PATCH_SPARES="$$($(PYTHON) $(CHIP_DIR)/scripts/eco_patch.py --plan $(CHIP_DIR)/doc/plan.rst --spares)" \
+	  QT_QPA_PLATFORM=offscreen \
+	  $(PINNED) openroad -no_init -exit $(CHIP_DIR)/flow/save_patch_image.tcl > $(FINAL_DIR)/patch_picture.log 2>&1
+	magick $(PATCH_IMAGE) -resize 720x720 -colors 48 $(PATCH_IMAGE)
 
 $(FINAL_IMAGE): $(FINAL_DEF) $(CHIP_DIR)/flow/save_route_image.tcl
 	LEF_FILES="$(LAYOUT_LEFS)" \
@@ -374,24 +481,31 @@ hold-census: $(FINAL_ODB) flow-timing
 
 .PHONY: signoff
 
-# From a clean checkout: synthesis to GDS, the sign-off command, then the
-# project's own checks and reports on the same layout. A failure of any of
-# them fails the target, after all have run. doc-check stands in for
-# bus-plan, which would rewrite the committed bus plan before it could be
-# compared. The hand-off views come last, since their checks read the
-# sign-off run.
-SIGNOFF_SCRIPTS = check-floorplan spare-check scan-flush xcheck-netlist equivalence doc-check pad-em timing-compare \
-                  hold-census views
+# From a clean checkout: the base layers of release 1.1, the metal revision,
+# the sign-off command with the revision's configuration, then the project's
+# own checks and reports on the same layout. A failure of any of them fails
+# the target, after all have run. doc-check stands in for bus-plan, which
+# would rewrite the committed bus plan before it could be compared. The
+# hand-off views come last, since their checks read the sign-off run.
+RELEASE_CFG     = signoff/cm_chip_rev2.toml
+SIGNOFF_SCRIPTS = check-floorplan spare-check patch-nets scan-flush xcheck-netlist equivalence mask-compare \
+                  doc-check pad-em timing-compare hold-census views
+# The scripts read the final layout: its DEF for the floorplan check, and
+# its database for the scan chains, the four-state reset check and the
+# equivalence with the RTL
+SIGNOFF_VARS    = FLOOR_DEF=$(FINAL_DEF) FLOOR_PATCH=$(CHIP_DIR)/doc/plan.rst SCAN_ODB=$(FINAL_ODB) SCAN_DIR=$(FLOW_BUILD)/scan_final \
+                  EQCHECK_PLACED_DB=$(FINAL_ODB)
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which
 # the sign-off command's record check holds later runs to.
 SIGNOFF_FLAGS   ?=
 
-signoff: $(FINAL_GDS) $(FINAL_DEF)
+signoff: $(SYNTH_NETLIST) $(FINAL_GDS) $(FINAL_DEF)
 	status=0; \
-	cd $(CHIP_DIR) && $(PINNED) signoff run signoff/cm_chip.toml --out $(SIGNOFF_OUT) \
+	cd $(CHIP_DIR) && $(PINNED) signoff run $(RELEASE_CFG) --out $(SIGNOFF_OUT) \
 	  -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	for target in $(SIGNOFF_SCRIPTS); do \
-	  $(MAKE) --no-print-directory -C $(CHIP_DIR) $$target || { echo "signoff: $$target failed"; status=1; }; \
+	  $(MAKE) --no-print-directory -C $(CHIP_DIR) $$target $(SIGNOFF_VARS) \
+	    || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory -C $(CHIP_DIR) clock-report CLOCK_STAGE=final || status=1; \
 	exit $$status
