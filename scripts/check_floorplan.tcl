@@ -78,7 +78,10 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
   } elseif {[$master isCore]} {
-    set cell_area [expr {$cell_area + $area}]
+    # fill cells of a routed DEF hold no logic
+    if {![string match sg13g2_fill_* [$master getName]] && ![string match sg13g2_decap_* [$master getName]]} {
+      set cell_area [expr {$cell_area + $area}]
+    }
     lappend cells $inst
   }
   if {![$inst isPlaced]} {
@@ -438,13 +441,23 @@ proc is_spare {inst} {
   return 1
 }
 
-# Registers and scan flops
+# Registers and scan flops. A spare flop that a metal revision's patch
+# table connects (FLOOR_PATCH_REGISTERS) stays out of the chains as well.
+set patch_registers {}
+if {[info exists ::env(FLOOR_PATCH_REGISTERS)]} {
+  set patch_registers $::env(FLOOR_PATCH_REGISTERS)
+}
 set registers {}
 set plain_registers {}
 set spare_flops 0
+set patch_flops 0
 foreach inst $cells {
   if {[is_spare $inst]} {
     incr spare_flops [is_register [$inst getMaster]]
+    continue
+  }
+  if {[$inst getName] in $patch_registers && [is_register [$inst getMaster]]} {
+    incr patch_flops
     continue
   }
   if {[is_register [$inst getMaster]]} {
@@ -455,8 +468,10 @@ foreach inst $cells {
   }
 }
 set scan_cells [expr {[llength $registers] - [llength $plain_registers]}]
-check [expr {[llength $registers] > 0 && [llength $plain_registers] == 0}] [format \
-  "every register but the %d spare flops is a scan flop (%d registers%s)" $spare_flops [llength $registers] \
+check [expr {[llength $registers] > 0 && [llength $plain_registers] == 0
+              && $patch_flops == [llength $patch_registers]}] [format \
+  "every register but the %d spare flops and %d of %d patched ones is a scan flop (%d registers%s)" \
+  $spare_flops $patch_flops [llength $patch_registers] [llength $registers] \
   [expr {[llength $plain_registers] ? ", not: [lrange $plain_registers 0 4]" : ""}]]
 
 # Last stage of each synchronizer (cm_sync flops sync_q[0], sync_q[1], ...)

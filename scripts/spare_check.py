@@ -232,10 +232,33 @@ def region_of(name, x, y, rules):
     return f"slice_{key}" if distance <= rules["slice_reach"] else "trigger"
 
 
-def check(design, macros, config, max_distance):
+def read_patch(path):
+    # the patch table's own reader, so that the check reads what the ECO read
+    sys.path.insert(0, str(Path(__file__).resolve().parent))
+    import eco_patch
+    patch = {}
+    try:
+        rows = eco_patch.read_table(path)
+    except SystemExit as error:
+        raise CheckError(str(error))
+    for row in rows:
+        if len(row["Spare"]) != 1 or len(row["Output"]) != 1:
+            raise CheckError(f"{path}: patch row {row['Spare']} needs one spare and one output")
+        inputs = [eco_patch.pin_net(text, row["Spare"][0]) for text in row["Inputs"]]
+        output = eco_patch.pin_net(row["Output"][0], row["Spare"][0])
+        loads = [tuple(text.rsplit("/", 1)) for text in row["Loads"]]
+        patch[row["Spare"][0]] = {"inputs": inputs, "output": output, "loads": loads}
+    if not patch:
+        raise CheckError(f"{path}: the patch table is empty")
+    return patch
+
+
+def check(design, macros, config, max_distance, patch=None):
     rules = region_rules(design, macros, config)
     components, nets = design["components"], design["nets"]
+    patch = patch or {}
     failures = []
+    notes = []
 
     # Connectivity
     pin_net = {}
@@ -304,6 +327,9 @@ def check(design, macros, config, max_distance):
                 errors.append(f"{name} is {members[name][0]}, not {expected[name]}")
         own_nets = set(tie_nets.get(prefix, []))
         for name, (master, _) in members.items():
+            if name in patch:
+                errors += patched_errors(name, master, patch[name], pin_net, nets, macros)
+                continue
             for pin in macros[master]["outputs"]:
                 net = pin_net.get((name, pin))
                 if master == TIE_CELL and net not in own_nets:
@@ -325,17 +351,22 @@ def check(design, macros, config, max_distance):
             if len(others) > TIE_FANOUT:
                 errors.append(f"tie net {net} drives {len(others)} inputs, more than {TIE_FANOUT}")
             for inst, pin in others:
-                if inst not in members or pin == "CLK" or pin not in macros[members[inst][0]]["inputs"]:
+                if inst not in members or inst in patch or pin == "CLK" \
+                        or pin not in macros[members[inst][0]]["inputs"]:
                     errors.append(f"tie net {net} drives {inst} {pin}")
         failures += [f"{prefix}: {error}" for error in errors]
         if not errors:
             complete.add(prefix)
+    for name in sorted(set(patch) - {name for members in clusters.values() for name in members}):
+        failures.append(f"{name} of the patch table is not a spare of this layout")
 
-    # Distance from each standard cell to the nearest spare of each type
+    # Distance from each standard cell to the nearest spare of each type that
+    # the patch left free
     distances = {cell: {} for cell in SPARE_TYPES}
     for cell in SPARE_TYPES:
         points = sorted(centre(box_of(master, place, macros)) for members in clusters.values()
-                        for master, place in members.values() if master == cell and place)
+                        for name, (master, place) in members.items()
+                        if master == cell and place and name not in patch)
         xs, ys = [p[0] for p in points], [p[1] for p in points]
         for _, x, y, region in cells:
             distance = nearest(xs, ys, x, y)
@@ -343,10 +374,13 @@ def check(design, macros, config, max_distance):
             distances[cell].setdefault(region, []).append(distance)
     table = {cell: {region: (max(values), percentile(values, 0.95)) for region, values in per_region.items()}
              for cell, per_region in distances.items()}
+    # After a patch the free spares' reach is reported, and the plan gives
+    # the types that no longer reach every cell
     for cell in SPARE_TYPES:
         worst = table[cell].get("all", (math.inf,))[0]
         if worst > max_distance:
-            failures.append(f"{cell} worst distance {worst:.0f} um exceeds {max_distance:.0f} um")
+            (notes if patch else failures).append(
+                f"{cell} worst distance {worst:.0f} um exceeds {max_distance:.0f} um")
 
     # Clusters by region
     region_cells = {}
@@ -371,9 +405,49 @@ def check(design, macros, config, max_distance):
         for name, (master, _) in members.items():
             region = SPARE_NAME.match(name).group(2)
             counts[(master, region)] = counts.get((master, region), 0) + 1
+    # Reach of each patched spare: the farthest driver of its inputs or load
+    # of its output
+    reach = {}
+    for name, entry in patch.items():
+        if name not in components or components[name][1] is None:
+            continue
+        x, y = centre(box_of(components[name][0], components[name][1], macros))
+        ends = [pair for _, net in entry["inputs"] for pair in nets.get(net, [])
+                if pair[0] in components and pair[1] in macros[components[pair[0]][0]]["outputs"]]
+        ends += [pair for pair in nets.get(entry["output"][1], []) if pair[0] != name]
+        far = 0.0
+        for inst, _ in ends:
+            if inst in components and components[inst][1] is not None:
+                other = centre(box_of(components[inst][0], components[inst][1], macros))
+                far = max(far, math.hypot(other[0] - x, other[1] - y))
+        reach[name] = far
+
     result = {"counts": counts, "clusters": clusters, "complete": complete, "table": table,
-              "region_cells": {region: len(points) for region, points in region_cells.items()}}
+              "region_cells": {region: len(points) for region, points in region_cells.items()},
+              "patch": patch, "reach": reach, "notes": notes}
     return failures, result
+
+
+def patched_errors(name, master, entry, pin_net, nets, macros):
+    errors = []
+    wanted = dict(entry["inputs"])
+    wanted[entry["output"][0]] = entry["output"][1]
+    for pin in macros[master]["inputs"] + macros[master]["outputs"]:
+        net = pin_net.get((name, pin))
+        if net != wanted.pop(pin, None):
+            errors.append(f"{name} {pin} is on {net or 'no net'}, the patch table gives "
+                          f"{dict(entry['inputs'] + [entry['output']]).get(pin, 'none')}")
+    for pin in wanted:
+        errors.append(f"{name} has no pin {pin}")
+    for inst, pin in entry["loads"]:
+        if pin_net.get((inst, pin)) != entry["output"][1]:
+            errors.append(f"{inst} {pin} is on {pin_net.get((inst, pin)) or 'no net'}, "
+                          f"not on {entry['output'][1]} of {name}")
+    # plan 14.4: a flop for another domain goes on a leaf with fewer than 8 sinks
+    clock = pin_net.get((name, "CLK"))
+    if clock is not None and len([pair for pair in nets[clock] if pair[1] == "CLK"]) >= TIE_FANOUT:
+        errors.append(f"{name} CLK is on {clock}, a leaf with 8 sinks or more")
+    return errors
 
 
 # ----------------------------------------------------------------------------
@@ -385,8 +459,10 @@ def verdict(failures, result, max_distance):
         shown = "; ".join(failures[:4])
         return f"spare_check: FAIL {shown}" + (f"; {len(failures) - 4} more" if len(failures) > 4 else "")
     worst, cell = max((result["table"][cell]["all"][0], cell) for cell in SPARE_TYPES)
-    return (f"spare_check: PASS {len(result['clusters'])} clusters, {sum(result['counts'].values())} spare cells, "
-            f"worst distance {worst:.0f} um ({cell}) within {max_distance:.0f} um")
+    used = f", {len(result['patch'])} connected as the patch table gives" if result["patch"] else ""
+    reach = "within" if worst <= max_distance else "beyond"
+    return (f"spare_check: PASS {len(result['clusters'])} clusters, {sum(result['counts'].values())} spare cells"
+            f"{used}, worst distance {worst:.0f} um ({cell}) {reach} {max_distance:.0f} um")
 
 
 def report_lines(def_path, failures, result, max_distance):
@@ -407,6 +483,12 @@ def report_lines(def_path, failures, result, max_distance):
         entries = [result["table"][cell].get(c) for c in columns]
         lines.append(f"{cell:16}" + "".join(f"{'-':>11}" if e is None or math.isinf(e[0])
                                             else f"{e[0]:6.0f}/{e[1]:<4.0f}" for e in entries))
+    if result["patch"]:
+        lines += ["", "Spares of the patch table, with the farthest driver of an input or load of the output (um)"]
+        for name, entry in result["patch"].items():
+            pins = " ".join(f"{pin}={net}" for pin, net in entry["inputs"] + [entry["output"]])
+            lines.append(f"  {name:24} {result['reach'].get(name, math.nan):6.0f}  {pins}")
+    lines += ["", "Notes" if result["notes"] else "No notes"] + [f"  {note}" for note in result["notes"]]
     lines += ["", "Failures" if failures else "No failures"] + [f"  {failure}" for failure in failures]
     return lines + ["", verdict(failures, result, max_distance)]
 
@@ -438,8 +520,8 @@ def variant(design, component_changes, net_changes):
     return copy
 
 
-def self_test(design, macros, config, max_distance):
-    failures, result = check(design, macros, config, max_distance)
+def self_test(design, macros, config, max_distance, patch=None):
+    failures, result = check(design, macros, config, max_distance, patch)
     print(f"self-test unmodified: {'FAIL' if failures else 'PASS'} (expected PASS)")
     for failure in failures[:10]:
         print(f"  {failure}")
@@ -449,7 +531,8 @@ def self_test(design, macros, config, max_distance):
 
     # Bad copies, all made on the first cluster and its region
     components, nets = design["components"], design["nets"]
-    prefix = min(result["clusters"])
+    prefix = min(prefix for prefix in result["clusters"] if not any(name in (patch or {}) for name in
+                                                                   result["clusters"][prefix]))
     members = result["clusters"][prefix]
     region = re.match(r"spare_(\w+)_\d\d$", prefix).group(1)
     functional = next(net for net in sorted(nets) if not net.startswith("spare_") and len(nets[net]) > 1
@@ -475,12 +558,19 @@ def self_test(design, macros, config, max_distance):
                                                  functional: nets[functional] + [gate_input]}),
         "flop clock open": ({}, {clock_net: [pair for pair in nets[clock_net] if pair != clock]}),
     }
+    if patch:
+        # the first patched spare's first input moved back to a tie net of its cluster
+        name = next(iter(patch))
+        pin, net = patch[name]["inputs"][0]
+        tie = next(tie for tie in sorted(nets) if tie.startswith(SPARE_NAME.match(name).group(1) + "_lo"))
+        cases["patched spare off its net"] = ({}, {net: [pair for pair in nets[net] if pair != (name, pin)],
+                                                   tie: nets[tie] + [(name, pin)]})
 
     # A case is caught only by a failure that the unmodified input does not
     # have, so that a failing input cannot hide a blind check.
     status = 1 if failures else 0
     for name, changes in cases.items():
-        found = [item for item in check(variant(design, *changes), macros, config, max_distance)[0]
+        found = [item for item in check(variant(design, *changes), macros, config, max_distance, patch)[0]
                  if item not in failures]
         print(f"self-test {name}: {'FAIL' if found else 'PASS'} (expected FAIL)")
         for item in found[:3]:
@@ -499,6 +589,7 @@ def main():
     parser.add_argument("--out", help="text report")
     parser.add_argument("--csv", help="distances by region and cell")
     parser.add_argument("--self-test", action="store_true")
+    parser.add_argument("--patch", help="document holding the patch table of a metal revision")
     args = parser.parse_args()
 
     try:
@@ -508,9 +599,10 @@ def main():
             raise CheckError(f"spare cells {', '.join(missing)} are not in the LEF files")
         config = read_config(args.config)
         design = read_def(args.def_path)
+        patch = read_patch(args.patch) if args.patch else None
         if args.self_test:
-            return self_test(design, macros, config, args.max_distance)
-        failures, result = check(design, macros, config, args.max_distance)
+            return self_test(design, macros, config, args.max_distance, patch)
+        failures, result = check(design, macros, config, args.max_distance, patch)
     except CheckError as error:
         line = f"spare_check: FAIL {error}"
         if args.out:
