@@ -1094,22 +1094,53 @@ patched layout.
    ======================  ==========  =======================  ========================  ==================  ====================================  ==========
    Spare                   Cluster     Function                 Inputs                    Output              Loads                                 Reach (um)
    ======================  ==========  =======================  ========================  ==================  ====================================  ==========
-   spare_slice_c_03_dff0   slice_c_03  ``BUSY_SEEN`` register   D=eco_busy_seen_d         Q=eco_busy_seen                                           --
+   spare_slice_c_03_dff0   slice_c_03  ``BUSY_SEEN`` register   D=eco_busy_seen_d         Q=eco_busy_seen                                           57
                                                                 CLK=clknet_leaf_59__013_
                                                                 RESET_B=net4021
-   spare_slice_c_03_nand0  slice_c_03  flag held outside START  A=eco_busy_seen           Y=eco_busy_hold_n                                         --
+   spare_slice_c_03_nand0  slice_c_03  flag held outside START  A=eco_busy_seen           Y=eco_busy_hold_n                                         151
                                                                 B=u_core/u_fmt/_0073_
-   spare_slice_c_03_nand1  slice_c_03  flag next state          A=eco_busy_hold_n         Y=eco_busy_seen_d                                         --
+   spare_slice_c_03_nand1  slice_c_03  flag next state          A=eco_busy_hold_n         Y=eco_busy_seen_d                                         593
                                                                 B=_010_
-   spare_slice_c_03_aoi0   slice_c_03  H0 bit 4, inverted       A1=u_core/u_fmt/_0072_    Y=eco_h0_flag_n                                           --
+   spare_slice_c_03_aoi0   slice_c_03  H0 bit 4, inverted       A1=u_core/u_fmt/_0072_    Y=eco_h0_flag_n                                           146
                                                                 A2=eco_busy_seen
                                                                 B1=u_core/u_fmt/_1032_
-   spare_slice_c_03_inv1   slice_c_03  H0 bit 4                 A=eco_h0_flag_n           Y=eco_h0_flag       u_core/u_fmt/shift[4]$_DFFE_PP0P_/D   --
-   spare_trigger_00_nor0   trigger_00  ``CHIP_ID`` read         A=u_core/u_regs/_1050_    Y=eco_chip_id_read                                        --
+   spare_slice_c_03_inv1   slice_c_03  H0 bit 4                 A=eco_h0_flag_n           Y=eco_h0_flag       u_core/u_fmt/shift[4]$_DFFE_PP0P_/D   45
+   spare_trigger_00_nor0   trigger_00  ``CHIP_ID`` read         A=u_core/u_regs/_1050_    Y=eco_chip_id_read                                        181
                                                                 B=u_core/u_regs/_1062_
-   spare_trigger_00_nor1   trigger_00  ``rdata[0]`` next state  A=u_core/u_regs/_1071_    Y=eco_rdata0_d      u_core/u_regs/rdata[0]$_DFFE_PP0P_/D  --
+   spare_trigger_00_nor1   trigger_00  ``rdata[0]`` next state  A=u_core/u_regs/_1071_    Y=eco_rdata0_d      u_core/u_regs/rdata[0]$_DFFE_PP0P_/D  171
                                                                 B=eco_chip_id_read
-   spare_trigger_00_inv0   trigger_00  ``CHIP_ID`` read, low    A=eco_chip_id_read        Y=eco_chip_id_idle                                        --
-   spare_trigger_00_nand0  trigger_00  ``rdata[1]`` next state  A=u_core/u_regs/_1102_    Y=eco_rdata1_d      u_core/u_regs/rdata[1]$_DFFE_PP0P_/D  --
+   spare_trigger_00_inv0   trigger_00  ``CHIP_ID`` read, low    A=eco_chip_id_read        Y=eco_chip_id_idle                                        14
+   spare_trigger_00_nand0  trigger_00  ``rdata[1]`` next state  A=u_core/u_regs/_1102_    Y=eco_rdata1_d      u_core/u_regs/rdata[1]$_DFFE_PP0P_/D  190
                                                                 B=eco_chip_id_idle
    ======================  ==========  =======================  ========================  ==================  ====================================  ==========
+
+14.6 What the patch showed
+--------------------------
+
+Both changes fit in two clusters, nine spares in all, with no buffer, and every path of the
+patch met setup and hold with margin in both modes, so no spare went to a hold repair. The
+readout region (``u_fmt``, ``u_spi``, ``u_regs``, 3,647 cells) holds one cluster of its
+own, ``readout_00``, placed between the formatter and the register file. That cluster lies
+371 um from ``shift[4]`` and 285 um from ``rdata[0]``, since the formatter's cells sit by
+the candidate slice and the register file's by the trigger path, so both changes took the
+neighbouring clusters ``slice_c_03`` and ``trigger_00``. The cover of section 14.3 serves a
+region from its neighbours' clusters, as it was derived to do, and every standard cell had
+all types within 177 um before the patch.
+
+The patch takes all the NAND2, inverters and the AND-OR-invert of ``slice_c_03`` and both
+NOR2 of ``trigger_00``. The spares left reach every standard cell within 200 um for the flop,
+MUX2, XOR2, buffer and tie cells, but NAND2 (255 um), NOR2 (263 um), inverter (255 um) and
+AND-OR-invert (256 um) now leave cells near those two clusters beyond it, as the spare check
+reports. A next change there takes those gates from the clusters around them, or a longer
+wire.
+
+The register behind ``ro_busy`` resets to 1, so synthesis stores its complement in a
+reset-to-0 flop and inverts its output, and ``_010_`` carries ``~ro_busy``. A first patch
+that took ``_010_`` for ``ro_busy`` set ``BUSY_SEEN`` in every event; gate simulation of the
+patched netlist found it and the equivalence check could not pair the new register. The
+polarity of every net that a patch reads is taken from the base netlist, not from the RTL
+name of its register.
+
+The register of ``ro_busy`` stands 593 um from ``slice_c_03``, so the route of ``_010_``
+grew from 21 um to 773 um, mostly on Metal4 and Metal5, and its slew and timing stay within
+their limits without a spare buffer.

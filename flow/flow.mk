@@ -321,18 +321,24 @@ ECO_RESULTS     = $(FLOW_BUILD)/results/ihp-sg13g2/cm_chip/$(ECO_VARIANT)
 ECO_LOGS        = $(FLOW_BUILD)/logs/ihp-sg13g2/cm_chip/$(ECO_VARIANT)
 PATCH_DIR       = $(FLOW_BUILD)/patch
 PATCH_ODB       = $(ECO_RESULTS)/6_1_fill.odb
-PATCH_SCRIPTS   = $(CHIP_DIR)/doc/plan.rst $(addprefix $(CHIP_DIR)/,scripts/eco_patch.py \
-                  flow/eco_patch.tcl flow/route_layers.tcl)
+PATCH_TABLE     = $(FLOW_BUILD)/patch_table.tcl
+PATCH_SCRIPTS   = $(addprefix $(CHIP_DIR)/,flow/eco_patch.tcl flow/route_layers.tcl)
 
-.PHONY: patch
+.PHONY: patch FORCE
 
 patch: $(PATCH_ODB)
 
-$(PATCH_ODB): $(BASE_OK) $(PATCH_SCRIPTS)
+# The table is read from the plan each time, and the stage is redone only
+# when what it reads has changed, not the plan's prose
+$(PATCH_TABLE): FORCE
+	mkdir -p $(dir $@)
+	$(PYTHON) $(CHIP_DIR)/scripts/eco_patch.py --plan $(CHIP_DIR)/doc/plan.rst --tcl $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(PATCH_ODB): $(BASE_OK) $(PATCH_TABLE) $(PATCH_SCRIPTS)
 	rm -rf $(PATCH_DIR) $(ECO_RESULTS) $(ECO_LOGS)
 	mkdir -p $(PATCH_DIR) $(ECO_RESULTS)
-	$(PYTHON) $(CHIP_DIR)/scripts/eco_patch.py --plan $(CHIP_DIR)/doc/plan.rst --tcl $(PATCH_DIR)/patch.tcl
-	ECO_IN=$(BASE_RESULTS)/6_final.odb ECO_TABLE=$(PATCH_DIR)/patch.tcl \
+	ECO_IN=$(BASE_RESULTS)/6_final.odb ECO_TABLE=$(PATCH_TABLE) \
 	  ECO_ROUTE_LAYERS=$(CHIP_DIR)/flow/route_layers.tcl ECO_THREADS=$(NUM_CORES) \
 	  ECO_REPORTS=$(PATCH_DIR) ECO_OUT=$(PATCH_DIR)/patched.odb \
 	  $(PINNED) $(PNR_RUN) $(CHIP_DIR)/flow/eco_patch.tcl > $(PATCH_DIR)/eco_patch.log 2>&1 \
