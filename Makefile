@@ -287,6 +287,22 @@ spare-check-self-test:
 	$(spare_check) --self-test
 
 # ----------------------------------------------------------------------------
+# Mask comparison
+# ----------------------------------------------------------------------------
+
+# Layer-by-layer XOR of a metal revision against the released GDS, both as
+# they stand. Any difference on a layer below Metal1 fails it.
+MASK_BASE    ?= $(BASE_GDS)
+MASK_NEW     ?= $(FINAL_GDS)
+MASK_OUT     ?= $(BUILD)/mask_compare
+
+.PHONY: mask-compare
+
+mask-compare:
+	$(PINNED) $(PYTHON_EXE) scripts/mask_compare.py --base $(MASK_BASE) --new $(MASK_NEW) \
+	  --out $(MASK_OUT) --threads $(NUM_CORES)
+
+# ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
 
