@@ -16,11 +16,15 @@ the position of every pad in "Bushbuck-CM pinout". These notes give what the boa
 trigger system must provide, and the order in which the chip is brought into data taking.
 
 Release 1.1 adds 36 clusters of spare cells in the base layers, so its layout differs
-from that of release 1.0. The measured figures come from run F7, a whole sign-off run of
-the layout built from a clean checkout of commit ``1d5d4a4``, unless another run is named.
-The release run V2, from a clean checkout of commit ``c1dd268`` (release 1.1),
-rebuilt the same layout, byte for byte in its DEF, and gave the same figures. Figures from
-the design plan are estimates made before layout and are marked so.
+from that of release 1.0. Release 1.2 is a metal revision of release 1.1: it adds the
+``BUSY_SEEN`` event flag and the revision in ``CHIP_ID`` on nine of those spares, and its
+base layers, pads, clocks and constraints are release 1.1's. The measured figures come from
+run F7, a whole sign-off run of release 1.1's layout built from a clean checkout of commit
+``1d5d4a4``, unless another run is named. The release run V2, from a clean checkout of
+commit ``c1dd268`` (release 1.1), rebuilt the same layout, byte for byte in its DEF, and
+gave the same figures. Where release 1.2 differs from them, its record ("Release 1.2
+runs", section 7) gives the figure. Figures from the design plan are estimates made before
+layout and are marked so.
 
 1. Supplies, pads and board loads
 =================================
@@ -225,7 +229,8 @@ The registers are read and written through SPI in mode 0 (``spi_sclk`` idle low,
 sampled on its rising edge) at up to 10 MHz, with 32-bit frames as specified in
 "Bushbuck-CM interface", section 5.1, which also gives the gap between frames and the time
 that a write takes. A read returns the addressed register in the same frame, and a read of
-``CHIP_ID`` (``0xCB01``) checks the link.
+``CHIP_ID`` checks the link: it reads ``0xCB02`` in release 1.2, whose low byte is the
+revision, and ``0xCB01`` in releases 1.0 and 1.1.
 
 The chip leaves each SPI direction 45% of the SCLK period, which at 10 MHz is 45 ns:
 
@@ -341,7 +346,10 @@ after ``ro_busy`` has been low for the previous 16 crossings is never dropped. L
 while the BUSY loop reacts are still accepted while fewer than 64 events wait, and one
 that is dropped is counted in the L1 ID and reported by ``OVERFLOW`` in the next event and
 in ``ERRORS``. Through SPI, ``STATUS.BUSY`` reads ``ro_busy`` and ``DERAND_WORDS`` the
-fill of the derandomizer.
+fill of the derandomizer. From release 1.2 each event also carries ``BUSY_SEEN`` (H0 bit
+4), set when ``ro_busy`` was asserted since the previous event's header, so the readout
+system sees every BUSY period in the data even when it misses the line. The first event
+after a readout reset always has it set.
 
 6.3 Upset monitoring
 --------------------

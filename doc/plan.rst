@@ -1142,5 +1142,5 @@ polarity of every net that a patch reads is taken from the base netlist, not fro
 name of its register.
 
 The register of ``ro_busy`` stands 593 um from ``slice_c_03``, so the route of ``_010_``
-grew from 21 um to 773 um, mostly on Metal4 and Metal5, and its slew and timing stay within
+grew from 21 um to 763 um, mostly on Metal3 to Metal5, and its slew and timing stay within
 their limits without a spare buffer.
