@@ -346,10 +346,15 @@ def check_identity(args, report):
     report_path = args.signoff / "report.json"
     run = json.loads(report_path.read_text())
     inputs = run.get("inputs") or {}
+    # A metal revision's run also reads its start DEF; the layout is the one
+    # at the views' own path
+    root = Path(__file__).resolve().parent.parent
     for suffix, path in ((".gds", args.gds), (".def", args.def_file)):
-        judged = [name for name in inputs if name.endswith(suffix)]
+        candidates = [name for name in inputs if name.endswith(suffix)]
+        judged = [name for name in candidates
+                  if (root / name).resolve() == Path(path).resolve()] if len(candidates) > 1 else candidates
         if len(judged) != 1:
-            raise CheckError(f"{report_path}: {len(judged)} inputs ending in {suffix}")
+            raise CheckError(f"{report_path}: {len(judged)} of its inputs ending in {suffix} are {path}")
         if file_digest(path) != inputs[judged[0]]:
             report.fail("identity", f"{path} is not the {judged[0]} that the sign-off run read")
     report.note("identity", f"GDS and DEF against the inputs of sign-off run {run.get('name')}, "
