@@ -106,6 +106,9 @@ def main():
 
     # every new net is driven by one spare and read somewhere
     read = {net for _, _, inputs, _, _ in entries for _, net in inputs}
+    for net in sorted(read):
+        if net.startswith("eco_") and net not in outputs:
+            fail(f"{net} is read but no spare of the table drives it")
     for net, spare in outputs.items():
         loaded = any(output[1] == net and loads for _, _, _, output, loads in entries)
         if net not in read and not loaded:
