@@ -1127,12 +1127,12 @@ neighbouring clusters ``slice_c_03`` and ``trigger_00``. The cover of section 14
 region from its neighbours' clusters, as it was derived to do, and every standard cell had
 all types within 177 um before the patch.
 
-The patch takes all the NAND2, inverters and the AND-OR-invert of ``slice_c_03`` and both
-NOR2 of ``trigger_00``. The spares left reach every standard cell within 200 um for the flop,
-MUX2, XOR2, buffer and tie cells, but NAND2 (255 um), NOR2 (263 um), inverter (255 um) and
-AND-OR-invert (256 um) now leave cells near those two clusters beyond it, as the spare check
-reports. A next change there takes those gates from the clusters around them, or a longer
-wire.
+The patch takes both NAND2 and the AND-OR-invert of ``slice_c_03`` and both NOR2 of
+``trigger_00``. The spares left reach every standard cell within 200 um for the flop, MUX2,
+XOR2, inverter, buffer and tie cells (177 um at most, as before the patch), but NAND2
+(255 um), NOR2 (263 um) and AND-OR-invert (256 um) now leave cells near those two clusters
+beyond it, as the spare check reports. A next change there takes those gates from the
+clusters around them, or a longer wire.
 
 The register behind ``ro_busy`` resets to 1, so synthesis stores its complement in a
 reset-to-0 flop and inverts its output, and ``_010_`` carries ``~ro_busy``. A first patch

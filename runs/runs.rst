@@ -60,6 +60,14 @@ F7     S5 rebuilt from a clean    full sign-off    +0.670      0         +0.016 
        checkout at 1d5d4a4
 V2     release 1.1, clean         full sign-off,   +0.670      0         +0.016      -         0      480,041 um2 (cells)
        checkout at c1dd268        release form
+M1     metal revision, first      partial          -           -         -           -         0      480,041 um2 (cells)
+       patch (ro_busy inverted)   sign-off
+M2     metal revision, patch      full sign-off    +0.670      0         +0.016      -         0      480,041 um2 (cells)
+       of plan 14.5
+F8     M2 rebuilt from a clean    full sign-off    +0.670       0         +0.016       -         0      480,041 um2 (cells)
+       checkout at 80b572c
+V3     release 1.2, clean         full sign-off,   +0.670       0         +0.016       -         0      480,041 um2 (cells)
+       checkout at 80b572c        release form
 =====  =========================  ===============  ==========  ========  ==========  ========  =====  ====================
 
 The records are:
@@ -75,3 +83,5 @@ The records are:
   release run (``closure_signoff.rst``).
 - S1 to S5, F7, V2: spare cells, the timer setting, and the sign-off and
   release runs of release 1.1 (``release_1_1.rst``).
+- M1, M2, F8, V3: the metal revision of release 1.2, its sign-off run, and
+  its clean record and release runs (``release_1_2.rst``).
