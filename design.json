@@ -3,6 +3,7 @@
  "files": [
   "rtl/cm_sync.sv",
   "rtl/cm_clkmux.sv",
+  "rtl/cm_clkgate.sv",
   "rtl/cm_sram_1024x64.sv",
   "rtl/cm_sram_1024x32.sv",
   "rtl/cm_sram_512x64.sv",
@@ -20,6 +21,7 @@
   "rtl/cm_derandomizer.sv",
   "rtl/cm_formatter.sv",
   "rtl/cm_spi.sv",
+  "rtl/cm_revcode.sv",
   "rtl/cm_regs.sv",
   "rtl/cm_core.sv",
   "rtl/cm_chip.sv"

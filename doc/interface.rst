@@ -379,7 +379,8 @@ nothing. Address 0x40 + *A* is an injection alias of register *A* (section 5.4).
    =======  ==================  ====  ========  ========================================
    Address  Name                Type  Reset     Fields
    =======  ==================  ====  ========  ========================================
-   0x00     ``CHIP_ID``         RO    0xCB02    [15:8] chip 0xCB, [7:0] revision
+   0x00     ``CHIP_ID``         RO    0xCB10    [15:8] chip 0xCB, [7:4] base layer set,
+                                                [3:0] metal revision
    0x01     ``CONTROL``         TMR   0x0000    [0] DCAP_RESET, [1] TCAP_RESET,
                                                 [2] TRIG_RESET, [3] RO_RESET,
                                                 [4] CAND_TRAIN
@@ -524,5 +525,7 @@ carries it. Releases 1.0 and 1.1 follow the text in the *Old* column.
                                                            load cycle; bits 7:5 are 0                           whether the chip was busy since the previous one
    1.2      5.2        ``CHIP_ID`` reads 0xCB01,           ``CHIP_ID`` reads 0xCB02: [15:8] chip 0xCB,          software must tell a metal revision from its base
                        "identifier"                        [7:0] revision (0x01 in releases 1.0 and 1.1)
+   2.0      5.2        ``CHIP_ID`` 0xCB02, [7:0] revision  ``CHIP_ID`` reads 0xCB10: [7:4] base layer set 1,   a new base layer set needs its own number, and a
+                                                           [3:0] metal revision 0 of that set                  metal revision must be able to change its own field
    =======  =========  ==================================  ==================================================  ==================================================
 

@@ -7,6 +7,7 @@ module cm_align (
   input  logic        rst_n,
   input  logic        valid_in,
   input  logic        paired,
+  input  logic        scan_en,
   input  logic [47:0] dhits,
   input  logic [47:0] thits,
   input  logic [47:0] mask_d,
@@ -36,13 +37,22 @@ module cm_align (
   // The history is cleared while unpaired, so that crossings from before
   // pairing read as empty.
   logic [2:0][95:0] history;
+  logic             clk_history;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  cm_clkgate u_cg_history (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (valid_in | ~paired),
+    .scan_en (scan_en),
+    .gclk    (clk_history)
+  );
+
+  always_ff @(posedge clk_history or negedge rst_n) begin
     if (!rst_n) begin
       history <= '0;
     end else if (!paired) begin
       history <= '0;
-    end else if (valid_in) begin
+    end else begin
       history <= {history[1:0], masked};
     end
   end
@@ -65,15 +75,29 @@ module cm_align (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dhits_a   <= '0;
-      thits_a   <= '0;
       valid_out <= 1'b0;
     end else begin
       valid_out <= valid_in;
-      if (valid_in) begin
-        dhits_a <= aligned[47:0];
-        thits_a <= aligned[95:48];
-      end
+    end
+  end
+
+  logic clk_load;
+
+  cm_clkgate u_cg_load (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (valid_in),
+    .scan_en (scan_en),
+    .gclk    (clk_load)
+  );
+
+  always_ff @(posedge clk_load or negedge rst_n) begin
+    if (!rst_n) begin
+      dhits_a <= '0;
+      thits_a <= '0;
+    end else begin
+      dhits_a <= aligned[47:0];
+      thits_a <= aligned[95:48];
     end
   end
 

@@ -14,6 +14,7 @@ module cm_capture #(
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        rd_en,
   input  logic [1:0]  rd_idx,
   input  logic        drop_lock,
@@ -169,8 +170,20 @@ module cm_capture #(
     end
   end
 
+  // Each entry is clocked only in the beats that may write it. The gate's
+  // enable leaves out the doublet's BCR term, which comes from the pins.
   for (genvar i = 0; i < 4; i++) begin : g_entry
-    always_ff @(posedge bus_clk or negedge bus_rst_n) begin
+    logic clk_entry;
+
+    cm_clkgate u_cg_entry (
+      .clk     (bus_clk),
+      .rst_n   (bus_rst_n),
+      .enable  (framed_q & beat1_q & (wr_idx == 2'(i))),
+      .scan_en (scan_en),
+      .gclk    (clk_entry)
+    );
+
+    always_ff @(posedge clk_entry or negedge bus_rst_n) begin
       if (!bus_rst_n) begin
         entry_hits[i] <= '0;
         entry_flag[i] <= 1'b0;
@@ -278,13 +291,23 @@ module cm_capture #(
     end
   end
 
+  logic clk_read;
+
+  cm_clkgate u_cg_read (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (rd_en),
+    .scan_en (scan_en),
+    .gclk    (clk_read)
+  );
+
   generate
     if (TRIPLET != 0) begin : g_read_triplet
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge clk_read or negedge rst_n) begin
         if (!rst_n) begin
           rd_hits <= '0;
-        end else if (rd_en) begin
+        end else begin
           rd_hits <= entry_flag[rd_idx] ? 48'd0 : entry_hits[rd_idx];
         end
       end
@@ -294,12 +317,12 @@ module cm_capture #(
 
     end else begin : g_read_doublet
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge clk_read or negedge rst_n) begin
         if (!rst_n) begin
           rd_hits <= '0;
           rd_l1a  <= 1'b0;
           rd_bcr  <= 1'b0;
-        end else if (rd_en) begin
+        end else begin
           rd_hits <= entry_hits[rd_idx];
           rd_l1a  <= entry_flag[rd_idx];
           rd_bcr  <= entry_mark[rd_idx];

@@ -78,8 +78,8 @@ module cm_chip (
   // Doublet bus
   // ------------------------------------------------------------------------
 
-  // Every pad is kept through synthesis: supply pads have no signal pins,
-  // and scan_en is read by nothing until scan insertion.
+  // Every pad is kept through synthesis, since supply pads have no signal
+  // pins.
 
   // The kit's pad models declare the bond-pad pin inout and leave their
   // supply pins to the layout's global connections, so both lint rules are

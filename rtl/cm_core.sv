@@ -16,10 +16,7 @@ module cm_core #(
   input  logic        spi_sclk,
   input  logic        spi_cs_n,
   input  logic        spi_mosi,
-  // Read only by the scan flops, which are inserted after synthesis
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        scan_en,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        test_mode,
   output logic [7:0]  cand_d,
   output logic        clk_out,
@@ -136,6 +133,7 @@ module cm_core #(
     .clk            (clk),
     .clk_rd         (clk_rd),
     .rst_n          (rst_regs_n),
+    .scan_en        (scan_en),
     .rd_toggle      (spi_rd_toggle),
     .wr_toggle      (spi_wr_toggle),
     .addr           (spi_addr),
@@ -200,6 +198,7 @@ module cm_core #(
     .bus_ctl   ({dbus_l1a, dbus_bcr}),
     .clk       (clk),
     .rst_n     (rst_dcap_core_n),
+    .scan_en   (scan_en),
     .rd_en     (d_rd_en),
     .rd_idx    (d_rd_idx),
     .drop_lock (d_slip),
@@ -225,6 +224,7 @@ module cm_core #(
     .bus_ctl   (2'b00),
     .clk       (clk),
     .rst_n     (rst_tcap_core_n),
+    .scan_en   (scan_en),
     .rd_en     (t_rd_en),
     .rd_idx    (t_rd_idx),
     .drop_lock (t_slip),
@@ -285,6 +285,7 @@ module cm_core #(
   cm_align u_align (
     .clk       (clk),
     .rst_n     (rst_trig_n),
+    .scan_en   (scan_en),
     .valid_in  (t_rd_valid),
     .paired    (paired),
     .dhits     (d_rd_hits),
@@ -305,6 +306,7 @@ module cm_core #(
   cm_decluster u_decl (
     .clk         (clk),
     .rst_n       (rst_trig_n),
+    .scan_en     (scan_en),
     .valid_in    (valid1),
     .dhits       (dhits_a),
     .thits       (thits_a),
@@ -322,6 +324,7 @@ module cm_core #(
   cm_majority u_maj (
     .clk       (clk),
     .rst_n     (rst_trig_n),
+    .scan_en   (scan_en),
     .valid_in  (valid2),
     .dhits     (dhits_c),
     .thits     (thits_c),
@@ -342,6 +345,7 @@ module cm_core #(
   ) u_matrix (
     .clk       (clk),
     .rst_n     (rst_trig_n),
+    .scan_en   (scan_en),
     .valid_in  (valid3),
     .pivot     (pivot),
     .tmaj      (tmaj),
@@ -359,6 +363,7 @@ module cm_core #(
   cm_select u_select (
     .clk         (clk),
     .rst_n       (rst_trig_n),
+    .scan_en     (scan_en),
     .valid_in    (valid5),
     .fire        (fire),
     .offset      (offset),
@@ -392,6 +397,7 @@ module cm_core #(
   cm_latency_buffer u_lbuf (
     .clk_core     (clk),
     .rst_core_n   (rst_trig_n),
+    .scan_en      (scan_en),
     .paired       (paired),
     .rd_phase     (rd_phase),
     .valid1       (valid1),
@@ -443,6 +449,7 @@ module cm_core #(
   cm_derandomizer u_derand (
     .clk                (clk_rd),
     .rst_n              (rst_ro_n),
+    .scan_en            (scan_en),
     .xing               (xing),
     .word_d             (word_d),
     .word_t             (word_t),

@@ -6,6 +6,7 @@ module cm_decluster (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        valid_in,
+  input  logic        scan_en,
   input  logic [47:0] dhits,
   input  logic [47:0] thits,
   input  logic [2:0]  max_cluster,
@@ -66,22 +67,34 @@ module cm_decluster (
   // Output register
   // --------------------------------------------------------------------------
 
+  logic clk_load;
+
+  cm_clkgate u_cg_load (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (valid_in),
+    .scan_en (scan_en),
+    .gclk    (clk_load)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dhits_c   <= '0;
-      thits_c   <= '0;
       valid_out <= 1'b0;
     end else begin
       valid_out <= valid_in;
-      if (valid_in) begin
-        if (max_cluster == 3'd0) begin
-          dhits_c <= dhits;
-          thits_c <= thits;
-        end else begin
-          dhits_c <= centres[47:0];
-          thits_c <= centres[95:48];
-        end
-      end
+    end
+  end
+
+  always_ff @(posedge clk_load or negedge rst_n) begin
+    if (!rst_n) begin
+      dhits_c <= '0;
+      thits_c <= '0;
+    end else if (max_cluster == 3'd0) begin
+      dhits_c <= dhits;
+      thits_c <= thits;
+    end else begin
+      dhits_c <= centres[47:0];
+      thits_c <= centres[95:48];
     end
   end
 

@@ -5,6 +5,7 @@
 module cm_derandomizer (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        xing,
   input  wire [63:0] word_d,
   input  wire [63:0] word_t,
@@ -84,7 +85,19 @@ module cm_derandomizer (
   assign next_head  = head + 6'd1;
   assign start_step = write_addr[1:0] - tail_start;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The entries are clocked only in cycles that push an event or close an
+  // open window after pairing is lost.
+  logic clk_queue;
+
+  cm_clkgate u_cg_queue (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (accept | ~paired),
+    .scan_en (scan_en),
+    .gclk    (clk_queue)
+  );
+
+  always_ff @(posedge clk_queue or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 64; i++) begin
         queue_step[i] <= '0;
@@ -93,6 +106,34 @@ module cm_derandomizer (
       queue_empty    <= '0;
       queue_invalid  <= '0;
       queue_overflow <= '0;
+    end else begin
+      // Push
+      if (accept) begin
+        queue_step[tail]     <= start_step;
+        queue_l1id[tail]     <= l1id_count;
+        queue_empty[tail]    <= !word_ok || !paired;
+        queue_invalid[tail]  <= pairing_lost || !paired;
+        queue_overflow[tail] <= dropped;
+      end
+
+      // Once pairing is lost the rest of an open window never comes, so its
+      // event is closed as empty. The crossing of this cycle is still stored.
+      if (!paired) begin
+        if (xing) begin
+          if (window[0])
+            queue_empty[tail - 6'd1] <= 1'b1;
+        end else begin
+          if (window != 2'b00)
+            queue_empty[tail - 6'd1] <= 1'b1;
+          if (&window)
+            queue_empty[tail - 6'd2] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       head           <= '0;
       tail           <= '0;
       events         <= '0;
@@ -109,27 +150,8 @@ module cm_derandomizer (
     end else begin
       // Push
       if (accept) begin
-        queue_step[tail]     <= start_step;
-        queue_l1id[tail]     <= l1id_count;
-        queue_empty[tail]    <= !word_ok || !paired;
-        queue_invalid[tail]  <= pairing_lost || !paired;
-        queue_overflow[tail] <= dropped;
-        tail                 <= tail + 6'd1;
-        tail_start           <= write_addr[1:0];
-      end
-
-      // Once pairing is lost the rest of an open window never comes, so its
-      // event is closed as empty. The crossing of this cycle is still stored.
-      if (!paired) begin
-        if (xing) begin
-          if (window[0])
-            queue_empty[tail - 6'd1] <= 1'b1;
-        end else begin
-          if (window != 2'b00)
-            queue_empty[tail - 6'd1] <= 1'b1;
-          if (&window)
-            queue_empty[tail - 6'd2] <= 1'b1;
-        end
+        tail       <= tail + 6'd1;
+        tail_start <= write_addr[1:0];
       end
 
       if (!paired)
@@ -243,21 +265,35 @@ module cm_derandomizer (
   logic [63:0] latch_t;
   logic [31:0] latch_c;
 
+  logic clk_latch;
+
+  cm_clkgate u_cg_latch (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (read_pending),
+    .scan_en (scan_en),
+    .gclk    (clk_latch)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending  <= 1'b0;
       read_loaded_q <= 1'b0;
-      latch_d       <= '0;
-      latch_t       <= '0;
-      latch_c       <= '0;
     end else begin
       read_pending  <= read_grant;
       read_loaded_q <= read_pending;
-      if (read_pending) begin
-        latch_d <= ram_d;
-        latch_t <= ram_t;
-        latch_c <= ram_c;
-      end
+    end
+  end
+
+  always_ff @(posedge clk_latch or negedge rst_n) begin
+    if (!rst_n) begin
+      latch_d <= '0;
+      latch_t <= '0;
+      latch_c <= '0;
+    end else begin
+      latch_d <= ram_d;
+      latch_t <= ram_t;
+      latch_c <= ram_c;
     end
   end
 

@@ -5,6 +5,7 @@
 module cm_latency_buffer (
   input  wire        clk_core,
   input  wire        rst_core_n,
+  input  wire        scan_en,
   input  wire        paired,
   input  wire        rd_phase,
   input  wire        valid1,
@@ -51,26 +52,13 @@ module cm_latency_buffer (
   // returns before it reaches s8.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      for (int i = 0; i < 2; i++) begin
-        slot_dhits[i] <= '0;
-        slot_thits[i] <= '0;
-        slot_bcid[i]  <= '0;
-        slot_pivot[i] <= '0;
-        slot_tmaj[i]  <= '0;
-      end
-      slot_l1a  <= '0;
       slot_keep <= '0;
       s1_slot   <= 1'b0;
       s3_slot   <= 1'b0;
       s8_slot   <= 1'b0;
     end else begin
-      if (valid1) begin
-        slot_dhits[s1_slot] <= dhits_a;
-        slot_thits[s1_slot] <= thits_a;
-        slot_bcid[s1_slot]  <= bcid;
-        slot_l1a[s1_slot]   <= l1a;
-        s1_slot             <= !s1_slot;
-      end
+      if (valid1)
+        s1_slot <= !s1_slot;
 
       for (int i = 0; i < 2; i++) begin
         if (valid1 && s1_slot == 1'(i))
@@ -79,14 +67,57 @@ module cm_latency_buffer (
           slot_keep[i] <= slot_keep[i] & paired;
       end
 
-      if (valid3) begin
-        slot_pivot[s3_slot] <= pivot;
-        slot_tmaj[s3_slot]  <= tmaj;
-        s3_slot             <= !s3_slot;
-      end
+      if (valid3)
+        s3_slot <= !s3_slot;
 
       if (valid8)
         s8_slot <= !s8_slot;
+    end
+  end
+
+  // Each slot is clocked only in the cycle that writes it
+  for (genvar i = 0; i < 2; i++) begin : g_slot
+    logic clk_hits;
+    logic clk_trigger;
+
+    cm_clkgate u_cg_hits (
+      .clk     (clk_core),
+      .rst_n   (rst_core_n),
+      .enable  (valid1 & (s1_slot == 1'(i))),
+      .scan_en (scan_en),
+      .gclk    (clk_hits)
+    );
+
+    cm_clkgate u_cg_trigger (
+      .clk     (clk_core),
+      .rst_n   (rst_core_n),
+      .enable  (valid3 & (s3_slot == 1'(i))),
+      .scan_en (scan_en),
+      .gclk    (clk_trigger)
+    );
+
+    always_ff @(posedge clk_hits or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        slot_dhits[i] <= '0;
+        slot_thits[i] <= '0;
+        slot_bcid[i]  <= '0;
+        slot_l1a[i]   <= 1'b0;
+      end else begin
+        slot_dhits[i] <= dhits_a;
+        slot_thits[i] <= thits_a;
+        slot_bcid[i]  <= bcid;
+        slot_l1a[i]   <= l1a;
+      end
+    end
+
+    always_ff @(posedge clk_trigger or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        slot_pivot[i] <= '0;
+        slot_tmaj[i]  <= '0;
+      end else begin
+        slot_pivot[i] <= pivot;
+        slot_tmaj[i]  <= tmaj;
+      end
     end
   end
 
@@ -143,14 +174,24 @@ module cm_latency_buffer (
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  logic clk_hand;
+
+  cm_clkgate u_cg_hand (
+    .clk     (clk_core),
+    .rst_n   (rst_core_n),
+    .enable  (hand_take),
+    .scan_en (scan_en),
+    .gclk    (clk_hand)
+  );
+
+  always_ff @(posedge clk_hand or negedge rst_core_n) begin
     if (!rst_core_n) begin
       hand_d      <= '0;
       hand_t      <= '0;
       hand_c      <= '0;
       hand_l1a    <= 1'b0;
       hand_toggle <= 1'b0;
-    end else if (hand_take) begin
+    end else begin
       hand_d      <= {parity[3:0], slot_pivot[hand_from], slot_dhits[hand_from]};
       hand_t      <= {slot_tmaj[hand_from], slot_thits[hand_from]};
       hand_c      <= {parity[7:4], slot_bcid[hand_from], cand};
@@ -175,6 +216,8 @@ module cm_latency_buffer (
   logic [63:0] write_t;
   logic [31:0] write_c;
   logic        write_l1a;
+  logic        l1a_before;
+  logic        read_needed;
   logic [9:0]  write_addr;
   logic [10:0] filled;
   logic        ram_read;
@@ -187,6 +230,10 @@ module cm_latency_buffer (
 
   assign start = armed && paired_rd && (hand_toggle != toggle_seen);
 
+  // The derandomizer stores word k-L-1 only for an L1A in crossing k or in
+  // one of the two crossings before it, so the macros are read only then.
+  assign read_needed = hand_l1a | write_l1a | l1a_before;
+
   always_ff @(posedge clk_rd or negedge rst_n) begin
     if (!rst_n) begin
       toggle_seen    <= 1'b0;
@@ -196,6 +243,7 @@ module cm_latency_buffer (
       write_t        <= '0;
       write_c        <= '0;
       write_l1a      <= 1'b0;
+      l1a_before     <= 1'b0;
       write_addr     <= '0;
       filled         <= '0;
       ram_read       <= 1'b0;
@@ -213,16 +261,17 @@ module cm_latency_buffer (
 
       // Word of crossing k
       if (start) begin
-        write_d   <= hand_d;
-        write_t   <= hand_t;
-        write_c   <= hand_c;
-        write_l1a <= hand_l1a;
+        write_d    <= hand_d;
+        write_t    <= hand_t;
+        write_c    <= hand_c;
+        write_l1a  <= hand_l1a;
+        l1a_before <= write_l1a;
       end
 
       // Read word k-L-1, then write word k. A crossing that loses pairing
       // before its write belongs to no stream and is dropped.
       if (start) begin
-        ram_read  <= 1'b1;
+        ram_read  <= read_needed;
         ram_write <= 1'b0;
         ram_addr  <= write_addr - latency - 10'd1;
       end else if (write_step && paired_rd) begin

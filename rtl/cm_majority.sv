@@ -6,6 +6,7 @@ module cm_majority (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        valid_in,
+  input  logic        scan_en,
   input  logic [47:0] dhits,
   input  logic [47:0] thits,
   input  logic [47:0] ormask_d,
@@ -49,17 +50,31 @@ module cm_majority (
                       | (triplet[0] & triplet[2])
                       | (triplet[1] & triplet[2]);
 
+  logic clk_load;
+
+  cm_clkgate u_cg_load (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (valid_in),
+    .scan_en (scan_en),
+    .gclk    (clk_load)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pivot     <= '0;
-      tmaj      <= '0;
       valid_out <= 1'b0;
     end else begin
       valid_out <= valid_in;
-      if (valid_in) begin
-        pivot <= three_of_four;
-        tmaj  <= two_of_three;
-      end
+    end
+  end
+
+  always_ff @(posedge clk_load or negedge rst_n) begin
+    if (!rst_n) begin
+      pivot <= '0;
+      tmaj  <= '0;
+    end else begin
+      pivot <= three_of_four;
+      tmaj  <= two_of_three;
     end
   end
 

@@ -8,6 +8,7 @@ module cm_matrix #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        valid_in,
+  input  logic        scan_en,
   input  logic [11:0] pivot,
   input  logic [15:0] tmaj,
   input  logic [47:0] center,
@@ -39,17 +40,31 @@ module cm_matrix #(
     end
   end
 
+  logic clk_window;
+
+  cm_clkgate u_cg_window (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (valid_in),
+    .scan_en (scan_en),
+    .gclk    (clk_window)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_q     <= '0;
-      pivot_q      <= '0;
       window_valid <= 1'b0;
     end else begin
       window_valid <= valid_in;
-      if (valid_in) begin
-        window_q <= window;
-        pivot_q  <= pivot;
-      end
+    end
+  end
+
+  always_ff @(posedge clk_window or negedge rst_n) begin
+    if (!rst_n) begin
+      window_q <= '0;
+      pivot_q  <= '0;
+    end else begin
+      window_q <= window;
+      pivot_q  <= pivot;
     end
   end
 
@@ -80,17 +95,31 @@ module cm_matrix #(
     end
   end
 
+  logic clk_result;
+
+  cm_clkgate u_cg_result (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (window_valid),
+    .scan_en (scan_en),
+    .gclk    (clk_result)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fire      <= '0;
-      offset    <= '0;
       valid_out <= 1'b0;
     end else begin
       valid_out <= window_valid;
-      if (window_valid) begin
-        fire   <= pivot_q & seen;
-        offset <= nearest;
-      end
+    end
+  end
+
+  always_ff @(posedge clk_result or negedge rst_n) begin
+    if (!rst_n) begin
+      fire   <= '0;
+      offset <= '0;
+    end else begin
+      fire   <= pivot_q & seen;
+      offset <= nearest;
     end
   end
 

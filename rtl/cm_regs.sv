@@ -6,6 +6,7 @@ module cm_regs (
   input  wire         clk,
   input  wire         clk_rd,
   input  wire         rst_n,
+  input  wire         scan_en,
 
   // SPI side
   input  wire         rd_toggle,
@@ -59,8 +60,9 @@ module cm_regs (
   localparam logic [5:0]  ADDR_DERAND_WORDS = 6'h05;
   localparam logic [5:0]  ADDR_CFG_FIRST    = 6'h08;
 
-  // [15:8] chip, [7:0] revision: 0x01 in releases 1.0 and 1.1, 0x02 in 1.2
-  localparam logic [15:0] CHIP_ID           = 16'hCB02;
+  // [15:8] chip, [7:4] base layers, [3:0] metal revision
+  localparam logic [7:0]  CHIP_CODE         = 8'hCB;
+  localparam logic [7:0]  REVISION          = 8'h10;
   localparam logic [4:0]  CONTROL_RESET     = 5'h00;
   localparam logic [9:0]  LATENCY_RESET     = 10'h064;
 
@@ -142,15 +144,25 @@ module cm_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic clk_request;
+
+  cm_clkgate u_cg_request (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (rd_event | wr_event),
+    .scan_en (scan_en),
+    .gclk    (clk_request)
+  );
+
+  always_ff @(posedge clk_request or negedge rst_n) begin
     if (!rst_n) begin
       request_addr <= '0;
-    end else if (rd_event || wr_event) begin
+    end else begin
       request_addr <= addr;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_request or negedge rst_n) begin
     if (!rst_n) begin
       request_data <= '0;
     end else if (wr_event) begin
@@ -202,7 +214,24 @@ module cm_regs (
   wire [4:0] control_next0 = (control_write | control_inject) ? request_data[4:0] : control_vote;
   wire [9:0] latency_next0 = (latency_write | latency_inject) ? request_data[9:0] : latency_vote;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The copies are clocked on a write and while they disagree, which is
+  // when the correction changes them.
+  wire copies_differ = (control_copy0 != control_copy1)
+                     | (control_copy1 != control_copy2)
+                     | (latency_copy0 != latency_copy1)
+                     | (latency_copy1 != latency_copy2);
+
+  logic clk_copies;
+
+  cm_clkgate u_cg_copies (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (write_go | copies_differ),
+    .scan_en (scan_en),
+    .gclk    (clk_copies)
+  );
+
+  always_ff @(posedge clk_copies or negedge rst_n) begin
     if (!rst_n) begin
       control_copy0 <= CONTROL_RESET;
       latency_copy0 <= LATENCY_RESET;
@@ -212,7 +241,7 @@ module cm_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_copies or negedge rst_n) begin
     if (!rst_n) begin
       control_copy1 <= CONTROL_RESET;
       latency_copy1 <= LATENCY_RESET;
@@ -222,7 +251,7 @@ module cm_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_copies or negedge rst_n) begin
     if (!rst_n) begin
       control_copy2 <= CONTROL_RESET;
       latency_copy2 <= LATENCY_RESET;
@@ -239,10 +268,7 @@ module cm_regs (
     if (!rst_n) begin
       tmr_error <= 1'b0;
     end else begin
-      tmr_error <= (control_copy0 != control_copy1)
-                 | (control_copy1 != control_copy2)
-                 | (latency_copy0 != latency_copy1)
-                 | (latency_copy1 != latency_copy2);
+      tmr_error <= copies_differ;
     end
   end
 
@@ -261,6 +287,15 @@ module cm_regs (
   logic [15:0]          cfg_value [CFG_COUNT];
   logic [CFG_COUNT-1:0] cfg_selected;
   logic [CFG_COUNT-1:0] cfg_mismatch;
+  logic                 clk_cfg;
+
+  cm_clkgate u_cg_cfg (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (write_go),
+    .scan_en (scan_en),
+    .gclk    (clk_cfg)
+  );
 
   for (genvar i = 0; i < CFG_COUNT; i++) begin : g_cfg
     localparam int          WIDTH = CFG_WIDTH[i];
@@ -275,7 +310,7 @@ module cm_regs (
     wire inject = write_inject & cfg_selected[i];
 
     // Injection writes the data and keeps the stored parity
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_cfg or negedge rst_n) begin
       if (!rst_n) begin
         value_q <= RESET[WIDTH-1:0];
       end else if (write || inject) begin
@@ -283,7 +318,7 @@ module cm_regs (
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_cfg or negedge rst_n) begin
       if (!rst_n) begin
         parity_q <= ^RESET[WIDTH-1:0];
       end else if (write) begin
@@ -372,12 +407,20 @@ module cm_regs (
   // Read
   // ------------------------------------------------------------------------
 
+  logic [7:0] revision;
+
+  cm_revcode #(
+    .VALUE (REVISION)
+  ) u_rev (
+    .revision (revision)
+  );
+
   logic [15:0] read_value;
 
   always_comb begin
     read_value = 16'h0000;
     case (request_index)
-      ADDR_CHIP_ID:      read_value = CHIP_ID;
+      ADDR_CHIP_ID:      read_value = {CHIP_CODE, revision};
       ADDR_CONTROL:      read_value = 16'(control_vote);
       ADDR_LATENCY:      read_value = 16'(latency_vote);
       ADDR_STATUS:       read_value = {12'h000, busy, paired, tlock, dlock};
@@ -394,11 +437,21 @@ module cm_regs (
   end
 
   // rdata stays put until the next read, so the SPI slave can take it late
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic clk_read;
+
+  cm_clkgate u_cg_read (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (read_go),
+    .scan_en (scan_en),
+    .gclk    (clk_read)
+  );
+
+  always_ff @(posedge clk_read or negedge rst_n) begin
     if (!rst_n) begin
       rdata         <= '0;
       rd_ack_toggle <= 1'b0;
-    end else if (read_go) begin
+    end else begin
       rdata         <= read_value;
       rd_ack_toggle <= ~rd_ack_toggle;
     end

@@ -6,6 +6,7 @@ module cm_select (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        valid_in,
+  input  logic        scan_en,
   input  logic [11:0] fire,
   input  logic [47:0] offset,
   output logic        valid_out,
@@ -77,21 +78,35 @@ module cm_select (
     end
   end
 
+  logic clk_order;
+
+  cm_clkgate u_cg_order (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (valid_in),
+    .scan_en (scan_en),
+    .gclk    (clk_order)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ahead_q     <= '0;
-      first_q     <= '0;
-      fire_q      <= '0;
-      offset_q    <= '0;
       order_valid <= 1'b0;
     end else begin
       order_valid <= valid_in;
-      if (valid_in) begin
-        ahead_q  <= ahead;
-        first_q  <= first;
-        fire_q   <= fire;
-        offset_q <= offset;
-      end
+    end
+  end
+
+  always_ff @(posedge clk_order or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead_q  <= '0;
+      first_q  <= '0;
+      fire_q   <= '0;
+      offset_q <= '0;
+    end else begin
+      ahead_q  <= ahead;
+      first_q  <= first;
+      fire_q   <= fire;
+      offset_q <= offset;
     end
   end
 
@@ -126,15 +141,29 @@ module cm_select (
     ranked[15:8] = |second ? beat1 : NONE;
   end
 
+  logic clk_rank;
+
+  cm_clkgate u_cg_rank (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (order_valid),
+    .scan_en (scan_en),
+    .gclk    (clk_rank)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ranked_q   <= {NONE, NONE};
       rank_valid <= 1'b0;
     end else begin
       rank_valid <= order_valid;
-      if (order_valid) begin
-        ranked_q <= ranked;
-      end
+    end
+  end
+
+  always_ff @(posedge clk_rank or negedge rst_n) begin
+    if (!rst_n) begin
+      ranked_q <= {NONE, NONE};
+    end else begin
+      ranked_q <= ranked;
     end
   end
 
@@ -142,17 +171,31 @@ module cm_select (
   // Output station toward the north pads
   // --------------------------------------------------------------------------
 
+  logic clk_cand;
+
+  cm_clkgate u_cg_cand (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .enable  (rank_valid),
+    .scan_en (scan_en),
+    .gclk    (clk_cand)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_out <= 1'b0;
+    end else begin
+      valid_out <= rank_valid;
+    end
+  end
+
+  always_ff @(posedge clk_cand or negedge rst_n) begin
     if (!rst_n) begin
       cand        <= {NONE, NONE};
       cand_toggle <= 1'b0;
-      valid_out   <= 1'b0;
     end else begin
-      valid_out <= rank_valid;
-      if (rank_valid) begin
-        cand        <= ranked_q;
-        cand_toggle <= ~cand_toggle;
-      end
+      cand        <= ranked_q;
+      cand_toggle <= ~cand_toggle;
     end
   end
 
