@@ -35,3 +35,8 @@ include $(TOOLS_DIR)/handover.mk
 
 # Two-state gate simulation from Verilator's options (scan flush)
 SIM_VERILATE    = $(POPPY) verilate
+
+# RTL simulation of the workload with a value dump of every register, for
+# the register bank activity (flow/power.mk)
+BANK_SIM        = $(POPPY) sim --top cm_tb --timescale 1ns/1ps --cache $(BANK_DIR)/cache -DFUNCTIONAL \
+                  -vcd $(BANK_VCD) +vcd_arrays $(XCHECK_MODELS)
