@@ -85,6 +85,36 @@ source $::env(PNR_TIMER_TCL)
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Divider data loads
+# ----------------------------------------------------------------------------
+
+# The divider's output is a clock net, which repair leaves alone. Registers
+# that it feeds as data (the scan hop) move behind a delay cell of their own
+# beside the divider, where repair can reach them, and the divider drives
+# only the readout mux and its toggle. This comes before any arrival is
+# taken, because the divider stands amid the readout sinks, far from the
+# chain.
+set rd_mux [find_cell $block u_core/u_clkrst/u_mux_rd/u_cell]
+set divider_net [[$rd_mux findITerm A0] getNet]
+set divider [[net_driver $divider_net] getInst]
+set data_loads {}
+foreach iterm [$divider_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && $inst ne $divider && [[$inst getMaster] isSequential]} {
+    lappend data_loads [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+  }
+}
+if {[llength $data_loads] > 0} {
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $data_loads \
+    -buffer_name divider_hold -net_name divider_data
+  set hold_cell [[net_driver [[sta::sta_to_db_pin [lindex $data_loads 0]] getNet]] getInst]
+  $hold_cell setLocation {*}[$divider getLocation]
+  $hold_cell setPlacementStatus PLACED
+  estimate_parasitics -placement
+  puts "Divider: [llength $data_loads] register loads moved behind a delay cell"
+}
+
+# ----------------------------------------------------------------------------
 # Root of the core and readout trees
 # ----------------------------------------------------------------------------
 
@@ -236,23 +266,6 @@ foreach port {rst_n scan_en} {
 }
 estimate_parasitics -placement
 
-# The divider's output is a clock net, which repair leaves alone. Registers
-# that it feeds as data (the scan hop) move behind a delay cell of their own,
-# where repair can reach them. The toggle feedback stays.
-set divider_net [[$rd_mux findITerm A0] getNet]
-set data_loads {}
-foreach iterm [$divider_net getITerms] {
-  set inst [$iterm getInst]
-  if {[$iterm isInputSignal] && $inst ne $divider && [[$inst getMaster] isSequential]} {
-    lappend data_loads [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-  }
-}
-if {[llength $data_loads] > 0} {
-  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $data_loads \
-    -buffer_name divider_hold -net_name divider_data
-  estimate_parasitics -placement
-  puts "Divider: [llength $data_loads] register loads moved behind a delay cell"
-}
 
 # ----------------------------------------------------------------------------
 # Forwarded clock

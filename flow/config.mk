@@ -58,6 +58,9 @@ export DIE_SIDE                =  2322
 export DIE_AREA                =  0 0 2322 2322
 export CORE_AREA               =  337.5 337.5 1984.5 1984.5
 
+# The revision code's tie pairs are held before the floorplan step sweeps
+# dead logic and splits tie fanout.
+export PRE_FLOORPLAN_TCL       =  $(CHIP_FLOW_DIR)/revision_cells.tcl
 export FOOTPRINT_TCL           =  $(CHIP_FLOW_DIR)/pad_ring.tcl
 export IO_BONDPAD_SIZE         =  70
 export IO_SEALRING_OFFSET      =  70

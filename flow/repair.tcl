@@ -73,7 +73,43 @@ switch $::env(REPAIR_KIND) {
     repair_timing -hold -hold_margin $::env(REPAIR_MARGIN) -verbose
   }
   setup {
+    # The reset trees keep the buffers that placement gave them. Repair after
+    # the tree would cut their long wires into chains of buffers against
+    # noise from the clock nets beside them, and lose the recovery checks.
+    set reset_nets {}
+    set pending {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set iterm [$inst findITerm RESET_B]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend pending [$iterm getNet]
+      }
+    }
+    while {[llength $pending] > 0} {
+      set net [lindex $pending end]
+      set pending [lrange $pending 0 end-1]
+      if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $reset_nets [$net getName]]} {
+        continue
+      }
+      dict set reset_nets [$net getName] $net
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal] && [regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} {
+          foreach input [[$iterm getInst] getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+              lappend pending [$input getNet]
+            }
+          }
+        }
+      }
+    }
+    dict for {name net} $reset_nets {
+      $net setDoNotTouch 1
+    }
+    puts "repair: [dict size $reset_nets] reset nets held through repair_design"
     repair_design -verbose
+    dict for {name net} $reset_nets {
+      $net setDoNotTouch 0
+    }
     repair_timing -setup -setup_margin $::env(REPAIR_MARGIN) -repair_tns 100 -few_cells -verbose
   }
   default {

@@ -26,7 +26,7 @@ set swapped [dict create]
 set no_twin {}
 foreach inst $registers {
   set master_name [[$inst getMaster] getName]
-  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL" || $master_name eq "sg13g2_slgcp_1"} {
     continue
   }
   set twin [$db findMaster [regsub {^sg13g2_} $master_name sg13g2_s]]

@@ -67,7 +67,7 @@ set core_parts 4
 
 set flops {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SCE] ne "NULL"} {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
     lappend flops $inst
   }
 }
@@ -105,6 +105,15 @@ foreach unit $units {
   foreach iterm [$clock_net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [plain_name [$iterm getInst]]
+
+      # Behind a clock gate, the domain is that of the gate's clock
+      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+        foreach input [[[[$iterm getInst] findITerm CLK] getNet] getITerms] {
+          if {[$input isOutputSignal]} {
+            set driver [plain_name [$input getInst]]
+          }
+        }
+      }
     }
   }
   set domain ""

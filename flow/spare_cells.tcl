@@ -2,10 +2,10 @@
 # spare_cells.tcl : spare-cell clusters for metal-only changes
 # ----------------------------------------------------------------------------
 
-# The spare flops are not dont_touch, because that stops the tree builder,
-# and their clock pins join the core clock here so that the tree balances
-# them. The chains are stitched before this script runs, so the spares stay
-# out of them.
+# A spare flop's clock pin goes on a tie net like its other inputs, so the
+# tree builder never reaches it and the flop can be dont_touch. An ECO moves
+# a used one to a leaf net of its domain's tree. The chains are stitched
+# before this script runs, so the spares stay out of them.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -363,13 +363,6 @@ proc cover_region {points radius} {
 # Cells of each cluster
 # ----------------------------------------------------------------------------
 
-# Core clock: the net that the clk_core pad drives
-set clock_pad [$block findInst u_pad_clk_core]
-if {$clock_pad eq "NULL" || [$clock_pad findITerm p2c] eq "NULL" || [[$clock_pad findITerm p2c] getNet] eq "NULL"} {
-  utl::error FLW 64 "The clk_core pad drives no net."
-}
-set core_clock [[$clock_pad findITerm p2c] getNet]
-
 set rows [$block getRows]
 set site_w [[[lindex $rows 0] getSite] getWidth]
 set row_h  [[[lindex $rows 0] getSite] getHeight]
@@ -439,11 +432,7 @@ foreach region [lsort [dict keys $clusters]] {
     }
     set loads 0
     foreach item $cells {
-      foreach pin [input_pins [lindex $item 1]] {
-        if {$pin ne "CLK"} {
-          incr loads
-        }
-      }
+      incr loads [llength [input_pins [lindex $item 1]]]
     }
     set ties [expr {($loads + $spare_fanout - 1) / $spare_fanout}]
     for {set k 0} {$k < $ties} {incr k} {
@@ -507,20 +496,13 @@ foreach region [lsort [dict keys $clusters]] {
       }
       if {[$master getName] eq $spare_tie} {
         [$inst findITerm L_LO] connect [lindex $tie_nets $tie_index]
-        $inst setDoNotTouch 1
-        continue
-      }
-      foreach pin [input_pins $master] {
-        if {$pin eq "CLK"} {
-          [$inst findITerm CLK] connect $core_clock
-        } else {
+      } else {
+        foreach pin [input_pins $master] {
           [$inst findITerm $pin] connect [lindex $tie_nets [expr {$load / $spare_fanout}]]
           incr load
         }
       }
-      if {[$master findMTerm CLK] eq "NULL"} {
-        $inst setDoNotTouch 1
-      }
+      $inst setDoNotTouch 1
     }
     foreach net $tie_nets {
       $net setDoNotTouch 1

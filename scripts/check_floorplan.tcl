@@ -578,21 +578,34 @@ check [expr {[llength $sync_faults] == 0}] \
   "each synchronizer stage feeds only its next stage[expr {[llength $sync_faults] ? " (not: [lrange $sync_faults 0 3])" : ""}]"
 
 # Scan enable
-# Every SCE pin hangs on a buffer tree from the scan_en pad, and no net of
-# the tree drives more pins than the kit's fanout limit of 8.
+# Every SCE pin, of the scan flops and of the clock gates, hangs on a buffer
+# tree from the scan_en pad, and no net of the tree drives more pins than the
+# kit's fanout limit of 8.
+set clock_gates 0
+foreach inst $cells {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    incr clock_gates
+  }
+}
 lassign [net_loads [pin_net u_pad_scan_en p2c]] enable_loads enable_nets
 set enabled 0
+set gates_enabled 0
 foreach iterm $enable_loads {
   if {[[$iterm getMTerm] getName] eq "SCE"} {
-    incr enabled
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+      incr gates_enabled
+    } else {
+      incr enabled
+    }
   }
 }
 set widest 0
 foreach net $enable_nets {
   set widest [expr {max($widest, [llength [$net getITerms]] - 1)}]
 }
-check [expr {$enabled == $scan_cells && [llength $enable_loads] == $scan_cells}] \
-  "scan_en reaches every SCE pin and nothing else ($enabled of $scan_cells, [llength $enable_loads] loads)"
+check [expr {$enabled == $scan_cells && $gates_enabled == $clock_gates
+              && [llength $enable_loads] == $scan_cells + $clock_gates}] \
+  "scan_en reaches every SCE pin and nothing else ($enabled of $scan_cells flops, $gates_enabled of $clock_gates clock gates, [llength $enable_loads] loads)"
 check [expr {[llength $enable_nets] > 1 && $widest <= 8}] \
   "scan_en has a buffer tree ([llength $enable_nets] nets, at most $widest loads a net)"
 
@@ -643,6 +656,168 @@ foreach inst [$block getInsts] {
 }
 check [expr {$supply_pins > 0 && [llength $unconnected] == 0}] \
   "every supply pin is on a supply net ($supply_pins pins[expr {[llength $unconnected] ? ", not: [lrange $unconnected 0 5]" : ""}])"
+
+# ----------------------------------------------------------------------------
+# Revision code
+# ----------------------------------------------------------------------------
+
+# Each bit of the revision in CHIP_ID has a tiehi and a tielo cell that abut
+# in one row. The bit net joins one of them, the other's output is open, and
+# the bit reads 1 on the tiehi. A metal revision's layout gives its own value
+# in FLOOR_REVISION.
+set revision [expr {[info exists ::env(FLOOR_REVISION)] ? $::env(FLOOR_REVISION) : 0x10}]
+
+set ::row_boxes {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend ::row_boxes [list [$box xMin] [$box yMin] [$box xMax]]
+}
+
+# bit -> hi|lo -> instance, and the count of revision cells found
+proc revision_pairs {} {
+  set pairs [dict create]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {/u_rev/g_bit\[(\d+)\]\.u_(hi|lo)$} [plain_name $inst] -> bit kind]} {
+      dict set pairs $bit $kind $inst
+      incr count
+    }
+  }
+  return [list $pairs $count]
+}
+
+# Faults of the revision code against a value, a line for each pair, and
+# the value that the bits read
+proc revision_faults {value} {
+  lassign [revision_pairs] pairs count
+  set faults {}
+  set lines {}
+  if {$count != 16 || [dict size $pairs] != 8} {
+    lappend faults "$count revision cells in [dict size $pairs] bits, not 16 in 8"
+  }
+  set read 0
+  for {set bit 0} {$bit < 8} {incr bit} {
+    set cells {}
+    foreach {kind master pin} {hi sg13g2_tiehi L_HI lo sg13g2_tielo L_LO} {
+      if {![dict exists $pairs $bit $kind]} {
+        lappend faults "bit $bit has no u_$kind"
+        continue
+      }
+      set inst [dict get $pairs $bit $kind]
+      if {[[$inst getMaster] getName] ne $master || [$inst findITerm $pin] eq "NULL"} {
+        lappend faults "bit $bit u_$kind is a [[$inst getMaster] getName], not a $master"
+        continue
+      }
+      lappend cells $inst $pin
+    }
+    if {[llength $cells] != 4} {
+      continue
+    }
+    lassign $cells hi hi_pin lo lo_pin
+
+    # Side by side in one row
+    set a [$hi getBBox]
+    set b [$lo getBBox]
+    set in_row 0
+    foreach row $::row_boxes {
+      lassign $row xl y xh
+      if {$y == [$a yMin] && $xl <= min([$a xMin], [$b xMin]) && max([$a xMax], [$b xMax]) <= $xh} {
+        set in_row 1
+      }
+    }
+    if {![$hi isPlaced] || ![$lo isPlaced] || !$in_row || [$a yMin] != [$b yMin] ||
+        ([$a xMax] != [$b xMin] && [$b xMax] != [$a xMin])} {
+      lappend faults [format "bit %d cells at (%.2f, %.2f) and (%.2f, %.2f) do not abut in one row" $bit \
+        [um [$a xMin]] [um [$a yMin]] [um [$b xMin]] [um [$b yMin]]]
+    }
+
+    # Exactly one cell on the bit net, and nothing else driving it
+    set driving {}
+    foreach {inst pin} $cells {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend driving $inst $net
+      }
+    }
+    if {[llength $driving] != 2} {
+      lappend faults "bit $bit has [expr {[llength $driving] / 2}] cells on a net with loads, not one"
+      continue
+    }
+    lassign $driving inst net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getInst] ne $inst} {
+        lappend faults "bit $bit net [$net getName] is also driven by [plain_name [$iterm getInst]]"
+      }
+    }
+    set high [expr {$inst eq $hi}]
+    set read [expr {$read | ($high << $bit)}]
+    lappend lines [format "bit %d on %s, tiehi (%.2f, %.2f), tielo (%.2f, %.2f), net %s" $bit \
+      [expr {$high ? "tiehi" : "tielo"}] [um [$a xMin]] [um [$a yMin]] [um [$b xMin]] [um [$b yMin]] \
+      [string map {\\ {}} [$net getName]]]
+  }
+  if {$read != $value} {
+    lappend faults [format "the bits read 0x%02X, not 0x%02X" $read $value]
+  }
+  return [list $faults $lines $read]
+}
+
+lassign [revision_faults $revision] revision_found revision_lines revision_read
+foreach line $revision_lines {
+  puts "INFO  revision $line"
+}
+check [expr {[llength $revision_found] == 0}] [format \
+  "revision code: 16 tie cells abut in pairs, one on each bit net, reading 0x%02X%s" $revision \
+  [expr {[llength $revision_found] ? " (not: [join [lrange $revision_found 0 3] {; }])" : ""}]]
+
+# Planted faults in the first bit that reads right: its tielo one row up,
+# then its bit net moved to the other cell. Each must add a fault of its
+# own, and is undone after.
+lassign [revision_pairs] pairs
+set bit 0
+while {$bit < 7 && (($revision_read ^ $revision) >> $bit) & 1} {
+  incr bit
+}
+if {[dict exists $pairs $bit hi] && [dict exists $pairs $bit lo]} {
+  set hi [dict get $pairs $bit hi]
+  set lo [dict get $pairs $bit lo]
+  lassign [$lo getLocation] x y
+  set status [$lo getPlacementStatus]
+  $lo setPlacementStatus PLACED
+  $lo setLocation $x [expr {$y + [[$lo getMaster] getHeight]}]
+  set planted [lindex [revision_faults $revision] 0]
+  $lo setLocation $x $y
+  $lo setPlacementStatus $status
+  set added [lmap fault $planted {expr {$fault in $revision_found ? [continue] : $fault}}]
+  check [expr {[llength $added] > 0}] "revision check finds bit $bit's pair pulled one row apart (planted)"
+
+  set hi_pin [$hi findITerm L_HI]
+  set lo_pin [$lo findITerm L_LO]
+  set hi_net [$hi_pin getNet]
+  set lo_net [$lo_pin getNet]
+  foreach iterm [list $hi_pin $lo_pin] {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+  }
+  foreach iterm [list $hi_pin $lo_pin] net [list $lo_net $hi_net] {
+    if {$net ne "NULL"} {
+      $iterm connect $net
+    }
+  }
+  set planted [lindex [revision_faults $revision] 0]
+  foreach iterm [list $hi_pin $lo_pin] net [list $hi_net $lo_net] {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    if {$net ne "NULL"} {
+      $iterm connect $net
+    }
+  }
+  set added [lmap fault $planted {expr {$fault in $revision_found ? [continue] : $fault}}]
+  check [expr {[llength $added] > 0}] "revision check finds bit $bit's net moved to the other cell (planted)"
+} else {
+  check 0 "revision check has bit $bit's pair to plant faults in"
+}
 
 # ----------------------------------------------------------------------------
 

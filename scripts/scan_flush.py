@@ -61,9 +61,10 @@ run(["yosys", "-q", "-p", "; ".join(reads) + f"; write_verilog -noattr {work / '
 
 # Pad-ring cells that have no Liberty at all (corners, fillers, bond pads)
 # get shells too. A cell that has Liberty but no model is an error.
+GATE_MODEL = SCRIPT_DIR / "scan_flush_gate.v"
 defined = set()
-for model in ("cells.v", "srams.v"):
-    defined |= set(re.findall(r"^module\s+(\w+)", (work / model).read_text(), re.M))
+for model in (work / "cells.v", work / "srams.v", GATE_MODEL):
+    defined |= set(re.findall(r"^module\s+(\w+)", model.read_text(), re.M))
 liberty_cells = set()
 for lib in [PLATFORM_LIB / lib for lib in CELL_LIBS]:
     liberty_cells |= set(re.findall(r"^\s*cell\s*\(\s*\"?(\w+)", lib.read_text(), re.M))
@@ -103,7 +104,8 @@ run(shlex.split(args.simulator) + ["--binary", "--timing", "--top-module", "scan
      "--x-assign", "unique", "--x-initial", "unique",
      "-j", str(args.threads), "--build-jobs", str(args.threads), "-CFLAGS", "-O1",
      "-Mdir", str(build), f"-GCYCLES={cycles}", f"-GSEED={args.seed}",
-     str(work / "cells.v"), str(work / "srams.v"), str(work / "shells.v"), str(netlist), str(SCRIPT_DIR / "scan_flush_tb.sv")],
+     str(work / "cells.v"), str(work / "srams.v"), str(GATE_MODEL), str(work / "shells.v"), str(netlist),
+     str(SCRIPT_DIR / "scan_flush_tb.sv")],
     work / "verilate.log")
 run([str(build / "Vscan_flush_tb"), "+verilator+rand+reset+2", f"+verilator+seed+{args.seed}"],
     work / "shift.log")

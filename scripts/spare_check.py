@@ -266,19 +266,6 @@ def check(design, macros, config, max_distance, patch=None):
         for pair in pairs:
             pin_net[pair] = net
 
-    def root(net, depth=0):
-        drivers = [(inst, pin) for inst, pin in nets.get(net, [])
-                   if inst in components and pin in macros[components[inst][0]]["outputs"]]
-        if len(drivers) != 1 or depth > 64:
-            return None
-        inst = drivers[0][0]
-        inputs = macros[components[inst][0]]["inputs"]
-        if inst == CLOCK_PAD:
-            return inst
-        if len(inputs) != 1 or (inst, inputs[0]) not in pin_net:
-            return None
-        return root(pin_net[(inst, inputs[0])], depth + 1)
-
     # Standard cells and spares
     cells, clusters = [], {}
     for name, (master, place) in components.items():
@@ -316,7 +303,7 @@ def check(design, macros, config, max_distance, patch=None):
     for prefix, members in sorted(clusters.items()):
         errors = []
         expected = {f"{prefix}_{label}{k}": cell for label, cell, count in CONTENTS for k in range(count)}
-        loads = sum(len([p for p in macros[cell]["inputs"] if p != "CLK"]) for cell in expected.values())
+        loads = sum(len(macros[cell]["inputs"]) for cell in expected.values())
         expected.update({f"{prefix}_tie{k}": TIE_CELL for k in range(math.ceil(loads / TIE_FANOUT))})
         for name in sorted(set(expected) | set(members)):
             if name not in members:
@@ -336,11 +323,10 @@ def check(design, macros, config, max_distance, patch=None):
                     errors.append(f"{name} {pin} is not on a tie net of its cluster")
                 elif master != TIE_CELL and net is not None:
                     errors.append(f"output {name} {pin} is on net {net}")
+            # clock pins included, until a patch moves one to a leaf
             for pin in macros[master]["inputs"]:
                 net = pin_net.get((name, pin))
-                if pin == "CLK" and (net is None or root(net) != CLOCK_PAD):
-                    errors.append(f"{name} CLK is on {net or 'no net'}, not the core clock tree")
-                elif pin != "CLK" and net not in own_nets:
+                if net not in own_nets:
                     errors.append(f"input {name} {pin} is on {net or 'no net'}, not a tie net of its cluster")
         for net in sorted(own_nets):
             pairs = nets[net]
@@ -351,8 +337,7 @@ def check(design, macros, config, max_distance, patch=None):
             if len(others) > TIE_FANOUT:
                 errors.append(f"tie net {net} drives {len(others)} inputs, more than {TIE_FANOUT}")
             for inst, pin in others:
-                if inst not in members or inst in patch or pin == "CLK" \
-                        or pin not in macros[members[inst][0]]["inputs"]:
+                if inst not in members or inst in patch or pin not in macros[members[inst][0]]["inputs"]:
                     errors.append(f"tie net {net} drives {inst} {pin}")
         failures += [f"{prefix}: {error}" for error in errors]
         if not errors:
@@ -541,6 +526,9 @@ def self_test(design, macros, config, max_distance, patch=None):
     gate_input, gate_output, clock = (f"{prefix}_nand0", "A"), (f"{prefix}_nand0", "Y"), (f"{prefix}_dff0", "CLK")
     input_net = next(net for net, pairs in nets.items() if gate_input in pairs)
     clock_net = next(net for net, pairs in nets.items() if clock in pairs)
+    core_clock = next((net for net, pairs in nets.items() if (CLOCK_PAD, "p2c") in pairs), None)
+    if core_clock is None:
+        raise CheckError(f"{CLOCK_PAD} p2c drives no net")
     lo0, lo1 = nets[f"{prefix}_lo0"], nets[f"{prefix}_lo1"]
     tie1 = [pair for pair in lo1 if pair[0].startswith(f"{prefix}_tie")]
     x = sum(place[0] for _, place in members.values()) / len(members)
@@ -557,6 +545,8 @@ def self_test(design, macros, config, max_distance, patch=None):
         "spare input on a functional net": ({}, {input_net: [pair for pair in nets[input_net] if pair != gate_input],
                                                  functional: nets[functional] + [gate_input]}),
         "flop clock open": ({}, {clock_net: [pair for pair in nets[clock_net] if pair != clock]}),
+        "flop clock on the core clock": ({}, {clock_net: [pair for pair in nets[clock_net] if pair != clock],
+                                              core_clock: nets[core_clock] + [clock]}),
     }
     if patch:
         # the first patched spare's first input moved back to a tie net of its cluster
