@@ -30,6 +30,7 @@ endif
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include flow/power.mk
 
 .PHONY: help ci ci-function ci-spares cases bench mutants early clean
 
@@ -48,6 +49,10 @@ help:
 	@echo "make doc-check       bus plan and pinout against the routed layout"
 	@echo "make views           hand-off views of the routed layout"
 	@echo "make spare-check     spare clusters and their reach on the final DEF"
+	@echo "make patch-final     metal revision of PATCH_SOURCE's table on the final layout"
+	@echo "make patch-nets      nets of the metal revision that differ from the base"
+	@echo "make mask-compare    layer-by-layer XOR of the metal revision and its base GDS"
+	@echo "make revision-trial  bit 0 of the revision code turned, then its mask comparison"
 
 # ----------------------------------------------------------------------------
 # Function
@@ -272,8 +277,9 @@ views: $(FINAL_ODB)
 SPARE_DEF    ?= $(FINAL_DEF)
 SPARE_DIR     = $(BUILD)/spare_check
 SPARE_REPORT ?= $(SPARE_DIR)/spare_check.txt
-# The final layout carries the patch of release 1.2 (plan section 14.5)
-SPARE_PATCH  ?= doc/plan.rst
+# SPARE_PATCH names a document whose patch table connects spares in the
+# DEF. The final layout has every spare tied.
+SPARE_PATCH  ?=
 spare_check   = $(PINNED) $(PYTHON) scripts/spare_check.py --def $(SPARE_DEF) --lef $(LAYOUT_LEFS) \
 	  --config flow/config.mk $(if $(SPARE_PATCH),--patch $(SPARE_PATCH))
 
@@ -290,11 +296,11 @@ spare-check-self-test:
 # Mask comparison
 # ----------------------------------------------------------------------------
 
-# Layer-by-layer XOR of a metal revision against the released GDS, both as
+# Layer-by-layer XOR of a metal revision against its base GDS, both as
 # they stand. Any difference on a layer below Metal1 fails it.
-MASK_BASE    ?= $(BASE_GDS)
-MASK_NEW     ?= $(FINAL_GDS)
-MASK_OUT     ?= $(BUILD)/mask_compare
+MASK_BASE    ?= $(PATCH_BASE_GDS)
+MASK_NEW     ?= $(PATCH_GDS)
+MASK_OUT     ?= $(PATCH_OUT)/mask_compare
 
 .PHONY: mask-compare
 

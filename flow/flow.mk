@@ -75,7 +75,7 @@ floorplan: $(SYNTH_NETLIST)
 
 place: $(PLACED_DEF)
 
-STAGE_SCRIPTS   = $(addprefix $(CHIP_DIR)/flow/,config.mk pad_ring.tcl macro_place.tcl rows.tcl pdn.tcl)
+STAGE_SCRIPTS   = $(addprefix $(CHIP_DIR)/flow/,config.mk revision_cells.tcl pad_ring.tcl macro_place.tcl rows.tcl pdn.tcl)
 
 $(PLACED_DEF): $(SYNTH_NETLIST) $(STAGE_SCRIPTS)
 	$(orfs) place
@@ -109,7 +109,7 @@ FLOOR_PATCH    ?=
 
 check-floorplan: $(FLOOR_DEF)
 	FLOOR_DEF=$< FLOW_CONFIG=$(CHIP_DIR)/flow/config.mk \
-	  FLOOR_PATCH_REGISTERS="$(if $(FLOOR_PATCH),$(shell $(PYTHON) $(CHIP_DIR)/scripts/eco_patch.py --plan $(FLOOR_PATCH) --registers))" \
+	  FLOOR_PATCH_REGISTERS="$(if $(FLOOR_PATCH),$(shell $(PYTHON) $(CHIP_DIR)/scripts/eco_patch.py --source $(FLOOR_PATCH) --registers))" \
 	  LEF_FILES="$(LAYOUT_LEFS)" \
 	  $(PINNED) $(PNR_RUN) $(CHIP_DIR)/scripts/check_floorplan.tcl
 
@@ -273,98 +273,11 @@ $(ROUTE_ODB): $(GRT_ODB) $(addprefix $(CHIP_DIR)/flow/,eco_hold.tcl extract.tcl)
 	$(orfs) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ----------------------------------------------------------------------------
-# Base layers of release 1.1
-# ----------------------------------------------------------------------------
-
-# Release 1.2 changes the metal and via layers of release 1.1 alone, so its
-# start is release 1.1's final layout, built again by that commit's own
-# files and flow, and held to the checksum of run F7's final DEF.
-BASE_COMMIT     = c1dd268
-BASE_DIR        = $(CHIP_DIR)/build/base
-BASE_SRC        = $(BASE_DIR)/src
-BASE_FLOW       = $(BASE_SRC)/build/flow
-BASE_RESULTS    = $(BASE_FLOW)/results/ihp-sg13g2/cm_chip/base
-BASE_DEF        = $(BASE_FLOW)/final/cm_chip.def
-BASE_GDS        = $(BASE_FLOW)/final/cm_chip.gds
-BASE_SUM        = $(CHIP_DIR)/runs/release_1_1_final_def.sha256
-BASE_OK         = $(BASE_DIR)/base.ok
-
-.PHONY: base
-
-base: $(BASE_OK)
-
-# The commit's own Makefile runs without this one's variables
-$(BASE_OK): $(BASE_SUM)
-	@git -C $(CHIP_DIR) cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || { \
-	  echo "base: commit $(BASE_COMMIT) of release 1.1 is not in this clone's history."; \
-	  echo "base: release 1.2 is built on it; clone the repository with its history."; \
-	  exit 1; }
-	rm -rf $(BASE_DIR)
-	mkdir -p $(BASE_SRC)/build
-	git -C $(CHIP_DIR) archive $(BASE_COMMIT) | tar -x -C $(BASE_SRC)
-	env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) --no-print-directory -C $(BASE_SRC) final \
-	  NUM_CORES=$(NUM_CORES) CPU_SET=$(CPU_SET) > $(BASE_DIR)/base.log 2>&1 \
-	  || { tail -20 $(BASE_DIR)/base.log; exit 1; }
-	cd $(BASE_FLOW)/final && sha256sum --strict -c $(BASE_SUM)
-	touch $@
-
-# ----------------------------------------------------------------------------
-# Metal revision
-# ----------------------------------------------------------------------------
-
-# The patch table of the plan (section 14.5) connects spare cells of the
-# base; the touched nets are routed again, and the result is the routed
-# database of a flow variant of its own, from which the flow's report and
-# stream steps write the final DEF and GDS.
-ECO_VARIANT     = rev2
-ECO_RESULTS     = $(FLOW_BUILD)/results/ihp-sg13g2/cm_chip/$(ECO_VARIANT)
-ECO_LOGS        = $(FLOW_BUILD)/logs/ihp-sg13g2/cm_chip/$(ECO_VARIANT)
-PATCH_DIR       = $(FLOW_BUILD)/patch
-PATCH_ODB       = $(ECO_RESULTS)/6_1_fill.odb
-PATCH_TABLE     = $(FLOW_BUILD)/patch_table.tcl
-PATCH_SCRIPTS   = $(addprefix $(CHIP_DIR)/,flow/eco_patch.tcl flow/route_layers.tcl)
-
-.PHONY: patch FORCE
-
-patch: $(PATCH_ODB)
-
-# The table is read from the plan each time, and the stage is redone only
-# when what it reads has changed, not the plan's prose
-$(PATCH_TABLE): FORCE
-	mkdir -p $(dir $@)
-	$(PYTHON) $(CHIP_DIR)/scripts/eco_patch.py --plan $(CHIP_DIR)/doc/plan.rst --tcl $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(PATCH_ODB): $(BASE_OK) $(PATCH_TABLE) $(PATCH_SCRIPTS)
-	rm -rf $(PATCH_DIR) $(ECO_RESULTS) $(ECO_LOGS)
-	mkdir -p $(PATCH_DIR) $(ECO_RESULTS)
-	ECO_IN=$(BASE_RESULTS)/6_final.odb ECO_TABLE=$(PATCH_TABLE) \
-	  ECO_ROUTE_LAYERS=$(CHIP_DIR)/flow/route_layers.tcl ECO_THREADS=$(NUM_CORES) \
-	  ECO_REPORTS=$(PATCH_DIR) ECO_OUT=$(PATCH_DIR)/patched.odb \
-	  $(PINNED) $(PNR_RUN) $(CHIP_DIR)/flow/eco_patch.tcl > $(PATCH_DIR)/eco_patch.log 2>&1 \
-	  || { tail -20 $(PATCH_DIR)/eco_patch.log; exit 1; }
-	grep "spares connected" $(PATCH_DIR)/eco_patch.log
-	test -f $(PATCH_DIR)/eco_route_drc.rpt && ! test -s $(PATCH_DIR)/eco_route_drc.rpt \
-	  || { echo "patch: the router left violations"; exit 1; }
-	grep -q "Found 0 net violations" $(PATCH_DIR)/eco_patch.log \
-	  || { echo "patch: antenna violations"; exit 1; }
-	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(PATCH_DIR)/patched.odb $@
-
-# Nets whose routing differs from the base's, with their route lengths
-PATCH_NETS      = $(PATCH_DIR)/nets.txt
-
-.PHONY: patch-nets
-
-patch-nets: $(FINAL_DEF) $(BASE_OK)
-	$(PYTHON) $(CHIP_DIR)/scripts/patch_nets.py --base $(BASE_DEF) --patched $(FINAL_DEF) --out $(PATCH_NETS)
-
-# ----------------------------------------------------------------------------
 # Final layout
 # ----------------------------------------------------------------------------
 
-FLOW_GDS        = $(ECO_RESULTS)/6_final.gds
-FINAL_ODB       = $(ECO_RESULTS)/6_final.odb
+FLOW_GDS        = $(ORFS_RESULTS)/6_final.gds
+FINAL_ODB       = $(ORFS_RESULTS)/6_final.odb
 FINAL_DIR       = $(FLOW_BUILD)/final
 FINAL_DEF       = $(FINAL_DIR)/cm_chip.def
 FINAL_GDS       = $(FINAL_DIR)/cm_chip.gds
@@ -372,34 +285,36 @@ FINAL_IMAGE     = $(FINAL_DIR)/cm_chip.png
 KLAYOUT_TECH    = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 klayout_env     = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) QT_QPA_PLATFORM=offscreen
 
+# Seal ring, then fill, in the top cell of a flow GDS ($(1)), written to $(3)
+# with the logs in $(2). A metal-only change passes the base's GDS in $(4).
+seal_and_fill = mkdir -p $(2) && \
+	$(klayout_env) $(PINNED) klayout -n sg13g2 -zz -r $(KLAYOUT_TECH)/tech/scripts/sealring.py \
+	  -rd input=$(1) -rd output=$(2)/sealed.gds \
+	  -rd width=$(call config_value,DIE_SIDE) -rd height=$(call config_value,DIE_SIDE) \
+	  > $(2)/sealring.log 2>&1 || { tail -5 $(2)/sealring.log; exit 1; }; \
+	$(klayout_env) $(PINNED) klayout -n sg13g2 -zz -r $(CHIP_DIR)/flow/chip_fill.py \
+	  -rd input=$(2)/sealed.gds -rd output=$(3) $(4) \
+	  > $(2)/fill.log 2>&1 || { tail -5 $(2)/fill.log; exit 1; }; \
+	rm -f $(2)/sealed.gds
+
 .PHONY: final final-picture
 
 final: $(FINAL_GDS) $(FINAL_DEF)
 
-# The flow's report step writes the DEF from the patched database, and its
+# The flow's report step writes the DEF from the final database, and its
 # stream step merges the cells, pads, bond pads and SRAMs into one GDS.
-$(FLOW_GDS): $(PATCH_ODB)
-	$(orfs) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+$(FLOW_GDS): $(ROUTE_ODB)
+	$(orfs) do-finish do-gds
 
 $(FINAL_ODB): $(FLOW_GDS)
 
 $(FINAL_DEF): $(FLOW_GDS)
 	mkdir -p $(FINAL_DIR)
-	cp $(ECO_RESULTS)/6_final.def $@
+	cp $(ORFS_RESULTS)/6_final.def $@
 
-# Seal ring, then the base's fill, drawn again on Metal1 to Metal5 only where
-# the routing differs from the base's
-$(FINAL_GDS): $(FLOW_GDS) $(BASE_OK) $(CHIP_DIR)/flow/chip_fill.py
-	mkdir -p $(FINAL_DIR)
-	$(klayout_env) $(PINNED) klayout -n sg13g2 -zz -r $(KLAYOUT_TECH)/tech/scripts/sealring.py \
-	  -rd input=$< -rd output=$(FINAL_DIR)/sealed.gds \
-	  -rd width=$(call config_value,DIE_SIDE) -rd height=$(call config_value,DIE_SIDE) \
-	  > $(FINAL_DIR)/sealring.log 2>&1 || { tail -5 $(FINAL_DIR)/sealring.log; exit 1; }
-	$(klayout_env) $(PINNED) klayout -n sg13g2 -zz -r $(CHIP_DIR)/flow/chip_fill.py \
-	  -rd input=$(FINAL_DIR)/sealed.gds -rd output=$@ \
-	  -rd base=$(BASE_GDS) -rd base_routing=$(BASE_RESULTS)/6_final.gds \
-	  > $(FINAL_DIR)/fill.log 2>&1 || { tail -5 $(FINAL_DIR)/fill.log; exit 1; }
-	rm -f $(FINAL_DIR)/sealed.gds
+# Seal ring, then metal and front-end fill, then pin shapes, in the top cell
+$(FINAL_GDS): $(FLOW_GDS) $(CHIP_DIR)/flow/chip_fill.py
+	$(call seal_and_fill,$<,$(FINAL_DIR),$@)
 
 final-picture: $(FINAL_IMAGE)
 
@@ -414,23 +329,129 @@ spare-picture: $(FINAL_DEF) $(CHIP_DIR)/flow/save_spare_image.tcl
 	  $(PINNED) openroad -no_init -exit $(CHIP_DIR)/flow/save_spare_image.tcl > $(FINAL_DIR)/spare_picture.log 2>&1
 	magick $(SPARE_IMAGE) -resize 720x720 -colors 48 $(SPARE_IMAGE)
 
-# The spares and nets of the metal revision over the cells
-PATCH_IMAGE     = $(FINAL_DIR)/patch.png
-
-.PHONY: patch-picture
-
-patch-picture: $(FINAL_DEF) $(CHIP_DIR)/flow/save_patch_image.tcl
-	LEF_FILES="$(LAYOUT_LEFS)" ROUTED_DEF=$(FINAL_DEF) IMAGE=$(PATCH_IMAGE) IMAGE_RESOLUTION=3.0 \
-	  PATCH_SPARES="$$($(PYTHON) $(CHIP_DIR)/scripts/eco_patch.py --plan $(CHIP_DIR)/doc/plan.rst --spares)" \
-	  QT_QPA_PLATFORM=offscreen \
-	  $(PINNED) openroad -no_init -exit $(CHIP_DIR)/flow/save_patch_image.tcl > $(FINAL_DIR)/patch_picture.log 2>&1
-	magick $(PATCH_IMAGE) -resize 720x720 -colors 48 $(PATCH_IMAGE)
-
 $(FINAL_IMAGE): $(FINAL_DEF) $(CHIP_DIR)/flow/save_route_image.tcl
 	LEF_FILES="$(LAYOUT_LEFS)" \
 	  ROUTED_DEF=$< IMAGE=$@ IMAGE_RESOLUTION=3.0 QT_QPA_PLATFORM=offscreen \
 	  $(PINNED) openroad -no_init -exit $(CHIP_DIR)/flow/save_route_image.tcl > $(FINAL_DIR)/picture.log 2>&1
 	magick $@ -resize 720x720 -colors 48 $@
+
+# ----------------------------------------------------------------------------
+# Metal revision
+# ----------------------------------------------------------------------------
+
+# A metal-only ECO on a routed base. The patch table of PATCH_SOURCE, a
+# reStructuredText document (PATCH_SECTION names the section where it holds
+# more than one table), connects spare cells or moves loads to other
+# drivers. The touched nets are routed again, and the result is the routed
+# database of a flow variant of its own in PATCH_OUT, with its final DEF and
+# GDS and the comparisons with the base. The base is this checkout's final
+# layout unless the PATCH_BASE_* variables name another one.
+PATCH_BASE_ODB     ?= $(FINAL_ODB)
+PATCH_BASE_SDC     ?= $(PATCH_BASE_ODB:.odb=.sdc)
+PATCH_BASE_DEF     ?= $(FINAL_DEF)
+PATCH_BASE_GDS     ?= $(FINAL_GDS)
+# the base's flow GDS, before seal ring and fill
+PATCH_BASE_ROUTING ?= $(FLOW_GDS)
+PATCH_SOURCE       ?=
+PATCH_SECTION      ?=
+PATCH_VARIANT      ?= patch
+PATCH_OUT          ?= $(FLOW_BUILD)/$(PATCH_VARIANT)
+
+PATCH_RESULTS   = $(PATCH_OUT)/results/ihp-sg13g2/cm_chip/$(PATCH_VARIANT)
+PATCH_LOGS      = $(PATCH_OUT)/logs/ihp-sg13g2/cm_chip/$(PATCH_VARIANT)
+PATCH_DIR       = $(PATCH_OUT)/eco
+PATCH_TABLE     = $(PATCH_OUT)/patch_table.tcl
+PATCH_ODB       = $(PATCH_RESULTS)/6_1_fill.odb
+PATCH_SCRIPTS   = $(addprefix $(CHIP_DIR)/,flow/eco_patch.tcl flow/route_layers.tcl)
+patch_source    = --source $(PATCH_SOURCE) $(if $(PATCH_SECTION),--section "$(PATCH_SECTION)")
+
+.PHONY: patch patch-final patch-nets FORCE
+
+patch: $(PATCH_ODB)
+
+# The table is read each time, and the stage is redone only when what it
+# reads has changed, not the document's prose
+$(PATCH_TABLE): FORCE
+	@test -n "$(PATCH_SOURCE)" || { echo "patch: PATCH_SOURCE names no document with a patch table"; exit 1; }
+	mkdir -p $(dir $@)
+	$(PYTHON) $(CHIP_DIR)/scripts/eco_patch.py $(patch_source) --tcl $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(PATCH_ODB): $(PATCH_BASE_ODB) $(PATCH_TABLE) $(PATCH_SCRIPTS)
+	rm -rf $(PATCH_DIR) $(PATCH_RESULTS) $(PATCH_LOGS)
+	mkdir -p $(PATCH_DIR) $(PATCH_RESULTS)
+	ECO_IN=$(PATCH_BASE_ODB) ECO_TABLE=$(PATCH_TABLE) \
+	  ECO_ROUTE_LAYERS=$(CHIP_DIR)/flow/route_layers.tcl ECO_THREADS=$(NUM_CORES) \
+	  ECO_REPORTS=$(PATCH_DIR) ECO_OUT=$(PATCH_DIR)/patched.odb \
+	  $(PINNED) $(PNR_RUN) $(CHIP_DIR)/flow/eco_patch.tcl > $(PATCH_DIR)/eco_patch.log 2>&1 \
+	  || { tail -20 $(PATCH_DIR)/eco_patch.log; exit 1; }
+	grep "outputs connected" $(PATCH_DIR)/eco_patch.log
+	test -f $(PATCH_DIR)/eco_route_drc.rpt && ! test -s $(PATCH_DIR)/eco_route_drc.rpt \
+	  || { echo "patch: the router left violations"; exit 1; }
+	grep -q "Found 0 net violations" $(PATCH_DIR)/eco_patch.log \
+	  || { echo "patch: antenna violations"; exit 1; }
+	cp $(PATCH_BASE_SDC) $(PATCH_RESULTS)/6_1_fill.sdc
+	cp $(PATCH_DIR)/patched.odb $@
+
+# The flow's report and stream steps on the patched database, in the
+# variant's own work folder
+PATCH_FLOW_GDS  = $(PATCH_RESULTS)/6_final.gds
+PATCH_FINAL_ODB = $(PATCH_RESULTS)/6_final.odb
+PATCH_DEF       = $(PATCH_OUT)/final/cm_chip.def
+PATCH_GDS       = $(PATCH_OUT)/final/cm_chip.gds
+
+patch-final: $(PATCH_GDS) $(PATCH_DEF)
+
+$(PATCH_FLOW_GDS): $(PATCH_ODB)
+	$(orfs) WORK_HOME=$(PATCH_OUT) FLOW_VARIANT=$(PATCH_VARIANT) do-6_report do-gds
+
+$(PATCH_FINAL_ODB): $(PATCH_FLOW_GDS)
+
+$(PATCH_DEF): $(PATCH_FLOW_GDS)
+	mkdir -p $(dir $@)
+	cp $(PATCH_RESULTS)/6_final.def $@
+
+# Seal ring, then the base's fill, drawn again on Metal1 to Metal5 only where
+# the routing differs from the base's
+$(PATCH_GDS): $(PATCH_FLOW_GDS) $(PATCH_BASE_GDS) $(PATCH_BASE_ROUTING) $(CHIP_DIR)/flow/chip_fill.py
+	$(call seal_and_fill,$<,$(dir $@),$@,-rd base=$(PATCH_BASE_GDS) -rd base_routing=$(PATCH_BASE_ROUTING))
+
+# Nets whose routing differs from the base's, with their route lengths
+PATCH_NETS      = $(PATCH_OUT)/nets.txt
+
+patch-nets: $(PATCH_DEF) $(PATCH_BASE_DEF)
+	$(PYTHON) $(CHIP_DIR)/scripts/patch_nets.py --base $(PATCH_BASE_DEF) --patched $(PATCH_DEF) --out $(PATCH_NETS)
+
+# The spares and nets of the patch over the cells
+PATCH_IMAGE     = $(PATCH_OUT)/final/patch.png
+
+.PHONY: patch-picture
+
+patch-picture: $(PATCH_DEF) $(CHIP_DIR)/flow/save_patch_image.tcl
+	LEF_FILES="$(LAYOUT_LEFS)" ROUTED_DEF=$(PATCH_DEF) IMAGE=$(PATCH_IMAGE) IMAGE_RESOLUTION=3.0 \
+	  PATCH_SPARES="$$($(PYTHON) $(CHIP_DIR)/scripts/eco_patch.py $(patch_source) --spares)" \
+	  QT_QPA_PLATFORM=offscreen \
+	  $(PINNED) openroad -no_init -exit $(CHIP_DIR)/flow/save_patch_image.tcl > $(PATCH_OUT)/final/patch_picture.log 2>&1
+	magick $(PATCH_IMAGE) -resize 720x720 -colors 48 $(PATCH_IMAGE)
+
+# ----------------------------------------------------------------------------
+# Revision trial
+# ----------------------------------------------------------------------------
+
+# The metal revision on the final layout with the table of
+# flow/revision_trial.rst, which turns bit 0 of the revision code, then the
+# layer comparison of its GDS with the final one. It writes its own variant
+# and folder, never the released files.
+TRIAL_SOURCE    ?= $(CHIP_DIR)/flow/revision_trial.rst
+TRIAL_VARIANT   ?= trial
+TRIAL_OUT       ?= $(FLOW_BUILD)/$(TRIAL_VARIANT)
+trial_vars      = PATCH_SOURCE=$(TRIAL_SOURCE) PATCH_SECTION= PATCH_VARIANT=$(TRIAL_VARIANT) PATCH_OUT=$(TRIAL_OUT)
+
+.PHONY: revision-trial
+
+revision-trial:
+	$(MAKE) --no-print-directory -C $(CHIP_DIR) patch-final patch-nets $(trial_vars)
+	$(MAKE) --no-print-directory -C $(CHIP_DIR) mask-compare $(trial_vars)
 
 # ----------------------------------------------------------------------------
 # Final timing
@@ -487,20 +508,20 @@ hold-census: $(FINAL_ODB) flow-timing
 
 .PHONY: signoff
 
-# From a clean checkout: the base layers of release 1.1, the metal revision,
-# the sign-off command with the revision's configuration, then the project's
-# own checks and reports on the same layout. A failure of any of them fails
-# the target, after all have run. doc-check stands in for bus-plan, which
-# would rewrite the committed bus plan before it could be compared. The
-# hand-off views come last, since their checks read the sign-off run.
-RELEASE_CFG     = signoff/cm_chip_rev2.toml
-SIGNOFF_SCRIPTS = check-floorplan spare-check patch-nets scan-flush xcheck-netlist equivalence mask-compare \
-                  doc-check pad-em timing-compare hold-census views
-# The scripts read the final layout: its DEF for the floorplan check, and
-# its database for the scan chains, the four-state reset check and the
-# equivalence with the RTL
-SIGNOFF_VARS    = FLOOR_DEF=$(FINAL_DEF) FLOOR_PATCH=$(CHIP_DIR)/doc/plan.rst SCAN_ODB=$(FINAL_ODB) SCAN_DIR=$(FLOW_BUILD)/scan_final \
-                  EQCHECK_PLACED_DB=$(FINAL_ODB)
+# From a clean checkout: synthesis to GDS, the sign-off command, then the
+# project's own checks and reports on the same layout. A failure of any of
+# them fails the target, after all have run. doc-check stands in for
+# bus-plan, which would rewrite the committed bus plan before it could be
+# compared. The hand-off views come last, since their checks read the
+# sign-off run.
+RELEASE_CFG     = signoff/cm_chip.toml
+SIGNOFF_SCRIPTS = check-floorplan spare-check scan-flush xcheck-netlist equivalence doc-check pad-em \
+                  timing-compare hold-census views
+# The scripts read the final layout: its DEF for the floorplan and spare
+# checks, which find every spare tied as placed, and its database for the
+# scan chains, the four-state reset check and the equivalence with the RTL
+SIGNOFF_VARS    = FLOOR_DEF=$(FINAL_DEF) FLOOR_PATCH= SPARE_DEF=$(FINAL_DEF) SPARE_PATCH= \
+                  SCAN_ODB=$(FINAL_ODB) SCAN_DIR=$(FLOW_BUILD)/scan_final EQCHECK_PLACED_DB=$(FINAL_ODB)
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which
 # the sign-off command's record check holds later runs to.
 SIGNOFF_FLAGS   ?=
