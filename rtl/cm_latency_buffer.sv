@@ -186,16 +186,24 @@ module cm_latency_buffer (
 
   always_ff @(posedge clk_hand or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      hand_d      <= '0;
-      hand_t      <= '0;
-      hand_c      <= '0;
-      hand_l1a    <= 1'b0;
-      hand_toggle <= 1'b0;
+      hand_d   <= '0;
+      hand_t   <= '0;
+      hand_c   <= '0;
+      hand_l1a <= 1'b0;
     end else begin
-      hand_d      <= {parity[3:0], slot_pivot[hand_from], slot_dhits[hand_from]};
-      hand_t      <= {slot_tmaj[hand_from], slot_thits[hand_from]};
-      hand_c      <= {parity[7:4], slot_bcid[hand_from], cand};
-      hand_l1a    <= slot_l1a[hand_from];
+      hand_d   <= {parity[3:0], slot_pivot[hand_from], slot_dhits[hand_from]};
+      hand_t   <= {slot_tmaj[hand_from], slot_thits[hand_from]};
+      hand_c   <= {parity[7:4], slot_bcid[hand_from], cand};
+      hand_l1a <= slot_l1a[hand_from];
+    end
+  end
+
+  // The toggle runs free with its own enable, since the gate passes the
+  // first edge after a reset whatever its enable.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      hand_toggle <= 1'b0;
+    end else if (hand_take) begin
       hand_toggle <= !hand_toggle;
     end
   end

@@ -449,10 +449,18 @@ module cm_regs (
 
   always_ff @(posedge clk_read or negedge rst_n) begin
     if (!rst_n) begin
-      rdata         <= '0;
-      rd_ack_toggle <= 1'b0;
+      rdata <= '0;
     end else begin
-      rdata         <= read_value;
+      rdata <= read_value;
+    end
+  end
+
+  // The acknowledge toggle runs free with its own enable, since the gate
+  // passes the first edge after a reset whatever its enable.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_ack_toggle <= 1'b0;
+    end else if (read_go) begin
       rd_ack_toggle <= ~rd_ack_toggle;
     end
   end

@@ -181,21 +181,25 @@ module cm_select (
     .gclk    (clk_cand)
   );
 
+  // The toggle runs free with its own enable: the gate passes the first edge
+  // after a reset whatever its enable, and a toggle must change once per
+  // candidate pair.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_out <= 1'b0;
+      valid_out   <= 1'b0;
+      cand_toggle <= 1'b0;
     end else begin
       valid_out <= rank_valid;
+      if (rank_valid)
+        cand_toggle <= ~cand_toggle;
     end
   end
 
   always_ff @(posedge clk_cand or negedge rst_n) begin
     if (!rst_n) begin
-      cand        <= {NONE, NONE};
-      cand_toggle <= 1'b0;
+      cand <= {NONE, NONE};
     end else begin
-      cand        <= ranked_q;
-      cand_toggle <= ~cand_toggle;
+      cand <= ranked_q;
     end
   end
 
