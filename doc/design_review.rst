@@ -9,7 +9,9 @@ Bushbuck-CM design review
 The design plan was reviewed before design work by readers who had only the requirements
 and the plan, and who worked concrete cases through it. Rows R1 to R8 come from the review
 of the first plan, and rows S1 to S4 from a second review of the plan after those fixes.
-Row C1 is the hazard of the release 1.2 change of function (interface 8). Each row is a
+Row C1 is the hazard of the release 1.2 change of function (interface 8). Rows G1 to G5
+come from the review of the clock and power sections of the plan for release 2.0 (plan
+2.4, 4.5, 5.3, 9.4 and 9.5). Each row is a
 fault shown by its failing case, and none of the fixes eases a requirement.
 Testbench runs are named as the bench's ``+test`` argument. Sections named "interface"
 are those of "Bushbuck-CM interface", and sections named "plan" those of "Bushbuck-CM
@@ -157,3 +159,49 @@ design plan".
        ``ro_busy`` rises across seven cycles around the load cycle, and restored so that it
        falls across seven), ``resets`` (the first events after every reset), ``regs``
        and ``seu`` (``CHIP_ID`` and its alias)
+   * - G1
+     - A gate is open in reset and its ``running`` register is set only by the first edge
+       after it, so that edge passes whatever the enable. ``cand_toggle``, the hand-over
+       register's toggle and ``rd_ack_toggle``, which had lost their own load condition
+       behind their gates, flip once after every reset of their domain: a candidate pair
+       or a crossing is announced that was never made, on a rising ``clk_rd`` edge.
+     - high
+     - The three toggles run free, each with its own load condition. Registers behind a
+       gate that load only data take one value at that edge, which no valid bit announces
+       (plan 4.5).
+     - ``make handover`` (every run with the hand-over check bound), which failed on the
+       earlier RTL in every run with ``cand_toggle`` and ``hand_toggle`` changing on a
+       rising ``clk_rd`` edge, and passes on the fixed one; ``resets``
+   * - G2
+     - With ``READ_DELAY`` at 1 the read, taken as later by exactly one core cycle
+       (interface 2.4), would load the candidate and hand-over registers on a rising
+       ``clk_rd`` edge, which plan 4.2 rules out; the plan's other reading, steps that keep
+       the read in a ``clk_rd`` high cycle, gives more than the 20 cycles it stated at 3.
+     - medium
+     - Both documents state the rule the design has had since release 1.0: that many core
+       cycles, or one more where the read would otherwise start in a ``clk_rd`` low cycle.
+       At 3 the worst case is 21 cycles, and the limit of 20 holds at 0 (interface 2.4 and
+       its revision note, plan 4.3).
+     - ``phases`` (``READ_DELAY`` 1, 2 and 3 after a pairing), in ``make handover`` with
+       the hand-over check bound
+   * - G3
+     - The plan kept the die at 2,322 um but gave no area for some 880 gate copies, about
+       a scan flop each, against the headroom of the ring-set die.
+     - medium
+     - A copy is 30.8 um2, half a scan flop, and synthesis no longer builds about 2,500
+       enable multiplexers; plan 4.5 gives both and the layout's utilization (section 13).
+     - Sign-off placement and density checks of the release run
+   * - G4
+     - The estimate of the gates' own clock power (about 2 mW) was low: by the clock-pin
+       power per register of release 1.2, 880 copies draw several milliwatts.
+     - low
+     - The estimate is 3 mW, and the release record gives the copies' power from the
+       sign-off run (plan 9.5).
+     - Sign-off power of the release run, broken down by ``make power-breakdown``
+   * - G5
+     - The power goal of 54.0 mW was called 15% below the core's 47.8 mW, which it is not.
+     - low
+     - The goal is 54.0 mW in total: release 1.2's 61.1 mW less 15% of its core power
+       (plan 9.5 and the sign-off configuration).
+     - Sign-off goal ``power_mw``
+

@@ -124,7 +124,8 @@ is framed and the triplet capture is locked and receives a marker crossing.
 ``STATUS.PAIRED`` then reads 1. From that crossing on, doublet crossing *n* and
 triplet crossing *n* are read together, once every four core cycles, at the
 first core cycle at which both are stable with one core cycle of margin. When
-``READ_DELAY`` is not 0 the read is later by that many core cycles. The read
+``READ_DELAY`` is not 0 the read is later by that many core cycles, or by one
+more where the read would otherwise start in a ``clk_rd`` low cycle. The read
 phase is kept until pairing is lost.
 
 Pairing is lost, and ``STATUS.PAIRED`` reads 0, when:
@@ -525,6 +526,9 @@ carries it. Releases 1.0 and 1.1 follow the text in the *Old* column.
                                                            load cycle; bits 7:5 are 0                           whether the chip was busy since the previous one
    1.2      5.2        ``CHIP_ID`` reads 0xCB01,           ``CHIP_ID`` reads 0xCB02: [15:8] chip 0xCB,          software must tell a metal revision from its base
                        "identifier"                        [7:0] revision (0x01 in releases 1.0 and 1.1)
+   2.0      2.4        ``READ_DELAY``: "later by that      later by that many core cycles, or by one more       states the rule that every release has had, which
+                       many core cycles"                   where the read would otherwise start in a            keeps the hand-over off the rising ``clk_rd`` edge
+                                                           ``clk_rd`` low cycle
    2.0      5.2        ``CHIP_ID`` 0xCB02, [7:0] revision  ``CHIP_ID`` reads 0xCB10: [7:4] base layer set 1,   a new base layer set needs its own number, and a
                                                            [3:0] metal revision 0 of that set                  metal revision must be able to change its own field
    =======  =========  ==================================  ==================================================  ==================================================

@@ -121,6 +121,46 @@ check.
    ``rst_n``                   every clocked domain        reset release                 ``cm_sync`` on the domain clock (section 3)
    ==========================  ==========================  ============================  ================================================
 
+2.4 Clock trees
+---------------
+
+Each clock has a tree of its own, rooted at the ``clk_core`` pad for the core clock and
+at the output of its test clock multiplexer for the others (``u_mux_rd``,
+``u_mux_dbus``, ``u_mux_tbus``, ``u_mux_sclk``). The trees of release 2.0 are built as
+follows, in the order of the flow.
+
+- Readout root. After global placement the divider ``div_q``, the inverter that toggles it
+  and ``u_mux_rd`` move to the centre of the readout clock's sinks, since the readout
+  clock reaches every SRAM slice and the placer would leave the three cells where their
+  few data pins pull them. The readout tree then starts amid its sinks, and the only long
+  clock wire of the readout clock is the one from the pad to the divider, driven by a
+  buffer of its own beside the pad.
+- Gates at the leaves. Each clock gate of section 4.5 has its registers split by place
+  into groups of at most four, and each group gets a copy of the gate at its centre, on
+  the same enable, test enable and clock. The kit has one gate size, which drives four
+  registers about as fast as a leaf buffer drives eight. The tree builder then takes the
+  gates' clock pins as sinks, so a gated register arrives one gate after its leaf and no
+  tree of its own stands behind the gate. The registers that run free arrive up to that
+  gate's delay earlier (about 0.25 ns at the slow corner), which hold repair covers. The copies' enable and test enable pins are
+  fanned out by buffers of their own, eight pins a buffer by place.
+- Balance of the core and readout clocks. A readout register sees the pad, the divider's
+  clock buffer and delay cell, the divider, the multiplexer and the readout tree, a core
+  register only the pad and the core tree. Delay cells between the pad and the core tree's
+  first buffer, chosen one at a time on the placement estimate, bring the mean core arrival
+  to the mean readout arrival. The divider's own delay cell keeps it within 1.5 ns (3% of
+  the test period) of the mean register arrival in ``shift``.
+- Test roots. The test inputs of the bus and SCLK multiplexers take a buffer of their own
+  at the pad, ahead of the core delay, because the tester drives the bus pins against
+  ``clk_core`` at its pin. ``rst_n`` and ``scan_en`` take the core delay's cells behind
+  their pads, so that their removal and hold in ``shift`` stay as without the delay.
+- Forwarded clock. The ``clk_out`` pad takes a buffer on the branch of the candidate
+  registers' leaf, sized so that the pad's arrival meets theirs.
+
+The spare flops are no sinks (section 14.4). The mean arrival of the core registers at
+the slow corner is the sum of the readout path ahead of its tree (pad, buffer, delay
+cell, divider and multiplexer) and the readout tree, because the core tree waits for the
+readout tree. The figures of the release are given in section 13.
+
 3. Resets and domains
 =====================
 
@@ -205,7 +245,8 @@ bus clocks and 65 on ``spi_sclk``. The derandomizer's event queue of 64 entries 
 step to the event's start, the 12-bit L1 ID and three flags) is the largest single block.
 
 The SRAMs, synchronizers and clock multiplexers stand behind the wrappers ``cm_sram_*``,
-``cm_sync`` and ``cm_clkmux``. The design has no clock gate. ``MATRIX_WINDOW`` is a
+``cm_sync`` and ``cm_clkmux``. From release 2.0 on, the registers that load in a small
+fraction of their cycles are clocked through the gates of section 4.5. ``MATRIX_WINDOW`` is a
 parameter of ``cm_matrix``, planned at 7 and legal from 5 to 7. After the first synthesis
 it was set to the value that came nearest to the specification's 31,000 cells, which is 7,
 the top of its range (section 4.4).
@@ -284,8 +325,11 @@ percent of a core cycle.
 Rounded up, the worst case is 17 core cycles against the specification's limit of 20, a
 reserve of 3, and the best phase gives 15. The read phase is fixed at pairing and the
 ``clk_rd`` phase by ``rst_n``, so every crossing of a run has the same latency while the
-chip stays paired. ``READ_DELAY`` moves the read in steps that keep it in a cycle with
-``clk_rd`` high, and at its largest value of 3 the worst case reaches 20. The testbench
+chip stays paired. ``READ_DELAY`` moves the read by that many core cycles, or by one more
+where the read would otherwise start in a cycle with ``clk_rd`` low, so that the hand-over
+register and the candidate registers never change on a rising ``clk_rd`` edge. At its
+largest value of 3 the read moves by 3 or 4 cycles, and the worst case is 21 core cycles.
+The specification's limit of 20 holds with ``READ_DELAY`` at 0. The testbench
 measures the latency and its spread on the RTL and on the final netlist, and the figures
 are given in section 13.
 
@@ -348,6 +392,81 @@ declustering, the selection, the majorities and the formatter hold 610 registers
 cells of logic, and 455 cells lie outside the units. The matrix is already at the largest
 window that the specification allows.
 
+4.5 Clock gates
+---------------
+
+Release 2.0 clocks 3,478 of the 4,108 registers through 30 clock gates. Each gate is one
+``cm_clkgate``, which wraps the kit's latch-based gate with a test enable
+(``sg13g2_slgcp_1``). Its enable is a register of the gated clock's own domain or a few
+gates of logic from such registers, so the latch holds it through the high phase and the
+gate's setup and hold checks are timed like any other path, in both modes at every
+corner, without an exception. ``scan_en`` drives every test enable, so in ``shift`` every
+gate is open and every chain shifts. Nothing changes at the pins.
+
+A gate costs about as much area as a scan flop and draws about as much clock power as one.
+A bank is therefore gated only if it holds at least 16 registers and loads in at most
+about a quarter of its cycles. Each register behind a gate keeps no load enable of its
+own where the gate's enable is exactly its load condition, so the enable multiplexer of
+each such register is gone. Where the gate's enable is wider than the load condition (the
+capture entries, the event queue, the register file), the register keeps its condition.
+
+Each gate also holds a register (``running``) that its domain's reset clears and the next
+clock edge sets. The gate stays open while ``running`` is low, so the registers behind it
+see clock edges in reset as the free-running ones do. The reset thus reaches the gate
+through a register of the gate's own clock, not through the reset tree. The first edge
+after a reset passes every gate whatever its enable, so a register behind a gate may take
+one value there. That is harmless for data, which no valid bit announces yet, but not for
+a toggle, which must change once per event. The hand-over toggles (``cand_toggle``,
+``hand_toggle`` and ``rd_ack_toggle``) therefore run free, each with its own load
+condition.
+
+A gate is 30.8 um2, about half a scan flop. The layout places about 880 of them with the
+copies of section 2.4, some 27,000 um2, while synthesis builds about 2,500 fewer cells than
+for release 1.2, most of them the enable multiplexers that the gated registers no longer
+need. The die stays at 2,322 um, set by the pad ring (section 6), and the utilization of
+the release is given in section 13.
+
+.. table:: Clock gates
+
+   =====================================  ==========  ========================================  =========
+   Gate                                   Clock       Enable                                    Registers
+   =====================================  ==========  ========================================  =========
+   ``u_derand/u_cg_queue``                clk_rd      ``accept``, or pairing lost               1,088
+   ``u_regs/u_cg_cfg``                    clk_core    ``write_go``                              283
+   ``u_align/u_cg_history``               clk_core    ``valid_in``, or pairing lost             288
+   ``u_matrix/u_cg_window``               clk_core    ``valid_in``                              192
+   ``u_lbuf/u_cg_hand``                   clk_core    ``hand_take``                             161
+   ``u_derand/u_cg_latch``                clk_rd      ``read_pending``                          160
+   ``u_select/u_cg_order``                clk_core    ``valid_in``                              138
+   ``u_lbuf/g_slot[0,1].u_cg_hits``       clk_core    ``valid1`` and slot ``s1_slot``           109 each
+   ``u_align/u_cg_load``                  clk_core    ``valid_in``                              96
+   ``u_decl/u_cg_load``                   clk_core    ``valid_in``                              96
+   ``u_matrix/u_cg_result``               clk_core    ``window_valid``                          60
+   ``u_dcap/g_entry[0..3].u_cg_entry``    dbus_clk    framed, second beat, entry ``wr_idx``      50 each
+   ``u_tcap/g_entry[0..3].u_cg_entry``    tbus_clk    framed, second beat, entry ``wr_idx``      50 each
+   ``u_dcap/u_cg_read``                   clk_core    ``rd_en``                                 50
+   ``u_tcap/u_cg_read``                   clk_core    ``rd_en``                                 48
+   ``u_regs/u_cg_copies``                 clk_core    ``write_go``, or the copies differ        45
+   ``u_lbuf/g_slot[0,1].u_cg_trigger``    clk_core    ``valid3`` and slot ``s3_slot``           28 each
+   ``u_maj/u_cg_load``                    clk_core    ``valid_in``                              28
+   ``u_regs/u_cg_request``                clk_core    ``rd_event`` or ``wr_event``              23
+   ``u_select/u_cg_cand``                 clk_core    ``rank_valid``                            16
+   ``u_regs/u_cg_read``                   clk_core    ``read_go``                               16
+   ``u_select/u_cg_rank``                 clk_core    ``order_valid``                           16
+   Total, 30 gates                                                                              3,478
+   =====================================  ==========  ========================================  =========
+
+The doublet entry's gate leaves out the BCR term of the entry's write condition, since
+that term comes from the pins, so the gate opens in every second beat of a framed bus
+whose write pointer points at the entry. The TMR copies are corrected in the cycle after
+they disagree, as before, because a disagreement opens their gate.
+
+The registers left free are the valid bits and counters of the pipeline, the capture
+units' beat registers, the synchronizers, the formatter, the SPI slave, the candidate
+output and the latency buffer's write side on ``clk_rd``. The write words of that side
+load once per crossing, but their load condition follows the hand-over toggle of
+``clk_core``, not a register of ``clk_rd`` a cycle ahead, so they stay free.
+
 5. Memories
 ===========
 
@@ -406,7 +525,9 @@ Each crossing gives every SRAM two ``clk_rd`` cycles, which are used as below.
    ================  =======================================  ===================================================
    ``clk_rd`` cycle  Latency buffer                           Derandomizer
    ================  =======================================  ===================================================
-   first             read word k - L - 1 (``A_REN``)          read a word for the formatter, when one is waiting
+   first             read word k - L - 1 (``A_REN``), when    read a word for the formatter, when one is waiting
+                     an L1A came in crossing k, k - 1 or
+                     k - 2
    second            write word k (``A_WEN``, ``A_REN`` low)  write word k - L - 1 from the latency buffer's read
                                                               data, when it belongs to an accepted window
    ================  =======================================  ===================================================
@@ -417,6 +538,11 @@ keeps ``A_REN`` low, so the read data stay on ``A_DOUT`` through the write cycle
 with ``A_REN`` high would write through). The derandomizer therefore takes the latency
 buffer's read word in the write cycle of the same crossing, and the 64-bit transfer stays
 inside each slice.
+
+From release 2.0 on, the latency buffer skips the read, and its macros stay disabled in
+that cycle, unless an L1A came with crossing k or one of the two crossings before it. The
+derandomizer stores word k - L - 1 only in those crossings, since the window of an L1A is
+its own crossing and the two after it, so the skipped reads are words that nothing takes.
 
 The derandomizer stores each crossing of the accepted windows once, even where windows
 overlap, and needs at most one write per crossing. Formatter reads use the cycles without
@@ -734,6 +860,113 @@ margin does not need it. The Metal1 figure allows three times the mean current d
 in the rows of the matrix. The static drop from the sign-off IR analysis is given in
 section 13.
 
+9.4 Where the power of release 1.2 goes
+---------------------------------------
+
+Release 1.2 draws 61.11 mW on the testbench's sustained workload at the typical corner
+(sign-off run M2, whose layout runs F8 and V3 rebuilt). ``make power-breakdown`` splits that run's power of every cell into
+the groups below. The clock network is traced from the clock pads through buffers,
+inverters, delay cells and clock multiplexers to the register and SRAM clock pins. A
+register's clock-pin power is what a second power calculation on the same activity, with
+every net off the clock network held still, leaves in the flop.
+
+.. table:: Power of release 1.2 by group, run M2
+
+   ===================  ==========  =====
+   Group                Power (mW)  Share
+   ===================  ==========  =====
+   Clock network        8.25        13.5%
+   Register clock pins  20.54       33.6%
+   Register data        0.61        1.0%
+   Logic                2.14        3.5%
+   SRAMs                16.27       26.6%
+   Pads                 13.31       21.8%
+   Total                61.11
+   ===================  ==========  =====
+
+The ``clk_out`` pad alone draws 9.91 mW into its 10 pF board load, and the latency
+buffer's three SRAMs 16.20 mW. The leaves of the clock trees draw 4.60 mW and the levels
+above them 3.65 mW. By unit the same power divides as below, a unit's clock network
+being its share of the leaves that clock it.
+
+.. table:: Power of release 1.2 by unit (mW), run M2
+
+   =======================  =======  =========  =========  =====  =====  =====
+   Unit                     Clock    Register   Register   Logic  SRAMs  Total
+                            network  clock pin  data
+   =======================  =======  =========  =========  =====  =====  =====
+   ``u_lbuf``               0.78     3.59       0.19       0.13   16.20  20.89
+   pads                                                                   13.31
+   ``u_derand``             1.25     4.35       0.01       0.01   0.06   5.67
+   tree above the leaves    3.64                                          3.64
+   ``u_align``              0.47     2.61       0.06       0.05          3.19
+   ``u_regs``               0.49     2.66       0.01                      3.16
+   cells outside the units  0.10     0.62                  1.64           2.35
+   ``u_matrix``             0.49     1.71       0.04       0.10          2.33
+   ``u_select``             0.27     1.16       0.06       0.03          1.52
+   ``u_dcap``               0.22     1.20       0.05       0.02          1.49
+   ``u_tcap``               0.21     1.17       0.04       0.02          1.44
+   other units              0.33     1.48       0.15       0.12          2.08
+   =======================  =======  =========  =========  =====  =====  =====
+
+The cells outside the units are repair and hold buffers and the 72 spare flops, whose
+clock pins draw 0.62 mW. ``make bank-activity`` runs the workload on the RTL and counts,
+for each register bank, the share of its clock's edges at which any bit of an entry
+changes. The banks that gating reaches are listed below with their load fraction and with
+the clock-pin and leaf power that a gate would take off, the enable's share of cycles
+(section 4.5) left on.
+
+.. table:: Register banks that load rarely, workload run on the RTL of release 1.2
+
+   ==============================================  =====  ========  =============  ===========
+   Banks                                           Bits   Clock     Load fraction  Saving (mW)
+   ==============================================  =====  ========  =============  ===========
+   derandomizer event queue                        1,088  clk_rd    0.00005        4.61
+   register file, configuration                    283    clk_core  0              2.32
+   register file, TMR copies, request, read data   85     clk_core  0              0.69
+   latency buffer, stage slots                     274    clk_core  0.03 to 0.09   1.90
+   alignment history                               288    clk_core  0.22           1.73
+   matrix window and result                        252    clk_core  0.06           1.64
+   capture entries of both buses                   400    bus       0.07           1.40
+   selection order, rank and candidates            170    clk_core  0.05           1.06
+   latency buffer, hand-over word                  162    clk_core  0.13 to 0.16   0.95
+   derandomizer read latches                       160    clk_rd    0.01           0.67
+   capture read words                              98     clk_core  0.13           0.59
+   alignment and decluster outputs, majorities     220    clk_core  0.13           1.33
+   Total                                           3,480                           18.9
+   ==============================================  =====  ========  =============  ===========
+
+The latency buffer's SRAMs are enabled at 99.7% of their clock edges, one read and one
+write per crossing, and the derandomizer's at 2.9%. A read takes 92 pJ and a write 111
+pJ from the 1024x64 macro at the typical corner.
+
+9.5 Power measures of release 2.0
+---------------------------------
+
+Release 2.0 takes the measures below. The savings are estimated from the tables of
+section 9.4 before the layout, and the results of the release are given in its record.
+
+.. table:: Power measures and their estimated savings
+
+   ====================================================  ================  ===========
+   Measure                                               Section           Saving (mW)
+   ====================================================  ================  ===========
+   30 clock gates on the banks of section 9.4            4.5               18.9
+   less the gates' own clock pins, 880 copies            2.4               about 3
+   latency buffer reads only around an L1A               5.3               about 7
+   spare flop clocks tied                                14.4              0.7
+   tree leaves behind a gate switch only when it opens   2.4               in the gates
+   Total                                                                   about 24
+   ====================================================  ================  ===========
+
+Each SRAM is enabled only in the cycles that read or write it, as before. The latency
+buffer wrote and read each crossing's word, but the derandomizer keeps a word only for an
+L1A in the crossing of the read or one of the two before it. From release 2.0 on the
+buffer reads its macros only then, which in the workload is about 2% of the crossings, and
+writes every crossing as before. The power goal of the release is 54.0 mW in total, which
+takes 15% of release 1.2's core power (47.8 mW) off its 61.1 mW, with the pads' 13.3 mW
+unchanged.
+
 10. Metal5 over the SRAMs
 =========================
 
@@ -977,7 +1210,7 @@ sets the contents of one cluster.
 14.2 Cluster contents
 ---------------------
 
-Each cluster holds the cells below, 15 cells and 218 um2 in all.
+Each cluster holds the cells below, 16 cells and 225 um2 in all.
 
 .. table:: Cells of one cluster
 
@@ -992,12 +1225,14 @@ Each cluster holds the cells below, 15 cells and 218 um2 in all.
    ``sg13g2_inv_1``    2      ``inv``     polarity, reset value
    ``sg13g2_a21oi_1``  1      ``aoi``     term with an enable, read mux input
    ``sg13g2_buf_2``    1      ``buf``     long wire
-   ``sg13g2_tielo``    3      ``tie``     holds the inputs low, eight at most each
+   ``sg13g2_tielo``    4      ``tie``     holds the inputs and flop clocks low, eight at most each
    ==================  =====  ==========  ==============================================
 
 A spare is named ``spare_<region>_<nn>_<name><k>`` (``spare_slice_d_03_nand1``, for
 example), and its tie nets ``spare_<region>_<nn>_lo<k>``. The kit's fanout limit of 8 also
-holds on a tie, so the 23 inputs of a cluster share three tie cells.
+holds on a tie, so the 25 inputs of a cluster, the two flop clocks among them, share
+four tie cells. Release 1.1 and 1.2 clusters held three, with the flop clocks on the core
+clock (section 14.4).
 
 14.3 Number and places
 ----------------------
@@ -1045,22 +1280,24 @@ distance lies between 139 and 144 um for the nine types.
 14.4 Holding and using the spares
 ---------------------------------
 
-Every input of a spare gate, and the D and ``RESET_B`` pins of the spare flops, are tied
-low, and every output is left open. The gates, the ties and the tie nets are marked
-dont_touch, so that repair neither removes nor sizes them. The spare flops are not marked,
-because the tree builder must reach them. Their clock pins join the core clock before the
-tree is built, so each spare flop is a balanced sink of the ``clk_core`` tree and is held
-at 0 by its reset. They are added after the scan chains are stitched and stay out of them.
+Every input of a spare cell is tied low, the clock pin of a spare flop included, and every
+output is left open. A spare flop is held at 0 by its reset and is no sink of any clock
+tree, so the tree builder never reaches it. The spare cells, the ties and the tie nets are
+marked dont_touch, so that repair neither removes nor sizes them. The spares are added
+after the scan chains are stitched and stay out of them. In release 1.1 the 72 spare flops
+were sinks of the ``clk_core`` tree, which then needed 369 leaf buffers and a seventh
+level. With their clocks tied (run S6 in Release 1.1 runs, section 3) it needed 310 leaf
+buffers, and the layout carried 636 hold and ECO cells against 1,127.
 
-A metal-only ECO on the final database clears dont_touch on the tie nets that it uses,
-moves the inputs of the chosen spares from their tie nets to the functional nets, and
-connects their outputs. A spare flop that joins the core domain keeps its clock pin, and
-its ``RESET_B`` moves from the tie to the reset net of the register file or trigger path
-(``rst_regs_n``, ``rst_trig_n``). A spare flop for another domain has its clock pin moved
-to a leaf net of that domain's tree with fewer than eight sinks, and its hold is repaired
-on the routed layout with the spare buffers of the nearest clusters. The router then
-reroutes the touched nets, and the project's checks and the sign-off run again on the
-result, with a scan chain that does not include the new flop.
+A metal-only ECO on the final database clears dont_touch on the spares and tie nets that
+it uses, moves the inputs of the chosen spares from their tie nets to the functional nets,
+and connects their outputs. A spare flop has its clock pin moved to a leaf net of its
+domain's tree with fewer than eight sinks, in the core domain too, and its hold is
+repaired on the routed layout with the spare buffers of the nearest clusters. Its
+``RESET_B`` moves from the tie to the reset net of its domain (``rst_regs_n`` or
+``rst_trig_n`` for the register file or trigger path). The router then reroutes the
+touched nets, and the project's checks and the sign-off run again on the result, with a
+scan chain that does not include the new flop.
 
 14.5 Metal revision of release 1.2
 ----------------------------------

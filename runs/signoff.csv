@@ -16,20 +16,3 @@ cm_chip,setup_slack_ns,0.6701
 cm_chip,synth_cells,21777
 cm_chip,timed_endpoints,29351
 cm_chip,wire_length_um,1.69948e+06
-cm_chip_rev2,bench_crossing_cycles,4
-cm_chip_rev2,bench_cycles,25664
-cm_chip_rev2,bench_latency_cycles,15
-cm_chip_rev2,bench_latency_spread_cycles,0
-cm_chip_rev2,cell_area_um2,480041
-cm_chip_rev2,core_area_um2,2.70718e+06
-cm_chip_rev2,die_area_um2,5.39168e+06
-cm_chip_rev2,excepted_endpoints,544
-cm_chip_rev2,exceptions,17
-cm_chip_rev2,hold_slack_ns,0.016291
-cm_chip_rev2,max_delays_ns,6.2375
-cm_chip_rev2,period_ns,6.2375
-cm_chip_rev2,power_mw,61.1085
-cm_chip_rev2,setup_slack_ns,0.669757
-cm_chip_rev2,synth_cells,21778
-cm_chip_rev2,timed_endpoints,29355
-cm_chip_rev2,wire_length_um,1.70197e+06

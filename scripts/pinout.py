@@ -445,13 +445,15 @@ def trace_test(rows, netlist):
         if pin == "S" and MUX.match(netlist.master(instance)):
             test_muxes[instance] = "A0" if parity else "A1"
 
-    # Scan flops, and those that scan_en reaches
-    scan_flops = {instance for (instance, pin) in netlist.pin_net if pin == "SCE"}
+    # Scan flops (those with a scan data pin), and the scan flops and clock
+    # gates that scan_en reaches through their test enable
+    scan_flops = {instance for (instance, pin) in netlist.pin_net if pin == "SCD"}
+    test_enabled = {instance for (instance, pin) in netlist.pin_net if pin == "SCE"}
     enabled = {instance for instance, pin, _ in netlist.loads(core_net(SCAN_ENABLE, "p2c")) if pin == "SCE"}
     if not scan_flops:
         raise PinoutError("the DEF holds no scan flop")
-    if enabled != scan_flops:
-        errors.append(f"scan_en reaches {len(enabled)} of the {len(scan_flops)} scan flops")
+    if enabled != test_enabled:
+        errors.append(f"scan_en reaches {len(enabled)} of the {len(test_enabled)} test enable pins")
 
     # Each chain from its scan input through the scan data pins to the test
     # multiplexer ahead of its scan output pad
@@ -510,7 +512,7 @@ def trace_test(rows, netlist):
         roles[name] = "not used"
     for row in rows:
         row["role"] = roles.get(row["name"], "") if not row["supply"] else ""
-    return chains, len(scan_flops), len(test_muxes)
+    return chains, len(scan_flops), len(test_muxes), len(test_enabled - scan_flops)
 
 
 # ----------------------------------------------------------------------------
@@ -544,7 +546,7 @@ def relative(path):
         return str(path)
 
 
-def write_pinout(rows, chains, scan_flops, test_muxes, design, out_path):
+def write_pinout(rows, chains, scan_flops, test_muxes, clock_gates, design, out_path):
     die_width = design["die"][2] - design["die"][0]
     die_height = design["die"][3] - design["die"][1]
     supply = [row for row in rows if row["supply"]]
@@ -616,8 +618,8 @@ def write_pinout(rows, chains, scan_flops, test_muxes, design, out_path):
         "Each chain below is traced in the DEF from its scan input pad through the scan data "
         "pins of its flops, past buffers and delay cells, to the multiplexer ahead of its scan "
         f"output pad. The chains hold all {scan_flops:,} scan flops of the DEF, and ``scan_en`` "
-        f"reaches the scan enable of every one. ``test_mode`` selects {test_muxes} multiplexers, "
-        "the scan outputs among them.")
+        f"reaches the scan enable of every one and the test enable of each of the {clock_gates} "
+        f"clock gates. ``test_mode`` selects {test_muxes} multiplexers, the scan outputs among them.")
     body = [[str(chain), f"``{scan_in}``", f"``{scan_out}``", str(length)]
             for chain, scan_in, scan_out, length in chains]
     lines += table("Scan chains", ["Chain", "Scan in", "Scan out", "Flops"], body)
@@ -643,8 +645,8 @@ def main():
         rtl_ports = read_rtl_ports(args.rtl)
         design = read_def(args.def_path)
         rows, netlist = build_pinout(design, macros, ring, rtl_ports)
-        chains, scan_flops, test_muxes = trace_test(rows, netlist)
-        write_pinout(rows, chains, scan_flops, test_muxes, design, args.out)
+        chains, scan_flops, test_muxes, clock_gates = trace_test(rows, netlist)
+        write_pinout(rows, chains, scan_flops, test_muxes, clock_gates, design, args.out)
     except PinoutError as error:
         for line in str(error).splitlines():
             print(f"pinout: ERROR {line}", file=sys.stderr)

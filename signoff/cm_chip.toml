@@ -78,6 +78,17 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Release 2.0 is a power release. Release 1.2 drew 61.1 mW on the sustained
+# workload, 13.3 mW of it in the pads, which the board loads set. The goal
+# takes 15% off its core's 47.8 mW.
+[[goal]]
+figure = "power_mw"
+max = 54.0
+
+# ----------------------------------------------------------------------------
 # Output pads against the board load
 # ----------------------------------------------------------------------------
 
