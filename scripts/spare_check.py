@@ -367,10 +367,17 @@ def check(design, macros, config, max_distance, patch=None):
             (notes if patch else failures).append(
                 f"{cell} worst distance {worst:.0f} um exceeds {max_distance:.0f} um")
 
-    # Clusters by region
+    # Clusters by region. The pads region also holds the core edge below each
+    # candidate and readout pad, where repair puts the pads' buffers after
+    # placement and which the spare cover takes in.
     region_cells = {}
     for _, x, y, region in cells:
         region_cells.setdefault(region, []).append((x, y))
+    core_xl, _, core_xh, core_yh = config["core"]
+    for name, (master, place) in components.items():
+        if PAD_NAME.match(name) and place:
+            pad_x = centre(box_of(master, place, macros))[0]
+            region_cells.setdefault("pads", []).append((min(max(pad_x, core_xl + 1), core_xh - 1), core_yh - 1))
     for region in sorted(region_cells):
         if not any(prefix.startswith(f"spare_{region}_") for prefix in complete):
             failures.append(f"region {region} has no complete cluster")
