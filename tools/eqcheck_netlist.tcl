@@ -36,14 +36,15 @@ puts "Scan output muxes taken off: [llength $muxes]"
 # Scan enables
 # The pads are black boxes to the check, so a constant on scan_en would not
 # pass its pad. The enable of every scan flop is tied low here instead, and
-# the flops take their functional data.
+# the flops take their functional data. The clock gates keep scan_en on their
+# test enable, as in the RTL.
 set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] scan_enable_tie]
 set shift_off [odb::dbNet_create $block scan_enable_low]
 [$tie findITerm L_LO] connect $shift_off
 set scan_flops 0
 foreach inst [$block getInsts] {
   set enable [$inst findITerm SCE]
-  if {$enable ne "NULL" && ![[$inst getMaster] isBlock]} {
+  if {$enable ne "NULL" && [$inst findITerm SCD] ne "NULL" && ![[$inst getMaster] isBlock]} {
     $enable disconnect
     $enable connect $shift_off
     incr scan_flops
