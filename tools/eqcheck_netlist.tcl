@@ -52,5 +52,67 @@ foreach inst [$block getInsts] {
 }
 puts "Scan enables tied low: $scan_flops"
 
+# Clock gate copies
+# The layout copies each clock gate for every four of its registers. A copy
+# must take its gate's enable and test enable through buffers alone, and a
+# clock of the same root with the same polarity; its registers then move
+# back onto the gate's output, as the RTL has them, and the copy goes.
+proc net_source {net} {
+  set parity 0
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [list [$net getName] $parity]
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match sg13g2_inv_* $master]} {
+      set net [[$driver findITerm A] getNet]
+      set parity [expr {!$parity}]
+    } else {
+      return [list [$net getName] $parity]
+    }
+  }
+}
+
+set copies 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || ![regexp {^(.*)_copy\d+$} [$inst getName] -> gate_name]} {
+    continue
+  }
+  set gate [$block findInst $gate_name]
+  if {$gate eq "NULL"} {
+    puts stderr "eqcheck netlist: [$inst getName] copies no gate"
+    exit 1
+  }
+  foreach pin {CLK GATE SCE} {
+    if {[net_source [[$inst findITerm $pin] getNet]] ne [net_source [[$gate findITerm $pin] getNet]]} {
+      puts stderr "eqcheck netlist: [$inst getName] takes $pin from [net_source [[$inst findITerm $pin] getNet]], its gate from [net_source [[$gate findITerm $pin] getNet]]"
+      exit 1
+    }
+  }
+  set output [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect [[$gate findITerm GCLK] getNet]
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr copies
+}
+puts "Clock gate copies folded into their gates: $copies"
+
 # Netlist
 write_verilog -remove_cells $::env(PHYSICAL_CELLS) $::env(NETLIST)
