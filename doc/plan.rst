@@ -1302,8 +1302,10 @@ scan chain that does not include the new flop.
 14.5 Metal revision of release 1.2
 ----------------------------------
 
-Release 1.2 adds the ``BUSY_SEEN`` event flag and the revision in ``CHIP_ID`` (interface,
-sections 4.3 and 5.2) in the metal and via layers of release 1.1. The resynthesized RTL
+Release 1.2 added the ``BUSY_SEEN`` event flag and the revision in ``CHIP_ID`` (interface,
+sections 4.3 and 5.2) in the metal and via layers of release 1.1. Release 2.0 is a new set
+of base layers with the function of release 1.2 built into its RTL, so every spare is free
+again. This section and the next keep the record of that metal revision. The resynthesized RTL
 gives each change as a few gates on nets that the base netlist already holds:
 
 - ``BUSY_SEEN`` is a readout register whose next state is ``ro_busy | (BUSY_SEEN & ~START)``.
@@ -1381,3 +1383,58 @@ name of its register.
 The register of ``ro_busy`` stands 593 um from ``slice_c_03``, so the route of ``_010_``
 grew from 21 um to 763 um, mostly on Metal3 to Metal5, and its slew and timing stay within
 their limits without a spare buffer.
+
+14.7 Revision code
+------------------
+
+The low byte of ``CHIP_ID`` holds the revision: the base layer set in bits 7 to 4 and the
+metal revision of that set in bits 3 to 0, so release 2.0 reads 0x10 (interface, section
+5.2). Each bit is driven by one of two tie cells of ``u_core/u_regs/u_rev``, a
+``sg13g2_tiehi`` (``g_bit[i].u_hi``) and a ``sg13g2_tielo`` (``g_bit[i].u_lo``), which abut
+in one row. The bit net joins one of them and the other's output is open, and bit i reads 1
+when its net is on the tiehi. A metal revision turns a bit by moving the bit net's pin to
+the neighbour cell, 1.92 um away, and takes no spare.
+
+The floorplan step removes unloaded cells as dead logic and gives every tie load a tie
+cell of its own, so the 16 cells and the 8 bit nets are marked dont_touch before it runs.
+After global placement each pair is set where the placer left the cell on the bit net,
+beside the ``CHIP_ID`` read logic, with the tiehi on the left, and both cells are fixed.
+The floorplan check fails unless the 16 cells exist, each pair abuts in one row, each bit
+net joins exactly one cell of its pair while the other's output is open, and the bits read
+the release's value (0x10, or the value that ``FLOOR_REVISION`` gives). It also plants a
+pair pulled one row apart and a bit moved to its other cell, and fails unless it finds
+both. The pairs of the final layout of release 2.0 stand as below, lower-left corners.
+
+.. table:: Revision code pairs of release 2.0
+
+   ===  =====  ===========  ================  ================
+   Bit  Value  Bit net on   tiehi (um)        tielo (um)
+   ===  =====  ===========  ================  ================
+   7    0      tielo        919.68, 1168.02   921.60, 1168.02
+   6    0      tielo        928.80, 1168.02   930.72, 1168.02
+   5    0      tielo        934.08, 1168.02   936.00, 1168.02
+   4    1      tiehi        865.44, 1217.16   867.36, 1217.16
+   3    0      tielo        901.92, 1213.38   903.84, 1213.38
+   2    0      tielo        889.44, 1217.16   891.36, 1217.16
+   1    0      tielo        896.64, 1217.16   898.56, 1217.16
+   0    0      tielo        900.48, 1217.16   902.40, 1217.16
+   ===  =====  ===========  ================  ================
+
+``make revision-trial`` turns bit 0 on the routed database of release 2.0, as a trial
+that is not released: its table (``flow/revision_trial.rst``) moves every load of
+``g_bit[0].u_lo`` to ``g_bit[0].u_hi``, the metal-revision stage routes the touched nets,
+refills the metal locally and compares the masks with release 2.0's. The floorplan check
+then reads 0x11 on the trial's DEF.
+
+14.8 Metal revisions of release 2.0
+-----------------------------------
+
+A metal revision of release 2.0 leaves the frozen design's RTL, testbench and scripts as
+they are. Its RTL and test change is a patch in ``eco/``, which make applies to a copy of
+the sources, and its base is release 2.0's own final layout, which main's files rebuild
+from a clone without history. Its patch table connects spares or moves loads to other
+drivers (the revision code), and the metal-revision stage (``make patch``, with
+``PATCH_SOURCE`` naming the table) routes the touched nets, refills the metal where the
+routing changed, and compares the masks and the nets with the base's. The floorplan check
+takes the revision's value from ``FLOOR_REVISION``.
+
