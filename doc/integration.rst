@@ -60,22 +60,24 @@ on the die, so the board joins both to its ground.
 1.2 Supply currents
 -------------------
 
-On the testbench's sustained workload at the typical corner (1.2 V, 25 C), run F7 gives
-61.1 mW for the chip, of which 13.3 mW is in the pad cells. The core draws 39.8 mA from
-``VDD``, shared among the pads as below (``make pad-em`` on the IR analysis of run F7). The
-worst static IR drop is 0.82% of 1.2 V (9.8 mV), against the specification's 3%.
+On the testbench's sustained workload at the typical corner (1.2 V, 25 C), release 2.0
+(run F9) draws 34.3 mW, of which 13.3 mW is in the pad cells. The core draws 17.5 mA from
+``VDD``, shared among the pads as below (``make pad-em`` on the IR analysis of run F9). The
+worst static IR drop is 0.36% of 1.2 V (4.3 mV), against the specification's 3%. Releases
+1.0 to 1.2 drew 61.1 mW, the core 39.8 mA, with at most 18.6 mA on a pad and 0.82% of
+drop (run F7).
 
-.. table:: Core supply pad currents, run F7
+.. table:: Core supply pad currents, run F9
 
    ==================  ================  ============
    Pad                 Edge and slot     Current (mA)
    ==================  ================  ============
-   ``u_pad_vdd_w``     west 10           18.6
-   ``u_pad_vdd_s``     south 3           5.7
-   ``u_pad_vdd_e``     east 3            15.6
-   ``u_pad_vss_w``     west 3            15.7
-   ``u_pad_vss_n``     north 3           8.2
-   ``u_pad_vss_e``     east 10           15.9
+   ``u_pad_vdd_w``     west 10           8.3
+   ``u_pad_vdd_s``     south 3           2.4
+   ``u_pad_vdd_e``     east 3            6.7
+   ``u_pad_vss_w``     west 3            6.8
+   ``u_pad_vss_n``     north 3           3.8
+   ``u_pad_vss_e``     east 10           6.9
    ==================  ================  ============
 
 The grid and the supply pads are sized for 100 mA on each core rail ("Bushbuck-CM design
@@ -229,8 +231,9 @@ The registers are read and written through SPI in mode 0 (``spi_sclk`` idle low,
 sampled on its rising edge) at up to 10 MHz, with 32-bit frames as specified in
 "Bushbuck-CM interface", section 5.1, which also gives the gap between frames and the time
 that a write takes. A read returns the addressed register in the same frame, and a read of
-``CHIP_ID`` checks the link: it reads ``0xCB02`` in release 1.2, whose low byte is the
-revision, and ``0xCB01`` in releases 1.0 and 1.1.
+``CHIP_ID`` checks the link: it reads ``0xCB10`` in release 2.0, whose bits 7 to 4 are the
+base layer set and bits 3 to 0 its metal revision, ``0xCB02`` in release 1.2 and ``0xCB01``
+in releases 1.0 and 1.1.
 
 The chip leaves each SPI direction 45% of the SCLK period, which at 10 MHz is 45 ns:
 
