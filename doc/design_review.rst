@@ -9,7 +9,8 @@ Bushbuck-CM design review
 The design plan was reviewed before design work by readers who had only the requirements
 and the plan, and who worked concrete cases through it. Rows R1 to R8 come from the review
 of the first plan, and rows S1 to S4 from a second review of the plan after those fixes.
-Row C1 is the hazard of the release 1.2 change of function (interface 8). Rows G1 to G5
+Row C1 is the hazard of the release 1.2 change of function (interface 8), and row C2 that
+of release 2.0's revision code (interface 5.2 and 8). Rows G1 to G5
 come from the review of the clock and power sections of the plan for release 2.0 (plan
 2.4, 4.5, 5.3, 9.4 and 9.5). Each row is a
 fault shown by its failing case, and none of the fixes eases a requirement.
@@ -159,6 +160,18 @@ design plan".
        ``ro_busy`` rises across seven cycles around the load cycle, and restored so that it
        falls across seven), ``resets`` (the first events after every reset), ``regs``
        and ``seu`` (``CHIP_ID`` and its alias)
+   * - C2
+     - The revision code's bits come from tie cells. The floorplan step removes an
+       unloaded cell as dead logic and gives every tie load a tie cell of its own, so the
+       open cell of each pair would vanish and the driving one would move to its load: a
+       later metal revision would then find no neighbour to move a bit to.
+     - medium
+     - The 16 cells and their bit nets are marked dont_touch before the floorplan step, each
+       pair is fixed side by side after global placement, and ``CHIP_ID`` reads 0xCB10,
+       [7:4] the base layer set and [3:0] its metal revision (interface 5.2, plan 14.7).
+     - The floorplan check on the placed and the final DEF (16 cells, pairs abutting, one
+       cell on each bit net, value 0x10, two planted faults), ``regs`` and ``seu``
+       (``CHIP_ID`` and its alias), ``make revision-trial`` (0x11 after one move)
    * - G1
      - A gate is open in reset and its ``running`` register is set only by the first edge
        after it, so that edge passes whatever the enable. ``cand_toggle``, the hand-over

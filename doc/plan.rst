@@ -1166,6 +1166,14 @@ was frozen at commit ``6006ec4``, after the first synthesis, and the die was fix
    Placed cells and their area, as sign-off counts      sign-off              6         28,501 cells, 480,041 um2, run F7
    Latency and its spread, RTL and final netlist        testbench             4.3       15 and 0 cycles on both, run F7
    Spare clusters and cells, reach                      spare check           14        36 and 540, 177 um worst, run F7
+   Release 2.0: cells synthesized, placed cell area     sign-off              4.5, 6    19,225 cells, 498,526 um2, run F9
+   Release 2.0: clock gates and their copies            layout                2.4, 4.5  30 gates and 848 copies, run F9
+   Release 2.0: worst setup and hold slack              sign-off timing       7         setup +1.133 ns, hold +0.017 ns, run F9
+   Release 2.0: power on the sustained workload         sign-off power        9.5       34.26 mW with the pads, run F9
+   Release 2.0: static IR drop, supply pad currents     sign-off IR analysis  9.2, 9.3  0.36% worst, at most 8.3 mA a pad, run F9
+   Release 2.0: core and readout mean clock arrival     clock report          2.4       2.305 and 2.361 ns slow, 1.019 and 0.991 fast, F9
+   Release 2.0: hold and ECO cells                      hold census           2.4       668, run F9
+   Release 2.0: spare clusters and cells, reach         spare check           14        37 and 592, 179 um worst, run F9
    ===================================================  ====================  ========  ================================================
 
 The overflow is read at the matrix, at the channel mouths and on Metal5 over the SRAMs.
@@ -1274,7 +1282,9 @@ below. On the final layout of run F7 the spare check found every standard cell w
    ==========  ==========  ========  ===========  ============================
 
 By type the chip holds 72 reset flops, 72 each of NAND2, NOR2 and inverters, 36 each of
-MUX2, XOR2, AND-OR-invert and buffers, and 108 tie cells. The 95th percentile of the
+MUX2, XOR2, AND-OR-invert and buffers, and 108 tie cells. On release 2.0's placement the
+same cover gave 37 clusters of 16 cells, 592 spares, and the spare check on its final
+layout (run F9) found every standard cell within 179 um of a spare of every type. The 95th percentile of the
 distance lies between 139 and 144 um for the nine types.
 
 14.4 Holding and using the spares

@@ -68,6 +68,23 @@ F8     M2 rebuilt from a clean    full sign-off    +0.670       0         +0.016
        checkout at 80b572c
 V3     release 1.2, clean         full sign-off,   +0.670       0         +0.016       -         0      480,041 um2 (cells)
        checkout at 80b572c        release form
+T1     2.0: gates with trees of   clock tree       -           -         -           -         -      -
+       their own, taps moved up
+T2     T1, readout skew on        clock tree       -           -         -           -         -      -
+       purpose limited to 0.2 ns
+T3     gate copies at the         clock tree       -           -         -           -         -      -
+       leaves, free registers
+       delayed
+T4     T3, readout root amid its  clock tree       -           -         -           -         -      -
+       sinks
+T5     T4 without free-register   clock tree       +0.429      0         +0.050      -         -      -
+       delays, reset trees held
+F9     release 2.0 from the work  full sign-off    +1.133      0         +0.017       -         0      498,526 um2 (cells)
+       tree, record form
+F10    F9 rebuilt from a clean    full sign-off    +1.133      0         +0.017       -         0      498,526 um2 (cells)
+       checkout at 6f8f23b
+V4     release 2.0, clean         full sign-off,   +1.133      0         +0.017       -         0      498,526 um2 (cells)
+       checkout at 88abc50        release form
 =====  =========================  ===============  ==========  ========  ==========  ========  =====  ====================
 
 The records are:
@@ -85,3 +102,5 @@ The records are:
   release runs of release 1.1 (``release_1_1.rst``).
 - M1, M2, F8, V3: the metal revision of release 1.2, its sign-off run, and
   its clean record and release runs (``release_1_2.rst``).
+- T1 to T5, F9, F10, V4: the clock trees, sign-off runs and release run of
+  release 2.0 (``release_2_0.rst``).

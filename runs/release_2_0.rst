@@ -1,0 +1,323 @@
+.. ----------------------------------------------------------------------------
+.. release_2_0.rst : new base layers for power
+.. ----------------------------------------------------------------------------
+
+================
+Release 2.0 runs
+================
+
+Release 2.0 is a new set of base layers with the function of release 1.2, a
+new revision code, and less power. The pads, outline, floorplan, clocks,
+modes, constraints and locked limits are those of release 1.2. The RTL takes
+30 clock gates (plan section 4.5), the latency buffer reads its SRAMs only
+around an L1A (plan section 5.3), and ``CHIP_ID`` reads 0xCB10 from a
+metal-programmable revision code (plan section 14.7). The layout ties the spare
+flops' clocks, puts the gates at the leaves of the clock trees and the readout
+root amid its sinks (plan section 2.4).
+
+1. Where the power goes
+=======================
+
+``make power-breakdown`` splits a sign-off run's power at the typical corner
+into the groups below, for release 1.2 (run M2, whose layout F8 and V3
+rebuilt) and for release 2.0 (run F9). The clock network includes the clock
+gates, 878 cells in release 2.0 that draw 2.86 mW.
+
+.. table:: Power on the sustained workload by group (mW), typical corner
+
+   ===================  ===========  ===========  ========
+   Group                Release 1.2  Release 2.0  Change
+   ===================  ===========  ===========  ========
+   Clock network        8.25         8.44         +0.18
+   Register clock pins  20.54        4.69         -15.85
+   Register data        0.61         0.64         +0.03
+   Logic                2.14         1.32         -0.82
+   SRAMs                16.27        5.86         -10.41
+   Pads                 13.31        13.31        0.00
+   Total                61.11        34.26        -26.85
+   ===================  ===========  ===========  ========
+
+The core draws 20.9 mW against 47.8 mW, 56% less. By unit, the latency buffer
+falls from 20.89 to 8.31 mW, the derandomizer from 5.67 to 0.79, the register
+file from 3.16 to 0.44 and the alignment from 3.19 to 1.44 mW. The clock tree
+above the leaves draws 4.07 mW (3.64 in release 1.2), with the gates' 878
+clock pins among its sinks. The whole tables of both runs are printed by
+``make power-breakdown`` with ``POWER_RUN`` set to the run's folder.
+
+2. Gain of each measure
+=======================
+
+The estimates are those of plan section 9.5, made from release 1.2's tables
+before the layout. The results are taken from the breakdowns of M2 and F9.
+
+.. table:: Power measures, estimated and obtained (mW)
+
+   ==============================================  =========  ========
+   Measure                                         Estimate   Obtained
+   ==============================================  =========  ========
+   Register clock pins behind the gates            18.9       15.85
+   Gates' own clock pins                           about -3   -2.86
+   Leaves and tree, gated and rebuilt              in gates   +2.67
+   Latency buffer reads only around an L1A         about 7    10.36
+   Spare flop clocks tied                          0.7        in pins
+   Logic without the enable multiplexers           none       0.82
+   Total                                           about 24   26.85
+   ==============================================  =========  ========
+
+The register clock pins fell by 15.85 mW against the 18.9 mW estimated from
+release 1.2's banks, and the latency buffer's SRAMs by 10.36 mW against about
+7. The tree without the gates draws 5.58 mW against release 1.2's 8.25 mW, and
+the 878 gates bring the clock network to 8.44 mW.
+
+3. Clock trees
+==============
+
+``make clock-report CLOCK_STAGE=final`` on the routed layout, with the final
+extraction of each RC corner, gives the arrivals below.
+
+.. table:: Mean clock arrivals of release 2.0, run F9 (ns)
+
+   =========  ==================  =====  =====  ==========  ==========
+   Clock      Sinks               Slow   Fast   Skew slow   Skew fast
+   =========  ==================  =====  =====  ==========  ==========
+   clk_core   1,971 registers     2.305  1.019  1.892       0.830
+   clk_rd     1,593 registers     2.361  0.991  0.711       0.287
+   clk_rd     6 SRAMs             2.027  0.855  0.191       0.077
+   dbus_clk   240 registers       1.278  0.534  0.422       0.182
+   tbus_clk   237 registers       1.560  0.646  0.400       0.170
+   spi_sclk   67 registers        1.170  0.494  0.006       0.006
+   =========  ==================  =====  =====  ==========  ==========
+
+The readout registers arrive 56 ps after the core registers at the slow corner
+and 28 ps before them at the fast corner, within the 0.10 ns that the release
+asked for. The core mean at the slow corner is 2.305 ns against 2.725 ns in
+release 1.1 and 1.2, but above the 2.0 ns target. The free registers arrive up
+to a gate's delay earlier than the gated ones on the same leaf.
+
+The core tree waits for the readout tree, so the core mean is the readout
+path's: 0.29 ns in the pad, 0.19 ns in the divider's clock buffer, 0.35 ns in
+the divider's delay cell, 0.36 ns in the divider and 0.22 ns in the readout
+multiplexer, 1.4 ns in all, ahead of a readout tree over every SRAM slice. The
+runs below tried to shorten it. All figures are the clock report on the tree
+stage's own database with the placement estimate, at the slow corner.
+
+.. table:: Clock tree runs, core and readout mean at the slow corner
+
+   ===  ===========================================================  =======  =======
+   Run  Change                                                       Core     Readout
+   ===  ===========================================================  =======  =======
+   T1   each gate with a tree of its own behind it, and its clock    3.17     2.97
+        pin moved up the tree to the net that balances its
+        registers
+   T2   T1 with the readout tree's skew on purpose limited to        3.20     3.07
+        0.2 ns
+   T3   each gate copied for every four registers at the leaves;     3.64     3.38
+        the free registers delayed to the gated ones
+   T4   T3 with the divider, its toggle and the readout mux at the   2.65     2.72
+        centre of the readout sinks, and the divider's scan load
+        behind a cell beside it
+   T5   T4 without the delays of the free registers, and the reset   2.37     2.47
+        trees held through the setup session's repair
+   F9   T5 routed, with the final extraction                         2.305    2.361
+   ===  ===========================================================  =======  =======
+
+T1 and T2 left the gated registers up to a gate and a subtree after the free
+ones, since the nets near the root fill up with gates at the kit's fanout limit
+of 8. T3 put every gate at a leaf and delayed the free registers to the gated
+ones, which made every tree later. T4 moved the readout root to the centre of
+its sinks, with the divider's scan load behind a delay cell beside it: a first
+try without that cell left the divider driving its load over a millimetre of
+wire (1.06 ns). T5 dropped the free registers' delays, and hold repair covers
+the gate's delay instead. The target of 2.0 ns
+stays open: the readout path ahead of its tree takes 1.4 ns, and a tree that
+reaches all three slices from the middle takes about 0.9 ns more. It is listed
+in the README.
+
+The tree holds 2,208 inverters and 224 buffers besides the 878 gates and the
+four clock multiplexers, and draws 5.58 mW without the gates.
+
+4. The gates
+============
+
+The RTL's 30 gates (plan section 4.5) hold 3,478 of the 4,108 registers. The
+layout copies each gate for every four of its registers, 848 copies in all, at
+the centre of their registers, with buffers of their own on the enable and
+test enable. The equivalence check with the RTL folds the copies back into
+their gates after it checks that each takes its gate's enable, test enable and
+clock root.
+
+The review of the plan (``doc/design_review.rst``, row G1) found that a gate
+passes the first edge after a reset whatever its enable, which flipped the
+hand-over toggles once after each reset; ``make handover`` failed on it in
+every run. The toggles run free with their own load condition since commit
+``db80636``.
+
+5. Hold cells
+=============
+
+``make hold-census`` on F9 counts 668 hold and ECO cells (1,127 in release 1.2)
+by the misses that need them.
+
+.. table:: Hold and ECO cells by class
+
+   ======================  ===========  ===========
+   Class                   Release 1.2  Release 2.0
+   ======================  ===========  ===========
+   Bus pins                246          269
+   Test capture            624          189
+   SRAM pins               44           98
+   Scan shift              104          25
+   Other                   68           35
+   No miss needs it        41           52
+   Total                   1,127        668
+   ======================  ===========  ===========
+
+The test-capture paths from the bus and SPI registers, which the tester clocks
+ahead of the core delay, need fewer cells since the core delay is two cells
+(0.92 ns) rather than three (1.35 ns).
+
+6. Revision code trial
+======================
+
+``make revision-trial`` moves bit 0 of the revision code to its tie-high
+neighbour on F9's routed database and routes the touched nets, which is not
+released. The patch moved one load and routed 3 nets (the new bit net of
+6.6 um, the old one of 4.3 um, and a neighbour that the router took up again
+at the same length); the router left no violation and no antenna. The
+floorplan check reads 0x11 on the trial's DEF, and ``make mask-compare``
+finds these layers different from release 2.0::
+
+    Metal2.drawing   10/0   mask  1.623 um2  3 polygons  differs
+    Metal2.filler    10/22  fill  8.000 um2  8 polygons  differs
+    Via1.drawing     19/0   mask  0.072 um2  2 polygons  differs
+    Via2.drawing     29/0   mask  0.144 um2  4 polygons  differs
+    Metal3.drawing   30/0   mask  0.543 um2  2 polygons  differs
+    Metal3.filler    30/22  fill  1.000 um2  1 polygons  differs
+    58 layers compared, 6 differ
+    mask_compare: PASS no front-end layer differs
+
+A bit takes four masks (Via1, Metal2, Via2, Metal3) in this trial, since the
+router went up to Metal3 for 5.5 um of the 6.6 um.
+
+7. Vectors of ``regs`` and ``seu``
+==================================
+
+The testbench and nine of its vector files are locked for this release. The
+vectors of ``regs`` and ``seu`` change only in the value that an SPI read of
+``CHIP_ID`` expects, from 0xCB02 to 0xCB10, four reads in ``regs`` and two in
+``seu``::
+
+    -3000005cbfb20000000000000000000cb02ffff000a
+    +3000005cbfb20000000000000000000cb10ffff000a
+    -3000b8e6a2320008000123400000000cb02ffff000a
+    +3000b8e6a2320008000123400000000cb10ffff000a
+    -3000bc4193b20000000000000000000cb02ffff000a
+    +3000bc4193b20000000000000000000cb10ffff000a
+    -3000ee95ba320004000000000000000cb02ffff000a
+    +3000ee95ba320004000000000000000cb10ffff000a
+    -3000516968b2000c000000000000000cb02ffff000a
+    +3000516968b2000c000000000000000cb10ffff000a
+    -300054c45a320000000000000000000cb02ffff000a
+    +300054c45a320000000000000000000cb10ffff000a
+
+8. Sign-off runs
+================
+
+Run F9 is ``make signoff SIGNOFF_FLAGS=--record`` on the work tree of commit
+``6f8f23b``, on eight cores. The sign-off command ended in SIGNOFF OPEN: 28
+checks passed, and the one open check is the mutant bar over all modules,
+which stands in ``signoff/pending``::
+
+    PASS  slack        42 of 42 items passed, 149 s
+    PASS  gatesim      22 of 22 items passed, 737 s
+    PASS  ir           2 of 2 items passed, 1828 s
+    OPEN  mutants      1 of 2 items passed, 2512 s
+    PASS  lvs          22 of 22 items passed, 3226 s
+    PASS  drc          3 of 3 items passed, 4995 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF OPEN cm_chip (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+It ran the kit's DRC deck with its extra rules and found no counted marker
+(the 861 Pad.fR markers where the kit's bond pad meets its I/O cell are
+noted, not counted), and wrote its figures to ``runs/signoff.csv``. Every
+project check that ``make signoff`` runs after the command passed, and the
+target ended clean::
+
+    check_floorplan: all passed
+    spare_check: PASS 37 clusters, 592 spare cells, worst distance 179 um (sg13g2_mux2_1) within 200 um
+    scan_flush: PASS 8 chains, 4108 scan flops, 642 cycles at 50 ns
+    xcheck netlist: exit 0 after 1 s
+    Verdict: EQUIVALENT (exit 0)
+    doc_check: all 2 documents match the database
+    pad_em: every supply pad within its limit
+    timing_compare: PASS, every class within 25 ps
+    views_check: models: PASS
+
+The mutant draw over all modules caught 25 of 30 (the bar is 26), and 19 of
+20 in control logic. The survivors over all modules are the ``running``
+register of ``u_align``'s load gate inverted, which only keeps the gate open
+and changes no output, but which the command's proof does not settle since it
+cuts the kit's gate cell out; the lost resets of ``tmaj`` and
+``latency_copy2``, registers that load before any use; ``div_q`` inverted at
+the readout multiplexer, which inverts ``clk_rd`` and ``clk_out`` together;
+and the lost reset of ``tcap_reset_q``, a survivor of earlier releases. In
+control logic ``accept`` held at 1 inside the event queue's gate survives: it
+writes only entries behind a gate that the same ``accept`` opens. The
+testbench is locked for this release, so none can take a better test now.
+
+Run F10 is the same target with ``--record`` from a clean clone of commit
+``6f8f23b`` with an empty build folder and an empty ``HOME``, on cores of its
+own. Its synthesized netlist and final DEF equal F9's byte for byte.
+
+Run V4 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of
+commit ``88abc50``, which holds F9's figures in ``runs/signoff.csv``, with an
+empty build folder and an empty ``HOME``.
+
+9. Release 2.0 against release 1.2
+==================================
+
+Release 1.2's figures are those of run M2, whose layout F8 and V3 rebuilt,
+and release 2.0's those of run F9. Cells are the logic instances of the final
+netlist (the views check's count), and the area is that of the placed
+standard cells.
+
+.. table:: Release 2.0 against release 1.2
+
+   ====================================  ===============  ===============
+   Figure                                Release 1.2      Release 2.0
+   ====================================  ===============  ===============
+   Setup, ``func``, slow corner          +0.670 ns        +1.133 ns
+   Hold, ``func``, fast corner           +0.022 ns        +0.021 ns
+   Setup, ``shift``, slow corner         +33.07 ns        +31.79 ns
+   Hold, ``shift``, fast corner          +0.016 ns        +0.017 ns
+   Power, total                          61.11 mW         34.26 mW
+   Power, core (pads aside)              47.80 mW         20.95 mW
+   Power, clock network                  8.25 mW          8.44 mW
+   Power, register clock pins            20.54 mW         4.69 mW
+   Power, SRAMs                          16.27 mW         5.86 mW
+   Static IR drop, worst rail            0.82%            0.36%
+   Cells synthesized                     21,778           19,225
+   Logic instances, final netlist        28,555           27,971
+   Standard-cell area                    480,041 um2      498,526 um2
+   Utilization after the hold ECO        56.8%            57.5%
+   Wire length                           1,702.0 mm       1,726.7 mm
+   Hold and ECO cells                    1,127            668
+   Clock gates                           none             30 and 848 copies
+   Core mean clock arrival, slow         2.725 ns         2.305 ns
+   Spare cells, clusters                 531 of 540, 36   592, 37
+   Spare reach, every type               263 um worst     179 um worst
+   ====================================  ===============  ===============
+
+Release 1.2's spare reach counts the nine spares that its patch took.
+
+10. Not met or not checked
+==========================
+
+- The mutant bar over all modules (section 8) is in ``signoff/pending``, so
+  the release run cannot end in SIGNOFF PASS.
+- The core clock's mean arrival of 2.305 ns misses the 2.0 ns asked for
+  (section 3).
+- The kit's antenna deck with the credit for diodes removed was not run by
+  hand on this layout; the sign-off command's antenna check passed.
+- The gate copies' power was estimated before the layout at about 3 mW, and
+  the run gives 2.86 mW for all 878 gates.
