@@ -11,6 +11,10 @@ import shlex
 import subprocess
 import sys
 from collections import defaultdict
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from power_breakdown import print_table
 
 
 KEYWORDS = {"if", "else", "for", "case", "casez", "unique", "priority", "begin", "end", "assign", "always",
@@ -488,17 +492,6 @@ def read_register_table(path):
                 fail(f"unparsed line in {path}: {line.strip()}")
             table[re.sub(r"\$_\w*$", "", fields[0])] = (float(fields[2]), float(fields[3]))
     return table
-
-
-def print_table(header, rows):
-    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
-    rule = "  ".join("=" * width for width in widths)
-    print(rule)
-    print("  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip())
-    print(rule)
-    for row in rows:
-        print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
-    print(rule)
 
 
 if __name__ == "__main__":
