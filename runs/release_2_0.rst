@@ -255,9 +255,13 @@ target ended clean::
 
 The mutant draw over all modules caught 25 of 30 (the bar is 26), and 19 of
 20 in control logic. The survivors over all modules are the ``running``
-register of ``u_align``'s load gate inverted, which only keeps the gate open
-and changes no output, but which the command's proof does not settle since it
-cuts the kit's gate cell out; the lost resets of ``tmaj`` and
+register of ``u_align``'s load gate inverted, which after a reset keeps the
+gate open, so that the aligned hits load in every cycle; both readers (the
+declustering stage and the latency buffer's slots) take them in the cycle
+after a crossing's load, when they still hold that load's value, so by a
+reading of the RTL no output changes after a reset, and the command's search
+for an output that the change reaches (``mutants/proofs/spread5.log``) did
+not end within its time limit; the lost resets of ``tmaj`` and
 ``latency_copy2``, registers that load before any use; ``div_q`` inverted at
 the readout multiplexer, which inverts ``clk_rd`` and ``clk_out`` together;
 and the lost reset of ``tcap_reset_q``, a survivor of earlier releases. In
@@ -267,11 +271,35 @@ testbench is locked for this release, so none can take a better test now.
 
 Run F10 is the same target with ``--record`` from a clean clone of commit
 ``6f8f23b`` with an empty build folder and an empty ``HOME``, on cores of its
-own. Its synthesized netlist and final DEF equal F9's byte for byte.
+own. Its synthesized netlist and final DEF equal F9's byte for byte, it ended
+in the same verdict, with the kit's extra DRC rules, and wrote the same
+``runs/signoff.csv``. Every project check after the command passed, and the
+target ended clean after 100 minutes::
+
+    PASS  lvs          22 of 22 items passed, 3159 s
+    PASS  drc          3 of 3 items passed, 4729 s
+    SIGNOFF OPEN cm_chip (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
 
 Run V4 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of
 commit ``88abc50``, which holds F9's figures in ``runs/signoff.csv``, with an
-empty build folder and an empty ``HOME``.
+empty build folder and an empty ``HOME``. Its final DEF equals F9's byte for
+byte. The release form takes no pending row, so the sign-off command ended in
+SIGNOFF FAIL on the mutant bar alone, with the record check passed: every
+figure equals F9's::
+
+    FAIL  mutants      1 of 2 items passed, 2244 s
+    PASS  lvs          22 of 22 items passed, 2854 s
+    PASS  drc          3 of 3 items passed, 3343 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL cm_chip (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+Every project check that ``make signoff`` runs after the command passed (the
+floorplan and spare checks, the scan flush, the four-state reset check, the
+equivalence with the RTL, the document check, the pad currents, the timing
+comparison, the hold census and the hand-off views), and make ended with the
+command's failure after 75 minutes. Release 2.0 is therefore not signed off:
+it stands as commit ``88abc50`` with the mutant bar open, until a release that
+may change the testbench adds the tests that the survivors ask for.
 
 9. Release 2.0 against release 1.2
 ==================================
@@ -310,14 +338,20 @@ standard cells.
 
 Release 1.2's spare reach counts the nine spares that its patch took.
 
-10. Not met or not checked
+10. Antenna deck by hand
+========================
+
+The kit's antenna deck with the credit for diodes removed (``signoff help
+closing``) was run by hand on run F9's final GDS (``klayout -b -r strict.drc``,
+18 minutes, after runs F10 and V4 had ended) and found no marker in any of its
+31 rules, as on releases 1.1 and 1.2.
+
+11. Not met or not checked
 ==========================
 
 - The mutant bar over all modules (section 8) is in ``signoff/pending``, so
-  the release run cannot end in SIGNOFF PASS.
+  the record runs end in SIGNOFF OPEN and the release run V4 in SIGNOFF FAIL.
 - The core clock's mean arrival of 2.305 ns misses the 2.0 ns asked for
   (section 3).
-- The kit's antenna deck with the credit for diodes removed was not run by
-  hand on this layout; the sign-off command's antenna check passed.
 - The gate copies' power was estimated before the layout at about 3 mW, and
   the run gives 2.86 mW for all 878 gates.

@@ -26,13 +26,15 @@ the fill are hidden.
 | 1.0 | `37cf606` | V1 | 2026-12-20 | first signed-off release |
 | 1.1 | `c1dd268` | V2 | 2026-12-21 | 36 clusters of spare cells (540 cells) in the base layers for metal-only changes; the layout tool's timer times the inputs of a gate one at a time, as sign-off does, so `make signoff` ends clean |
 | 1.2 | `80b572c` | V3 | 2026-12-21 | first metal revision of 1.1: `BUSY_SEEN` in event flag bit 4 and the revision in `CHIP_ID` (0xCB02), on nine spare cells; Via1 to Via4 and Metal2 to Metal5 change |
-| 2.0 | `88abc50` | V4 | 2026-12-21 | new base layers for power: 30 clock gates, latency-buffer reads only around an L1A, spare flop clocks tied, gates at the tree's leaves and a shorter clock tree, and a metal-programmable revision code (`CHIP_ID` 0xCB10); 34.3 mW against 61.1 |
+| 2.0 | `88abc50` | V4: SIGNOFF FAIL on the mutant bar alone, not signed off | 2026-12-21 | new base layers for power: 30 clock gates, latency-buffer reads only around an L1A, spare flop clocks tied, gates at the tree's leaves and a shorter clock tree, and a metal-programmable revision code (`CHIP_ID` 0xCB10); 34.3 mW against 61.1 |
 
 A release is rebuilt from a clean checkout of its commit with `build/`
 empty, by `make signoff SIGNOFF_FLAGS=--release`:
 
-- Release 2.0: main at its commit, with main's own files. Its run ends in
-  SIGNOFF OPEN on one pending row (see Open).
+- Release 2.0: main at its commit, with main's own files. Its release run
+  V4 ends in SIGNOFF FAIL on the mutant bar alone, which the locked testbench
+  cannot meet (see Open), so release 2.0 is not signed off; every other check
+  and every project check passes.
 - Release 1.2: `git checkout 80b572c`, in a clone that holds commit
   `c1dd268`, since its `make signoff` rebuilds release 1.1's base from that
   commit (`make base`) and patches it.
@@ -134,8 +136,11 @@ Every project check that `make signoff` runs after the command passed: the
 floorplan and spare checks, the scan flush through every chain and gate, the
 four-state reset check of the final netlist, its equivalence with the RTL,
 the document check, the pad currents, the timing comparison, the hold census
-and the hand-off views. The clean record run F10 (commit `6f8f23b`) and the
-release run V4 (commit `88abc50`) are recorded in `runs/release_2_0.rst`. The
+and the hand-off views. The clean record run F10 (commit `6f8f23b`) ended the
+same way. The release run V4 (commit `88abc50`), whose form takes no pending
+row, ended in **SIGNOFF FAIL** on the mutant bar alone, with 29 checks passed
+(the record check among them) and every project check passed, so release 2.0
+is not signed off. Both are recorded in `runs/release_2_0.rst`. The
 figures in this README come from F9, which ran on the sources of commit
 `6f8f23b`; commit `88abc50` adds its `runs/signoff.csv` and records, and
 leaves the layout as it is.
@@ -174,16 +179,19 @@ Open:
 
 - The mutant bar over all modules is missed: 25 of 30 caught, against 26
   (control logic: 19 of 20). The testbench is locked for release 2.0, so no
-  better test can be added. One survivor inverts the `running` register of a
-  clock gate, which only keeps the gate open and changes no output, but the
-  sign-off command cuts the kit's gate cell out of its proof and keeps it as a
-  survivor. Two remove the resets of `tmaj` and `latency_copy2`, which load
-  before any use; one inverts the readout clock's phase at its multiplexer,
+  better test can be added. One survivor inverts the `running` register of the
+  aligner's load gate, which after a reset keeps the gate open; the aligned
+  hits then load in every cycle, but their two readers take them in the cycle
+  after a crossing's load, so by a reading of the RTL no output changes after
+  a reset, and the sign-off command's search for an output that it reaches
+  did not end within its time limit. Two remove the resets of `tmaj` and
+  `latency_copy2`, which load before any use; one inverts the readout clock's phase at its multiplexer,
   which the pins do not show since `clk_out` follows it; and one removes
   `tcap_reset_q`'s reset, a survivor of every release. In control logic,
   `accept` held at 1 inside the event queue's gate only writes entries that
   the gate's enable already covers. The row stands in `signoff/pending`, so
-  the release run ends in SIGNOFF OPEN rather than PASS.
+  the record runs F9 and F10 end in SIGNOFF OPEN, and the release run V4,
+  whose form takes no pending row, in SIGNOFF FAIL on this bar alone.
 - The core clock's mean arrival is 2.305 ns at the slow corner against the
   2.0 ns asked for (2.725 ns in release 1.2). The core tree waits for the
   readout tree, and the readout path takes about 1.4 ns ahead of its tree
