@@ -50,6 +50,17 @@ clocks and of ``clk_out``. The bus clocks have the frequency of ``clk_out`` and
 a fixed phase that is not known to the chip. ``clk_out`` is ``clk_core`` divided
 by two. Its phase is set by the end of ``rst_n``.
 
+``clk_out`` is low while ``rst_n`` is low. Counting the rising edges of
+``clk_core`` from the first one after ``rst_n`` rises, ``clk_out`` rises with
+the third edge, then with the fifth, the seventh and every second edge after
+them, and falls with the edges between. This holds until ``rst_n`` falls again
+or ``test_mode`` rises. When ``rst_n`` rises less than one core cycle away from
+a rising edge of ``clk_core``, the delays of the reset and clock paths inside
+the chip decide whether that edge is counted, so the first rising edge of
+``clk_out`` can come one core cycle earlier or later. With no delays, as in a
+simulation of the RTL or of a netlist, an edge is counted when ``rst_n`` rose
+before it.
+
 ``rst_n`` must be held low for at least four cycles of ``clk_core`` and of each
 bus clock. ``scan_en`` and ``test_mode`` are held at 0 in operation. With
 ``test_mode`` at 1, ``dbus_d[7:0]`` are scan inputs, ``cand_d[7:0]`` are scan
@@ -531,5 +542,7 @@ carries it. Releases 1.0 and 1.1 follow the text in the *Old* column.
                                                            ``clk_rd`` low cycle
    2.0      5.2        ``CHIP_ID`` 0xCB02, [7:0] revision  ``CHIP_ID`` reads 0xCB10: [7:4] base layer set 1,   a new base layer set needs its own number, and a
                                                            [3:0] metal revision 0 of that set                  metal revision must be able to change its own field
+   2.0      1          "Its phase is set by the end of     ``clk_out`` is low in reset and rises first with     states the phase that every release has had, so
+                       ``rst_n``"                          the third ``clk_core`` edge after ``rst_n`` rises    that a receiver and a testbench can check it
    =======  =========  ==================================  ==================================================  ==================================================
 

@@ -1425,6 +1425,73 @@ module cm_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Forwarded clock phase
+  // --------------------------------------------------------------------------
+
+  bit     phase_armed     = 1'b0;
+  int     phase_edges     = 0;
+  longint phase_release   = -1;
+  longint phase_core_rise = -1;
+
+  // A netlist starts from random values and test mode leaves the phase
+  // unknown, so only a chip reset with test_mode at 0 arms the check.
+  always @(negedge rst_n) begin
+    phase_armed = test_mode === 1'b0;
+    phase_edges = 0;
+  end
+
+  always @(posedge test_mode)
+    phase_armed = 1'b0;
+
+  // With no delays the order of rst_n and clk_core in one time step is
+  // the simulator's, so the case data must keep them apart. Such a release
+  // is reported and left unjudged.
+  always @(posedge rst_n) begin
+    if (phase_armed && phase_core_rise == $time) begin
+      fail("case data: rst_n rises with a rising clk_core edge");
+      phase_armed = 1'b0;
+    end
+    phase_release = $time;
+    phase_edges   = 0;
+  end
+
+  // Sample check
+  task automatic phase_check();
+    logic expected;
+    if (!phase_armed)
+      return;
+    if (rst_n == 1'b0) begin
+      if (clk_out !== 1'b0)
+        fail($sformatf("clk_out = %b while rst_n is low", clk_out));
+      return;
+    end
+    expected = phase_edges >= 3 && phase_edges % 2 == 1;
+    if (clk_out !== expected)
+      fail($sformatf("clk_out = %b after core edge %0d of the release, expected %b",
+                     clk_out, phase_edges, expected));
+  endtask
+
+  // Edge count and samples
+  always @(posedge clk_core) begin
+    if (phase_armed && rst_n == 1'b1 && phase_release == $time) begin
+      fail("case data: rst_n rises with a rising clk_core edge");
+      phase_armed = 1'b0;
+    end
+    if (phase_armed && rst_n == 1'b1)
+      phase_edges++;
+    phase_core_rise = $time;
+    #(half / 2);
+    phase_check();
+  end
+
+  // Falling edges are sampled too, to catch clk_out moving between the
+  // rising edges.
+  always @(negedge clk_core) begin
+    #(half / 2);
+    phase_check();
+  end
+
+  // --------------------------------------------------------------------------
   // End of run
   // --------------------------------------------------------------------------
 
