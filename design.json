@@ -75,7 +75,8 @@
    "+test=pairing",
    "+test=phases",
    "+test=slip",
-   "+test=cand_train"
+   "+test=cand_train",
+   "+test=queue_loss"
   ],
   "timescale": "1ns/1ps"
  },

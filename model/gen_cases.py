@@ -1123,6 +1123,196 @@ def run_cand_train():
     return r
 
 
+# ----------------------------------------------------------------------------
+# Derandomizer full at a loss of pairing
+# ----------------------------------------------------------------------------
+
+# Frame timing as measured on the RTL. It only places the losses against the
+# frames, and nothing is checked with it. The first frame starts READY_DELAY
+# after its L1A's beat 0 and every frame is followed by FRAME_GAP cycles. An
+# event leaves the queue one byte before the mask of its third block.
+READY_DELAY = 25 * TB
+FRAME_GAP = 8
+
+
+def block_length(r, label):
+    cfg = r.config_at(label)
+    assert not any(cfg.align)
+    doublet, triplet = r.raw(label)
+    doublet &= ~cfg.mask_d & ((1 << 48) - 1)
+    triplet &= ~cfg.mask_t & ((1 << 48) - 1)
+    pivot, tmaj, cand = m.trigger(doublet, triplet, cfg)
+    return len(m.Word(doublet, triplet, pivot, tmaj, cand, 0).block())
+
+
+def readout_schedule(r, labels, latency):
+    """Frames of L1As sent to an empty derandomizer, with drops at 64 events.
+
+    Returns one (label, start, pop, end) per accepted L1A, in ps.
+    """
+    frames = []
+    for label in sorted(labels):
+        time = r.t(label)
+        waiting = sum(1 for frame in frames if frame[2] > time)
+        if waiting >= 64:
+            continue
+        blocks = [block_length(r, n) for n in range(label - latency - 1, label - latency + 2)]
+        start = time + READY_DELAY
+        if frames:
+            start = max(start, frames[-1][3])
+        pop = start + (8 * (4 + blocks[0] + blocks[1]) - 7) * TB
+        end = start + (1 + 8 * (5 + sum(blocks)) + FRAME_GAP) * TB
+        frames.append((label, start, pop, end))
+    return frames
+
+
+def run_queue_loss():
+    r = Run("queue_loss")
+    rng = random.Random(53)
+
+    # registers away from their reset values
+    latency = 200
+    settings = [
+        (m.REG_LATENCY, latency),
+        (m.REG_MASK_D1, 0x801),
+        (m.REG_MASK_T2, 0x4002),
+        (m.REG_ORMASK_D2, 0x2AA),
+        (m.REG_ORMASK_T1, 0x5555),
+        (m.REG_CENTER_B, 0x8765),
+        (m.REG_BUSY_THRESHOLD, 0x060),
+        (m.REG_READ_DELAY, 2),
+    ]
+    p = start(r, writes=settings)
+    b = p.start_max
+    r.traffic(b + 1, b + 3000, 0x0E0E0001, 0x0300, 0x3000)
+    ready = b + latency + 8
+    r.wait_to(ready)
+
+    # TMR upset, seen in ERRORS and seu_flag until rst_n
+    timing = r.write(m.INJECT | m.REG_LATENCY, 0x0155)
+    seu_change(r, timing, S_HIGH)
+    r.spi(m.REG_ERRORS)
+
+    # candidate training on, off and on again
+    training = []
+
+    def switch(value):
+        timing = r.write(m.REG_CONTROL, value)
+        start_time, edge32, effect, end = timing
+        r.cand_region(edge32 - XP, C_OFF)
+        first = r.label_at(effect) + 12
+        r.quiet(r.label_at(edge32) - 6, first)
+        if value & m.CONTROL_CAND_TRAIN:
+            r.cand_region(r.t(first - 6), C_TRAIN)
+            training.append([r.label_at(edge32) - 6, None])
+        else:
+            r.cand_region(r.t(first - 6), C_RESUME, until=("pair", r.current_pairing()))
+            training[-1][1] = first
+        return first
+
+    switch(m.CONTROL_CAND_TRAIN)
+    r.wait_to(r.now + 30)
+    switch(0)
+    r.wait_to(r.now + 120)
+    first = switch(m.CONTROL_CAND_TRAIN)
+
+    # rst_n while events wait, released between two rising clk_core edges
+    reset_label = first + 40
+    time = r.t(reset_label) + 2000
+    release = time + 100000
+    release += (HALF + TC // 4 - release) % TC
+    assert (release - HALF) % TC != 0
+    training[-1][1] = reset_label
+
+    # L1As up to the reset, with no window inside a training period
+    labels = set()
+    label = ready
+    while label < reset_label - 60:
+        label += max(20, int(rng.expovariate(1.0 / 90)))
+        labels.add(label)
+    labels.update(range(reset_label - 60, reset_label - 9, 4))
+    for label in sorted(labels):
+        if label > reset_label - 9:
+            continue
+        oldest = label - latency - 1
+        if any(first_label - 1 <= label - latency + 1 and oldest <= last_label + 1
+               for first_label, last_label in training):
+            continue
+        r.add_l1a(label)
+    release, bound = chip_reset(r, time, release - time)
+
+    # every register at its reset value
+    for address in (m.REG_CONTROL, m.REG_LATENCY, m.REG_ERRORS) + tuple(a for a, _ in settings[1:]):
+        r.spi(address)
+
+    # configured again and paired
+    latency = 12
+    r.write(m.REG_LATENCY, latency)
+    r.write(m.REG_CENTER_B, 0x8765)
+    b = max(r.now + 2, r.label_at(bound) + 8)
+    p = r.pair(b, train_from=r.label_at(time) + 3)
+    after_pair(r, p)
+    light = (0x0E0E1001, 0x0000, 0x1800)
+    r.traffic(b + 1, b + 60000, *light)
+    r.wait_to(b + latency + 20)
+    r.add_l1a(r.now)
+    r.add_l1a(r.now + 40)
+    r.wait_to(r.now + 200)
+
+    # Derandomizer full, then pairing lost at three points of a frame. The
+    # first loss falls after the first event has left the queue and before
+    # the header of the next, with the refilling L1A already taken.
+    drained = None
+    for index in range(3):
+        if drained is not None:
+            r.wait_to(r.label_at(drained) + 4)
+            r.derand_known_zero_after = drained
+            r.spi(m.REG_DERAND_WORDS)
+        fill = r.label_at(max(r.t(r.now), r.spi_free) + SPI_FIRST + 31 * SPI_PERIOD) + 4
+        r.traffic(fill - latency - 2, fill + 400, 0x0E0E1002 + index, 0x0500, 0x1800)
+        frames = readout_schedule(r, range(fill, fill + 400), latency)
+        # The L1As stop about 12 cycles before the loss, and the head's L1 ID
+        # is loaded by cycle 17 of its frame. Pairing drops about two
+        # crossings after the 32nd SCLK edge.
+        frame = frames[1][1] - frames[0][1]
+        target = (frames[0][2] + 14 * TB + frames[1][1] + 17 * TB) // 2 + index * frame // 3
+        write_time = target - 2 * XP - (SPI_FIRST + 31 * SPI_PERIOD)
+        r.wait_to(r.label_at(write_time - DRIVE) - 1)
+        lead = write_time - DRIVE - r.t(r.now)
+        assert 0 <= lead <= XP and r.spi_free <= write_time
+        last = r.label_at(write_time + SPI_FIRST + 31 * SPI_PERIOD - 3 * XP) - 1
+        r.traffic(last + 1, fill + 400, *light)
+
+        # 64 events and two drops, then a refill after every pop
+        labels = set(range(fill, fill + 66))
+        for frame_item in frames:
+            if frame_item[2] < target:
+                pop = r.label_at(frame_item[2])
+                labels.update(range(pop - 3, min(pop + 4, last + 1)))
+        frames = readout_schedule(r, labels, latency)
+        assert sum(1 for frame_item in frames if frame_item[2] > target) == 64
+        for label in labels:
+            r.add_l1a(label)
+        reset_domain(r, m.CONTROL_TRIG, bcr_inside=False, read_status=False, lead=lead)
+        drained = frames[-1][3] + (frames[-1][3] - frames[0][1]) // 50 + 10 * XP
+
+    # last events, the first with OVERFLOW
+    r.wait_to(r.label_at(drained) + 4)
+    r.derand_known_zero_after = drained
+    r.spi(m.REG_DERAND_WORDS)
+    labels = [r.now + 4, r.now + 40, r.now + 41]
+    for label in labels:
+        r.add_l1a(label)
+    frames = readout_schedule(r, labels, latency)
+    r.drained = frames[-1][3] + 10 * XP
+    r.orbit = 512
+    last = r.now + 40
+    for label in list(r.traffic_map):
+        if label > last:
+            del r.traffic_map[label]
+    return r
+
+
 RUNS = [
     ("workload", run_workload),
     ("regs", run_regs),
@@ -1135,6 +1325,7 @@ RUNS = [
     ("pairing", run_pairing),
     ("slip", run_slip),
     ("cand_train", run_cand_train),
+    ("queue_loss", run_queue_loss),
 ]
 
 
@@ -1162,7 +1353,7 @@ def finish(r):
 
     # end of the run after the readout has drained
     last_time = max([r.t(r.now)] + [c[0] for c in r.commands] + [r.spi_free])
-    drain = expected.drain_estimate()
+    drain = getattr(r, "drained", None) or expected.drain_estimate()
     end_time = max(last_time, drain) + 40 * XP
     r.command(OP_END, end_time)
     return expected, regions, end_time
