@@ -94,6 +94,40 @@ asked for. The core mean at the slow corner is 2.305 ns against 2.725 ns in
 release 1.1 and 1.2, but above the 2.0 ns target. The free registers arrive up
 to a gate's delay earlier than the gated ones on the same leaf.
 
+The core clock's skew of 1.892 ns (slow) and 0.830 ns (fast) is set by one
+sink, the divider ``div_q``. It takes ``clk_core`` from the buffer at the pad
+through a delay cell of its own, so that the readout tree can start early
+(plan 2.4), and it arrives at 0.762 ns (slow). The other 1,970
+core registers span 0.633 ns (slow) and 0.253 ns (fast). The table splits them
+as ``make clock-report CLOCK_STAGE=final`` lists them on run F9's database,
+with each register's clock traced back to the pad (report of commit after
+``ca1cc95``, ``scripts/clock_report.tcl``).
+
+.. table:: Core clock sinks by group, run F9 (ns)
+
+   ==========================  =====  ==========  ==========  ==========  ==========
+   Sinks                       Count  Slow min    Slow max    Fast min    Fast max
+   ==========================  =====  ==========  ==========  ==========  ==========
+   Divider ``div_q``           1      0.762       0.762       0.316       0.316
+   Free registers, the rest    140    2.021       2.070       0.892       0.920
+   Registers behind a gate     1,830  2.242       2.654       0.988       1.145
+   ==========================  =====  ==========  ==========  ==========  ==========
+
+The free registers sit nine cells behind the pad on the tree's leaves and agree
+within 49 ps, so the tree itself is balanced over the three slices. Every gated
+register arrives at least 0.17 ns after them (slow), the delay of the gate
+and of the buffer that the layout put behind it. The latest are registers
+behind a gate copy whose four loads lie far apart: the hand-over registers
+``hand_c[19]`` to ``hand_c[21]`` and ``hand_t[48]`` behind copy 25 of
+``u_cg_hand`` (2.650 to 2.654 ns), which lie up to 280 um from the copy, and
+the matrix's result registers behind ``u_cg_result`` (2.609 ns), a gate that
+was not copied and drives a buffer tree of its own. No test-capture register
+is among the earliest or the latest. Each unit with gates spans 0.28 to 0.62 ns
+(slow) from its free to its gated registers, and no unit stands apart by its
+distance from the root. The next tree can therefore gain most by placing each gate copy
+amid its loads and by giving the divider's early branch its own name in the
+arrival figures, since it is early by design.
+
 The core tree waits for the readout tree, so the core mean is the readout
 path's: 0.29 ns in the pad, 0.19 ns in the divider's clock buffer, 0.35 ns in
 the divider's delay cell, 0.36 ns in the divider and 0.22 ns in the readout

@@ -224,6 +224,115 @@ if {[lindex $row 0] > 0} {
     [expr {$forward - [lindex $row 2]}]]
 }
 
+# ----------------------------------------------------------------------------
+# Earliest and latest core sinks
+# ----------------------------------------------------------------------------
+
+# Each register clock pin is traced back to the clock pad through the tree.
+# The path names the gate that the pin sits behind, if any, and counts the
+# cells on the way.
+proc trace_clock {block iterm} {
+  set gate "-"
+  set depth 0
+  set net [$iterm getNet]
+  while {$net ne "NULL" && $depth < 40} {
+    set driver "NULL"
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+        break
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    incr depth
+    if {$gate eq "-" && [string match sg13g2_slgcp* $master]} {
+      set gate [string map {\\ ""} [$inst getName]]
+    }
+    if {[string match sg13g2_IOPad* $master]} {
+      break
+    }
+    set input "NULL"
+    foreach other [$inst getITerms] {
+      if {[$other isInputSignal] && [[$other getMTerm] getSigType] ne "POWER" && [[$other getMTerm] getSigType] ne "GROUND"} {
+        set name [[$other getMTerm] getName]
+        if {$name in {A CLK A0 I}} {
+          set input $other
+          break
+        }
+        if {$input eq "NULL"} {
+          set input $other
+        }
+      }
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return [list $gate $depth]
+}
+
+proc unit_of {name} {
+  set parts [split [string map {\\ ""} $name] "/"]
+  if {[llength $parts] >= 3 && [lindex $parts 0] eq "u_core"} {
+    return [lindex $parts 1]
+  }
+  return [lindex $parts 0]
+}
+
+set sinks {}
+foreach pin [clock_pins_of [all_registers -clock clk_core -cells -edge_triggered] clk_core] {
+  set cell [get_cells -of_objects $pin]
+  set name [get_name $cell]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [string match RM_IHPSG13_* [get_property $cell ref_name]]} {
+    continue
+  }
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  lassign [trace_clock $block $iterm] gate depth
+  lassign [$inst getLocation] x y
+  set units [$block getDbUnitsPerMicron]
+  lappend sinks [list [arrival $pin] [string map {\\ ""} $name] [unit_of $name] $gate $depth \
+    [expr {$x / double($units)}] [expr {$y / double($units)}]]
+}
+set sinks [lsort -real -index 0 $sinks]
+
+lappend lines ""
+lappend lines [format "%-9s %-9s %6s %8s %8s %8s %8s" "clk_core" "Group" Count "Min ns" "Mean ns" "Max ns" "Skew ns"]
+foreach {label test} {gated {[lindex $sink 3] ne "-"} free {[lindex $sink 3] eq "-"}} {
+  set values {}
+  foreach sink $sinks {
+    if $test {
+      lappend values [lindex $sink 0]
+    }
+  }
+  lappend lines [format "%-9s %-9s %6d %8.3f %8.3f %8.3f %8.3f" "" $label {*}[spread $values]]
+}
+set by_unit [dict create]
+foreach sink $sinks {
+  dict lappend by_unit [lindex $sink 2] [lindex $sink 0]
+}
+foreach unit [lsort [dict keys $by_unit]] {
+  lappend lines [format "%-9s %-9s %6d %8.3f %8.3f %8.3f %8.3f" "" $unit {*}[spread [dict get $by_unit $unit]]]
+}
+
+set shown 12
+lappend lines ""
+lappend lines [format "%-8s %-44s %-34s %5s %8s %8s" "Arrival" "Earliest clk_core sinks" "Behind gate" Cells "X um" "Y um"]
+foreach sink [lrange $sinks 0 [expr {$shown - 1}]] {
+  lassign $sink value name unit gate depth x y
+  lappend lines [format "%8.3f %-44s %-34s %5d %8.1f %8.1f" $value $name $gate $depth $x $y]
+}
+lappend lines [format "%-8s %-44s %-34s %5s %8s %8s" "Arrival" "Latest clk_core sinks" "Behind gate" Cells "X um" "Y um"]
+foreach sink [lrange $sinks end-[expr {$shown - 1}] end] {
+  lassign $sink value name unit gate depth x y
+  lappend lines [format "%8.3f %-44s %-34s %5d %8.1f %8.1f" $value $name $gate $depth $x $y]
+}
+
 set text [join $lines "\n"]
 puts "Clock arrivals at the $corner corner, latest rising edge\n$text"
 if {[info exists ::env(CLOCK_REPORT)]} {
