@@ -12,7 +12,9 @@ of the first plan, and rows S1 to S4 from a second review of the plan after thos
 Row C1 is the hazard of the release 1.2 change of function (interface 8), and row C2 that
 of release 2.0's revision code (interface 5.2 and 8). Rows G1 to G5
 come from the review of the clock and power sections of the plan for release 2.0 (plan
-2.4, 4.5, 5.3, 9.4 and 9.5). Each row is a
+2.4, 4.5, 5.3, 9.4 and 9.5). Rows M1 and M2 are gaps of the testbench that
+the mutant draw of release 2.0's sign-off found: a change of the design that
+no run caught although a pin shows it. Each row is a
 fault shown by its failing case, and none of the fixes eases a requirement.
 Testbench runs are named as the bench's ``+test`` argument. Sections named "interface"
 are those of "Bushbuck-CM interface", and sections named "plan" those of "Bushbuck-CM
@@ -217,4 +219,22 @@ design plan".
      - The goal is 54.0 mW in total: release 1.2's 61.1 mW less 15% of its core power
        (plan 9.5 and the sign-off configuration).
      - Sign-off goal ``power_mw``
-
+   * - M1
+     - ``clk_out`` of the opposite phase, or one core cycle late, passed every run,
+       because each receiver check samples on ``clk_out`` itself. Interface 1 said only
+       that the phase is set by the end of ``rst_n``, so no run could fail on it.
+     - medium
+     - Interface 1 states the phase: ``clk_out`` is low in reset and rises first with
+       the third rising edge of ``clk_core`` after ``rst_n`` rises (revision note of
+       release 2.0). The testbench checks it at every ``clk_core`` edge after each
+       chip reset.
+     - Every run (the ``clk_out`` phase check), on the RTL and both netlists
+   * - M2
+     - Pairing lost while 64 events wait was never driven, so an event queue that wrote
+       the L1A count into the full queue's oldest entry at the loss sent that event
+       with a wrong L1 ID unseen.
+     - medium
+     - No change of the design. A run fills the derandomizer and loses pairing three
+       times, the first between the last word read of one event and the header of the
+       next (interface 4.2, 4.3 and 6).
+     - ``queue_loss``
