@@ -197,8 +197,9 @@ The chip has no power-on reset. Every register, the clock divider included, is c
    least four cycles of ``clk_core`` and of each bus clock ("Bushbuck-CM interface",
    section 1).
 #. ``rst_n`` is released while ``spi_sclk`` is low and ``spi_cs_n`` is high. ``clk_out``
-   starts with its phase set by that release, and each clock domain leaves reset on its
-   own clock.
+   starts with its phase set by that release, rising first with the third rising edge of
+   ``clk_core`` after it ("Bushbuck-CM interface", section 1), and each clock domain
+   leaves reset on its own clock.
 
 The release of ``rst_n`` may come at any time against ``clk_core`` and the bus clocks,
 since each domain takes it through a two-flop synchronizer on its own clock. Behind its

@@ -100,8 +100,8 @@ through a delay cell of its own, so that the readout tree can start early
 (plan 2.4), and it arrives at 0.762 ns (slow). The other 1,970
 core registers span 0.633 ns (slow) and 0.253 ns (fast). The table splits them
 as ``make clock-report CLOCK_STAGE=final`` lists them on run F9's database,
-with each register's clock traced back to the pad (report of commit after
-``ca1cc95``, ``scripts/clock_report.tcl``).
+with each register's clock traced back to the pad (``scripts/clock_report.tcl``
+of commit ``26d1ef8``).
 
 .. table:: Core clock sinks by group, run F9 (ns)
 
@@ -236,7 +236,7 @@ router went up to Metal3 for 5.5 um of the 6.6 um.
 7. Vectors of ``regs`` and ``seu``
 ==================================
 
-The testbench and nine of its vector files are locked for this release. The
+The testbench and nine of its vector files were locked for runs F9 to V4. The
 vectors of ``regs`` and ``seu`` change only in the value that an SPI read of
 ``CHIP_ID`` expects, from 0xCB02 to 0xCB10, four reads in ``regs`` and two in
 ``seu``::
@@ -301,7 +301,8 @@ the readout multiplexer, which inverts ``clk_rd`` and ``clk_out`` together;
 and the lost reset of ``tcap_reset_q``, a survivor of earlier releases. In
 control logic ``accept`` held at 1 inside the event queue's gate survives: it
 writes only entries behind a gate that the same ``accept`` opens. The
-testbench is locked for this release, so none can take a better test now.
+testbench was locked for these runs, so none could take a better test then
+(section 11 gives the tests that followed).
 
 Run F10 is the same target with ``--record`` from a clean clone of commit
 ``6f8f23b`` with an empty build folder and an empty ``HOME``, on cores of its
@@ -331,9 +332,9 @@ Every project check that ``make signoff`` runs after the command passed (the
 floorplan and spare checks, the scan flush, the four-state reset check, the
 equivalence with the RTL, the document check, the pad currents, the timing
 comparison, the hold census and the hand-off views), and make ended with the
-command's failure after 75 minutes. Release 2.0 is therefore not signed off:
-it stands as commit ``88abc50`` with the mutant bar open, until a release that
-may change the testbench adds the tests that the survivors ask for.
+command's failure after 75 minutes. Release 2.0 was therefore not signed off
+at commit ``88abc50``. Section 11 adds the tests that the survivors ask for,
+and run V5 signs off the same layout.
 
 9. Release 2.0 against release 1.2
 ==================================
@@ -380,11 +381,171 @@ closing``) was run by hand on run F9's final GDS (``klayout -b -r strict.drc``,
 18 minutes, after runs F10 and V4 had ended) and found no marker in any of its
 31 rules, as on releases 1.1 and 1.2.
 
-11. Not met or not checked
+11. Tests for the survivors and sign-off
+========================================
+
+The testbench was open again after run V4, so each survivor of run F9's draw
+was taken back to the specification: what does a pin show that the change
+alters? The layout does not change, and neither do the RTL and the draw.
+
+.. table:: Survivors of run F9's draw and their tests
+
+   ======  ====================================  ==========================================  ===============
+   Number  Change                                Pin and cycle                               Now
+   ======  ====================================  ==========================================  ===============
+   17      ``div_q`` inverted at the readout     ``clk_out`` high in reset, and its rising   caught, every
+           multiplexer                           edges one core cycle off (interface 1)      run
+   94      ``accept`` held at 1 for the event    the L1 ID of the oldest waiting event when  caught,
+           queue's L1 ID (control logic)         pairing is lost with 64 events waiting      ``queue_loss``
+   5       ``running`` of the aligner's load     none (below)                                survives
+           gate inverted
+   11      ``tmaj`` never reset                  none (below)                                survives
+   15      ``tcap_reset_q`` never reset          none (below)                                survives
+   27      ``latency_copy2`` never reset         none (below)                                survives
+   ======  ====================================  ==========================================  ===============
+
+Interface 1 said only that the end of ``rst_n`` sets the phase of
+``clk_out``, and every receiver check of the testbench samples on ``clk_out``
+itself, so an inverted readout clock passed every run. Interface 1 now states
+the phase, with a revision note: ``clk_out`` is low in reset and rises first
+with the third rising edge of ``clk_core`` after ``rst_n`` rises, then with
+every second edge. The testbench checks it a quarter period after every edge of
+``clk_core`` from each chip reset on. The latency from hits to candidates is
+not a single count over all runs, since it follows the bus phases found at
+pairing (15 or 16 core cycles at ``ALIGN`` and ``READ_DELAY`` 0 in these runs).
+Interface 3.3 states it as the same for every crossing while paired, which the
+bench already checks.
+
+The event queue keeps an entry's L1 ID until its header has been sent, and
+with 64 events waiting the next free entry is the oldest one. The gate of
+the queue also opens in every cycle while unpaired, so the reading of section
+8 missed this case. No run lost pairing with the derandomizer full. The new
+run ``queue_loss`` does so three times, the first between the last word read
+of one event and the header of the next. It also resets the chip with ``rst_n`` in mid-traffic, after
+``CONTROL``, ``LATENCY`` and seven CFG registers were written away from their
+reset values and a TMR upset had set ``seu_flag``, with every output checked
+through the reset and the registers read back at their reset values.
+
+Three of the four survivors change a register that the clock loads while its
+domain is in reset, and the fourth keeps a gate open whose extra loads no
+reader takes. By a reading of the RTL, no pin shows any of them after a reset
+of four core cycles or more (interface 1):
+
+- ``tmaj``, ``latency_copy2``: their clock gates stay open while the domain is
+  in reset. ``tmaj`` loads the majority of the declustered hits, which the
+  reset holds at zero, and ``latency_copy2`` loads the vote of the other two
+  copies, which hold ``LATENCY``'s reset value. Both hold their reset values
+  from the first core edge in reset on. The command's proof found no
+  difference in 8 frames and its search for an output hit its limit
+  (``tmaj``), or found one from a start of zeros without a reset
+  (``latency_copy2``, ``mutants/proofs/spread27.log``), a start that the
+  specification does not define and no run can make.
+- ``tcap_reset_q`` loads the voted ``TCAP_RESET`` bit, zero in reset, at every
+  core edge, and its only loads are the data inputs of two synchronizers that
+  ``rst_n`` itself clears. The triplet capture leaves reset on those
+  synchronizers, so the cycle in which it first takes a beat does not depend on
+  the register, and a check of that cycle would pass on the change. The proof
+  found no difference in 8 frames, and the search did not end.
+- The aligner's load gate with ``running`` inverted stays open after a reset,
+  so the aligned hits load in every cycle. Both readers take them only in the
+  cycle after a crossing's load, when they still hold that load's value. The
+  proof found the register's change at once, and the search for an output hit
+  its time limit.
+
+The changes of the testbench against commit ``88abc50`` are additions. The
+bench gains the ``clk_out`` phase check (67 lines), and the case generator a
+new run, ``queue_loss`` (4,322 lines of case data), as the twelfth entry of
+the bench's runs. One line of the generator changed: the end of a run is taken
+from the run's own drain time where the run gives one, since the estimate of
+the others does not count dropped L1As. The eleven other case files are
+regenerated byte for byte, and every check and run of release 2.0's bench
+stays.
+
+``signoff run signoff/cm_chip.toml --only bench,gatesim,coverage,mutants
+--record`` on commit ``26d1ef8`` (run S1, twelve threads) found the mutant bar
+met while the pending row still stood, so that row was removed. The same run
+on commit ``3b42cd5`` (run S2) ended in SIGNOFF PARTIAL with every check
+passed, and rewrote ``runs/signoff.csv`` byte for byte::
+
+    PASS  bench        18 of 18 items passed, 26 s
+    PASS  coverage     3 of 3 items passed, 30 s
+    PASS  gatesim      24 of 24 items passed, 143 s
+    PASS  mutants      2 of 2 items passed, 198 s
+    figures: bench_cycles=25664 bench_crossing_cycles=4 bench_latency_cycles=15 bench_latency_spread_cycles=0
+
+.. table:: Function figures, run V4 against run S2
+
+   ======================================  ========  ========
+   Figure                                  V4        S2
+   ======================================  ========  ========
+   Bench runs                              11        12
+   RTL simulation, all runs (s)            10.3      12.4
+   Longest run (core cycles)               87,884    108,604
+   Line coverage                           99.112%   99.112%
+   Branch coverage                         98.985%   98.985%
+   Mutants caught, all modules             25 of 30  26 of 30
+   Mutants caught, control logic           19 of 20  20 of 20
+   ======================================  ========  ========
+
+Run V5 drew the same mutants as V4, and only numbers 17 and 94 changed their
+verdict. S2 gives the same verdicts, with some mutants caught first by another
+run, since the runs go in parallel.
+
+.. table:: Mutant draw of run V5
+
+   ==============  ======  ========  ==========================  =========
+   Draw            Caught  Survived  Equivalent (proved)         Set aside
+   ==============  ======  ========  ==========================  =========
+   All modules     26      4         1                           1
+   Control logic   20      0         2                           0
+   ==============  ======  ========  ==========================  =========
+
+The failing runs, as the command's ``.cmd`` files repeat them::
+
+    bench0/test=cand_train.sh ... +signoff_mutant=17
+    BENCH FAIL cand_train: clk_out = 1 while rst_n is low (at 4678 ps)
+    bench0/test=queue_loss.sh ... +signoff_mutant=94
+    BENCH FAIL queue_loss: event L1 ID 75 (L1A at crossing 11957): 30 bytes, expected 31 (at 114077425 ps)
+
+Run V5 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of
+commit ``3b42cd5``, with an empty build folder and an empty ``HOME``. Its
+synthesized netlist and final DEF equal F9's byte for byte
+(DEF SHA-256 ``dae3ec00f170d0fcefd13366df871667f9ea22b4df1f699ace203e65cd603920``,
+GDS SHA-256 ``decb90b96a37b6b8fa1a69c3362d4a68c0137c2d2cc7734b33bcaf3de733a56e``),
+so the layout of release 2.0 is the one that V4 failed on the mutant bar
+alone. The sign-off command ended in SIGNOFF PASS with every figure equal to
+F9's under the record check::
+
+    PASS  gatesim      24 of 24 items passed, 857 s
+    PASS  mutants      2 of 2 items passed, 2225 s
+    PASS  lvs          22 of 22 items passed, 2667 s
+    PASS  drc          3 of 3 items passed, 3175 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS cm_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release form ran the kit's DRC deck without its extra rules, which the
+command leaves out of a release of over 10,000 cells. Record runs F9 and F10
+ran them on the same GDS and found no counted marker. Every project check that
+``make signoff`` runs after the command passed, and make ended with exit 0
+after 72 minutes::
+
+    check_floorplan: all passed
+    spare_check: PASS 37 clusters, 592 spare cells, worst distance 179 um (sg13g2_mux2_1) within 200 um
+    scan_flush: PASS 8 chains, 4108 scan flops, 642 cycles at 50 ns
+    xcheck netlist: exit 0 after 1 s
+    Verdict: EQUIVALENT (exit 0)
+    doc_check: all 2 documents match the database
+    pad_em: every supply pad within its limit
+    timing_compare: PASS, every class within 25 ps
+    views_check: models: PASS
+
+Release 2.0 is therefore signed off as commit ``3b42cd5`` by run V5.
+
+12. Not met or not checked
 ==========================
 
-- The mutant bar over all modules (section 8) is in ``signoff/pending``, so
-  the record runs end in SIGNOFF OPEN and the release run V4 in SIGNOFF FAIL.
+- The four survivors of section 11 stay, each for the reason given there.
 - The core clock's mean arrival of 2.305 ns misses the 2.0 ns asked for
   (section 3).
 - The gate copies' power was estimated before the layout at about 3 mW, and

@@ -26,15 +26,15 @@ the fill are hidden.
 | 1.0 | `37cf606` | V1 | 2026-12-20 | first signed-off release |
 | 1.1 | `c1dd268` | V2 | 2026-12-21 | 36 clusters of spare cells (540 cells) in the base layers for metal-only changes; the layout tool's timer times the inputs of a gate one at a time, as sign-off does, so `make signoff` ends clean |
 | 1.2 | `80b572c` | V3 | 2026-12-21 | first metal revision of 1.1: `BUSY_SEEN` in event flag bit 4 and the revision in `CHIP_ID` (0xCB02), on nine spare cells; Via1 to Via4 and Metal2 to Metal5 change |
-| 2.0 | `88abc50` | V4: SIGNOFF FAIL on the mutant bar alone, not signed off | 2026-12-21 | new base layers for power: 30 clock gates, latency-buffer reads only around an L1A, spare flop clocks tied, gates at the tree's leaves and a shorter clock tree, and a metal-programmable revision code (`CHIP_ID` 0xCB10); 34.3 mW against 61.1 |
+| 2.0 | `3b42cd5` | V5 (commit `88abc50`'s run V4 failed on the mutant bar alone, with the same layout) | 2026-12-22 | new base layers for power: 30 clock gates, latency-buffer reads only around an L1A, spare flop clocks tied, gates at the tree's leaves and a shorter clock tree, and a metal-programmable revision code (`CHIP_ID` 0xCB10); 34.3 mW against 61.1 |
 
 A release is rebuilt from a clean checkout of its commit with `build/`
 empty, by `make signoff SIGNOFF_FLAGS=--release`:
 
-- Release 2.0: main at its commit, with main's own files. Its release run
-  V4 ends in SIGNOFF FAIL on the mutant bar alone, which the locked testbench
-  cannot meet (see Open), so release 2.0 is not signed off; every other check
-  and every project check passes.
+- Release 2.0: `git checkout 3b42cd5`, or main, with its own files. Its
+  release run V5 ends in SIGNOFF PASS with every project check passed. Commit
+  `88abc50` holds the same layout with the locked testbench, whose release run
+  V4 failed on the mutant bar alone.
 - Release 1.2: `git checkout 80b572c`, in a clone that holds commit
   `c1dd268`, since its `make signoff` rebuilds release 1.1's base from that
   commit (`make base`) and patches it.
@@ -51,10 +51,13 @@ that the derandomizer stores (plan section 5.3). And a new base layer set
 needs its own revision code, which later metal revisions must be able to
 change: each bit of `CHIP_ID`'s revision field comes from a tie-high and
 tie-low pair of its own (`rtl/cm_revcode.sv`, interface section 5.2, plan
-section 14.7). The function at the pins is release 1.2's, and the locked
-testbench passes unchanged. `runs/release_2_0.rst` records the power, the
-clock trees, the gates, the hold cells, the revision trial and release 2.0
-against 1.2.
+section 14.7). The function at the pins is release 1.2's, and the testbench
+of release 1.2 passes unchanged. After the layout, the specification states
+`clk_out`'s phase after a reset (interface section 1), and the testbench gains
+a check of it and the run `queue_loss`, the tests that the mutant survivors of
+run V4 asked for. `runs/release_2_0.rst` records the power, the clock trees,
+the gates, the hold cells, the revision trial, release 2.0 against 1.2, and
+the tests and the sign-off (section 11).
 
 The next metal revision, on release 2.0, takes the requirements' ECO form
 (plan section 14.8): its RTL and test change is a patch in `eco/` applied to
@@ -80,9 +83,11 @@ either is unset or wrong:
 
 The figures come from sign-off run F9 (`runs/release_2_0.rst`), a whole run
 of `make signoff SIGNOFF_FLAGS=--record` on release 2.0's layout, which the
-clean record run F10 and release run V4 rebuilt byte for byte, and from the
-runs named in the last column. `runs/signoff.csv` holds F9's figures, which
-later runs are held to.
+clean record run F10 and the release runs V4 and V5 rebuilt byte for byte,
+from run S2 (the function checks with `--record` on commit `3b42cd5`) and
+release run V5 for the bench, coverage and mutants, and from the runs named
+in the last column. `runs/signoff.csv` holds F9's figures, which S2 and V5
+matched and later runs are held to.
 
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -101,8 +106,8 @@ later runs are held to.
 | Density | the kit's rules | no marker from the kit's density rules | F9 sign-off |
 | LVS | no error | 22 of 22 items pass | F9 sign-off |
 | Power on the workload | 54.0 mW (the project's goal for release 2.0) | 34.26 mW, pads included (61.11 in release 1.2) | F9 sign-off |
-| Coverage | 90% of lines and branches | 99.11% and 98.99% | F9 sign-off |
-| Mutants caught | 85% of 30, 70% of 20 in control | 25 of 30, not met (pending, see Open); 19 of 20 | F9 sign-off |
+| Coverage | 90% of lines and branches | 99.11% and 98.99% over twelve runs | S2 and V5 sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (25 in F9, before the tests of `runs/release_2_0.rst` section 11); 20 of 20 | S2 and V5 sign-off |
 | Spare cells | a cluster within a stated distance of every standard cell (plan section 14: 200 um) | 37 clusters, 592 spares; every type within 179 um of every standard cell | `make spare-check` on F9 |
 
 The release's own targets, from its issue and not the specification's:
@@ -127,35 +132,43 @@ fixed at 2,322 um, set by the 84-pad ring, and held to the locked goal of
 synthesis with the matrix window at its largest value of 7, in place of the
 specification's 31,000 (plan section 4.4).
 
-Run F9, `make signoff SIGNOFF_FLAGS=--record` on release 2.0's layout,
-ended in **SIGNOFF OPEN**: 28 checks passed in both modes (`func`, `shift`)
-at the three corners, the die and power goals, DRC with the seal ring, fill
-and the kit's extra rules, and LVS among them, and the one open check is the
-mutant bar over all modules, which stands in `signoff/pending` (see Open).
-Every project check that `make signoff` runs after the command passed: the
-floorplan and spare checks, the scan flush through every chain and gate, the
-four-state reset check of the final netlist, its equivalence with the RTL,
-the document check, the pad currents, the timing comparison, the hold census
-and the hand-off views. The clean record run F10 (commit `6f8f23b`) ended the
-same way. The release run V4 (commit `88abc50`), whose form takes no pending
-row, ended in **SIGNOFF FAIL** on the mutant bar alone, with 29 checks passed
-(the record check among them) and every project check passed, so release 2.0
-is not signed off. Both are recorded in `runs/release_2_0.rst`. The
-figures in this README come from F9, which ran on the sources of commit
-`6f8f23b`; commit `88abc50` adds its `runs/signoff.csv` and records, and
-leaves the layout as it is.
+Release 2.0 is signed off. The release run V5, `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of commit `3b42cd5` with an empty
+`build/` and an empty `HOME`, ended in **SIGNOFF PASS** with 30 checks passed
+in both modes (`func`, `shift`) at the three corners: the die and power
+goals, DRC with the seal ring and fill, LVS, the mutant bars and the record
+check among them. Every project check that `make signoff` runs after the
+command passed: the floorplan and spare checks, the scan flush through every
+chain and gate, the four-state reset check of the final netlist, its
+equivalence with the RTL, the document check, the pad currents, the timing
+comparison, the hold census and the hand-off views. Its final DEF equals
+that of run F9 byte for byte.
+
+Run F9, `make signoff SIGNOFF_FLAGS=--record` on the same layout (sources of
+commit `6f8f23b`), ended in SIGNOFF OPEN with the kit's extra DRC rules run,
+and the clean record run F10 the same way. The release run V4 of commit
+`88abc50` ended in SIGNOFF FAIL on the mutant bar alone (25 of 30 caught,
+against 26), with the testbench locked. The tests of the survivors (a check of
+`clk_out`'s phase after reset, and the run `queue_loss`) then met the bar, as
+run S2 and V5 show. All are recorded in `runs/release_2_0.rst`. The figures in
+this README come from F9 for the layout and from S2 and V5 for the function
+checks (commit `3b42cd5`); later commits change records only.
 
 Closed:
 
 - The specification (`doc/interface.rst`), plan (`doc/plan.rst`), design
-  review table (`doc/design_review.rst`, rows G1 to G5 for release 2.0),
+  review table (`doc/design_review.rst`, rows G1 to G5 and M1 and M2 for
+  release 2.0),
   integration notes (`doc/integration.rst`), pinout by pad (`doc/pinout.rst`)
   and bus plan (`doc/bus_plan.rst`), the last two regenerated from release
   2.0's database and held to it by `make doc-check`.
 - The full RTL in `rtl/` with its 30 clock gates and the revision code, the
-  reference model in `model/`, and the testbench `tb/cm_tb.sv`, locked for
-  release 2.0, whose eleven runs pass on the RTL and on the synthesized and
-  final netlists from random starts.
+  reference model in `model/`, and the testbench `tb/cm_tb.sv`, whose twelve
+  runs pass on the RTL and on the synthesized and final netlists from random
+  starts and from all ones. It checks `clk_out`'s phase after every reset, and
+  the run `queue_loss` resets the chip in mid-traffic and loses pairing with
+  64 events waiting.
+- The mutant bars: 26 of 30 over all modules and 20 of 20 in control logic.
 - Constraints for the `func` and `shift` modes in `constraints/`; the clock
   gates' enables are timed in both modes at every corner without an
   exception.
@@ -177,27 +190,25 @@ Closed:
 
 Open:
 
-- The mutant bar over all modules is missed: 25 of 30 caught, against 26
-  (control logic: 19 of 20). The testbench is locked for release 2.0, so no
-  better test can be added. One survivor inverts the `running` register of the
-  aligner's load gate, which after a reset keeps the gate open; the aligned
-  hits then load in every cycle, but their two readers take them in the cycle
-  after a crossing's load, so by a reading of the RTL no output changes after
-  a reset, and the sign-off command's search for an output that it reaches
-  did not end within its time limit. Two remove the resets of `tmaj` and
-  `latency_copy2`, which load before any use; one inverts the readout clock's phase at its multiplexer,
-  which the pins do not show since `clk_out` follows it; and one removes
-  `tcap_reset_q`'s reset, a survivor of every release. In control logic,
-  `accept` held at 1 inside the event queue's gate only writes entries that
-  the gate's enable already covers. The row stands in `signoff/pending`, so
-  the record runs F9 and F10 end in SIGNOFF OPEN, and the release run V4,
-  whose form takes no pending row, in SIGNOFF FAIL on this bar alone.
+- Four mutants of the draw survive, within the bar. Three remove the resets
+  of `tmaj`, `latency_copy2` and `tcap_reset_q`, registers that the clock
+  loads while their domain is in reset, and one holds the aligner's load gate
+  open after a reset, for loads that no reader takes. By a reading of the RTL
+  no pin shows them after a reset of the four core cycles that the
+  specification asks for. The
+  sign-off command did not prove them harmless: three of its searches for an
+  output hit their limit, and the fourth (`latency_copy2`) reached one only
+  from a start without a reset, which the specification does not define
+  (`runs/release_2_0.rst`, section 11).
 - The core clock's mean arrival is 2.305 ns at the slow corner against the
   2.0 ns asked for (2.725 ns in release 1.2). The core tree waits for the
   readout tree, and the readout path takes about 1.4 ns ahead of its tree
   (pad, the divider's clock buffer and delay cell, the divider, the readout
   multiplexer), so a tree that reaches all three slices leaves about 2.3 ns.
-  Five tree runs are recorded (`runs/release_2_0.rst`, section 3).
+  Five tree runs are recorded (`runs/release_2_0.rst`, section 3). The core
+  skew of 1.892 ns (slow) is the divider alone, clocked early by design. The
+  other registers span 0.633 ns, from the gates' delay and gate copies whose
+  loads lie far apart, which the next tree can take up.
 - The reset value of `BUSY_SEEN` cannot be seen at the pins, since `ro_busy`
   is asserted in the first cycle after every reset.
 - The pad DC current limit of 155 mA is an estimate from the technology LEF,
@@ -215,8 +226,8 @@ The test command is
     make ci
 
 which runs the sign-off command's function checks (lock, design, bench,
-coverage and mutants, which end in SIGNOFF OPEN on the mutant bar's pending
-row), the testbench with the hand-over assertion, the flow through
+coverage and mutants, which end in SIGNOFF PARTIAL, since the layout checks
+are left to `make signoff`), the testbench with the hand-over assertion, the flow through
 placement, the floorplan check, the spare check and its self-test on the
 placed DEF, the early constraint checks on the placed DEF, and the
 equivalence check. `.ci/run` calls it.
@@ -240,7 +251,7 @@ committed.
 | `make spare-check` | spares by type and region, their ties (flop clocks included) and open outputs, and the distance from every standard cell to the nearest spare of each type, on the final DEF (run by `make signoff`); `make spare-check-self-test` plants faults in copies of the DEF |
 | `make spare-picture` | the spare clusters over the placed cells (`runs/spare_cells.png`) |
 | `make hold-census` | hold misses without the hold cells, and the hold cells that a miss needs, by class |
-| `make clock-report CLOCK_STAGE=final` | clock arrivals by domain at the slow and fast corners |
+| `make clock-report CLOCK_STAGE=final` | clock arrivals by domain at the slow and fast corners, and the core registers by gate and unit with the earliest and latest and the gate each sits behind |
 | `make pad-em` | supply pad currents of a sign-off run against their limit |
 | `make cell-count` | cells of the synthesized netlist by unit |
 | `make readout-queue` | readout time by event and BUSY probability by L1A rate |
