@@ -194,6 +194,14 @@ def layer_pattern(bits, width, layers):
     return value
 
 
+def end_traffic(r, margin=40):
+    """Drop the traffic past the last crossing that the run still checks."""
+    last = r.now + margin
+    for label in list(r.traffic_map):
+        if label > last:
+            del r.traffic_map[label]
+
+
 def cluster_sweep(salt):
     """One crossing per layer, cluster width 1 to 8 and start channel.
 
@@ -748,10 +756,7 @@ def run_resets():
     l1as(2)
     r.busy_seen_needs = (1, 1, 0, 0)
     r.orbit = 256
-    last = r.now + 40
-    for label in list(r.traffic_map):
-        if label > last:
-            del r.traffic_map[label]
+    end_traffic(r)
     return r
 
 
@@ -784,10 +789,7 @@ def run_ro_latency():
     window_tests(1, (0, 1, 2, 3, 12), (1, 2, 60))
     window_tests(1023, (0, 300), (2, 3, 40, 41, 42))
     r.orbit = 512
-    last = r.now + 40
-    for label in list(r.traffic_map):
-        if label > last:
-            del r.traffic_map[label]
+    end_traffic(r)
     return r
 
 
@@ -860,10 +862,7 @@ def run_seu():
     l1as()
     r.wait_to(r.now + 120)
     r.orbit = 256
-    last = r.now + 40
-    for label in list(r.traffic_map):
-        if label > last:
-            del r.traffic_map[label]
+    end_traffic(r)
     return r
 
 
@@ -1032,10 +1031,7 @@ def run_slip():
     r.wait_to(b + latency + 40)
     r.spi(m.REG_ERRORS)
     r.orbit = 256
-    last = r.now + 40
-    for label in list(r.traffic_map):
-        if label > last:
-            del r.traffic_map[label]
+    end_traffic(r)
     return r
 
 
@@ -1116,10 +1112,7 @@ def run_cand_train():
     r.add_l1a(r.now + 10)
     r.wait_to(r.now + 60)
     r.orbit = 256
-    last = r.now + 40
-    for label in list(r.traffic_map):
-        if label > last:
-            del r.traffic_map[label]
+    end_traffic(r)
     return r
 
 
@@ -1306,10 +1299,7 @@ def run_queue_loss():
     frames = readout_schedule(r, labels, latency)
     r.drained = frames[-1][3] + 10 * XP
     r.orbit = 512
-    last = r.now + 40
-    for label in list(r.traffic_map):
-        if label > last:
-            del r.traffic_map[label]
+    end_traffic(r)
     return r
 
 
