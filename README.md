@@ -152,7 +152,8 @@ against 26), with the testbench locked. The tests of the survivors (a check of
 `clk_out`'s phase after reset, and the run `queue_loss`) then met the bar, as
 run S2 and V5 show. All are recorded in `runs/release_2_0.rst`. The figures in
 this README come from F9 for the layout and from S2 and V5 for the function
-checks (commit `3b42cd5`); later commits change records only.
+checks (commit `3b42cd5`). Later commits change the records, and the case
+generator without changing a case file.
 
 Closed:
 
