@@ -296,7 +296,8 @@ between events. Bits change on the rising edge of ``clk_out`` and are valid
    2      ``L1ID_INVALID``    pairing was lost since the readout reset ended
    3      ``OVERFLOW``        an L1A was dropped since the previous event sent
    4      ``BUSY_SEEN``       ``ro_busy`` was asserted since the previous header
-   7:5    0
+   5      ``SEU_SEEN``        ``seu_flag`` was asserted since the previous header
+   7:6    0
    =====  ==================  ====================================================
 
 ``BUSY_SEEN`` (release 1.2) is sampled in the header load cycle: the
@@ -310,6 +311,19 @@ asserted for at least *L* + 2 crossings after a readout reset ends (section
 4.2), the first event after a readout reset always has ``BUSY_SEEN`` set. A chip
 reset or a readout reset clears the flag. The CRC covers bit 4 as any other
 header bit.
+
+``SEU_SEEN`` (release 2.1) is taken from ``seu_flag`` in the same cycles.
+Outside ``rst_n``, ``seu_flag`` changes only at rising edges of ``clk_out``
+(section 5.2). H0 bit 5 is 1 when ``seu_flag`` was 1 in any ``clk_out`` cycle from
+the previous event's header load cycle up to, and not including, this event's
+header load cycle; for the first event after a readout reset or ``rst_n``, in any
+cycle since that reset ended. ``seu_flag`` in the header load cycle itself is
+counted for the next event. ``rst_n`` and a readout reset clear ``SEU_SEEN``. A
+readout reset leaves ``ERRORS`` and ``seu_flag`` as they are, so the first event
+after it has ``SEU_SEEN`` set while ``seu_flag`` stands, but an upset that was
+flagged and cleared between the last header and the end of a readout reset is
+reported in no event. ``rst_n`` clears ``ERRORS`` as well. The CRC covers bit 5
+as any other header bit.
 
 The L1 ID is the number of L1As received since the readout reset ended, modulo
 4096, so the first L1A has L1 ID 0. The BCID is the one stored with the centre
@@ -391,7 +405,7 @@ nothing. Address 0x40 + *A* is an injection alias of register *A* (section 5.4).
    =======  ==================  ====  ========  ========================================
    Address  Name                Type  Reset     Fields
    =======  ==================  ====  ========  ========================================
-   0x00     ``CHIP_ID``         RO    0xCB10    [15:8] chip 0xCB, [7:4] base layer set,
+   0x00     ``CHIP_ID``         RO    0xCB11    [15:8] chip 0xCB, [7:4] base layer set,
                                                 [3:0] metal revision
    0x01     ``CONTROL``         TMR   0x0000    [0] DCAP_RESET, [1] TCAP_RESET,
                                                 [2] TRIG_RESET, [3] RO_RESET,
@@ -430,20 +444,30 @@ nothing. Address 0x40 + *A* is an injection alias of register *A* (section 5.4).
 
 ``STATUS.BUSY`` reads the state of ``ro_busy``. A bit of ``ERRORS`` is cleared
 by writing 1 to it. When an error and its clear meet in one cycle, the bit stays
-set. ``seu_flag`` is ``ERRORS.PARITY`` OR ``ERRORS.TMR``.
+set. ``seu_flag`` is ``ERRORS.PARITY`` OR ``ERRORS.TMR``, loaded at every rising
+edge of ``clk_out``, so it follows a change of either bit one or two core cycles
+later. ``rst_n`` clears it at once. A write to ``ERRORS`` that takes effect at the
+``clk_core`` edge that starts a ``clk_out`` cycle, or at the one in its middle,
+reaches ``seu_flag`` at the end of that cycle. An error that is set at a rising
+edge of ``clk_out`` and cleared at the next ``clk_core`` edge never reaches
+``seu_flag``. With SPI alone this cannot occur, since an injection and a clear
+are separate frames.
 
 5.3 Upset protection
 --------------------
 
 Each CFG register stores a parity bit, the XOR of its 16 bits, written with the
 register. Every core cycle the parity of every CFG register is checked, and a
-mismatch sets ``ERRORS.PARITY``. The register keeps its value.
+mismatch sets ``ERRORS.PARITY``. The register keeps its value. The mismatch
+stands until the register is written through its own address, so
+``ERRORS.PARITY`` can be cleared only after that write.
 
 ``CONTROL`` and ``LATENCY`` are triplicated. The chip uses and reads back the
 bitwise majority of the three copies. Every core cycle a copy that differs from
 the majority is rewritten with it, and ``ERRORS.TMR`` is set. When an SPI write
 and a correction of the same register meet in one cycle, the write is taken
-into all three copies.
+into all three copies. An injection that meets a correction of its register
+writes the first copy only, and the correction writes the other two.
 
 5.4 Error injection
 -------------------
@@ -453,9 +477,11 @@ A write to 0x40 + *A* injects an error into register *A*. It reads as *A*.
 - For a CFG register the data is written and the stored parity is kept, so a
   write that changes the parity of the register sets ``ERRORS.PARITY`` and
   ``seu_flag``.
-- For ``CONTROL`` or ``LATENCY`` only the first copy is written. The next
-  correction restores it, ``ERRORS.TMR`` and ``seu_flag`` are set, and the voted
-  value never changes.
+- For ``CONTROL`` or ``LATENCY`` only the first copy is written. When that
+  changes the copy, the next correction restores it, ``ERRORS.TMR`` and
+  ``seu_flag`` are set, and the voted value never changes. A write that leaves
+  the copy as it was sets nothing.
+- Unused bits of the data are dropped, as in any write.
 - For any other register the write does nothing.
 
 6. Resets
@@ -511,6 +537,9 @@ The outcome is fixed wherever two requests meet on one address or resource.
    ====================================================  =================================================
    SPI write and TMR correction of one register          the write is taken into all three copies
    Error and ``ERRORS`` clear in one cycle               the bit stays set
+   ``ERRORS`` clear in a header load cycle               ``seu_flag`` changes at the end of that cycle, so
+                                                         its value in that cycle counts for the next event
+   Injection and TMR correction of one register          the first copy takes the injected data
    L1A with 64 events waiting                            L1A dropped, counted, ``OVERFLOW`` on next event
    L1As on consecutive or close crossings                each crossing stored once, every event complete
    Domain reset during an SPI frame                      the frame is served (SPI is reset only by rst_n)
@@ -544,5 +573,16 @@ carries it. Releases 1.0 and 1.1 follow the text in the *Old* column.
                                                            [3:0] metal revision 0 of that set                  metal revision must be able to change its own field
    2.0      1          "Its phase is set by the end of     ``clk_out`` is low in reset and rises first with     states the phase that every release has had, so
                        ``rst_n``"                          the third ``clk_core`` edge after ``rst_n`` rises    that a receiver and a testbench can check it
+   2.1      4.3        Event flags: bits 7:5 are 0         Bit 5 is ``SEU_SEEN``, counted as ``BUSY_SEEN``      offline data quality must see an upset that was
+                                                           from ``seu_flag``; bits 7:6 are 0                    flagged and cleared between two polls of the pin
+   2.1      5.2        ``CHIP_ID`` reads 0xCB10            ``CHIP_ID`` reads 0xCB11: base layer set 1, metal    release 2.1 is the first metal revision of
+                                                           revision 1                                           release 2.0
+   2.1      5.2        ``seu_flag`` is ``ERRORS.PARITY``   the same, loaded at every rising ``clk_out`` edge    states the timing that every release has had, on
+                       OR ``ERRORS.TMR``                   one or two core cycles after ``ERRORS``              which ``SEU_SEEN`` depends
+   2.1      7          \-                                  ``ERRORS`` clear in a header load cycle: counted     fixes the outcome where the clear meets the
+                                                           for the next event                                   sampling of ``SEU_SEEN``
+   2.1      5.3, 5.4   Injection: "the next correction     restores the copy only when the write changed it;    states the function that every release has had,
+                       restores it"                        a parity mismatch stands until the register is       on which ``SEU_SEEN`` depends
+                                                           written through its own address
    =======  =========  ==================================  ==================================================  ==================================================
 
