@@ -28,9 +28,11 @@ ifneq ($(filter-out help clean,$(or $(MAKECMDGOALS),help)),)
   endif
 endif
 
+-include flow/revision_2_1_stage.mk
 -include tools/tools.mk
 -include flow/flow.mk
 -include flow/power.mk
+-include flow/revision_2_1.mk
 
 .PHONY: help ci ci-function ci-spares cases bench mutants early clean
 
@@ -53,6 +55,9 @@ help:
 	@echo "make patch-nets      nets of the metal revision that differ from the base"
 	@echo "make mask-compare    layer-by-layer XOR of the metal revision and its base GDS"
 	@echo "make revision-trial  bit 0 of the revision code turned, then its mask comparison"
+	@echo "make revision        release 2.1: patched sources, their synthesis, patched layout"
+	@echo "make revision-bench  sign-off function checks on the patched RTL"
+	@echo "make revision-checks the project's checks on the patched layout"
 
 # ----------------------------------------------------------------------------
 # Function
@@ -147,6 +152,7 @@ pinout:
 
 BUS_DIR      = $(BUILD)/bus_plan
 BUS_PLAN    ?= doc/bus_plan.rst
+BUS_COMMAND ?= make bus-plan
 BUS_DB      ?= $(FINAL_ODB)
 BUS_SPEF_slow ?= $(FINAL_DIR)/cm_chip_slow.spef
 BUS_SPEF_fast ?= $(FINAL_DIR)/cm_chip_fast.spef
@@ -171,7 +177,7 @@ bus-plan: $(BUS_DB) $(BUS_SPEF_slow) $(BUS_SPEF_fast)
 	$(call bus_session,slow)
 	$(call bus_session,fast)
 	BUS_SETUP=$(BUS_DIR)/buses_slow.txt BUS_HOLD=$(BUS_DIR)/buses_fast.txt \
-	  BUS_DESIGN_PLAN=doc/plan.rst BUS_COMMAND="make bus-plan" BUS_PLAN=$(BUS_PLAN) \
+	  BUS_DESIGN_PLAN=doc/plan.rst BUS_COMMAND="$(BUS_COMMAND)" BUS_PLAN=$(BUS_PLAN) \
 	  $(TCLSH) scripts/bus_plan_doc.tcl
 
 # ----------------------------------------------------------------------------
@@ -182,15 +188,17 @@ bus-plan: $(BUS_DB) $(BUS_SPEF_slow) $(BUS_SPEF_fast)
 # layout and compared with the committed copies, which this target never
 # writes. A missing database or a failed generator fails it too.
 DOC_CHECK_DIR = $(BUILD)/doc_check
+# the committed bus plan of the layout checked
+DOC_BUS_PLAN ?= doc/bus_plan.rst
 
 .PHONY: doc-check
 
 doc-check:
 	rm -rf $(DOC_CHECK_DIR)
 	mkdir -p $(DOC_CHECK_DIR)
-	$(MAKE) --no-print-directory bus-plan BUS_PLAN=$(DOC_CHECK_DIR)/bus_plan.rst BUS_DIR=$(DOC_CHECK_DIR)
+	$(MAKE) --no-print-directory bus-plan BUS_PLAN=$(DOC_CHECK_DIR)/$(notdir $(DOC_BUS_PLAN)) BUS_DIR=$(DOC_CHECK_DIR)
 	$(MAKE) --no-print-directory pinout PINOUT_DEF=$(FINAL_DEF) PINOUT_OUT=$(DOC_CHECK_DIR)/pinout.rst
-	$(PYTHON) scripts/doc_check.py doc/bus_plan.rst=$(DOC_CHECK_DIR)/bus_plan.rst \
+	$(PYTHON) scripts/doc_check.py $(DOC_BUS_PLAN)=$(DOC_CHECK_DIR)/$(notdir $(DOC_BUS_PLAN)) \
 	  doc/pinout.rst=$(DOC_CHECK_DIR)/pinout.rst
 
 # ----------------------------------------------------------------------------
@@ -319,7 +327,7 @@ ci-spares: $(PLACED_DEF)
 	$(MAKE) --no-print-directory spare-check SPARE_DEF=$(PLACED_DEF) SPARE_PATCH= SPARE_REPORT=$(SPARE_DIR)/placed.txt
 	$(MAKE) --no-print-directory spare-check-self-test SPARE_DEF=$(PLACED_DEF) SPARE_PATCH=
 
-ci: ci-function xcheck handover place check-floorplan ci-spares scan-flush xcheck-netlist early equivalence
+ci: ci-function revision-bench xcheck handover place check-floorplan ci-spares scan-flush xcheck-netlist early equivalence
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1448,3 +1448,70 @@ drivers (the revision code), and the metal-revision stage (``make patch``, with
 routing changed, and compares the masks and the nets with the base's. The floorplan check
 takes the revision's value from ``FLOOR_REVISION``.
 
+
+14.9 Metal revision 1 of release 2.0 (release 2.1)
+--------------------------------------------------
+
+Release 2.1 adds the ``SEU_SEEN`` event flag (interface, section 4.3) and reads 0xCB11 in
+``CHIP_ID``. The resynthesized RTL gives the flag as one readout register whose next state
+is ``seu_flag | (SEU_SEEN & ~START)`` and one term of H0 bit 5, ``START & SEU_SEEN``. The
+base netlist holds every net that these need:
+
+- ``seu_flag`` is the register ``u_core/u_regs/seu_flag``, whose output ``_011_`` drives
+  the inverter towards the pad beside it. It stands 565 um from the readout region's cluster,
+  so a spare buffer of ``matrix_00``, on the way, drives the new wire into that region.
+- The busy flag's next state is ``_3253_``, an AND-OR whose AND input
+  ``u_core/u_fmt/_0047_`` is low in ``START`` alone, and ``_0047_`` is the inverter output of
+  ``u_core/u_fmt/_0014_``, so ``_0014_`` is high in ``START``.
+- ``shift[5]`` takes its next state from the NAND4 ``u_core/u_fmt/_2734_``, which is 0 in
+  ``START``. Its input C, ``u_core/u_fmt/_1035_``, runs on Metal2 and Metal3 alone, where the
+  NAND4's output runs on Metal4. Input C is ANDed with ``~(START & SEU_SEEN)``, which sets
+  the next state of ``shift[5]`` in ``START`` when the flag is set and leaves it as it was in
+  every other state.
+- ``CHIP_ID`` bit 0 moves from its tie-low cell to its tie-high cell, as in the revision
+  trial (section 14.7).
+
+The flag's register and its next state take the readout region's own cluster
+``readout_00``, 100 um from the busy flag, and the H0 term takes ``slice_c_05``, 20 um from
+the NAND4. The register's clock pin goes to the readout leaf ``clknet_leaf_200__013_`` (five
+sinks before, six after) and its ``RESET_B`` to ``net4086``, a readout reset net with three
+loads. The table below is read by the metal-revision stage of release 2.1.
+
+.. table:: Patch of release 2.1
+
+   ======================================  ==========  =======================  ===========================  ========================  ======================================================  ==========
+   Spare                                   Cluster     Function                 Inputs                       Output                    Loads                                                   Reach (um)
+   ======================================  ==========  =======================  ===========================  ========================  ======================================================  ==========
+   spare_matrix_00_buf0                    matrix_00   ``seu_flag`` to the      A=_011_                      X=eco_seu_flag                                                                    352
+                                                       readout region
+   spare_readout_00_dff0                   readout_00  ``SEU_SEEN`` register    D=eco_seu_seen_d             Q=eco_seu_seen                                                                    206
+                                                                                CLK=clknet_leaf_200__013_
+                                                                                RESET_B=net4086
+   spare_readout_00_aoi0                   readout_00  flag next state,         A1=eco_seu_seen              Y=eco_seu_seen_dn                                                                 352
+                                                       inverted                 A2=u_core/u_fmt/_0047_
+                                                                                B1=eco_seu_flag
+   spare_readout_00_inv0                   readout_00  flag next state          A=eco_seu_seen_dn            Y=eco_seu_seen_d                                                                  13
+   spare_slice_c_05_nand0                  slice_c_05  ``START`` and the flag,  A=u_core/u_fmt/_0014_        Y=eco_h0_seu_n                                                                    206
+                                                       low                      B=eco_seu_seen
+   spare_slice_c_05_nand1                  slice_c_05  input C of the NAND4,    A=eco_h0_seu_n               Y=eco_h0_term_n                                                                   80
+                                                       inverted                 B=u_core/u_fmt/_1035_
+   spare_slice_c_05_inv0                   slice_c_05  input C of the NAND4     A=eco_h0_term_n              Y=eco_h0_term             u_core/u_fmt/_2734_/C                                   27
+   u_core/u_regs/u_rev/g_bit[0].u_hi                   revision bit 0                                        L_HI=eco_revision_bit0    every load of u_core/u_regs/u_rev/g_bit[0].u_lo/L_LO
+   ======================================  ==========  =======================  ===========================  ========================  ======================================================  ==========
+
+The patch takes seven spares of three clusters and no spare buffer for hold. Reach is the
+largest distance from the spare to another pin of its nets, from the spare check on the
+patched layout. The buffer of ``matrix_00`` and the AND-OR-invert of ``readout_00`` reach
+352 um, the length of the new wire from the buffer to the readout region.
+
+The stage routes the touched nets on Metal2 and Metal3 alone (``tools/eco_route_2_1.tcl``),
+and every net of the table took only those layers, 2,500 um in all against 1,073 um before.
+Two neighbours were moved by one track so that the router could reach a spare's pin:
+``net6792`` beside the tie-high cell of revision bit 0 and ``write_c[3]`` beside the flop of
+``readout_00``. The tie net ``spare_readout_00_lo0`` had a Metal4 jog of 10 um in the base,
+which is removed when the net is routed again, so the revision changes Via3 and Metal4 by
+that jog as well as Via1, Metal2, Via2 and Metal3. Three of the 148 tie nets of the base
+have such a jog, and a later revision can choose a flop whose tie net has none.
+
+After the patch the free spares reach every standard cell within 200 um for every type but
+NAND2 (244 um), AND-OR-invert (239 um) and buffer (239 um), as the spare check notes.

@@ -356,13 +356,17 @@ PATCH_SOURCE       ?=
 PATCH_SECTION      ?=
 PATCH_VARIANT      ?= patch
 PATCH_OUT          ?= $(FLOW_BUILD)/$(PATCH_VARIANT)
+# the routing layers of the touched nets, and the sign-off configuration
+# whose frozen exceptions the changed nets must equal
+PATCH_ROUTE_LAYERS ?= $(CHIP_DIR)/flow/route_layers.tcl
+PATCH_FROZEN       ?=
 
 PATCH_RESULTS   = $(PATCH_OUT)/results/ihp-sg13g2/cm_chip/$(PATCH_VARIANT)
 PATCH_LOGS      = $(PATCH_OUT)/logs/ihp-sg13g2/cm_chip/$(PATCH_VARIANT)
 PATCH_DIR       = $(PATCH_OUT)/eco
 PATCH_TABLE     = $(PATCH_OUT)/patch_table.tcl
 PATCH_ODB       = $(PATCH_RESULTS)/6_1_fill.odb
-PATCH_SCRIPTS   = $(addprefix $(CHIP_DIR)/,flow/eco_patch.tcl flow/route_layers.tcl)
+PATCH_SCRIPTS   = $(CHIP_DIR)/flow/eco_patch.tcl $(PATCH_ROUTE_LAYERS)
 patch_source    = --source $(PATCH_SOURCE) $(if $(PATCH_SECTION),--section "$(PATCH_SECTION)")
 
 .PHONY: patch patch-final patch-nets FORCE
@@ -381,7 +385,7 @@ $(PATCH_ODB): $(PATCH_BASE_ODB) $(PATCH_TABLE) $(PATCH_SCRIPTS)
 	rm -rf $(PATCH_DIR) $(PATCH_RESULTS) $(PATCH_LOGS)
 	mkdir -p $(PATCH_DIR) $(PATCH_RESULTS)
 	ECO_IN=$(PATCH_BASE_ODB) ECO_TABLE=$(PATCH_TABLE) \
-	  ECO_ROUTE_LAYERS=$(CHIP_DIR)/flow/route_layers.tcl ECO_THREADS=$(NUM_CORES) \
+	  ECO_ROUTE_LAYERS=$(PATCH_ROUTE_LAYERS) ECO_THREADS=$(NUM_CORES) \
 	  ECO_REPORTS=$(PATCH_DIR) ECO_OUT=$(PATCH_DIR)/patched.odb \
 	  $(PINNED) $(PNR_RUN) $(CHIP_DIR)/flow/eco_patch.tcl > $(PATCH_DIR)/eco_patch.log 2>&1 \
 	  || { tail -20 $(PATCH_DIR)/eco_patch.log; exit 1; }
@@ -420,7 +424,8 @@ $(PATCH_GDS): $(PATCH_FLOW_GDS) $(PATCH_BASE_GDS) $(PATCH_BASE_ROUTING) $(CHIP_D
 PATCH_NETS      = $(PATCH_OUT)/nets.txt
 
 patch-nets: $(PATCH_DEF) $(PATCH_BASE_DEF)
-	$(PYTHON) $(CHIP_DIR)/scripts/patch_nets.py --base $(PATCH_BASE_DEF) --patched $(PATCH_DEF) --out $(PATCH_NETS)
+	$(PYTHON) $(CHIP_DIR)/scripts/patch_nets.py --base $(PATCH_BASE_DEF) --patched $(PATCH_DEF) --out $(PATCH_NETS) \
+	  $(if $(PATCH_FROZEN),--frozen $(PATCH_FROZEN))
 
 # The spares and nets of the patch over the cells
 PATCH_IMAGE     = $(PATCH_OUT)/final/patch.png

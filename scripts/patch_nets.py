@@ -6,6 +6,7 @@
 import argparse
 import re
 import sys
+import tomllib
 
 POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
 
@@ -59,6 +60,7 @@ def main():
     parser.add_argument("--base", required=True, help="DEF of the base layout")
     parser.add_argument("--patched", required=True, help="DEF of the metal revision")
     parser.add_argument("--out", help="table written here as well")
+    parser.add_argument("--frozen", help="sign-off configuration whose [frozen] exceptions must name exactly these nets")
     args = parser.parse_args()
 
     base, patched = read_nets(args.base), read_nets(args.patched)
@@ -85,6 +87,37 @@ def main():
     print("\n".join(lines))
     if args.out:
         open(args.out, "w").write("\n".join(lines) + "\n")
+    if args.frozen:
+        # A net with no wire in either layout, whose pins alone changed,
+        # changes no layer, and the frozen check does not count it
+        wired = [name for name in changed
+                 if any(net and net["routing"] for net in (base.get(name), patched.get(name)))]
+        for name in sorted(set(changed) - set(wired)):
+            print(f"patch_nets: {name} has no wire before or after; its pins alone changed")
+        compare_frozen(args.frozen, wired)
+
+
+def compare_frozen(path, changed):
+    try:
+        with open(path, "rb") as source:
+            frozen = tomllib.load(source).get("frozen")
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        fail(f"cannot read {path}: {error}")
+    if not frozen or "except" not in frozen:
+        fail(f"{path} has no [frozen] except list")
+    listed = set(frozen["except"])
+    wildcards = sorted(name for name in listed if any(mark in name for mark in "*?"))
+    if wildcards:
+        fail(f"{path}: the except list names nets by pattern ({', '.join(wildcards)}), not one by one")
+    missing = sorted(set(changed) - listed)
+    extra = sorted(listed - set(changed))
+    for name in missing:
+        print(f"patch_nets: {name} differs from the base but is not in the except list of {path}")
+    for name in extra:
+        print(f"patch_nets: {name} is in the except list of {path} but does not differ")
+    if missing or extra:
+        fail(f"FAIL the changed nets and the except list differ ({len(missing)} not listed, {len(extra)} listed but unchanged)")
+    print(f"patch_nets: PASS the {len(changed)} changed nets are exactly the except list of {path}")
 
 
 if __name__ == "__main__":

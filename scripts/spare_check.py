@@ -232,16 +232,19 @@ def region_of(name, x, y, rules):
     return f"slice_{key}" if distance <= rules["slice_reach"] else "trigger"
 
 
-def read_patch(path):
+def read_patch(path, section=None):
     # the patch table's own reader, so that the check reads what the ECO read
     sys.path.insert(0, str(Path(__file__).resolve().parent))
     import eco_patch
     patch = {}
     try:
-        rows = eco_patch.read_table(path)
+        rows = eco_patch.read_table(path, section)
     except SystemExit as error:
         raise CheckError(str(error))
     for row in rows:
+        # a row without a cluster moves loads to a cell that is no spare
+        if not row["Cluster"]:
+            continue
         if len(row["Spare"]) != 1 or len(row["Output"]) != 1:
             raise CheckError(f"{path}: patch row {row['Spare']} needs one spare and one output")
         inputs = [eco_patch.pin_net(text, row["Spare"][0]) for text in row["Inputs"]]
@@ -587,6 +590,7 @@ def main():
     parser.add_argument("--csv", help="distances by region and cell")
     parser.add_argument("--self-test", action="store_true")
     parser.add_argument("--patch", help="document holding the patch table of a metal revision")
+    parser.add_argument("--patch-section", help="section of the document that holds the table")
     args = parser.parse_args()
 
     try:
@@ -596,7 +600,7 @@ def main():
             raise CheckError(f"spare cells {', '.join(missing)} are not in the LEF files")
         config = read_config(args.config)
         design = read_def(args.def_path)
-        patch = read_patch(args.patch) if args.patch else None
+        patch = read_patch(args.patch, args.patch_section) if args.patch else None
         if args.self_test:
             return self_test(design, macros, config, args.max_distance, patch)
         failures, result = check(design, macros, config, args.max_distance, patch)
