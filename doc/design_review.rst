@@ -14,7 +14,9 @@ of release 2.0's revision code (interface 5.2 and 8). Rows G1 to G5
 come from the review of the clock and power sections of the plan for release 2.0 (plan
 2.4, 4.5, 5.3, 9.4 and 9.5). Rows M1 and M2 are gaps of the testbench that
 the mutant draw of release 2.0's sign-off found: a change of the design that
-no run caught although a pin shows it. Each row is a
+no run caught although a pin shows it. Rows E1 to E8 come from the review of
+release 2.1's change of function (interface 4.2, 4.3, 5.2 to 5.4, 6 and 7 with the
+``SEU_SEEN`` text), made before its patch. Each row is a
 fault shown by its failing case, and none of the fixes eases a requirement.
 Testbench runs are named as the bench's ``+test`` argument. Sections named "interface"
 are those of "Bushbuck-CM interface", and sections named "plan" those of "Bushbuck-CM
@@ -238,3 +240,71 @@ design plan".
        times, the first between the last word read of one event and the header of the
        next (interface 4.2, 4.3 and 6).
      - ``queue_loss``
+   * - E1
+     - The first text of the ``ERRORS`` clear that meets a header load said that
+       ``SEU_SEEN`` is then set in that event and the next. A clear written while
+       ``ERRORS`` is already 0 leaves both clear, and an upset raised one core cycle
+       before the load cycle and cleared in it reaches only the next event.
+     - high
+     - Interface 4.3 gives the rule once: ``seu_flag`` in the header load cycle counts for
+       the next event. Interface 5.2 states when a clear reaches ``seu_flag``, and the
+       row of section 7 follows from both.
+     - ``seu`` (the ``ERRORS`` clear and a TMR injection swept over the header load
+       cycle, nine points each, hits counted and required), and the ``SEU_SEEN`` check
+       against ``seu_flag`` in every event of every run
+   * - E2
+     - Interface 5.4 said that an injection into ``CONTROL`` or ``LATENCY`` always sets
+       ``ERRORS.TMR``. An injection of the value the copy holds, or of unused bits only,
+       changes no copy, and 5.3 sets ``ERRORS.TMR`` only when a copy differs.
+     - high
+     - Interface 5.4: only an injection that changes the copy is corrected and sets
+       ``ERRORS.TMR``, and unused bits of the data are dropped, as in any write.
+     - ``seu`` (injections that change nothing, ``ERRORS`` read back 0 and
+       ``SEU_SEEN`` clear after them)
+   * - E3
+     - An injection that meets the correction of an upset in the same register: 5.3 took
+       the write into all three copies, while 5.4 said that the voted value never changes.
+     - high
+     - Interface 5.3 and section 7: the injection writes the first copy, and the
+       correction writes the other two.
+     - Not covered by a run: the case needs an upset inside the chip in the cycle of the
+       injection, which the pins cannot make. The RTL of ``cm_regs`` was read for it.
+   * - E4
+     - An upset that sets ``ERRORS`` at a rising ``clk_out`` edge and a clear that takes
+       effect at the next core edge: ``seu_flag`` never rises, so no event reports it.
+     - medium
+     - No change in a metal revision. Interface 5.2 states the case. With SPI alone it
+       cannot occur, since an injection and a clear are separate frames.
+     - Not covered by a run, for the reason given
+   * - E5
+     - A parity mismatch sets ``ERRORS.PARITY`` in every cycle until the register is
+       written, so a clear alone leaves ``seu_flag`` high. The text suggested that the
+       clear ends it.
+     - medium
+     - Interface 5.3: the mismatch stands until the register is written through its own
+       address.
+     - ``seu`` (a parity error, the register written again, then ``ERRORS`` cleared
+       between two events)
+   * - E6
+     - An upset flagged and cleared between the last header and the end of a readout
+       reset is reported in no event, since the reset clears ``SEU_SEEN``.
+     - medium
+     - The request asks that a readout reset clear the flag, so interface 4.3 keeps the
+       rule and states the consequence.
+     - ``seu`` (``ERRORS`` cleared inside a readout reset, first event after it clear)
+   * - E7
+     - "The next event sent has ``OVERFLOW`` set" names no cycle, so a drop in a header
+       load cycle could be reported in that event or the next. What a readout reset does
+       to a drop not yet reported is not stated either.
+     - medium
+     - Interface 4.2: the event of the next L1A that is accepted carries ``OVERFLOW``,
+       the rule that the testbench has checked since release 1.0. The readout reset
+       case is left open in release 2.1, whose change does not touch it.
+     - Every run that drops L1As (``l1a_busy``, ``queue_loss``): an event after a gap in
+       the L1 IDs must carry ``OVERFLOW`` and no other may. The reset case is not covered.
+   * - E8
+     - Wording: "a chip reset" for ``rst_n``, the counting window given twice, and the
+       section 7 row worded apart from 4.3.
+     - low
+     - Interface 4.3 names ``rst_n`` and gives the window once, and section 7 refers to it.
+     - No run needed

@@ -251,8 +251,8 @@ consecutive crossings are served. Events are sent in the order of their L1As.
 
 An L1A is accepted when fewer than 64 events are waiting. Since 64 windows
 hold at most 192 words, the 512 words never run short. Otherwise it is
-dropped: it still counts in the L1 ID, and the next event sent has
-``OVERFLOW`` set. An event waits from its L1A until its last word has been
+dropped: it still counts in the L1 ID, and the event of the next L1A
+that is accepted has ``OVERFLOW`` set. An event waits from its L1A until its last word has been
 read for the frame.
 
 ``ro_busy`` is asserted while any of these holds:
@@ -581,6 +581,8 @@ carries it. Releases 1.0 and 1.1 follow the text in the *Old* column.
                        OR ``ERRORS.TMR``                   one or two core cycles after ``ERRORS``              which ``SEU_SEEN`` depends
    2.1      7          \-                                  ``ERRORS`` clear in a header load cycle: counted     fixes the outcome where the clear meets the
                                                            for the next event                                   sampling of ``SEU_SEEN``
+   2.1      4.2        "the next event sent has            the event of the next L1A that is accepted has       states the rule that every release has had, which
+                       ``OVERFLOW`` set"                   ``OVERFLOW`` set                                     names no sending time
    2.1      5.3, 5.4   Injection: "the next correction     restores the copy only when the write changed it;    states the function that every release has had,
                        restores it"                        a parity mismatch stands until the register is       on which ``SEU_SEEN`` depends
                                                            written through its own address
