@@ -23,8 +23,11 @@ run F7, a whole sign-off run of release 1.1's layout built from a clean checkout
 ``1d5d4a4``, unless another run is named. The release run V2, from a clean checkout of
 commit ``c1dd268`` (release 1.1), rebuilt the same layout, byte for byte in its DEF, and
 gave the same figures. Where release 1.2 differs from them, its record ("Release 1.2
-runs", section 7) gives the figure. Figures from the design plan are estimates made before
-layout and are marked so.
+runs", section 7) gives the figure. Release 2.1 is the first metal revision of release
+2.0: it adds the ``SEU_SEEN`` event flag and reads ``0xCB11`` in ``CHIP_ID``, with release
+2.0's base layers, pads, clocks and constraints, and its record ("Release 2.1 runs") gives
+its figures. Figures from the design plan are estimates made before layout and are marked
+so.
 
 1. Supplies, pads and board loads
 =================================
@@ -232,9 +235,9 @@ The registers are read and written through SPI in mode 0 (``spi_sclk`` idle low,
 sampled on its rising edge) at up to 10 MHz, with 32-bit frames as specified in
 "Bushbuck-CM interface", section 5.1, which also gives the gap between frames and the time
 that a write takes. A read returns the addressed register in the same frame, and a read of
-``CHIP_ID`` checks the link: it reads ``0xCB10`` in release 2.0, whose bits 7 to 4 are the
-base layer set and bits 3 to 0 its metal revision, ``0xCB02`` in release 1.2 and ``0xCB01``
-in releases 1.0 and 1.1.
+``CHIP_ID`` checks the link: it reads ``0xCB11`` in release 2.1 and ``0xCB10`` in release
+2.0, whose bits 7 to 4 are the base layer set and bits 3 to 0 its metal revision,
+``0xCB02`` in release 1.2 and ``0xCB01`` in releases 1.0 and 1.1.
 
 The chip leaves each SPI direction 45% of the SCLK period, which at 10 MHz is 45 ns:
 
@@ -377,6 +380,12 @@ alias of ``LATENCY`` (section 5.4 of the interface). A write there of a value ot
 the latency sets ``ERRORS.TMR`` and ``seu_flag`` but never changes the voted latency. An
 injection into a configuration register does change its value, so it is followed by a
 normal write of that register.
+
+From release 2.1 each event carries ``SEU_SEEN`` (H0 bit 5), set when ``seu_flag`` was
+asserted since the previous event's header, so an upset that was flagged and cleared between
+two polls of the pin still shows in the data. A readout reset clears it without clearing
+``ERRORS``, so an upset that was flagged and cleared between the last header and the end of a
+readout reset is reported in no event.
 
 7. Timing at the pads
 =====================

@@ -134,26 +134,31 @@ revision-bench: $(REV_DESIGN)
 SIGNOFF_SCRIPTS_BASE := $(SIGNOFF_SCRIPTS)
 SIGNOFF_SCRIPTS      += revision-finish
 REV_STATUS      = $(REV_BUILD)/signoff.status
+REV_PID         = $(REV_BUILD)/signoff.pid
 REV_LOG         = $(REV_BUILD)/signoff.log
 
 signoff: revision-launch
 
 revision-launch:
 	mkdir -p $(REV_BUILD)
-	rm -f $(REV_STATUS)
+	rm -f $(REV_STATUS) $(REV_PID)
 	if $(MAKE) --no-print-directory -C $(CHIP_DIR) revision; then \
 	  cd $(CHIP_DIR) && \
 	  ( taskset -c $(REV_CPU_SET) signoff run $(REV_CFG) --out $(REV_SIGNOFF_OUT) -j $(REV_CORES) $(SIGNOFF_FLAGS); \
 	    echo $$? > $(REV_STATUS) ) > $(REV_LOG) 2>&1 < /dev/null & \
+	  echo $$! > $(REV_PID); \
 	else \
 	  echo "revision: the patched layout was not built"; \
 	  echo build > $(REV_STATUS); \
 	fi
 
+# A run that ends without writing its status fails
 revision-finish:
-	while ! test -s $(REV_STATUS); do sleep 30; done
-	grep "^PASS \|^FAIL \|^SIGNOFF\|^note" $(REV_LOG) || true
+	while ! test -s $(REV_STATUS) && kill -0 $$(cat $(REV_PID) 2>/dev/null || echo none) 2>/dev/null; do \
+	  sleep 30; \
+	done
+	grep "^PASS \|^FAIL \|^SIGNOFF\|^ERROR" $(REV_LOG) || true
 	status=0; \
-	test "$$(cat $(REV_STATUS))" = 0 || { echo "revision: sign-off of $(REV_CFG) failed"; status=1; }; \
+	test "$$(cat $(REV_STATUS) 2>/dev/null)" = 0 || { echo "revision: sign-off of $(REV_CFG) failed"; status=1; }; \
 	$(MAKE) --no-print-directory -C $(CHIP_DIR) revision-checks || status=1; \
 	exit $$status
