@@ -199,7 +199,7 @@ def main():
     parser.add_argument("--tcl", help="the table as a Tcl list, for the ECO stage")
     parser.add_argument("--list", action="store_true", help="print the rows")
     parser.add_argument("--registers", action="store_true", help="print the spare flops that the table uses")
-    parser.add_argument("--spares", action="store_true", help="print every cell that the table uses")
+    parser.add_argument("--spares", action="store_true", help="print every spare cell that the table uses")
     args = parser.parse_args()
 
     rows = read_table(args.source, args.section, args.title)
@@ -208,7 +208,7 @@ def main():
     entries = check_rows(rows)
 
     if args.spares:
-        print(" ".join(cell for cell, *_ in entries))
+        print(" ".join(cell for cell, cluster, *_ in entries if cluster))
     if args.registers:
         print(" ".join(cell for cell, cluster, *_ in entries if cluster and re.search(r"_dff\d+$", cell)))
     if args.list:
