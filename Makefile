@@ -6,6 +6,8 @@ SHELL        := /bin/bash
 BUILD        ?= build
 SIGNOFF_CFG  := signoff/cm_chip.toml
 PYTHON       ?= python3
+# a Python with the klayout module, for the mask comparison
+PYTHON_EXE   ?= python3
 
 # ----------------------------------------------------------------------------
 # Flow and kit
