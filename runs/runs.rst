@@ -85,6 +85,14 @@ F10    F9 rebuilt from a clean    full sign-off    +1.133      0         +0.017 
        checkout at 6f8f23b
 V4     release 2.0, clean         full sign-off,   +1.133      0         +0.017       -         0      498,526 um2 (cells)
        checkout at 88abc50        release form
+V5     release 2.0, clean         full sign-off,   +1.133      0         +0.017       -         0      498,526 um2 (cells)
+       checkout at 3b42cd5        release form
+F11    release 2.1 (patch of      full sign-off    +1.133      0         +0.017       -         0      498,526 um2 (cells)
+       2.0) from the work tree,
+       record form
+V6     releases 2.0 and 2.1,      full sign-off,   +1.133      0         +0.017       -         0      498,526 um2 (cells)
+       clean checkout at          release form,
+       bb2ab38                    both
 =====  =========================  ===============  ==========  ========  ==========  ========  =====  ====================
 
 The records are:
@@ -102,5 +110,7 @@ The records are:
   release runs of release 1.1 (``release_1_1.rst``).
 - M1, M2, F8, V3: the metal revision of release 1.2, its sign-off run, and
   its clean record and release runs (``release_1_2.rst``).
-- T1 to T5, F9, F10, V4: the clock trees, sign-off runs and release run of
+- T1 to T5, F9, F10, V4, V5: the clock trees, sign-off runs and release runs of
   release 2.0 (``release_2_0.rst``).
+- F11, V6: the record and release runs of release 2.1, the metal revision of
+  release 2.0 (``release_2_1.rst``).

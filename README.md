@@ -27,10 +27,18 @@ the fill are hidden.
 | 1.1 | `c1dd268` | V2 | 2026-12-21 | 36 clusters of spare cells (540 cells) in the base layers for metal-only changes; the layout tool's timer times the inputs of a gate one at a time, as sign-off does, so `make signoff` ends clean |
 | 1.2 | `80b572c` | V3 | 2026-12-21 | first metal revision of 1.1: `BUSY_SEEN` in event flag bit 4 and the revision in `CHIP_ID` (0xCB02), on nine spare cells; Via1 to Via4 and Metal2 to Metal5 change |
 | 2.0 | `3b42cd5` | V5 (commit `88abc50`'s run V4 failed on the mutant bar alone, with the same layout) | 2026-12-22 | new base layers for power: 30 clock gates, latency-buffer reads only around an L1A, spare flop clocks tied, gates at the tree's leaves and a shorter clock tree, and a metal-programmable revision code (`CHIP_ID` 0xCB10); 34.3 mW against 61.1 |
+| 2.1 | `bb2ab38` | V6 | 2026-12-22 | first metal revision of 2.0, in the ECO form: `SEU_SEEN` in event flag bit 5 and `CHIP_ID` 0xCB11, on seven spares and the revision code's tie-high cell; Via1 to Via3 and Metal2 to Metal4 change |
 
 A release is rebuilt from a clean checkout of its commit with `build/`
 empty, by `make signoff SIGNOFF_FLAGS=--release`:
 
+- Release 2.1: main, or its commit. The run builds release 2.0 from main's
+  own files, stops unless release 2.0's final DEF has run F9's SHA-256,
+  applies `eco/` to a copy of the sources and the patch table of plan
+  section 14.9 to release 2.0's final layout, and runs the sign-off command
+  on both releases (`signoff/cm_chip.toml` and `signoff/cm_chip_2_1.toml`,
+  side by side) and every project check on both layouts. Its release run V6
+  ended in SIGNOFF PASS for both.
 - Release 2.0: `git checkout 3b42cd5`, or main, with its own files. Its
   release run V5 ends in SIGNOFF PASS with every project check passed. Commit
   `88abc50` holds the same layout with the locked testbench, whose release run
@@ -59,12 +67,24 @@ run V4 asked for. `runs/release_2_0.rst` records the power, the clock trees,
 the gates, the hold cells, the revision trial, release 2.0 against 1.2, and
 the tests and the sign-off (section 11).
 
-The next metal revision, on release 2.0, takes the requirements' ECO form
-(plan section 14.8): its RTL and test change is a patch in `eco/` applied to
-a copy, and its base is release 2.0's final layout, which main's own files
-rebuild. `make patch` with `PATCH_SOURCE` naming a patch table runs the
-metal-revision stage on that base, and `make revision-trial` shows it on the
-revision code.
+Release 2.1 is the first metal revision of release 2.0, in the
+requirements' ECO form (plan sections 14.8 and 14.9). Main's RTL, testbench,
+case data, constraints and flow scripts are release 2.0's, so that make
+rebuilds its layout. The change is the RTL patch and the test patch in
+`eco/`, which make applies to a copy in `build/rev_2_1/src`, and a patch
+table that the metal-revision stage applies to release 2.0's final
+database: seven spares of three clusters and the revision code's tie-high
+cell, whose 20 nets are routed again on Metal2 and Metal3 alone. Its sign-off
+configuration, `signoff/cm_chip_2_1.toml`, takes the same locked limits, a
+frozen table against release 2.0's final DEF and goals held to run V5.
+`runs/release_2_1.rst` records the request, the review, the patch, the
+masks, the tests and the runs.
+
+![Release 2.1 patch](runs/patch_2_1.png)
+
+The second picture is release 2.1's patch (`make patch-picture`): the
+spares of `matrix_00`, `readout_00` and `slice_c_05` and their nets, from the
+register of `seu_flag` beside the register file to the formatter.
 
 ## Setup
 
@@ -75,6 +95,7 @@ either is unset or wrong:
 | --- | --- |
 | `FLOW_HOME` | OpenROAD-flow-scripts' `flow` folder, with `platforms/ihp-sg13g2` |
 | `PDK_ROOT` | the folder that holds the IHP SG13G2 kit, `ihp-sg13g2/libs.ref` |
+| `PYTHON_EXE` | a Python with the `klayout` module, for the mask comparison (`python3` when unset) |
 
 `.ci/run` sets both to `/opt/orfs/flow` and `/opt/pdk` when they are unset.
 `build/` holds every product and may be a link to another disk.
@@ -122,54 +143,72 @@ The release's own targets, from its issue and not the specification's:
 The flow's own timing of the final layout agrees with sign-off within 25 ps on
 every class (`make timing-compare`).
 
+Release 2.1 is held to the same specification's targets by the same limits,
+and to release 2.0's figures by its own goals (`signoff/cm_chip_2_1.toml`,
+each V5's figure less an allowance stated there). Its figures come from run
+F11 (`signoff run signoff/cm_chip_2_1.toml --record` on the patched layout of
+commit `75c64b0`), which the release run V6 rebuilt byte for byte.
+
+| Target | Limit | Release 2.1 | Release 2.0 | Run |
+| --- | --- | --- | --- | --- |
+| Setup, worst, slow | no negative slack; goal at least 1.08 ns | +1.133 ns | +1.133 ns | F11 sign-off |
+| Hold, worst | no negative slack; goal at least 0.0117 ns | +0.017 (0.016654) ns | +0.017 ns | F11 sign-off |
+| Power on the workload | 54.0 mW; goal at most 34.56 mW | 34.26 (34.264) mW | 34.26 mW | F11 sign-off |
+| Base layers, pins, outline, ports | unchanged (frozen) | 0 cells added, removed, resized or moved; 22 nets rerouted | - | F11 sign-off (frozen) |
+| Masks | metal and via layers only | Via1, Metal2, Via2, Metal3, Via3, Metal4; no front-end layer | - | `make mask-compare` on F11's layout |
+| Patch nets on Metal2 and Metal3 | where the nets allow | every net of the table | - | `make patch-nets` |
+| `CHIP_ID` | 0xCB11 | 0xCB11 (floorplan check, bench) | 0xCB10 | V6 |
+| Mutants of the patched RTL | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 | F11 sign-off |
+| Spares left within 200 um of every cell | a note where not | every type but NAND2 (244 um), AND-OR-invert (239 um) and buffer (239 um) | every type within 179 um | `make spare-check` on F11's layout |
+
 ## Status
 
 The RTL was frozen at commit `6006ec4`. Release 1.2 changed it at the readout
 system's request, as a metal revision, and release 2.0 changes it for power and
-for its revision code, as a new set of base layers (see Releases). The die is
-fixed at 2,322 um, set by the 84-pad ring, and held to the locked goal of
+for its revision code, as a new set of base layers (see Releases). Release 2.1
+leaves it as release 2.0's and carries its change as a patch in `eco/`. The die
+is fixed at 2,322 um, set by the 84-pad ring, and held to the locked goal of
 5,391,684 um2. The planned size is 21,795 cells, the count of the first
 synthesis with the matrix window at its largest value of 7, in place of the
 specification's 31,000 (plan section 4.4).
 
-Release 2.0 is signed off. The release run V5, `make signoff
-SIGNOFF_FLAGS=--release` from a clean clone of commit `3b42cd5` with an empty
-`build/` and an empty `HOME`, ended in **SIGNOFF PASS** with 30 checks passed
-in both modes (`func`, `shift`) at the three corners: the die and power
-goals, DRC with the seal ring and fill, LVS, the mutant bars and the record
-check among them. Every project check that `make signoff` runs after the
-command passed: the floorplan and spare checks, the scan flush through every
-chain and gate, the four-state reset check of the final netlist, its
-equivalence with the RTL, the document check, the pad currents, the timing
-comparison, the hold census and the hand-off views. Its final DEF equals
-that of run F9 byte for byte.
+Release 2.1 is signed off. Its release run V6, `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of commit `bb2ab38` with an empty
+`build/` and an empty `HOME`, rebuilt release 2.0 (final DEF equal to run F9's),
+patched it, and ended in **SIGNOFF PASS** for both configurations:
+`cm_chip` (release 2.0) with 30 checks passed and `cm_chip_2_1` with 31,
+the frozen check, the goals held to V5 and the record check among
+them. Every project check passed on both layouts: the floorplan check (0xCB10
+and 0xCB11), the spare check, the scan flush, the four-state reset check,
+the equivalence of each final netlist with its RTL, the document check, the
+pad currents, the timing comparison, the hold census, the hand-off views and,
+on the patched layout, `make patch-nets` and `make mask-compare`. The
+figures of release 2.1 come from run F11 and V6, those of release 2.0 from
+runs F9, S2 and V5 (commit `3b42cd5`), as the tables name them.
 
-Run F9, `make signoff SIGNOFF_FLAGS=--record` on the same layout (sources of
-commit `6f8f23b`), ended in SIGNOFF OPEN with the kit's extra DRC rules run,
-and the clean record run F10 the same way. The release run V4 of commit
-`88abc50` ended in SIGNOFF FAIL on the mutant bar alone (25 of 30 caught,
-against 26), with the testbench locked. The tests of the survivors (a check of
-`clk_out`'s phase after reset, and the run `queue_loss`) then met the bar, as
-run S2 and V5 show. All are recorded in `runs/release_2_0.rst`. The figures in
-this README come from F9 for the layout and from S2 and V5 for the function
-checks (commit `3b42cd5`). Later commits change the records, and the case
-generator without changing a case file.
+Release 2.0 was signed off by its release run V5 (commit `3b42cd5`), which
+ended in SIGNOFF PASS with every project check passed. Run V6 signed it off
+again on the same layout. Its record (`runs/release_2_0.rst`) keeps runs F9,
+F10, V4 and V5.
 
 Closed:
 
-- The specification (`doc/interface.rst`), plan (`doc/plan.rst`), design
-  review table (`doc/design_review.rst`, rows G1 to G5 and M1 and M2 for
-  release 2.0),
-  integration notes (`doc/integration.rst`), pinout by pad (`doc/pinout.rst`)
-  and bus plan (`doc/bus_plan.rst`), the last two regenerated from release
-  2.0's database and held to it by `make doc-check`.
+- The specification (`doc/interface.rst`, with release 2.1's `SEU_SEEN` and
+  `CHIP_ID` 0xCB11 and their revision notes), plan (`doc/plan.rst`, the patch
+  table of release 2.1 in section 14.9), design review table
+  (`doc/design_review.rst`, rows G1 to G5 and M1 and M2 for release 2.0, E1 to
+  E8 for release 2.1), integration notes (`doc/integration.rst`), pinout by
+  pad (`doc/pinout.rst`) and the bus plans of both layouts
+  (`doc/bus_plan.rst`, `doc/bus_plan_2_1.rst`), held to their databases by
+  `make doc-check`.
 - The full RTL in `rtl/` with its 30 clock gates and the revision code, the
   reference model in `model/`, and the testbench `tb/cm_tb.sv`, whose twelve
   runs pass on the RTL and on the synthesized and final netlists from random
-  starts and from all ones. It checks `clk_out`'s phase after every reset, and
-  the run `queue_loss` resets the chip in mid-traffic and loses pairing with
-  64 events waiting.
-- The mutant bars: 26 of 30 over all modules and 20 of 20 in control logic.
+  starts and from all ones. Release 2.1's patch of them (`eco/`) checks
+  `SEU_SEEN` in every event of every run, and fails on release 2.0's RTL and
+  on six faults planted in the new logic.
+- The mutant bars: 26 of 30 and 20 of 20 in control for release 2.0's RTL,
+  26 of 30, 20 of 20 for release 2.1's.
 - Constraints for the `func` and `shift` modes in `constraints/`; the clock
   gates' enables are timed in both modes at every corner without an
   exception.
@@ -181,35 +220,49 @@ Closed:
 - Power: the breakdown by group, unit and register bank (`make
   power-breakdown`, `make bank-activity`), and the measures of plan section
   9.5, which take the chip from 61.1 to 34.3 mW.
-- The metal-revision stage for any routed base (`make patch`), the local fill,
-  the mask comparison and the revision-code trial (`make revision-trial`).
+- Release 2.1 in the ECO form: the patches in `eco/`, the check of the base
+  against run F9, the patch table, the metal-revision stage with its nets held
+  to Metal2 and Metal3, the local fill, the mask comparison, the frozen table
+  and its own sign-off configuration, and `make signoff` signing off both
+  releases.
 - The hand-off views (`make views`): GDS, LEF abstract, Liberty at three
   corners, netlist, SPEF of each corner and the SDC of each mode, each checked
-  against the layout or the sign-off run (`doc/integration.rst`, section 10).
+  against the layout or the sign-off run (`doc/integration.rst`, section 10),
+  for both layouts.
 - Spare cells for metal-only changes: 37 clusters of 16 cells, with the
-  spare flops' clocks tied (plan section 14).
+  spare flops' clocks tied (plan section 14); 585 are left after release 2.1.
 
 Open:
 
-- Four mutants of the draw survive, within the bar. Three remove the resets
-  of `tmaj`, `latency_copy2` and `tcap_reset_q`, registers that the clock
-  loads while their domain is in reset, and one holds the aligner's load gate
-  open after a reset, for loads that no reader takes. By a reading of the RTL
-  no pin shows them after a reset of the four core cycles that the
-  specification asks for. The
-  sign-off command did not prove them harmless: three of its searches for an
-  output hit their limit, and the fourth (`latency_copy2`) reached one only
-  from a start without a reset, which the specification does not define
-  (`runs/release_2_0.rst`, section 11).
+- Four mutants of the draw survive, within the bar, in release 2.0's RTL and
+  in release 2.1's alike. Three remove the resets of `tmaj`, `latency_copy2`
+  and `tcap_reset_q`, registers that the clock loads while their domain is in
+  reset, and one holds the aligner's load gate open after a reset, for loads
+  that no reader takes. By a reading of the RTL no pin shows them after a
+  reset of the four core cycles that the specification asks for. The sign-off
+  command did not prove them harmless (`runs/release_2_0.rst`, section 11).
+- Release 2.1 changes Via3 and Metal4 as well as Via1 to Metal3, only because
+  the spare flop's tie net had a 10 um Metal4 jog in the base that a net
+  routed again loses. The router also moved two neighbours of spare pins by
+  one track (`runs/release_2_1.rst`, section 4).
+- After release 2.1, the free NAND2, AND-OR-invert and buffer spares leave
+  cells up to 244, 239 and 239 um away, beyond the 200 um of plan section 14.3.
+- Review findings of release 2.1 without a covering run: an injection that
+  meets the correction of an upset (E3) and an upset cleared one core cycle
+  after it was set (E4) cannot be made at the pins, and what a readout reset
+  does to a dropped L1A not yet reported (E7) is not stated.
+- Testbench weaknesses: the case model accepts `L1ID_INVALID` on every event
+  whose pairing is later lost, even after an earlier loss set it for good; a
+  missing event right after a dropped L1A could hide behind a legitimate
+  `OVERFLOW`; the bench knows the end of a readout reset only within the window
+  that interface section 6 allows, so `SEU_SEEN` counting that starts a few
+  cycles late after a reset would pass; the header-load sweeps use the TMR bit
+  alone.
 - The core clock's mean arrival is 2.305 ns at the slow corner against the
-  2.0 ns asked for (2.725 ns in release 1.2). The core tree waits for the
-  readout tree, and the readout path takes about 1.4 ns ahead of its tree
-  (pad, the divider's clock buffer and delay cell, the divider, the readout
-  multiplexer), so a tree that reaches all three slices leaves about 2.3 ns.
-  Five tree runs are recorded (`runs/release_2_0.rst`, section 3). The core
-  skew of 1.892 ns (slow) is the divider alone, clocked early by design. The
-  other registers span 0.633 ns, from the gates' delay and gate copies whose
-  loads lie far apart, which the next tree can take up.
+  2.0 ns asked for release 2.0 (2.725 ns in release 1.2). The core tree waits
+  for the readout tree, and the readout path takes about 1.4 ns ahead of its
+  tree, so a tree that reaches all three slices leaves about 2.3 ns
+  (`runs/release_2_0.rst`, section 3).
 - The reset value of `BUSY_SEEN` cannot be seen at the pins, since `ro_busy`
   is asserted in the first cycle after every reset.
 - The pad DC current limit of 155 mA is an estimate from the technology LEF,
@@ -217,8 +270,6 @@ Open:
   on the kit's only fast SRAM view, at -55 C.
 - The specification gives no L1A rate, so the derandomizer's depth is derived
   for the 100 kHz usual at the LHC (plan section 5.4).
-- The revision trial took Metal3 and Via2 besides Via1 and Metal2 for a 6.6 um
-  connection; a later metal revision may hold the router to Metal2.
 
 ## Building and checking
 
@@ -228,7 +279,8 @@ The test command is
 
 which runs the sign-off command's function checks (lock, design, bench,
 coverage and mutants, which end in SIGNOFF PARTIAL, since the layout checks
-are left to `make signoff`), the testbench with the hand-over assertion, the flow through
+are left to `make signoff`), release 2.1's patched bench on its RTL (the
+copy with `eco/` applied), the testbench with the hand-over assertion, the flow through
 placement, the floorplan check, the spare check and its self-test on the
 placed DEF, the early constraint checks on the placed DEF, and the
 equivalence check. `.ci/run` calls it.
@@ -241,10 +293,13 @@ committed.
 
 | Target | What it does |
 | --- | --- |
-| `make signoff` | release 2.0 from a clean checkout: synthesis, layout, the sign-off command with `signoff/cm_chip.toml` and the project's checks (outside CI); `SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv` |
+| `make signoff` | releases 2.0 and 2.1 from a clean checkout: synthesis, layout, the patch, the sign-off command with `signoff/cm_chip.toml` and `signoff/cm_chip_2_1.toml` side by side, and the project's checks on both layouts (outside CI); `SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv` |
+| `make revision` | release 2.1: the sources copied to `build/rev_2_1/src` with `eco/` applied, their synthesis, the check of the base against run F9, and the patched layout in `build/rev_2_1/layout` |
+| `make revision-checks`, `make revision-bench` | the project's checks on the patched layout (after a sign-off run of `cm_chip_2_1`); the sign-off command's bench on the patched RTL |
+| `make revision-bus-plan` | writes `doc/bus_plan_2_1.rst` from the patched layout |
 | `make final` | the final DEF and GDS with seal ring and fill |
-| `make patch`, `make patch-final` | a metal revision: the patch table of `PATCH_SOURCE` on a routed base (main's final layout by default), the rerouted nets, and its DEF and GDS with the metal fill redrawn where the routing changed |
-| `make patch-nets`, `make patch-picture` | the nets that differ from the base with their route lengths; the patched cells and nets over the layout |
+| `make patch`, `make patch-final` | a metal revision: the patch table of `PATCH_SOURCE` (release 2.1's by default) on a routed base (main's final layout by default), the rerouted nets, and its DEF and GDS with the metal fill redrawn where the routing changed |
+| `make patch-nets`, `make patch-picture` | the nets that differ from the base with their route lengths, and for release 2.1 their match with the frozen exceptions; the patched cells and nets over the layout |
 | `make revision-trial` | turns bit 0 of the revision code on the final layout, as a patch that is not released, and compares its masks with the base's |
 | `make mask-compare` | layer-by-layer XOR of two GDS files; fails when a layer below Metal1 differs |
 | `make power-breakdown`, `make bank-activity` | a sign-off run's power by group, unit and cell kind; each register bank's share of loading edges on the RTL's workload run |
@@ -276,6 +331,7 @@ committed.
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file; `rtl/files.f` lists them |
 | `tb/`, `model/`, `tests/` | testbench, reference model, generated cases and bad inputs for the project's checks |
+| `eco/` | release 2.1's RTL patch and test patch, applied by make to a copy |
 | `constraints/` | SDC of the `func` and `shift` modes and of the flow |
 | `flow/` | flow settings and the floorplan, pad ring, macro, grid and scan scripts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
