@@ -104,6 +104,24 @@ of the patch. No path of the patch needed a hold cell.
 4. The metal-revision stage
 ===========================
 
+Release 2.0's sources and scripts stay as they were. Against commit
+``3b42cd5``, ``git diff --stat 3b42cd5 -- rtl tb tests constraints flow``
+lists the ECO stage of release 2.1 alone::
+
+    flow/flow.mk               |  11 ++-
+    flow/revision_2_1.mk       | 164 +++++++++++++++++++++++++++++++++++++++++++++
+    flow/revision_2_1_stage.mk |  19 ++++++
+
+``flow/revision_2_1.mk`` holds the patched sources, their synthesis, the base
+check, the checks of the patched layout and the sign-off of both releases,
+and ``flow/revision_2_1_stage.mk`` sets the metal-revision stage to release
+2.1's table. ``flow/flow.mk``'s metal-revision stage gains two variables,
+``PATCH_ROUTE_LAYERS`` (the routing-layer script, the flow's
+``route_layers.tcl`` by default) and ``PATCH_FROZEN`` (the configuration whose
+exceptions ``make patch-nets`` compares); with their defaults the stage and
+the revision trial run as before, and no stage that builds release 2.0
+reads them.
+
 ``make revision`` copies the sources, applies ``eco/release_2_1_rtl.patch``
 and ``eco/release_2_1_tests.patch``, synthesizes the copy, checks the base and
 runs the metal-revision stage. The base is release 2.0's final layout, which
@@ -328,7 +346,8 @@ Run F11 is ``signoff run signoff/cm_chip_2_1.toml --record`` on the patched
 layout in the work tree, with the sources of commit ``75c64b0`` (the test
 patch before the injections that change nothing were added) and fourteen
 threads. It ended in SIGNOFF PASS after 80 minutes and wrote the revision's
-figures to ``runs/signoff.csv`` beside release 2.0's (commit ``bb2ab38``)::
+figures to ``runs/signoff.csv`` beside release 2.0's (commit ``bb2ab38``,
+whose message still names the run R1)::
 
     PASS  bench        18 of 18 items passed, 30 s
     PASS  slack        42 of 42 items passed, 184 s
