@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco_route_2_1.tcl : routing of the release 2.1 patch nets alone
+# eco_route_patch.tcl : patch table nets on Metal2 and Metal3
 # ----------------------------------------------------------------------------
 
 # Layers and capacity of the base
