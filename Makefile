@@ -30,11 +30,9 @@ ifneq ($(filter-out help clean,$(or $(MAKECMDGOALS),help)),)
   endif
 endif
 
--include flow/revision_2_1_stage.mk
 -include tools/tools.mk
 -include flow/flow.mk
 -include flow/power.mk
--include flow/revision_2_1.mk
 
 .PHONY: help ci ci-function ci-spares cases bench mutants early clean
 
@@ -57,9 +55,6 @@ help:
 	@echo "make patch-nets      nets of the metal revision that differ from the base"
 	@echo "make mask-compare    layer-by-layer XOR of the metal revision and its base GDS"
 	@echo "make revision-trial  bit 0 of the revision code turned, then its mask comparison"
-	@echo "make revision        release 2.1: patched sources, their synthesis, patched layout"
-	@echo "make revision-bench  sign-off function checks on the patched RTL"
-	@echo "make revision-checks the project's checks on the patched layout"
 
 # ----------------------------------------------------------------------------
 # Function
@@ -329,7 +324,7 @@ ci-spares: $(PLACED_DEF)
 	$(MAKE) --no-print-directory spare-check SPARE_DEF=$(PLACED_DEF) SPARE_PATCH= SPARE_REPORT=$(SPARE_DIR)/placed.txt
 	$(MAKE) --no-print-directory spare-check-self-test SPARE_DEF=$(PLACED_DEF) SPARE_PATCH=
 
-ci: ci-function revision-bench xcheck handover place check-floorplan ci-spares scan-flush xcheck-netlist early equivalence
+ci: ci-function xcheck handover place check-floorplan ci-spares scan-flush xcheck-netlist early equivalence
 
 clean:
 	rm -rf $(BUILD)/*

@@ -26,7 +26,9 @@ gave the same figures. Where release 1.2 differs from them, its record ("Release
 runs", section 7) gives the figure. Release 2.1 is the first metal revision of release
 2.0: it adds the ``SEU_SEEN`` event flag and reads ``0xCB11`` in ``CHIP_ID``, with release
 2.0's base layers, pads, clocks and constraints, and its record ("Release 2.1 runs") gives
-its figures. Figures from the design plan are estimates made before layout and are marked
+its figures. Base layer set 2 (release 3.0, in development) takes release 2.1's function
+into its RTL and reads ``0xCB20`` in ``CHIP_ID``. Its figures will replace these when it is
+signed off. Figures from the design plan are estimates made before layout and are marked
 so.
 
 1. Supplies, pads and board loads
@@ -235,8 +237,8 @@ The registers are read and written through SPI in mode 0 (``spi_sclk`` idle low,
 sampled on its rising edge) at up to 10 MHz, with 32-bit frames as specified in
 "Bushbuck-CM interface", section 5.1, which also gives the gap between frames and the time
 that a write takes. A read returns the addressed register in the same frame, and a read of
-``CHIP_ID`` checks the link: it reads ``0xCB11`` in release 2.1 and ``0xCB10`` in release
-2.0, whose bits 7 to 4 are the base layer set and bits 3 to 0 its metal revision,
+``CHIP_ID`` checks the link: it reads ``0xCB20`` in release 3.0, ``0xCB11`` in release 2.1
+and ``0xCB10`` in release 2.0, whose bits 7 to 4 are the base layer set and bits 3 to 0 its metal revision,
 ``0xCB02`` in release 1.2 and ``0xCB01`` in releases 1.0 and 1.1.
 
 The chip leaves each SPI direction 45% of the SCLK period, which at 10 MHz is 45 ns:

@@ -405,7 +405,7 @@ nothing. Address 0x40 + *A* is an injection alias of register *A* (section 5.4).
    =======  ==================  ====  ========  ========================================
    Address  Name                Type  Reset     Fields
    =======  ==================  ====  ========  ========================================
-   0x00     ``CHIP_ID``         RO    0xCB11    [15:8] chip 0xCB, [7:4] base layer set,
+   0x00     ``CHIP_ID``         RO    0xCB20    [15:8] chip 0xCB, [7:4] base layer set,
                                                 [3:0] metal revision
    0x01     ``CONTROL``         TMR   0x0000    [0] DCAP_RESET, [1] TCAP_RESET,
                                                 [2] TRIG_RESET, [3] RO_RESET,
@@ -586,5 +586,7 @@ carries it. Releases 1.0 and 1.1 follow the text in the *Old* column.
    2.1      5.3, 5.4   Injection: "the next correction     restores the copy only when the write changed it;    states the function that every release has had,
                        restores it"                        a parity mismatch stands until the register is       on which ``SEU_SEEN`` depends
                                                            written through its own address
+   3.0      5.2        ``CHIP_ID`` reads 0xCB11            ``CHIP_ID`` reads 0xCB20: base layer set 2, metal    release 3.0 is a new base layer set, which takes
+                                                           revision 0                                           release 2.1's function into its RTL
    =======  =========  ==================================  ==================================================  ==================================================
 

@@ -1398,8 +1398,8 @@ their limits without a spare buffer.
 ------------------
 
 The low byte of ``CHIP_ID`` holds the revision: the base layer set in bits 7 to 4 and the
-metal revision of that set in bits 3 to 0, so release 2.0 reads 0x10 (interface, section
-5.2). Each bit is driven by one of two tie cells of ``u_core/u_regs/u_rev``, a
+metal revision of that set in bits 3 to 0, so release 2.0 reads 0x10 and base layer set 2
+reads 0x20 (interface, section 5.2). Each bit is driven by one of two tie cells of ``u_core/u_regs/u_rev``, a
 ``sg13g2_tiehi`` (``g_bit[i].u_hi``) and a ``sg13g2_tielo`` (``g_bit[i].u_lo``), which abut
 in one row. The bit net joins one of them and the other's output is open, and bit i reads 1
 when its net is on the tiehi. A metal revision turns a bit by moving the bit net's pin to
@@ -1411,7 +1411,7 @@ After global placement each pair is set where the placer left the cell on the bi
 beside the ``CHIP_ID`` read logic, with the tiehi on the left, and both cells are fixed.
 The floorplan check fails unless the 16 cells exist, each pair abuts in one row, each bit
 net joins exactly one cell of its pair while the other's output is open, and the bits read
-the release's value (0x10, or the value that ``FLOOR_REVISION`` gives). It also plants a
+the release's value (0x20, or the value that ``FLOOR_REVISION`` gives). It also plants a
 pair pulled one row apart and a bit moved to its other cell, and fails unless it finds
 both. The pairs of the final layout of release 2.0 stand as below, lower-left corners.
 
@@ -1430,19 +1430,20 @@ both. The pairs of the final layout of release 2.0 stand as below, lower-left co
    0    0      tielo        900.48, 1217.16   902.40, 1217.16
    ===  =====  ===========  ================  ================
 
-``make revision-trial`` turns bit 0 on the routed database of release 2.0, as a trial
+``make revision-trial`` turns bit 0 on the routed database of the base layers, as a trial
 that is not released: its table (``flow/revision_trial.rst``) moves every load of
 ``g_bit[0].u_lo`` to ``g_bit[0].u_hi``, the metal-revision stage routes the touched nets,
-refills the metal locally and compares the masks with release 2.0's. The floorplan check
-then reads 0x11 on the trial's DEF.
+refills the metal locally and compares the masks with the base's. The floorplan check
+then reads 0x21 on the trial's DEF of base layer set 2 (0x11 on release 2.0's).
 
-14.8 Metal revisions of release 2.0
------------------------------------
+14.8 Metal revisions
+--------------------
 
-A metal revision of release 2.0 leaves the frozen design's RTL, testbench and scripts as
-they are. Its RTL and test change is a patch in ``eco/``, which make applies to a copy of
-the sources, and its base is release 2.0's own final layout, which main's files rebuild
-from a clone without history. Its patch table connects spares or moves loads to other
+A metal revision of a base layer set leaves the frozen design's RTL, testbench and scripts
+as they are. Its RTL and test change is a patch in ``eco/``, which make applies to a copy of
+the sources, and its base is the base layer set's own final layout, which the release's
+files rebuild from a clone without history. The next base layer set takes the patch into
+its RTL, as base layer set 2 took release 2.1's. Its patch table connects spares or moves loads to other
 drivers (the revision code), and the metal-revision stage (``make patch``, with
 ``PATCH_SOURCE`` naming the table) routes the touched nets, refills the metal where the
 routing changed, and compares the masks and the nets with the base's. The floorplan check
@@ -1475,7 +1476,9 @@ The flag's register and its next state take the readout region's own cluster
 ``readout_00``, 100 um from the busy flag, and the H0 term takes ``slice_c_05``, 20 um from
 the NAND4. The register's clock pin goes to the readout leaf ``clknet_leaf_200__013_`` (five
 sinks before, six after) and its ``RESET_B`` to ``net4086``, a readout reset net with three
-loads. The table below is read by the metal-revision stage of release 2.1.
+loads. The table below was read by the metal-revision stage of release 2.1 (commit
+``bb2ab38``, whose ``make signoff`` applies it). Its cell and net names are those of
+release 2.0's netlist.
 
 .. table:: Patch of release 2.1
 
@@ -1504,7 +1507,7 @@ largest distance from the spare to another pin of its nets, from the spare check
 patched layout. The buffer of ``matrix_00`` and the AND-OR-invert of ``readout_00`` reach
 352 um, the length of the new wire from the buffer to the readout region.
 
-The stage routes the touched nets on Metal2 and Metal3 alone (``tools/eco_route_2_1.tcl``),
+The stage routes the touched nets on Metal2 and Metal3 alone (``tools/eco_route_patch.tcl``),
 and every net of the table took only those layers, 2,500 um in all against 1,073 um before.
 Two neighbours were moved by one track so that the router could reach a spare's pin:
 ``net6792`` beside the tie-high cell of revision bit 0 and ``write_c[3]`` beside the flop of

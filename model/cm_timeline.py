@@ -162,6 +162,7 @@ class Epoch:
         self.time = time
         self.release = (time, time)
         self.release_write = None
+        self.live_window = (time, time)
 
 
 class Run:
@@ -190,6 +191,7 @@ class Run:
         self.busy_regions = []
         self.ro_regions = []
         self.seu_regions = []
+        self.seu_changes = []
         self.uncertain = []
         self.status = {"dlock": 0, "tlock": 0, "paired": 0}
         self.errors = 0
@@ -297,6 +299,7 @@ class Run:
         self.mismatch = set()
         self.errors = 0
         self.errors_unknown = 0
+        self.seu_change(time, time)
         self.status = {"dlock": 0, "tlock": 0, "paired": 0}
         self.config_log.append((self.label_at(time), dict(self.regs)))
         return time, release, release + 16 * TC + 3 * TB
@@ -415,7 +418,18 @@ class Run:
                 self.errors &= ~(data & bits)
                 if self.mismatch:
                     self.errors |= m.ERR_PARITY
+        self.seu_change(edge32, effect + 2 * TB)
         return timing
+
+    def seu_level(self):
+        return 1 if self.errors & (m.ERR_PARITY | m.ERR_TMR) else 0
+
+    def seu_change(self, first, last):
+        """Note a change of seu_flag at the pin, somewhere from first to last."""
+        level = self.seu_level()
+        previous = self.seu_changes[-1][2] if self.seu_changes else 0
+        if level != previous:
+            self.seu_changes.append((first, last, level))
 
     def cfg_quiet(self, timing, margin=6):
         start, edge32, effect, end = timing
@@ -441,7 +455,12 @@ class Run:
         self.busy_regions.append((time, kind, threshold))
 
     def ro_region(self, time, kind):
-        self.ro_regions.append((time, kind))
+        self.ro_regions.append((time, kind, 0))
+
+    def ro_live(self, bound, earliest):
+        """Readout live from bound, after a reset that ended at earliest or later."""
+        self.ro_regions.append((bound, R_LIVE, earliest))
+        self.epochs[-1].live_window = (earliest, bound)
 
     def seu_region(self, time, kind):
         self.seu_regions.append((time, kind))
@@ -657,6 +676,58 @@ class Expected:
                     event["tolerance"] &= ~EV_TOL_L1ID
             if epoch.end is not None and end + 20 * XP < epoch.end:
                 event["tolerance"] |= EV_MUST_SEND
+        self.seu_marks(ends)
+
+    def seu_marks(self, ends):
+        """SEU_SEEN where seu_flag gives it whatever the exact header load cycles.
+
+        The window of an event runs from the previous header load, or the end
+        of the readout reset, to the cycle before its own load. Its start lies
+        between the previous L1A and the previous event's latest end, and its
+        end between its own L1A and its latest end. With L1As that may be
+        dropped, only the first event after a reset is marked.
+        """
+        run = self.run
+        sure = []
+        maybe = []
+        rise = None
+        for first, last, level in run.seu_changes:
+            if level:
+                rise = (first, last)
+            else:
+                sure.append((rise[1], first))
+                maybe.append((rise[0], last))
+                rise = None
+        if rise:
+            sure.append((rise[1], 1 << 60))
+            maybe.append((rise[0], 1 << 60))
+
+        previous = None
+        for index, event in enumerate(self.events):
+            event["seu_seen"] = None
+            if previous is not None and self.events[previous]["epoch"] != event["epoch"]:
+                previous = None
+            if previous is None:
+                earliest, latest = run.epochs[event["epoch"]].live_window
+                latest += TB
+            elif getattr(run, "seu_marks_all", True):
+                earliest = run.t(self.events[previous]["label"])
+                latest = ends[previous] + 20 * XP
+            else:
+                previous = index
+                continue
+            previous = index
+            close_min = run.t(event["label"])
+            close_max = ends[index] + 20 * XP
+            if latest + TB <= close_min:
+                high = any(max(h0, latest) + TB <= min(h1, close_min) for h0, h1 in sure)
+            else:
+                high = any(h0 + TB <= close_min and h1 >= latest + TB for h0, h1 in sure)
+            low = not any(m0 <= close_max and m1 + TB >= earliest for m0, m1 in maybe)
+            if high:
+                event["seu_seen"] = True
+            elif low:
+                event["seu_seen"] = False
 
     def send_ends(self):
         """Latest end of each event on ro_d, with every event sent in turn."""

@@ -33,7 +33,7 @@ def start(r, writes=(), bcr_gap=8, pair=True, traffic=None):
     r.wait_time(release + SPI_GAP)
     for address, value in writes:
         r.write(address, value)
-    r.ro_region(bound, R_LIVE)
+    r.ro_live(bound, release)
     if not pair:
         r.train(0, 100000)
         return None
@@ -93,7 +93,7 @@ def chip_reset(r, time, width=100000, spi_after=True, command=True):
 
     r.cand_region(time + TB, C_IDLE)
     r.ro_region(time + TB, R_ZERO)
-    r.ro_region(bound, R_LIVE)
+    r.ro_live(bound, release)
     r.busy_region(time - XP, B_OFF)
     r.busy_region(time + TB, B_ONE)
     r.seu_region(time - XP, S_OFF)
@@ -121,7 +121,7 @@ def readout_release(r, timing):
     epoch.release = (edge32, bound)
     epoch.release_write = edge32
     epoch.live_from = r.label_at(bound)
-    r.ro_region(bound, R_LIVE)
+    r.ro_live(bound, edge32)
     return bound
 
 
@@ -130,7 +130,10 @@ def ro_reset(r, writes=()):
     control = r.regs[m.REG_CONTROL]
     readout_hold(r)
     for address, value in writes:
-        r.write(address, value)
+        level = r.seu_level()
+        timing = r.write(address, value)
+        if r.seu_level() != level:
+            seu_change(r, timing, S_HIGH if r.seu_level() else S_LOW)
     start2, edge2, effect2, end2 = r.write(m.REG_CONTROL, control)
     bound = edge2 + RESET_END
     first = r.label_at(bound)
@@ -138,7 +141,7 @@ def ro_reset(r, writes=()):
     epoch.live_from = first
     epoch.stream_min = r.label_at(edge2) - 10
     epoch.stream_max = first + 1
-    r.ro_region(bound, R_LIVE)
+    r.ro_live(bound, edge2)
     p = r.current_pairing()
     if p:
         stream_ready(r, p)
@@ -584,6 +587,7 @@ def run_l1a_busy():
     busy_load_sweep(r, 7)
     busy_load_sweep(r, 7, fall=True)
     r.busy_seen_needs = (1, 1, 1, 1)
+    r.seu_marks_all = False
     r.orbit = 512
     r.notes.append("drops from %d" % drops_from)
     return r
@@ -702,17 +706,26 @@ def run_resets():
     r.wait_to(paired_at + latency + 4)
     l1as()
 
-    # rst_n while paired, with both bus clocks running
+    # rst_n while paired, with both bus clocks running and seu_flag standing,
+    # and an L1A in the pairing crossing
+    timing = r.write(m.INJECT | m.REG_LATENCY, 0x0155)
+    seu_change(r, timing, S_HIGH)
+    r.add_l1a(r.now + 6)
+    r.wait_to(r.now + 300)
+    l1as(2)
     time = r.t(r.now) + 2000
     release, bound = chip_reset(r, time)
     r.write(m.REG_LATENCY, latency)
     b = max(r.now + 2, r.label_at(bound) + 8)
     p = r.pair(b, train_from=r.label_at(time) + 3)
     after_pair(r, p)
+    r.add_l1a(b)
     r.wait_to(b + latency + 4)
     l1as()
 
-    # readout reset while a frame is on the line
+    # readout reset while a frame is on the line, with seu_flag standing
+    timing = r.write(m.INJECT | m.REG_CONTROL, 0x0010)
+    seu_change(r, timing, S_HIGH)
     r.add_l1a(r.now + 20)
     r.add_l1a(r.now + 21)
     r.wait_to(r.now + 22)
@@ -721,6 +734,9 @@ def run_resets():
     r.add_l1a(first + 1)
     r.wait_to(first + latency + 4)
     l1as()
+    timing = r.write(m.REG_ERRORS, m.ERR_TMR)
+    seu_change(r, timing, S_LOW)
+    l1as(2)
 
     # one write ends the readout reset and starts a trigger-path reset, at
     # both clk_out phases, and the later events keep L1ID_INVALID clear;
@@ -755,6 +771,7 @@ def run_resets():
     r.wait_to(paired_at + latency + 4)
     l1as(2)
     r.busy_seen_needs = (1, 1, 0, 0)
+    r.seu_seen_needs = (4, 1, 0, 0, 0, 0)
     r.orbit = 256
     end_traffic(r)
     return r
@@ -860,10 +877,104 @@ def run_seu():
     r.spi(m.REG_ERRORS)
     r.spi(m.INJECT | m.REG_CENTER_B)
     l1as()
+
+    # injections that leave the register as it was
     r.wait_to(r.now + 120)
+    unchanged = [(m.REG_CONTROL, r.regs[m.REG_CONTROL]),
+                 (m.REG_LATENCY, latency),
+                 (m.REG_LATENCY, 0xFC00 | latency),
+                 (m.REG_MASK_D0, 0x1000),
+                 (m.REG_MASK_T1, 0x8001)]
+    for address, value in unchanged:
+        timing = r.write(m.INJECT | address, value)
+        if address >= m.REG_MASK_D0:
+            r.cfg_quiet(timing)
+        r.spi(m.REG_ERRORS)
+        r.add_l1a(r.now + 10)
+    timing = r.write(m.REG_MASK_T1, 0x0000)
+    r.cfg_quiet(timing)
+
+    # readout reset with seu_flag standing, then with ERRORS cleared inside it
+    r.wait_to(r.now + 120)
+    timing = r.write(m.INJECT | m.REG_CONTROL, 0x0008)
+    seu_change(r, timing, S_HIGH)
+    r.add_l1a(r.now + 4)
+    r.wait_to(r.now + 30)
+    first = ro_reset(r)
+    r.add_l1a(first)
+    r.add_l1a(first + 1)
+    r.wait_to(first + latency + 4)
+    l1as()
+    r.wait_to(r.now + 120)
+    first = ro_reset(r, writes=[(m.REG_ERRORS, m.ERR_TMR)])
+    r.add_l1a(first)
+    r.wait_to(first + latency + 4)
+    l1as()
+
+    # upsets raised and cleared between two events
+    for inject in (m.REG_LATENCY, m.REG_MASK_D1):
+        r.add_l1a(r.now + 4)
+        r.wait_to(r.now + 420)
+        timing = r.write(m.INJECT | inject, 0x0200)
+        seu_change(r, timing, S_HIGH)
+        if inject == m.REG_MASK_D1:
+            r.cfg_quiet(timing)
+            timing = r.write(inject, 0x0000)
+            r.cfg_quiet(timing)
+        timing = r.write(m.REG_ERRORS, m.ERR_PARITY | m.ERR_TMR)
+        seu_change(r, timing, S_LOW)
+        r.add_l1a(r.label_at(timing[2]) + 20)
+        r.add_l1a(r.label_at(timing[2]) + 80)
+        r.wait_to(r.label_at(timing[2]) + 120)
+
+    seu_load_sweep(r, 9)
+    seu_load_sweep(r, 9, rise=True, shift=-4)
+    r.wait_to(r.now + 120)
+    r.seu_seen_needs = (8, 2, 2, 2, 2, 2)
     r.orbit = 256
     end_traffic(r)
     return r
+
+
+# With LATENCY 16 and the readout idle, an ERRORS write whose 32nd SCLK edge
+# comes SEU_EDGE_TO_LOAD after an L1A's beat 0 clears the error bits at the
+# first core edge of the header load cycle of that L1A's event. An injection
+# must come four core cycles earlier for seu_flag to rise in that cycle. Both
+# were read off the pins and only centre the sweeps below. The testbench fails
+# the run if no point meets the cycle.
+SEU_EDGE_TO_LOAD = 20 * TB
+
+
+def seu_load_sweep(r, points, rise=False, shift=0):
+    """seu_flag falling after, or rising in, the header load cycle of an event.
+
+    Each point moves an ERRORS clear, or a TMR injection, one core cycle later
+    against an L1A. A second event follows each point and sees seu_flag in the
+    load cycle of the first. After a rise, a third event takes the rest of the
+    upset, so that the next point starts from a clear window.
+    """
+    frame = SPI_FIRST + 31 * SPI_PERIOD
+    for k in range(points):
+        if not rise:
+            timing = r.write(m.INJECT | m.REG_LATENCY, 0x0200)
+            seu_change(r, timing, S_HIGH)
+        lead = SEU_EDGE_TO_LOAD + (k - points // 2 + shift) * TC
+        label = r.label_at(r.spi_free + frame - lead)
+        r.add_l1a(label)
+        time = r.t(label) + lead - frame
+        if rise:
+            timing = r.write(m.INJECT | m.REG_LATENCY, 0x0200, time=time)
+            seu_change(r, timing, S_HIGH)
+        else:
+            timing = r.write(m.REG_ERRORS, m.ERR_TMR, time=time)
+            seu_change(r, timing, S_LOW)
+        r.add_l1a(r.label_at(timing[2]) + 2)
+        if rise:
+            r.wait_to(r.label_at(timing[2]) + 60)
+            timing = r.write(m.REG_ERRORS, m.ERR_TMR)
+            seu_change(r, timing, S_LOW)
+            r.add_l1a(r.label_at(timing[2]) + 2)
+        r.wait_to(r.label_at(timing[2]) + 300)
 
 
 def rephase_reset(r, dphase, tphase, offset_cycles, bcr_mod=None, traffic=150, seed=1,
@@ -1161,6 +1272,7 @@ def readout_schedule(r, labels, latency):
 
 def run_queue_loss():
     r = Run("queue_loss")
+    r.seu_marks_all = False
     rng = random.Random(53)
 
     # registers away from their reset values
@@ -1245,6 +1357,7 @@ def run_queue_loss():
     b = max(r.now + 2, r.label_at(bound) + 8)
     p = r.pair(b, train_from=r.label_at(time) + 3)
     after_pair(r, p)
+    r.add_l1a(b)
     light = (0x0E0E1001, 0x0000, 0x1800)
     r.traffic(b + 1, b + 60000, *light)
     r.wait_to(b + latency + 20)
@@ -1298,6 +1411,7 @@ def run_queue_loss():
         r.add_l1a(label)
     frames = readout_schedule(r, labels, latency)
     r.drained = frames[-1][3] + 10 * XP
+    r.seu_seen_needs = (1, 0, 0, 0, 0, 0)
     r.orbit = 512
     end_traffic(r)
     return r
@@ -1388,7 +1502,8 @@ def write_case(r, folder):
                      for time, kind, flags, n1, until, delay in cand_regions])
     sections.append([time | (kind << 40) | (threshold << 44)
                      for time, kind, threshold in sorted(r.busy_regions, key=lambda x: x[0])])
-    sections.append([time | (kind << 40) for time, kind in sorted(r.ro_regions, key=lambda x: x[0])])
+    sections.append([time | (kind << 40) | (earliest << 44)
+                     for time, kind, earliest in sorted(r.ro_regions, key=lambda x: x[0])])
     sections.append([time | (kind << 40) for time, kind in sorted(r.seu_regions, key=lambda x: x[0])])
     index = []
     data = []
@@ -1398,7 +1513,9 @@ def write_case(r, folder):
         index.append(event["label"] | (event["epoch"] << 24) | (event["l1id"] << 32)
                      | (event["kind"] << 44) | (event["tolerance"] << 48)
                      | (len(event["bytes"]) << 52) | (offset << 60) | (event["latency"] << 80)
-                     | ((1 if event["busy_seen"] else 0) << 90))
+                     | ((1 if event["busy_seen"] else 0) << 90)
+                     | ((1 if event["seu_seen"] is True else 0) << 91)
+                     | ((1 if event["seu_seen"] is False else 0) << 92))
     sections.append(index)
     packed = []
     for k in range(0, len(data), 16):
@@ -1423,6 +1540,10 @@ def write_case(r, folder):
     header1 |= (dphase << 32) | (tphase << 72) | ((1 if r.workload else 0) << 112) | (HALF << 136)
     seen_set, seen_clear, load_rises, load_only = getattr(r, "busy_seen_needs", (0, 0, 0, 0))
     header1 |= (seen_set << 152) | (seen_clear << 160) | (load_rises << 168) | (load_only << 172)
+    needs = getattr(r, "seu_seen_needs", (0, 0, 0, 0, 0, 0))
+    seu_set, clear_after, pulses, load_falls, seu_load_only, load_rises = needs
+    header1 |= ((seu_set << 113) | (clear_after << 117) | (pulses << 121) | (load_falls << 125)
+                | (seu_load_only << 129) | (load_rises << 133))
     words[0] = header0
     words[1] = header1
 

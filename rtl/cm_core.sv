@@ -488,6 +488,7 @@ module cm_core #(
     .clk                (clk_rd),
     .rst_n              (rst_ro_n),
     .busy               (derand_busy),
+    .seu_flag           (seu_flag),
     .event_ready        (event_ready),
     .event_l1id         (event_l1id),
     .event_empty        (event_empty),

@@ -6,6 +6,7 @@ module cm_formatter (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        busy,
+  input  wire        seu_flag,
   input  wire        event_ready,
   input  wire [11:0] event_l1id,
   input  wire        event_empty,
@@ -64,6 +65,7 @@ module cm_formatter (
   logic        ro_d_q;
   logic        ro_busy_q;
   logic        busy_seen;
+  logic        seu_seen;
 
   // ------------------------------------------------------------------------
   // Byte sources
@@ -126,11 +128,15 @@ module cm_formatter (
       ro_d_q       <= 1'b0;
       ro_busy_q    <= 1'b1;
       busy_seen    <= 1'b0;
+      seu_seen     <= 1'b0;
     end else begin
       ro_busy_q  <= busy;
       // BUSY_SEEN (release 1.2): ro_busy since the previous header load; the
       // load cycle's own ro_busy counts for the next event
       busy_seen  <= ro_busy_q | (busy_seen && state != START);
+      // SEU_SEEN (release 2.1): seu_flag since the previous header load,
+      // counted as BUSY_SEEN is
+      seu_seen   <= seu_flag | (seu_seen && state != START);
       byte_index <= lowest;
 
       case (state)
@@ -170,8 +176,8 @@ module cm_formatter (
         // Start bit, then header byte 0
         START: begin
           ro_d_q    <= 1'b1;
-          shift     <= {3'd0, busy_seen, event_overflow, event_l1id_invalid, parity_error,
-                        event_empty};
+          shift     <= {2'd0, seu_seen, busy_seen, event_overflow, event_l1id_invalid,
+                        parity_error, event_empty};
           bit_count <= '0;
           crc       <= '0;
           block     <= '0;

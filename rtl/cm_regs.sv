@@ -62,7 +62,7 @@ module cm_regs (
 
   // [15:8] chip, [7:4] base layers, [3:0] metal revision
   localparam logic [7:0]  CHIP_CODE         = 8'hCB;
-  localparam logic [7:0]  REVISION          = 8'h10;
+  localparam logic [7:0]  REVISION          = 8'h20;
   localparam logic [4:0]  CONTROL_RESET     = 5'h00;
   localparam logic [9:0]  LATENCY_RESET     = 10'h064;
 

@@ -665,7 +665,7 @@ check [expr {$supply_pins > 0 && [llength $unconnected] == 0}] \
 # in one row. The bit net joins one of them, the other's output is open, and
 # the bit reads 1 on the tiehi. A metal revision's layout gives its own value
 # in FLOOR_REVISION.
-set revision [expr {[info exists ::env(FLOOR_REVISION)] ? $::env(FLOOR_REVISION) : 0x10}]
+set revision [expr {[info exists ::env(FLOOR_REVISION)] ? $::env(FLOOR_REVISION) : 0x20}]
 
 set ::row_boxes {}
 foreach row [$block getRows] {

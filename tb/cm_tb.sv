@@ -125,6 +125,7 @@ module cm_tb;
   // --------------------------------------------------------------------------
 
   string       test_name;
+  string       cases_dir;
   real         period_ns;
   longint      half;
   longint      tc;
@@ -139,6 +140,12 @@ module cm_tb;
   int          min_seen_clear;
   int          min_load_rises;
   int          min_load_only;
+  int          min_seu_set;
+  int          min_seu_clear_after;
+  int          min_seu_pulses;
+  int          min_seu_load_falls;
+  int          min_seu_load_only;
+  int          min_seu_load_rises;
   bit          active = 1'b0;
   bit          scan_hold = 1'b0;
   int          fails = 0;
@@ -369,6 +376,14 @@ module cm_tb;
 
   function automatic bit ev_busy_seen(input int index);
     return entry(SEC_EVENTS, index)[90];
+  endfunction
+
+  function automatic bit ev_seu_set(input int index);
+    return entry(SEC_EVENTS, index)[91];
+  endfunction
+
+  function automatic bit ev_seu_clear(input int index);
+    return entry(SEC_EVENTS, index)[92];
   endfunction
 
   function automatic logic [7:0] ev_byte(input int index, input int position);
@@ -1001,6 +1016,28 @@ module cm_tb;
   int         load_rises;
   int         load_only;
 
+  // SEU_SEEN reference: seu_flag per clk_out cycle since the last header load
+  bit         seu_prior;
+  bit         seu_last;
+  bit         seu_load;
+  bit         seu_rest;
+  bit         seu_expect;
+  bit         seu_judged;
+  bit         seu_unsure;
+  bit         seu_previous_set;
+  longint     seu_high_time;
+  int         seu_set;
+  int         seu_clear;
+  int         seu_clear_after;
+  int         seu_pulses;
+  int         seu_load_falls;
+  int         seu_load_rises;
+  int         seu_load_only;
+  int         seu_first_set;
+  int         seu_first_clear;
+  int         seu_unjudged;
+  bit         seu_first_event;
+
   function automatic logic [7:0] crc8_update(input logic [7:0] crc, input logic [7:0] value);
     logic [7:0] next;
     next = crc ^ value;
@@ -1096,7 +1133,7 @@ module cm_tb;
     tolerate_l1id = (ev_tolerance(index) & 1) != 0;
     empty         = flags[0];
     ev_overflow[index] = flags[3];
-    if (flags[7:5] !== 3'h0 || flags[1] !== 1'b0)
+    if (flags[7:6] !== 2'h0 || flags[1] !== 1'b0)
       fail($sformatf("event L1 ID %0d: flags 0x%02h", l1id, flags));
 
     // BUSY_SEEN against ro_busy as seen at the pin
@@ -1109,6 +1146,32 @@ module cm_tb;
       seen_set++;
     else
       seen_clear++;
+
+    // SEU_SEEN against seu_flag as seen at the pin
+    if (seu_judged && flags[5] !== seu_expect)
+      fail($sformatf("event L1 ID %0d: SEU_SEEN = %b, seu_flag since the previous header load gives %b",
+                     l1id, flags[5], seu_expect));
+    if (!seu_judged)
+      seu_unjudged++;
+    if (ev_seu_set(index) && flags[5] !== 1'b1)
+      fail($sformatf("event L1 ID %0d (L1A at crossing %0d): SEU_SEEN = %b, the case needs it set",
+                     l1id, ev_label(index), flags[5]));
+    if (ev_seu_clear(index) && flags[5] !== 1'b0)
+      fail($sformatf("event L1 ID %0d (L1A at crossing %0d): SEU_SEEN = %b, the case needs it clear",
+                     l1id, ev_label(index), flags[5]));
+    if (flags[5] === 1'b1) begin
+      seu_set++;
+      if (seu_first_event)
+        seu_first_set++;
+    end else begin
+      seu_clear++;
+      if (seu_first_event)
+        seu_first_clear++;
+      if (seu_previous_set)
+        seu_clear_after++;
+    end
+    seu_previous_set = flags[5] === 1'b1;
+    seu_first_event  = 1'b0;
     if (!tolerate_l1id && flags[2] !== want_flags[2])
       fail($sformatf("event L1 ID %0d: L1ID_INVALID = %0b, expected %0b", l1id, flags[2], want_flags[2]));
     if (kind == EV_FULL && empty)
@@ -1134,10 +1197,11 @@ module cm_tb;
             break;
           end
         end
-        // The model cannot know BUSY_SEEN, so its CRC is taken again with
-        // the flag that ro_busy gives.
-        if (flags[3:0] === want_flags[3:0] && flags[7:5] === want_flags[7:5]) begin
-          crc = crc8_update(8'h00, {want_flags[7:5], busy_expect, want_flags[3:0]});
+        // The model cannot know BUSY_SEEN or SEU_SEEN, so its CRC is taken
+        // again with the flags that ro_busy and seu_flag give.
+        if (flags[3:0] === want_flags[3:0] && flags[7:6] === want_flags[7:6]) begin
+          crc = crc8_update(8'h00, {want_flags[7:6], seu_judged ? seu_expect : flags[5], busy_expect,
+                                    want_flags[3:0]});
           for (int k = 1; k < length - 1; k++)
             crc = crc8_update(crc, ev_byte(index, k));
           if (r_bytes[length - 1] !== crc)
@@ -1145,6 +1209,20 @@ module cm_tb;
         end
       end
     end
+  endtask
+
+  // The readout reset ends somewhere between the earliest end and the start
+  // of the live region, so seu_flag is followed from the region's start. A
+  // first event found clear that way is left unjudged when seu_flag was high
+  // after the earliest end.
+  task automatic seu_window_restart(input longint earliest_end);
+    seu_unsure       = seu_high_time >= earliest_end - tb;
+    seu_prior        = 1'b0;
+    seu_last         = 1'b0;
+    seu_load         = 1'b0;
+    seu_rest         = 1'b0;
+    seu_first_event  = 1'b1;
+    seu_previous_set = 1'b0;
   endtask
 
   task automatic ro_region_step();
@@ -1155,6 +1233,8 @@ module cm_tb;
         break;
       r_cursor++;
       r_kind = int'(item[43:40]);
+      if (r_kind == R_LIVE && item[83:44] != 0)
+        seu_window_restart(longint'(item[83:44]));
       if (r_kind == R_CUT) begin
         r_decoding    = 1'b0;
         r_idle_needed = 0;
@@ -1162,6 +1242,8 @@ module cm_tb;
         // a reset clears the flag
         busy_load     = 1'b0;
         busy_rest     = 1'b0;
+        seu_load      = 1'b0;
+        seu_rest      = 1'b0;
         epoch_close(1'b0);
         r_epoch++;
         r_last_l1id      = -1;
@@ -1247,7 +1329,37 @@ module cm_tb;
     busy_last = busy !== 1'b0;
   endtask
 
-  task automatic ro_sample(input logic value, input logic busy);
+  // Counted as BUSY_SEEN, with the case counts besides: a pulse is a window
+  // whose seu_flag rose and fell between its two load cycles, a load fall is
+  // a load cycle that was the last one with seu_flag high, and a load rise
+  // is one that was the first.
+  task automatic seu_seen_step(input logic flag, input bit start);
+    bit high;
+    high = flag !== 1'b0;
+    if (start) begin
+      seu_expect = seu_load | seu_rest;
+      seu_judged = seu_expect || !seu_unsure;
+      if (!seu_load && seu_rest && !seu_last)
+        seu_pulses++;
+      if (seu_last && !high)
+        seu_load_falls++;
+      if (seu_last && !seu_prior)
+        seu_load_rises++;
+      if (seu_load && !seu_rest)
+        seu_load_only++;
+      seu_load   = seu_last;
+      seu_rest   = 1'b0;
+      seu_unsure = 1'b0;
+    end else begin
+      seu_rest = seu_rest | seu_last;
+    end
+    seu_prior = seu_last;
+    seu_last  = high;
+    if (high)
+      seu_high_time = $time;
+  endtask
+
+  task automatic ro_sample(input logic value, input logic busy, input logic flag);
     bit start;
     start = 1'b0;
     case (r_kind)
@@ -1296,12 +1408,13 @@ module cm_tb;
       default: ;
     endcase
     busy_seen_step(busy, start);
+    seu_seen_step(flag, start);
   endtask
 
   always @(negedge clk_out) begin
     if (active) begin
       ro_region_step();
-      ro_sample(ro_d, ro_busy);
+      ro_sample(ro_d, ro_busy, seu_flag);
     end
   end
 
@@ -1518,6 +1631,32 @@ module cm_tb;
     if (load_only < min_load_only)
       fail($sformatf("%0d windows had ro_busy in the load cycle alone, the case needs %0d", load_only,
                      min_load_only));
+
+    // SEU_SEEN cases
+    $display("INFO %s: SEU_SEEN set in %0d events and clear in %0d, %0d of them after a set one",
+             test_name, seu_set, seu_clear, seu_clear_after);
+    $display("INFO %s: first events after a reset: SEU_SEEN set in %0d and clear in %0d, %0d not judged",
+             test_name, seu_first_set, seu_first_clear, seu_unjudged);
+    $display("INFO %s: seu_flag rose and fell inside %0d windows, rose in %0d load cycles, fell after %0d",
+             test_name, seu_pulses, seu_load_rises, seu_load_falls);
+    $display("INFO %s: %0d windows had seu_flag in their first cycle alone", test_name, seu_load_only);
+    if (seu_set < min_seu_set)
+      fail($sformatf("SEU_SEEN set in %0d events, the case needs %0d", seu_set, min_seu_set));
+    if (seu_clear_after < min_seu_clear_after)
+      fail($sformatf("SEU_SEEN clear after a set event in %0d events, the case needs %0d",
+                     seu_clear_after, min_seu_clear_after));
+    if (seu_pulses < min_seu_pulses)
+      fail($sformatf("seu_flag rose and fell between two header loads in %0d windows, the case needs %0d",
+                     seu_pulses, min_seu_pulses));
+    if (seu_load_falls < min_seu_load_falls)
+      fail($sformatf("seu_flag fell right after %0d header load cycles, the case needs %0d",
+                     seu_load_falls, min_seu_load_falls));
+    if (seu_load_only < min_seu_load_only)
+      fail($sformatf("%0d windows had seu_flag in the load cycle alone, the case needs %0d",
+                     seu_load_only, min_seu_load_only));
+    if (seu_load_rises < min_seu_load_rises)
+      fail($sformatf("seu_flag rose in %0d header load cycles, the case needs %0d", seu_load_rises,
+                     min_seu_load_rises));
     $display("FIGURE cycles %0d", $time / tc);
     if (workload) begin
       if (run_lat_count < 2) begin
@@ -1547,6 +1686,8 @@ module cm_tb;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if (!$value$plusargs("cases=%s", cases_dir))
+      cases_dir = "tests/cases";
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 6.2375;
     half        = longint'(period_ns * 500.0 + 0.5);
@@ -1559,7 +1700,7 @@ module cm_tb;
 
     for (int k = 0; k < MAX_WORDS; k++)
       case_mem[k] = '1;
-    path = $sformatf("tests/cases/%s.hex", test_name);
+    path = $sformatf("%s/%s.hex", cases_dir, test_name);
     $readmemh(path, case_mem);
     header0 = case_mem[0];
     header1 = case_mem[1];
@@ -1578,6 +1719,12 @@ module cm_tb;
     min_seen_clear = int'(header1[167:160]);
     min_load_rises = int'(header1[171:168]);
     min_load_only  = int'(header1[175:172]);
+    min_seu_set         = int'(header1[116:113]);
+    min_seu_clear_after = int'(header1[120:117]);
+    min_seu_pulses      = int'(header1[124:121]);
+    min_seu_load_falls  = int'(header1[128:125]);
+    min_seu_load_only   = int'(header1[132:129]);
+    min_seu_load_rises  = int'(header1[135:133]);
     if (longint'(header1[151:136]) != half) begin
       $display("BENCH FAIL %s: cases were made for a half period of %0d ps, run has %0d ps",
                test_name, header1[151:136], half);
@@ -1664,6 +1811,26 @@ module cm_tb;
     seen_clear       = 0;
     load_rises       = 0;
     load_only        = 0;
+    seu_prior        = 1'b0;
+    seu_last         = 1'b0;
+    seu_load         = 1'b0;
+    seu_rest         = 1'b0;
+    seu_expect       = 1'b0;
+    seu_judged       = 1'b1;
+    seu_unsure       = 1'b0;
+    seu_previous_set = 1'b0;
+    seu_high_time    = -1;
+    seu_set          = 0;
+    seu_clear        = 0;
+    seu_clear_after  = 0;
+    seu_pulses       = 0;
+    seu_load_falls   = 0;
+    seu_load_rises   = 0;
+    seu_load_only    = 0;
+    seu_first_set    = 0;
+    seu_first_clear  = 0;
+    seu_unjudged     = 0;
+    seu_first_event  = 1'b0;
     b_cursor         = 0;
     b_kind           = B_OFF;
     b_threshold      = 0;

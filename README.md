@@ -32,17 +32,17 @@ the fill are hidden.
 A release is rebuilt from a clean checkout of its commit with `build/`
 empty, by `make signoff SIGNOFF_FLAGS=--release`:
 
-- Release 2.1: main, or its commit. The run builds release 2.0 from main's
-  own files, stops unless release 2.0's final DEF has run F9's SHA-256,
-  applies `eco/` to a copy of the sources and the patch table of plan
-  section 14.9 to release 2.0's final layout, and runs the sign-off command
-  on both releases (`signoff/cm_chip.toml` and `signoff/cm_chip_2_1.toml`,
-  side by side) and every project check on both layouts. Its release run V6
-  ended in SIGNOFF PASS for both.
-- Release 2.0: `git checkout 3b42cd5`, or main, with its own files. Its
-  release run V5 ends in SIGNOFF PASS with every project check passed. Commit
-  `88abc50` holds the same layout with the locked testbench, whose release run
-  V4 failed on the mutant bar alone.
+- Release 2.1: a clone at `bb2ab38`. Its run builds release 2.0 from that
+  commit's own files, stops unless release 2.0's final DEF has run F9's
+  SHA-256, applies `eco/` to a copy of the sources and the patch table of
+  plan section 14.9 to release 2.0's final layout, and runs the sign-off
+  command on both releases (`signoff/cm_chip.toml` and
+  `signoff/cm_chip_2_1.toml`, side by side) and every project check on both
+  layouts. Its release run V6 ended in SIGNOFF PASS for both.
+- Release 2.0: `git checkout 3b42cd5`, or `bb2ab38`, with their own files.
+  Its release run V5 ends in SIGNOFF PASS with every project check passed.
+  Commit `88abc50` holds the same layout with the locked testbench, whose
+  release run V4 failed on the mutant bar alone.
 - Release 1.2: `git checkout 80b572c`, in a clone that holds commit
   `c1dd268`, since its `make signoff` rebuilds release 1.1's base from that
   commit (`make base`) and patches it.
@@ -68,14 +68,14 @@ the gates, the hold cells, the revision trial, release 2.0 against 1.2, and
 the tests and the sign-off (section 11).
 
 Release 2.1 is the first metal revision of release 2.0, in the
-requirements' ECO form (plan sections 14.8 and 14.9). Main's RTL, testbench,
-case data, constraints and flow scripts are release 2.0's, so that make
-rebuilds its layout. The change is the RTL patch and the test patch in
-`eco/`, which make applies to a copy in `build/rev_2_1/src`, and a patch
-table that the metal-revision stage applies to release 2.0's final
+requirements' ECO form (plan sections 14.8 and 14.9). At its commit
+`bb2ab38` the RTL, testbench, case data, constraints and flow scripts are
+release 2.0's, so that make rebuilds its layout. The change is the RTL patch
+and the test patch in that commit's `eco/`, which make applies to a copy in
+`build/rev_2_1/src`, and a patch table that the metal-revision stage applies to release 2.0's final
 database: seven spares of three clusters and the revision code's tie-high
 cell, whose 20 nets are routed again on Metal2 and Metal3 alone. Its sign-off
-configuration, `signoff/cm_chip_2_1.toml`, takes the same locked limits, a
+configuration, `signoff/cm_chip_2_1.toml` at that commit, takes the same locked limits, a
 frozen table against release 2.0's final DEF and goals held to run V5.
 `runs/release_2_1.rst` records the request, the review, the patch, the
 masks, the tests and the runs.
@@ -163,10 +163,21 @@ commit `75c64b0`), which the release run V6 rebuilt byte for byte.
 
 ## Status
 
+Main holds base layer set 2 (release 3.0) in development. Its RTL is release
+2.0's with release 2.1's patches folded in (`SEU_SEEN` in event flag bit 5),
+and `CHIP_ID` reads 0xCB20. This changes the RTL after the freeze for two
+reasons: the readout system's request of release 2.1 is taken into the next
+base layers, as a new base layer set does, and the base field of `CHIP_ID`
+counts the new set (interface section 8). Release 3.0's layout measures are
+later work, so the flow and constraints are release 2.0's. Its figures
+below are still those of releases 2.0 and 2.1 until the base layer set's
+baseline run is recorded.
+
 The RTL was frozen at commit `6006ec4`. Release 1.2 changed it at the readout
 system's request, as a metal revision, and release 2.0 changes it for power and
 for its revision code, as a new set of base layers (see Releases). Release 2.1
-leaves it as release 2.0's and carries its change as a patch in `eco/`. The die
+left it as release 2.0's and carried its change as a patch in `eco/`
+(commit `bb2ab38`). The die
 is fixed at 2,322 um, set by the 84-pad ring, and held to the locked goal of
 5,391,684 um2. The planned size is 21,795 cells, the count of the first
 synthesis with the matrix window at its largest value of 7, in place of the
@@ -199,13 +210,13 @@ Closed:
   (`doc/design_review.rst`, rows G1 to G5 and M1 and M2 for release 2.0, E1 to
   E8 for release 2.1), integration notes (`doc/integration.rst`), pinout by
   pad (`doc/pinout.rst`) and the bus plans of both layouts
-  (`doc/bus_plan.rst`, `doc/bus_plan_2_1.rst`), held to their databases by
-  `make doc-check`.
+  (`doc/bus_plan.rst`; release 2.1's `doc/bus_plan_2_1.rst` at `bb2ab38`),
+  held to their databases by `make doc-check`.
 - The full RTL in `rtl/` with its 30 clock gates and the revision code, the
   reference model in `model/`, and the testbench `tb/cm_tb.sv`, whose twelve
   runs pass on the RTL and on the synthesized and final netlists from random
-  starts and from all ones. Release 2.1's patch of them (`eco/`) checks
-  `SEU_SEEN` in every event of every run, and fails on release 2.0's RTL and
+  starts and from all ones. With release 2.1's patch folded in, they check
+  `SEU_SEEN` in every event of every run, and fail on release 2.0's RTL and
   on six faults planted in the new logic.
 - The mutant bars: 26 of 30 and 20 of 20 in control for release 2.0's RTL,
   26 of 30, 20 of 20 for release 2.1's.
@@ -220,8 +231,8 @@ Closed:
 - Power: the breakdown by group, unit and register bank (`make
   power-breakdown`, `make bank-activity`), and the measures of plan section
   9.5, which take the chip from 61.1 to 34.3 mW.
-- Release 2.1 in the ECO form: the patches in `eco/`, the check of the base
-  against run F9, the patch table, the metal-revision stage with its nets held
+- Release 2.1 in the ECO form (commit `bb2ab38`): the patches in `eco/`, the
+  check of the base against run F9, the patch table, the metal-revision stage with its nets held
   to Metal2 and Metal3, the local fill, the mask comparison, the frozen table
   and its own sign-off configuration, and `make signoff` signing off both
   releases.
@@ -279,8 +290,7 @@ The test command is
 
 which runs the sign-off command's function checks (lock, design, bench,
 coverage and mutants, which end in SIGNOFF PARTIAL, since the layout checks
-are left to `make signoff`), release 2.1's patched bench on its RTL (the
-copy with `eco/` applied), the testbench with the hand-over assertion, the flow through
+are left to `make signoff`), the testbench with the hand-over assertion, the flow through
 placement, the floorplan check, the spare check and its self-test on the
 placed DEF, the early constraint checks on the placed DEF, and the
 equivalence check. `.ci/run` calls it.
@@ -293,13 +303,10 @@ committed.
 
 | Target | What it does |
 | --- | --- |
-| `make signoff` | releases 2.0 and 2.1 from a clean checkout: synthesis, layout, the patch, the sign-off command with `signoff/cm_chip.toml` and `signoff/cm_chip_2_1.toml` side by side, and the project's checks on both layouts (outside CI); `SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv` |
-| `make revision` | release 2.1: the sources copied to `build/rev_2_1/src` with `eco/` applied, their synthesis, the check of the base against run F9, and the patched layout in `build/rev_2_1/layout` |
-| `make revision-checks`, `make revision-bench` | the project's checks on the patched layout (after a sign-off run of `cm_chip_2_1`); the sign-off command's bench on the patched RTL |
-| `make revision-bus-plan` | writes `doc/bus_plan_2_1.rst` from the patched layout |
+| `make signoff` | main's design from a clean checkout: synthesis, layout, the sign-off command with `signoff/cm_chip.toml`, and the project's checks on the layout (outside CI); `SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv` |
 | `make final` | the final DEF and GDS with seal ring and fill |
-| `make patch`, `make patch-final` | a metal revision: the patch table of `PATCH_SOURCE` (release 2.1's by default) on a routed base (main's final layout by default), the rerouted nets, and its DEF and GDS with the metal fill redrawn where the routing changed |
-| `make patch-nets`, `make patch-picture` | the nets that differ from the base with their route lengths, and for release 2.1 their match with the frozen exceptions; the patched cells and nets over the layout |
+| `make patch`, `make patch-final` | a metal revision: the patch table of `PATCH_SOURCE` on a routed base (main's final layout by default), the rerouted nets (on Metal2 and Metal3 with `PATCH_ROUTE_LAYERS=tools/eco_route_patch.tcl`), and its DEF and GDS with the metal fill redrawn where the routing changed |
+| `make patch-nets`, `make patch-picture` | the nets that differ from the base with their route lengths, and their match with a frozen table's exceptions (`PATCH_FROZEN`); the patched cells and nets over the layout |
 | `make revision-trial` | turns bit 0 of the revision code on the final layout, as a patch that is not released, and compares its masks with the base's |
 | `make mask-compare` | layer-by-layer XOR of two GDS files; fails when a layer below Metal1 differs |
 | `make power-breakdown`, `make bank-activity` | a sign-off run's power by group, unit and cell kind; each register bank's share of loading edges on the RTL's workload run |
@@ -331,7 +338,6 @@ committed.
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file; `rtl/files.f` lists them |
 | `tb/`, `model/`, `tests/` | testbench, reference model, generated cases and bad inputs for the project's checks |
-| `eco/` | release 2.1's RTL patch and test patch, applied by make to a copy |
 | `constraints/` | SDC of the `func` and `shift` modes and of the flow |
 | `flow/` | flow settings and the floorplan, pad ring, macro, grid and scan scripts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
