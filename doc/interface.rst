@@ -252,7 +252,9 @@ consecutive crossings are served. Events are sent in the order of their L1As.
 An L1A is accepted when fewer than 64 events are waiting. Since 64 windows
 hold at most 192 words, the 512 words never run short. Otherwise it is
 dropped: it still counts in the L1 ID, and the event of the next L1A
-that is accepted has ``OVERFLOW`` set. An event waits from its L1A until its last word has been
+that is accepted has ``OVERFLOW`` set. A readout reset clears a drop that no
+accepted L1A has yet reported, with the L1 ID, so the first event after the
+reset has ``OVERFLOW`` clear. An event waits from its L1A until its last word has been
 read for the frame.
 
 ``ro_busy`` is asserted while any of these holds:
@@ -588,5 +590,8 @@ carries it. Releases 1.0 and 1.1 follow the text in the *Old* column.
                                                            written through its own address
    3.0      5.2        ``CHIP_ID`` reads 0xCB11            ``CHIP_ID`` reads 0xCB20: base layer set 2, metal    release 3.0 is a new base layer set, which takes
                                                            revision 0                                           release 2.1's function into its RTL
+   3.0      4.2        \-                                  a readout reset clears a drop not yet reported,     states the function that every release has had,
+                                                           and the first event after it has ``OVERFLOW``        which the text left open
+                                                           clear
    =======  =========  ==================================  ==================================================  ==================================================
 
