@@ -257,6 +257,15 @@ accepted L1A has yet reported, with the L1 ID, so the first event after the
 reset has ``OVERFLOW`` clear. An event waits from its L1A until its last word has been
 read for the frame.
 
+The count of waiting events that decides an L1A is taken at a rising edge of
+``clk_out`` within eight crossings after the L1A crossing's beat 0. The last word
+of an event is read for its frame when the frame reaches the last byte of its
+second crossing block, candidate beat 1. The event stops waiting at the rising
+edge of ``clk_out`` that launches the first bit of that byte, or at the next
+edge when a derandomizer write takes that cycle. An ``EMPTY`` event stops
+waiting at the edge that launches the last bit of H2. The frames sent so show
+at the pins how many events were waiting at each L1A.
+
 ``ro_busy`` is asserted while any of these holds:
 
 - the readout is in reset, or the chip is unpaired,
@@ -295,7 +304,8 @@ between events. Bits change on the rising edge of ``clk_out`` and are valid
    =====  ==================  ====================================================
    0      ``EMPTY``           the window holds a word that is not valid
    1      ``PARITY``          a word of the window fails its parity check
-   2      ``L1ID_INVALID``    pairing was lost since the readout reset ended
+   2      ``L1ID_INVALID``    pairing was lost after the readout reset ended and
+                              before the event's L1A
    3      ``OVERFLOW``        an L1A was dropped since the previous event sent
    4      ``BUSY_SEEN``       ``ro_busy`` was asserted since the previous header
    5      ``SEU_SEEN``        ``seu_flag`` was asserted since the previous header
@@ -496,6 +506,30 @@ idle values of the table. Each reset ends within 16 core cycles and three
 cycles of the domain's own clock after the write that clears its bit takes
 effect.
 
+The write reaches the domains at the ``clk_core`` edge after the one at which
+it takes effect, and each domain leaves reset through two register stages on its
+own clock. The readout leaves reset at the second rising edge of ``clk_out``
+after that ``clk_core`` edge. The trigger path leaves reset at the second rising
+edge of ``clk_core`` and at the second rising edge of ``clk_out`` after it. These
+ends are fixed, since ``clk_out`` follows ``clk_core`` in the phase that ``rst_n``
+sets. When that ``clk_core`` edge is itself a rising edge of ``clk_out``, the
+delays of the clock paths inside the chip decide whether the request is taken at
+it, so the end on ``clk_out`` can come one ``clk_out`` cycle later. With no
+delays, as in a simulation of the RTL or of a netlist, it is taken there. A
+capture domain leaves reset at the second or third rising edge of its bus clock
+after that ``clk_core`` edge, since the bus clock is asynchronous to ``clk_core``.
+After ``rst_n`` the readout leaves reset at the second rising edge of ``clk_out``
+(section 1).
+
+At the pins the end of a readout reset is known exactly after ``rst_n``, and
+only within a window of up to nine ``clk_out`` cycles after a ``CONTROL`` write.
+The window is that of the write itself, which takes effect within 16 core cycles
+after the 32nd rising edge of ``spi_sclk`` (section 5.1) at a ``clk_core`` edge
+set by the register file's synchronizer, since ``spi_sclk`` is asynchronous to
+``clk_core``. The ``clk_out`` cycle that starts at the edge where the readout
+leaves reset is the first one whose ``ro_busy`` and ``seu_flag`` count for
+``BUSY_SEEN`` and ``SEU_SEEN`` of the first event (section 4.3).
+
 .. table:: Domain resets
 
    ================  ===============================  ====================================
@@ -510,8 +544,10 @@ effect.
                                                       ``ro_busy`` asserted
    ================  ===============================  ====================================
 
-Losing pairing has the effects of section 2.4 and sets ``L1ID_INVALID`` in every
-later event until the readout is reset. After pairing is found again, the stream
+Losing pairing has the effects of section 2.4 and sets ``L1ID_INVALID`` in the
+event of every later L1A until the readout is reset. The flag is taken with the
+L1A, so an event whose L1A came before the loss keeps it clear, or set by an
+earlier loss, even when it is sent after the loss. After pairing is found again, the stream
 starts again (section 4.1), so ``ro_busy`` stays asserted for *L* + 2 crossings
 and early L1As give ``EMPTY`` events. A readout reset alone clears the L1 ID and
 every stored event, and a frame in progress stops at once. The register file is
@@ -525,7 +561,7 @@ ends pairing before the readout leaves reset, and the events after it have
 instead, the loss and the end of the readout reset come within two ``clk_out``
 cycles of each other, in an order set by the ``clk_out`` phase at which the
 write takes effect. That order is free, and the events after the write may have
-``L1ID_INVALID`` set or clear.
+``L1ID_INVALID`` set or clear, all of them alike until a later loss sets it.
 
 7. Requests that meet
 =====================
@@ -593,5 +629,16 @@ carries it. Releases 1.0 and 1.1 follow the text in the *Old* column.
    3.0      4.2        \-                                  a readout reset clears a drop not yet reported,     states the function that every release has had,
                                                            and the first event after it has ``OVERFLOW``        which the text left open
                                                            clear
+   3.0      4.2        "An event waits from its L1A until  the same; the count is taken within eight           states the timing that every release has had, from
+                       its last word has been read for     crossings after the L1A, and the event stops        which the pins show whether an L1A had to be
+                       the frame"                          waiting with the first bit of candidate beat 1      accepted or dropped
+                                                           of its second block, or one cycle later
+   3.0      4.3, 6     ``L1ID_INVALID``: "pairing was      pairing was lost after the readout reset ended      states the rule that every release has had, which
+                       lost since the readout reset        and before the event's L1A; after a write of        takes the flag with the L1A and not when the event
+                       ended"                              free order, all events alike                        is sent
+   3.0      6          "Each reset ends within 16 core     the same, and the readout leaves reset at the       states the end of a readout reset that every
+                       cycles and three cycles of the      second rising ``clk_out`` edge after the            release has had, from which ``BUSY_SEEN`` and
+                       domain's own clock after the        ``clk_core`` edge that follows the effect, and      ``SEU_SEEN`` of the first event count
+                       write takes effect"                 at the second after ``rst_n`` rises
    =======  =========  ==================================  ==================================================  ==================================================
 
