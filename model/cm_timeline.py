@@ -22,6 +22,7 @@ SPI_FIRST = 50000
 SPI_FIRST_FAST = 10000
 SPI_GAP = 250000
 RESET_END = 32 * TC + 3 * TB   # write effect plus reset release
+EFFECT_MAX = 16 * TC           # write effect after the 32nd SCLK edge, at most
 
 # bus perturbations
 SKIP = 1
@@ -73,6 +74,16 @@ EV_EMPTY = 1
 EV_EITHER = 2
 EV_TOL_L1ID = 1
 EV_MUST_SEND = 2
+
+
+def core_rise_after(time):
+    """First rising clk_core edge after time."""
+    return HALF + ((time - HALF) // TC + 1) * TC
+
+
+def core_rise_before(time):
+    """Last rising clk_core edge at or before time."""
+    return HALF + ((time - HALF) // TC) * TC
 
 
 def step(label, beat):
@@ -197,6 +208,7 @@ class Run:
         self.errors = 0
         self.errors_unknown = 0
         self.derand_known_zero_after = None
+        self.out_ref = None
         self.workload = False
         self.end_time = None
         self.notes = []
@@ -221,6 +233,24 @@ class Run:
 
     def later_beat0(self, label):
         return max(self.t(label), self.tt(label))
+
+    def out_rise(self, time, strict=False):
+        """First rising clk_out edge at or after time (after it when strict)."""
+        if strict:
+            time += 1
+        steps = -((self.out_ref - time) // TB)
+        return self.out_ref + max(steps, 0) * TB
+
+    def readout_end(self, edge32):
+        """Earliest and latest end of a readout reset cleared by the write of edge32.
+
+        The write takes effect at a clk_core edge from the first one after its
+        32nd SCLK edge to 16 core cycles later, and the readout leaves reset at
+        the second rising clk_out edge after the next clk_core edge.
+        """
+        request_min = core_rise_after(edge32) + TC
+        request_max = core_rise_before(edge32 + EFFECT_MAX) + TC
+        return self.out_rise(request_min) + TB, self.out_rise(request_max, strict=True) + TB
 
     # ------------------------------------------------------------------
     # Stimulus
@@ -294,6 +324,7 @@ class Run:
         if command:
             self.command(OP_RSTN, time, b=width)
         release = time + width
+        self.out_ref = core_rise_after(release) + 2 * TC
         self.regs = m.reset_registers()
         self.parity = {a: m.parity16(v) for a, v in self.regs.items()}
         self.mismatch = set()
@@ -457,10 +488,10 @@ class Run:
     def ro_region(self, time, kind):
         self.ro_regions.append((time, kind, 0))
 
-    def ro_live(self, bound, earliest):
-        """Readout live from bound, after a reset that ended at earliest or later."""
-        self.ro_regions.append((bound, R_LIVE, earliest))
-        self.epochs[-1].live_window = (earliest, bound)
+    def ro_live(self, earliest, latest):
+        """Readout live from a reset that ends from earliest to latest."""
+        self.ro_regions.append((earliest, R_LIVE, latest))
+        self.epochs[-1].live_window = (earliest, latest)
 
     def seu_region(self, time, kind):
         self.seu_regions.append((time, kind))
@@ -624,7 +655,11 @@ class Expected:
             else:
                 kind = EV_EITHER
 
-            # L1ID_INVALID: a loss of pairing inside this epoch before the L1A
+            # L1ID_INVALID is taken with the L1A: set when pairing was lost
+            # after the readout reset ended and before the L1A, whatever
+            # happens while the event waits. Where the write that ends the
+            # readout reset also resets a capture, the order of the two is
+            # free, and so is the flag until a later loss sets it.
             flags = m.FLAG_BUSY_SEEN if busy_seen else 0
             tolerance = 0
             release_free = False
@@ -633,8 +668,6 @@ class Expected:
                     continue
                 # The trigger path's reset, set by the write that ends the
                 # readout reset, drops pairing before the readout leaves it.
-                # A capture reset in that write is left to the overlap test
-                # below, which leaves the flag free.
                 if (other.loss_write is not None and other.loss_write == epoch.release_write
                         and other.loss_bits & m.CONTROL_TRIG):
                     continue
@@ -645,12 +678,11 @@ class Expected:
                 if loss_last < run.t(label) and loss_first > release_max:
                     flags |= m.FLAG_L1ID_INVALID
                 elif loss_first <= release_max and loss_last >= release_min:
-                    tolerance |= EV_TOL_L1ID
+                    assert other.loss_write == epoch.release_write, \
+                        "%s: loss at %d meets the end of a readout reset" % (run.name, other.end_min)
                     release_free = True
-            if pairing.end_min is not None:
-                end = epoch.end if epoch.end is not None else 1 << 60
-                if run.t(pairing.end_min) < end:
-                    tolerance |= EV_TOL_L1ID
+            if release_free and not flags & m.FLAG_L1ID_INVALID:
+                tolerance |= EV_TOL_L1ID
 
             if kind == EV_EMPTY:
                 data = m.event_bytes(flags, l1id, 0, None)
@@ -665,15 +697,10 @@ class Expected:
             })
 
     def refine(self):
-        """Use the drain bound: events surely out before a loss or a readout reset."""
+        """Use the drain bound: events surely out before a readout reset."""
         ends = self.send_ends()
         for event, end in zip(self.events, ends):
-            pairing = self.pairing_of(event["label"])
             epoch = self.run.epochs[event["epoch"]]
-            if (pairing.end_min is not None and event["tolerance"] & EV_TOL_L1ID
-                    and not event["release_free"]):
-                if end + 20 * XP < self.run.t(pairing.end_min - 8):
-                    event["tolerance"] &= ~EV_TOL_L1ID
             if epoch.end is not None and end + 20 * XP < epoch.end:
                 event["tolerance"] |= EV_MUST_SEND
         self.seu_marks(ends)

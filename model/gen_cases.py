@@ -33,7 +33,7 @@ def start(r, writes=(), bcr_gap=8, pair=True, traffic=None):
     r.wait_time(release + SPI_GAP)
     for address, value in writes:
         r.write(address, value)
-    r.ro_live(bound, release)
+    r.ro_live(r.out_ref + TB, r.out_ref + TB)
     if not pair:
         r.train(0, 100000)
         return None
@@ -93,7 +93,7 @@ def chip_reset(r, time, width=100000, spi_after=True, command=True):
 
     r.cand_region(time + TB, C_IDLE)
     r.ro_region(time + TB, R_ZERO)
-    r.ro_live(bound, release)
+    r.ro_live(r.out_ref + TB, r.out_ref + TB)
     r.busy_region(time - XP, B_OFF)
     r.busy_region(time + TB, B_ONE)
     r.seu_region(time - XP, S_OFF)
@@ -121,7 +121,7 @@ def readout_release(r, timing):
     epoch.release = (edge32, bound)
     epoch.release_write = edge32
     epoch.live_from = r.label_at(bound)
-    r.ro_live(bound, edge32)
+    r.ro_live(*r.readout_end(edge32))
     return bound
 
 
@@ -141,7 +141,7 @@ def ro_reset(r, writes=()):
     epoch.live_from = first
     epoch.stream_min = r.label_at(edge2) - 10
     epoch.stream_max = first + 1
-    r.ro_live(bound, edge2)
+    r.ro_live(*r.readout_end(edge2))
     p = r.current_pairing()
     if p:
         stream_ready(r, p)
@@ -815,7 +815,7 @@ def run_seu():
     latency = 16
     p = start(r, writes=[(m.REG_LATENCY, latency)])
     b = p.start_max
-    r.traffic(b + 1, b + 20000, 0x5E000001, 0x0148, 0x1800)
+    r.traffic(b + 1, b + 30000, 0x5E000001, 0x0148, 0x1800)
     r.wait_to(b + latency + 4)
 
     def l1as():
@@ -909,6 +909,17 @@ def run_seu():
     first = ro_reset(r, writes=[(m.REG_ERRORS, m.ERR_TMR)])
     r.add_l1a(first)
     r.wait_to(first + latency + 4)
+    l1as()
+
+    # upset raised after the end of a readout reset, before the first event
+    r.wait_to(r.now + 120)
+    ro_reset(r)
+    timing = r.write(m.INJECT | m.REG_LATENCY, 0x0200)
+    seu_change(r, timing, S_HIGH)
+    r.add_l1a(r.label_at(timing[2]) + 20)
+    r.wait_to(r.label_at(timing[2]) + 80)
+    timing = r.write(m.REG_ERRORS, m.ERR_TMR)
+    seu_change(r, timing, S_LOW)
     l1as()
 
     # upsets raised and cleared between two events

@@ -106,6 +106,8 @@ module cm_tb;
   localparam int EV_FULL  = 0;
   localparam int EV_EMPTY = 1;
 
+  localparam int TOL_L1ID     = 1;
+
   localparam int SEC_COMMANDS   = 0;
   localparam int SEC_SEGMENTS   = 1;
   localparam int SEC_OVERRIDES  = 2;
@@ -343,6 +345,8 @@ module cm_tb;
   bit          ev_received [0:MAX_EVENTS-1];
   bit          ev_started  [0:MAX_EVENTS-1];
   bit          ev_overflow [0:MAX_EVENTS-1];
+  bit          ev_free_set [0:MAX_EPOCHS-1];
+  bit          ev_free_l1id[0:MAX_EPOCHS-1];
   int          event_cursor;
   longint      busy_high_time;
 
@@ -1006,11 +1010,18 @@ module cm_tb;
   int         r_started_count;
   int         r_received_count;
 
+  // Start of the cycles that count surely for the first event after a
+  // reset. The cycles from the start of the live region up to it may count.
+  longint     window_sure_from;
+
   // BUSY_SEEN reference: ro_busy per clk_out cycle since the last header load
   bit         busy_last;
   bit         busy_load;
   bit         busy_rest;
   bit         busy_expect;
+  bit         busy_judged;
+  bit         busy_last_sure;
+  bit         busy_rest_maybe;
   int         seen_set;
   int         seen_clear;
   int         load_rises;
@@ -1023,9 +1034,9 @@ module cm_tb;
   bit         seu_rest;
   bit         seu_expect;
   bit         seu_judged;
-  bit         seu_unsure;
+  bit         seu_last_sure;
+  bit         seu_rest_maybe;
   bit         seu_previous_set;
-  longint     seu_high_time;
   int         seu_set;
   int         seu_clear;
   int         seu_clear_after;
@@ -1130,14 +1141,14 @@ module cm_tb;
     flags         = r_bytes[0];
     want_flags    = ev_byte(index, 0);
     kind          = ev_class(index);
-    tolerate_l1id = (ev_tolerance(index) & 1) != 0;
+    tolerate_l1id = (ev_tolerance(index) & TOL_L1ID) != 0;
     empty         = flags[0];
     ev_overflow[index] = flags[3];
     if (flags[7:6] !== 2'h0 || flags[1] !== 1'b0)
       fail($sformatf("event L1 ID %0d: flags 0x%02h", l1id, flags));
 
     // BUSY_SEEN against ro_busy as seen at the pin
-    if (flags[4] !== busy_expect)
+    if (busy_judged && flags[4] !== busy_expect)
       fail($sformatf("event L1 ID %0d: BUSY_SEEN = %b, ro_busy since the previous header load gives %b",
                      l1id, flags[4], busy_expect));
     if (ev_busy_seen(index) && flags[4] !== 1'b1)
@@ -1172,8 +1183,21 @@ module cm_tb;
     end
     seu_previous_set = flags[5] === 1'b1;
     seu_first_event  = 1'b0;
+
+    // L1ID_INVALID is exact, except after one CONTROL write that ends the
+    // readout reset and resets a capture, whose order is free. Those events
+    // still agree with each other until a later loss sets the flag.
     if (!tolerate_l1id && flags[2] !== want_flags[2])
       fail($sformatf("event L1 ID %0d: L1ID_INVALID = %0b, expected %0b", l1id, flags[2], want_flags[2]));
+    if (tolerate_l1id) begin
+      $display("INFO %s: event L1 ID %0d: L1ID_INVALID = %0b, free after the write that ended the readout reset and reset a capture",
+               test_name, l1id, flags[2]);
+      if (ev_free_set[r_epoch] && flags[2] !== ev_free_l1id[r_epoch])
+        fail($sformatf("event L1 ID %0d: L1ID_INVALID = %0b, an earlier event after the same write had %0b",
+                       l1id, flags[2], ev_free_l1id[r_epoch]));
+      ev_free_set[r_epoch]  = 1'b1;
+      ev_free_l1id[r_epoch] = flags[2];
+    end
     if (kind == EV_FULL && empty)
       fail($sformatf("event L1 ID %0d (L1A at crossing %0d) is EMPTY, expected its window",
                      l1id, ev_label(index)));
@@ -1200,8 +1224,8 @@ module cm_tb;
         // The model cannot know BUSY_SEEN or SEU_SEEN, so its CRC is taken
         // again with the flags that ro_busy and seu_flag give.
         if (flags[3:0] === want_flags[3:0] && flags[7:6] === want_flags[7:6]) begin
-          crc = crc8_update(8'h00, {want_flags[7:6], seu_judged ? seu_expect : flags[5], busy_expect,
-                                    want_flags[3:0]});
+          crc = crc8_update(8'h00, {want_flags[7:6], seu_judged ? seu_expect : flags[5],
+                                    busy_judged ? busy_expect : flags[4], want_flags[3:0]});
           for (int k = 1; k < length - 1; k++)
             crc = crc8_update(crc, ev_byte(index, k));
           if (r_bytes[length - 1] !== crc)
@@ -1211,16 +1235,21 @@ module cm_tb;
     end
   endtask
 
-  // The readout reset ends somewhere between the earliest end and the start
-  // of the live region, so seu_flag is followed from the region's start. A
-  // first event found clear that way is left unjudged when seu_flag was high
-  // after the earliest end.
-  task automatic seu_window_restart(input longint earliest_end);
-    seu_unsure       = seu_high_time >= earliest_end - tb;
+  // The live region starts at the earliest end of the readout reset and
+  // names its latest end. ro_busy and seu_flag from the latest end on count
+  // for the first event, those before the earliest end do not, and a cycle
+  // between the two may count or not.
+  task automatic window_restart(input longint latest_end);
+    window_sure_from = latest_end;
+    busy_last        = 1'b0;
+    busy_load        = 1'b0;
+    busy_rest        = 1'b0;
+    busy_rest_maybe  = 1'b0;
     seu_prior        = 1'b0;
     seu_last         = 1'b0;
     seu_load         = 1'b0;
     seu_rest         = 1'b0;
+    seu_rest_maybe   = 1'b0;
     seu_first_event  = 1'b1;
     seu_previous_set = 1'b0;
   endtask
@@ -1234,7 +1263,7 @@ module cm_tb;
       r_cursor++;
       r_kind = int'(item[43:40]);
       if (r_kind == R_LIVE && item[83:44] != 0)
-        seu_window_restart(longint'(item[83:44]));
+        window_restart(longint'(item[83:44]));
       if (r_kind == R_CUT) begin
         r_decoding    = 1'b0;
         r_idle_needed = 0;
@@ -1314,31 +1343,35 @@ module cm_tb;
   // The header is loaded at the rising edge that launches the start bit, so
   // the cycle before the start bit is the load cycle. ro_busy in that cycle
   // opens the window of the next event.
-  task automatic busy_seen_step(input logic busy, input bit start);
+  task automatic busy_seen_step(input logic busy, input bit start, input bit sure);
     if (start) begin
       busy_expect = busy_load | busy_rest;
+      busy_judged = busy_expect == (busy_load | busy_rest_maybe);
       if (busy_load && !busy_rest)
         load_only++;
       if (busy_last && !busy_expect)
         load_rises++;
-      busy_load = busy_last;
-      busy_rest = 1'b0;
+      busy_load       = busy_last;
+      busy_rest       = 1'b0;
+      busy_rest_maybe = 1'b0;
     end else begin
-      busy_rest = busy_rest | busy_last;
+      busy_rest       = busy_rest | (busy_last && busy_last_sure);
+      busy_rest_maybe = busy_rest_maybe | busy_last;
     end
-    busy_last = busy !== 1'b0;
+    busy_last      = busy !== 1'b0;
+    busy_last_sure = sure;
   endtask
 
   // Counted as BUSY_SEEN, with the case counts besides: a pulse is a window
   // whose seu_flag rose and fell between its two load cycles, a load fall is
   // a load cycle that was the last one with seu_flag high, and a load rise
   // is one that was the first.
-  task automatic seu_seen_step(input logic flag, input bit start);
+  task automatic seu_seen_step(input logic flag, input bit start, input bit sure);
     bit high;
     high = flag !== 1'b0;
     if (start) begin
       seu_expect = seu_load | seu_rest;
-      seu_judged = seu_expect || !seu_unsure;
+      seu_judged = seu_expect == (seu_load | seu_rest_maybe);
       if (!seu_load && seu_rest && !seu_last)
         seu_pulses++;
       if (seu_last && !high)
@@ -1347,20 +1380,21 @@ module cm_tb;
         seu_load_rises++;
       if (seu_load && !seu_rest)
         seu_load_only++;
-      seu_load   = seu_last;
-      seu_rest   = 1'b0;
-      seu_unsure = 1'b0;
+      seu_load       = seu_last;
+      seu_rest       = 1'b0;
+      seu_rest_maybe = 1'b0;
     end else begin
-      seu_rest = seu_rest | seu_last;
+      seu_rest       = seu_rest | (seu_last && seu_last_sure);
+      seu_rest_maybe = seu_rest_maybe | seu_last;
     end
-    seu_prior = seu_last;
-    seu_last  = high;
-    if (high)
-      seu_high_time = $time;
+    seu_prior     = seu_last;
+    seu_last      = high;
+    seu_last_sure = sure;
   endtask
 
   task automatic ro_sample(input logic value, input logic busy, input logic flag);
     bit start;
+    bit sure;
     start = 1'b0;
     case (r_kind)
       R_CUT: ;
@@ -1407,8 +1441,10 @@ module cm_tb;
       end
       default: ;
     endcase
-    busy_seen_step(busy, start);
-    seu_seen_step(flag, start);
+    // the cycle of this sample started half a clk_out cycle ago
+    sure = $time - tb / 2 >= window_sure_from;
+    busy_seen_step(busy, start, sure);
+    seu_seen_step(flag, start, sure);
   endtask
 
   always @(negedge clk_out) begin
@@ -1747,6 +1783,10 @@ module cm_tb;
       ev_started[k]  = 1'b0;
       ev_overflow[k] = 1'b0;
     end
+    for (int k = 0; k < MAX_EPOCHS; k++) begin
+      ev_free_set[k]  = 1'b0;
+      ev_free_l1id[k] = 1'b0;
+    end
     for (int k = event_count - 1; k >= 0; k--) begin
       epoch = ev_epoch(k);
       epoch_base[epoch] = k;
@@ -1817,9 +1857,13 @@ module cm_tb;
     seu_rest         = 1'b0;
     seu_expect       = 1'b0;
     seu_judged       = 1'b1;
-    seu_unsure       = 1'b0;
+    seu_last_sure    = 1'b1;
+    seu_rest_maybe   = 1'b0;
     seu_previous_set = 1'b0;
-    seu_high_time    = -1;
+    busy_judged      = 1'b1;
+    busy_last_sure   = 1'b1;
+    busy_rest_maybe  = 1'b0;
+    window_sure_from = 0;
     seu_set          = 0;
     seu_clear        = 0;
     seu_clear_after  = 0;
