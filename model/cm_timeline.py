@@ -23,6 +23,7 @@ SPI_FIRST_FAST = 10000
 SPI_GAP = 250000
 RESET_END = 32 * TC + 3 * TB   # write effect plus reset release
 EFFECT_MAX = 16 * TC           # write effect after the 32nd SCLK edge, at most
+COUNT_MAX = 8 * XP             # L1A counted against the waiting events, at most
 
 # bus perturbations
 SKIP = 1
@@ -74,6 +75,7 @@ EV_EMPTY = 1
 EV_EITHER = 2
 EV_TOL_L1ID = 1
 EV_MUST_SEND = 2
+EV_DROP_CLEARED = 4
 
 
 def core_rise_after(time):
@@ -174,6 +176,7 @@ class Epoch:
         self.release = (time, time)
         self.release_write = None
         self.live_window = (time, time)
+        self.drop_cleared = False
 
 
 class Run:
@@ -683,6 +686,10 @@ class Expected:
                     release_free = True
             if release_free and not flags & m.FLAG_L1ID_INVALID:
                 tolerance |= EV_TOL_L1ID
+
+            # a drop that the readout reset cleared before any event reported it
+            if l1id == 0 and epoch.drop_cleared:
+                tolerance |= EV_DROP_CLEARED
 
             if kind == EV_EMPTY:
                 data = m.event_bytes(flags, l1id, 0, None)

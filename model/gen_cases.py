@@ -586,6 +586,13 @@ def run_l1a_busy():
     r.traffic(b + 9501, b + 13500, seed + 1, 0x0080, 0x0600)
     busy_load_sweep(r, 7)
     busy_load_sweep(r, 7, fall=True)
+
+    # queue full against the frames, then a readout reset with a drop pending
+    r.traffic(b + 13501, b + 40000, seed + 2, 0x0080, 0x0600)
+    r.wait_to(r.now + 300)
+    queue_full(r, latency)
+    queue_full(r, latency, reset=True)
+    r.drop_needs = (3, 2, 1)
     r.busy_seen_needs = (1, 1, 1, 1)
     r.seu_marks_all = False
     r.orbit = 512
@@ -1281,6 +1288,78 @@ def readout_schedule(r, labels, latency):
     return frames
 
 
+# A block whose 16 data bytes are all non-zero: hits on every other channel,
+# which the declustering keeps, so that the pivot rows and the triplet
+# majority are non-zero too.
+FULL_DOUBLET = layer_pattern(0x555, 12, (0, 1, 2, 3))
+FULL_TRIPLET = layer_pattern(0x5555, 16, (0, 1, 2))
+
+
+def certain(r, frames, label, accept):
+    """Check that the bench can tell the fate of an L1A from the pins.
+
+    The bench takes the L1A as counted from its beat 0 to COUNT_MAX later and
+    an event as gone from its pop edge to one cycle later. The schedule's
+    frames are measured ones, so a margin of four crossings is kept.
+    """
+    first = r.t(label) - 4 * XP
+    last = r.t(label) + COUNT_MAX + 4 * XP
+    earlier = [frame for frame in frames if frame[0] < label]
+    waiting_max = sum(1 for frame in earlier if frame[2] + TB >= first)
+    waiting_min = sum(1 for frame in earlier if frame[2] >= last)
+    if accept:
+        assert waiting_max < 64, "%s: L1A at %d may be dropped" % (r.name, label)
+    else:
+        assert waiting_min >= 64, "%s: L1A at %d may be accepted" % (r.name, label)
+
+
+def queue_full(r, latency, reset=False):
+    """64 events behind one long frame, then L1As whose fate the frames fix.
+
+    The first event's window is full of hits, so its frame holds the others
+    back. An L1A right after the 64th is dropped, one after the first event's
+    pop is accepted, and one right after that is dropped again, and so on
+    once more. With reset, the readout is reset after the first drop, while
+    the queue is full, and an L1A follows the reset.
+    """
+    head = r.now + latency + 4
+    for label in range(head - latency - 1, head - latency + 2):
+        r.override(label, FULL_DOUBLET, FULL_TRIPLET)
+    r.quiet(head - latency + 2, head + 400)
+    r.quiet(head - latency - 6, head - latency - 2)
+    fill = [head] + list(range(head + 3, head + 66))
+    drop = head + 70
+    labels = fill + [drop]
+    frames = readout_schedule(r, labels, latency)
+    for label in fill:
+        certain(r, frames, label, True)
+    certain(r, frames, drop, False)
+    if reset:
+        for label in labels:
+            r.add_l1a(label)
+        cut = r.t(drop) + 10 * XP
+        r.wait_to(r.label_at(cut - DRIVE - SPI_FIRST - 31 * SPI_PERIOD) - 1)
+        first = ro_reset(r)
+        r.epochs[-1].drop_cleared = True
+        r.add_l1a(first + latency + 4)
+        r.add_l1a(first + latency + 40)
+        r.wait_to(first + latency + 200)
+        return
+
+    # accepted after each of the next two pops, dropped right after
+    for k in range(2):
+        pop = r.label_at(frames[k][2] + TB) + 6
+        labels += [pop, pop + 10]
+        frames = readout_schedule(r, labels, latency)
+        certain(r, frames, pop, True)
+        certain(r, frames, pop + 10, False)
+    for label in labels:
+        r.add_l1a(label)
+    frames = readout_schedule(r, labels, latency)
+    r.wait_to(r.label_at(frames[-1][3]) + 40)
+    r.derand_known_zero_after = frames[-1][3] + 10 * XP
+
+
 def run_queue_loss():
     r = Run("queue_loss")
     r.seu_marks_all = False
@@ -1536,7 +1615,7 @@ def write_case(r, folder):
         packed.append(value)
     sections.append(packed)
 
-    words = [0, 0]
+    words = [0, 0, 0]
     offsets = []
     for section in sections:
         offsets.append(len(words))
@@ -1555,8 +1634,10 @@ def write_case(r, folder):
     seu_set, clear_after, pulses, load_falls, seu_load_only, load_rises = needs
     header1 |= ((seu_set << 113) | (clear_after << 117) | (pulses << 121) | (load_falls << 125)
                 | (seu_load_only << 129) | (load_rises << 133))
+    drops, drop_accepts, drop_clears = getattr(r, "drop_needs", (0, 0, 0))
     words[0] = header0
     words[1] = header1
+    words[2] = drops | (drop_accepts << 8) | (drop_clears << 16)
 
     path = os.path.join(folder, r.name + ".hex")
     with open(path, "w") as handle:

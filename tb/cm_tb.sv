@@ -107,6 +107,11 @@ module cm_tb;
   localparam int EV_EMPTY = 1;
 
   localparam int TOL_L1ID     = 1;
+  localparam int MUST_SEND    = 2;
+  localparam int DROP_CLEARED = 4;
+
+  localparam int QUEUE_EVENTS = 64;
+  localparam int COUNT_MAX    = 8;
 
   localparam int SEC_COMMANDS   = 0;
   localparam int SEC_SEGMENTS   = 1;
@@ -148,6 +153,9 @@ module cm_tb;
   int          min_seu_load_falls;
   int          min_seu_load_only;
   int          min_seu_load_rises;
+  int          min_drops;
+  int          min_drop_accepts;
+  int          min_drop_clears;
   bit          active = 1'b0;
   bit          scan_hold = 1'b0;
   int          fails = 0;
@@ -345,8 +353,18 @@ module cm_tb;
   bit          ev_received [0:MAX_EVENTS-1];
   bit          ev_started  [0:MAX_EVENTS-1];
   bit          ev_overflow [0:MAX_EVENTS-1];
+  longint      ev_pop      [0:MAX_EVENTS-1];
+  longint      ev_pop_late [0:MAX_EVENTS-1];
+  bit          ev_accepted [0:MAX_EVENTS-1];
+  bit          ev_unknown  [0:MAX_EVENTS-1];
   bit          ev_free_set [0:MAX_EPOCHS-1];
   bit          ev_free_l1id[0:MAX_EPOCHS-1];
+  int          acc_l1as;
+  int          acc_received;
+  int          acc_dropped;
+  int          acc_cleared;
+  int          acc_must_drop;
+  int          acc_drop_accepts;
   int          event_cursor;
   longint      busy_high_time;
 
@@ -1001,6 +1019,8 @@ module cm_tb;
   int         r_bit_count;
   logic [7:0] r_shift;
   logic [7:0] r_bytes [0:MAX_FRAME-1];
+  longint     r_byte_time [0:MAX_FRAME-1];
+  int         r_cand1;
   int         r_byte_count;
   int         r_needed;
   int         r_block;
@@ -1009,6 +1029,7 @@ module cm_tb;
   int         r_last_l1id;
   int         r_started_count;
   int         r_received_count;
+  int         drop_clears;
 
   // Start of the cycles that count surely for the first event after a
   // reset. The cycles from the start of the live region up to it may count.
@@ -1065,43 +1086,114 @@ module cm_tb;
     return count;
   endfunction
 
-  // Events come in L1A order, so a gap in the L1 IDs is a dropped L1A and
-  // the next event sent after it carries OVERFLOW.
+  // Every L1A of an epoch is accounted for. Events come in L1A order, so a
+  // gap in the L1 IDs is a dropped L1A, and the event of the next accepted
+  // L1A carries OVERFLOW. An L1A is counted against the waiting events at
+  // some clk_out edge up to COUNT_MAX crossings after its beat 0, and an
+  // event stops waiting at its pop edge as seen in its frame, so the count
+  // gives bounds on the events waiting: below 64 the L1A must be accepted,
+  // at 64 it must be dropped. The L1As after the last event sent before a
+  // reset were accepted and cleared, or dropped.
   task automatic epoch_close(input bit at_end);
-    int first;
-    int count;
-    int previous;
-    bit gap;
+    int     first;
+    int     count;
+    int     previous;
+    int     last_sent;
+    int     accepted_max;
+    int     accepted_min;
+    int     popped_sure;
+    int     popped_maybe;
+    int     waiting_max;
+    int     waiting_min;
+    bit     gap;
+    bit     after_drop;
+    longint count_first;
+    longint count_last;
     if (r_epoch >= MAX_EPOCHS)
       return;
-    first    = epoch_base[r_epoch];
-    count    = epoch_size[r_epoch];
-    previous = first - 1;
+    first     = epoch_base[r_epoch];
+    count     = epoch_size[r_epoch];
+    previous  = first - 1;
+    last_sent = first - 1;
+    for (int k = first; k < first + count; k++)
+      if (ev_received[k])
+        last_sent = k;
+    after_drop = 1'b0;
+    acc_l1as += count;
     for (int k = first; k < first + count; k++) begin
-      if (!ev_received[k]) begin
-        if (!at_end) begin
-          if ((ev_tolerance(k) & 2) != 0)
-            fail($sformatf("event of the L1A at crossing %0d (L1 ID %0d) not sent before the readout was reset",
-                           ev_label(k), ev_l1id(k)));
-          else
-            $display("INFO %s: event of the L1A at crossing %0d (L1 ID %0d) cleared by a reset",
-                     test_name, ev_label(k), ev_l1id(k));
-          continue;
+      if (ev_sent[k] == 0) begin
+        fail($sformatf("case data: L1A at crossing %0d never sent", ev_label(k)));
+        continue;
+      end
+
+      // events waiting when the chip counts this L1A
+      count_first  = ev_sent[k];
+      count_last   = ev_sent[k] + COUNT_MAX * xp;
+      accepted_max = 0;
+      accepted_min = 0;
+      popped_sure  = 0;
+      popped_maybe = 0;
+      for (int j = first; j < k; j++) begin
+        if (ev_accepted[j]) begin
+          accepted_max++;
+          accepted_min++;
+        end else if (ev_unknown[j]) begin
+          accepted_max++;
         end
-        if (ev_sent[k] == 0)
-          fail($sformatf("case data: L1A at crossing %0d never sent", ev_label(k)));
+        if (ev_received[j] && ev_pop_late[j] < count_first)
+          popped_sure++;
+        if (ev_received[j] && ev_pop[j] < count_last)
+          popped_maybe++;
+      end
+      waiting_max = accepted_max - popped_sure;
+      waiting_min = accepted_min - popped_maybe;
+      ev_accepted[k] = ev_received[k] || (k > last_sent && !at_end && waiting_max < QUEUE_EVENTS);
+      ev_unknown[k]  = !ev_accepted[k] && k > last_sent && !at_end && waiting_min < QUEUE_EVENTS;
+
+      // event sent
+      if (ev_received[k]) begin
+        acc_received++;
+        if (waiting_min >= QUEUE_EVENTS)
+          fail($sformatf("event L1 ID %0d sent, but its L1A at crossing %0d came with %0d events waiting",
+                         ev_l1id(k), ev_label(k), waiting_min));
+        if (after_drop && waiting_max < QUEUE_EVENTS)
+          acc_drop_accepts++;
+        gap = k != previous + 1;
+        if (gap && !ev_overflow[k])
+          fail($sformatf("event L1 ID %0d follows L1 ID %0d without OVERFLOW",
+                         ev_l1id(k), previous - first));
+        if (!gap && ev_overflow[k])
+          fail($sformatf("event L1 ID %0d has OVERFLOW with no L1A dropped before it", ev_l1id(k)));
+        previous   = k;
+        after_drop = 1'b0;
+        continue;
+      end
+
+      // L1A dropped, or its event cleared by a reset
+      if (k < last_sent || at_end) begin
+        acc_dropped++;
+        if (waiting_min >= QUEUE_EVENTS)
+          acc_must_drop++;
+        if (waiting_max < QUEUE_EVENTS)
+          fail($sformatf("L1A at crossing %0d (L1 ID %0d) dropped with at most %0d events waiting",
+                         ev_label(k), ev_l1id(k), waiting_max));
         else if (ev_protect[k])
           fail($sformatf("L1A at crossing %0d (L1 ID %0d) dropped although ro_busy was low for 16 crossings",
                          ev_label(k), ev_l1id(k)));
-        continue;
+        after_drop = 1'b1;
+      end else if ((ev_tolerance(k) & MUST_SEND) != 0) begin
+        fail($sformatf("event of the L1A at crossing %0d (L1 ID %0d) not sent before the readout was reset",
+                       ev_label(k), ev_l1id(k)));
+      end else if (waiting_min >= QUEUE_EVENTS) begin
+        acc_dropped++;
+        acc_must_drop++;
+        $display("INFO %s: L1A at crossing %0d (L1 ID %0d) dropped with %0d events waiting, then the readout was reset",
+                 test_name, ev_label(k), ev_l1id(k), waiting_min);
+      end else begin
+        acc_cleared++;
+        $display("INFO %s: event of the L1A at crossing %0d (L1 ID %0d) cleared by a reset",
+                 test_name, ev_label(k), ev_l1id(k));
       end
-      gap = k != previous + 1;
-      if (gap && !ev_overflow[k])
-        fail($sformatf("event L1 ID %0d follows L1 ID %0d without OVERFLOW",
-                       ev_l1id(k), previous - first));
-      if (!gap && ev_overflow[k])
-        fail($sformatf("event L1 ID %0d has OVERFLOW with no L1A dropped before it", ev_l1id(k)));
-      previous = k;
     end
     if (at_end && previous != first + count - 1 && count > 0)
       fail($sformatf("L1As after L1 ID %0d dropped with no later event to carry OVERFLOW",
@@ -1131,6 +1223,17 @@ module cm_tb;
     ev_received[index] = 1'b1;
     events_seen++;
     r_received_count++;
+
+    // The event stops waiting when its last word is read for the frame:
+    // with the first bit of candidate beat 1 of its second block, or one
+    // cycle later, and in an EMPTY event with the last bit of H2.
+    if (r_bytes[0][0]) begin
+      ev_pop[index]      = r_byte_time[2] + 7 * tb;
+      ev_pop_late[index] = ev_pop[index];
+    end else begin
+      ev_pop[index]      = r_byte_time[r_cand1];
+      ev_pop_late[index] = ev_pop[index] + tb;
+    end
 
     crc = 8'h00;
     for (int k = 0; k < r_byte_count - 1; k++)
@@ -1198,6 +1301,13 @@ module cm_tb;
       ev_free_set[r_epoch]  = 1'b1;
       ev_free_l1id[r_epoch] = flags[2];
     end
+
+    // first event after a readout reset that cleared a drop not yet reported
+    if ((ev_tolerance(index) & DROP_CLEARED) != 0) begin
+      drop_clears++;
+      if (flags[3] !== 1'b0)
+        fail($sformatf("event L1 ID %0d: OVERFLOW set after the readout reset that cleared the drop", l1id));
+    end
     if (kind == EV_FULL && empty)
       fail($sformatf("event L1 ID %0d (L1A at crossing %0d) is EMPTY, expected its window",
                      l1id, ev_label(index)));
@@ -1221,11 +1331,13 @@ module cm_tb;
             break;
           end
         end
-        // The model cannot know BUSY_SEEN or SEU_SEEN, so its CRC is taken
-        // again with the flags that ro_busy and seu_flag give.
-        if (flags[3:0] === want_flags[3:0] && flags[7:6] === want_flags[7:6]) begin
+        // The model cannot know BUSY_SEEN, SEU_SEEN or OVERFLOW, so its CRC
+        // is taken again with the flags that ro_busy and seu_flag give, and
+        // with OVERFLOW as received, which the L1 IDs check at the epoch's end.
+        if (flags[1:0] === want_flags[1:0] && flags[7:6] === want_flags[7:6]
+            && (flags[2] === want_flags[2] || tolerate_l1id)) begin
           crc = crc8_update(8'h00, {want_flags[7:6], seu_judged ? seu_expect : flags[5],
-                                    busy_judged ? busy_expect : flags[4], want_flags[3:0]});
+                                    busy_judged ? busy_expect : flags[4], flags[3:2], want_flags[1:0]});
           for (int k = 1; k < length - 1; k++)
             crc = crc8_update(crc, ev_byte(index, k));
           if (r_bytes[length - 1] !== crc)
@@ -1310,6 +1422,8 @@ module cm_tb;
                    + popcount16({r_bytes[r_byte_count - 2], r_bytes[r_byte_count - 1]}) + 2;
       end
       F_DATA: begin
+        if (r_block == 1)
+          r_cand1 = r_byte_count - 1;
         r_block++;
         if (r_block < 3) begin
           r_state  = F_MASK;
@@ -1423,6 +1537,8 @@ module cm_tb;
             fail($sformatf("ro_d = %b while idle", value));
           end
         end else begin
+          if (r_bit_count == 0 && r_byte_count < MAX_FRAME)
+            r_byte_time[r_byte_count] = $time - tb / 2;
           r_shift = {r_shift[6:0], value};
           r_bit_count++;
           if (r_bit_count == 8) begin
@@ -1654,6 +1770,26 @@ module cm_tb;
     epoch_close(1'b1);
     $display("INFO %s: %0d crossings with candidates and %0d events checked", test_name,
              cands_seen, events_seen);
+
+    // every L1A accounted for
+    $display("events: %0d L1As, %0d events sent, %0d L1As dropped, %0d events cleared by resets",
+             acc_l1as, acc_received, acc_dropped, acc_cleared);
+    $display("events: %0d drops with 64 events surely waiting, %0d L1As surely accepted right after a drop",
+             acc_must_drop, acc_drop_accepts);
+    $display("events: %0d first events after a readout reset that cleared a drop, OVERFLOW clear",
+             drop_clears);
+    if (acc_received + acc_dropped + acc_cleared != acc_l1as || acc_received != events_seen)
+      fail($sformatf("events: %0d L1As against %0d sent, %0d dropped and %0d cleared",
+                     acc_l1as, acc_received, acc_dropped, acc_cleared));
+    if (acc_must_drop < min_drops)
+      fail($sformatf("%0d L1As surely dropped, the case needs %0d", acc_must_drop, min_drops));
+    if (acc_drop_accepts < min_drop_accepts)
+      fail($sformatf("%0d L1As surely accepted right after a drop, the case needs %0d",
+                     acc_drop_accepts, min_drop_accepts));
+    if (drop_clears < min_drop_clears)
+      fail($sformatf("%0d events after a readout reset that cleared a drop, the case needs %0d",
+                     drop_clears, min_drop_clears));
+
     $display("INFO %s: BUSY_SEEN set in %0d events and clear in %0d, ro_busy rose in %0d load cycles",
              test_name, seen_set, seen_clear, load_rises);
     $display("INFO %s: %0d windows had ro_busy in their first cycle alone", test_name, load_only);
@@ -1716,6 +1852,7 @@ module cm_tb;
     string      path;
     bit [175:0] header0;
     bit [175:0] header1;
+    bit [175:0] header2;
     longint     dphase;
     longint     tphase;
     int         epoch;
@@ -1740,6 +1877,7 @@ module cm_tb;
     $readmemh(path, case_mem);
     header0 = case_mem[0];
     header1 = case_mem[1];
+    header2 = case_mem[2];
     if (&header0) begin
       $display("BENCH FAIL %s: no case file %s", test_name, path);
       $finish;
@@ -1761,6 +1899,9 @@ module cm_tb;
     min_seu_load_falls  = int'(header1[128:125]);
     min_seu_load_only   = int'(header1[132:129]);
     min_seu_load_rises  = int'(header1[135:133]);
+    min_drops           = int'(header2[7:0]);
+    min_drop_accepts    = int'(header2[15:8]);
+    min_drop_clears     = int'(header2[23:16]);
     if (longint'(header1[151:136]) != half) begin
       $display("BENCH FAIL %s: cases were made for a half period of %0d ps, run has %0d ps",
                test_name, header1[151:136], half);
@@ -1782,6 +1923,10 @@ module cm_tb;
       ev_received[k] = 1'b0;
       ev_started[k]  = 1'b0;
       ev_overflow[k] = 1'b0;
+      ev_pop[k]      = 0;
+      ev_pop_late[k] = 0;
+      ev_accepted[k] = 1'b0;
+      ev_unknown[k]  = 1'b0;
     end
     for (int k = 0; k < MAX_EPOCHS; k++) begin
       ev_free_set[k]  = 1'b0;
@@ -1864,6 +2009,14 @@ module cm_tb;
     busy_last_sure   = 1'b1;
     busy_rest_maybe  = 1'b0;
     window_sure_from = 0;
+    drop_clears      = 0;
+    r_cand1          = 0;
+    acc_l1as         = 0;
+    acc_received     = 0;
+    acc_dropped      = 0;
+    acc_cleared      = 0;
+    acc_must_drop    = 0;
+    acc_drop_accepts = 0;
     seu_set          = 0;
     seu_clear        = 0;
     seu_clear_after  = 0;
