@@ -947,8 +947,9 @@ def run_seu():
 
     seu_load_sweep(r, 9)
     seu_load_sweep(r, 9, rise=True, shift=-4)
+    seu_load_sweep(r, 9, rise=True, shift=-4, parity=True)
     r.wait_to(r.now + 120)
-    r.seu_seen_needs = (8, 2, 2, 2, 2, 2)
+    r.seu_seen_needs = (8, 2, 2, 2, 2, 4)
     r.orbit = 256
     end_traffic(r)
     return r
@@ -963,13 +964,15 @@ def run_seu():
 SEU_EDGE_TO_LOAD = 20 * TB
 
 
-def seu_load_sweep(r, points, rise=False, shift=0):
+def seu_load_sweep(r, points, rise=False, shift=0, parity=False):
     """seu_flag falling after, or rising in, the header load cycle of an event.
 
     Each point moves an ERRORS clear, or a TMR injection, one core cycle later
     against an L1A. A second event follows each point and sees seu_flag in the
     load cycle of the first. After a rise, a third event takes the rest of the
-    upset, so that the next point starts from a clear window.
+    upset, so that the next point starts from a clear window. With parity,
+    the injection is a parity error in MASK_T2, whose mask bit 15 the traffic
+    around it never hits, and the register is written again before the clear.
     """
     frame = SPI_FIRST + 31 * SPI_PERIOD
     for k in range(points):
@@ -980,7 +983,11 @@ def seu_load_sweep(r, points, rise=False, shift=0):
         label = r.label_at(r.spi_free + frame - lead)
         r.add_l1a(label)
         time = r.t(label) + lead - frame
-        if rise:
+        if rise and parity:
+            timing = r.write(m.INJECT | m.REG_MASK_T2, 0x8000, time=time)
+            r.cfg_quiet(timing)
+            seu_change(r, timing, S_HIGH)
+        elif rise:
             timing = r.write(m.INJECT | m.REG_LATENCY, 0x0200, time=time)
             seu_change(r, timing, S_HIGH)
         else:
@@ -989,7 +996,10 @@ def seu_load_sweep(r, points, rise=False, shift=0):
         r.add_l1a(r.label_at(timing[2]) + 2)
         if rise:
             r.wait_to(r.label_at(timing[2]) + 60)
-            timing = r.write(m.REG_ERRORS, m.ERR_TMR)
+            if parity:
+                timing = r.write(m.REG_MASK_T2, 0x0000)
+                r.cfg_quiet(timing)
+            timing = r.write(m.REG_ERRORS, m.ERR_PARITY | m.ERR_TMR)
             seu_change(r, timing, S_LOW)
             r.add_l1a(r.label_at(timing[2]) + 2)
         r.wait_to(r.label_at(timing[2]) + 300)
