@@ -788,6 +788,8 @@ module cm_tb;
   int     run_lat_min;
   int     run_lat_max;
   int     run_lat_count;
+  int     phase_count;
+  int     phase_limit_count;
   int     run_first_label;
   int     run_last_label;
   longint run_first_time;
@@ -806,11 +808,41 @@ module cm_tb;
     return 16'hF0F0;
   endfunction
 
+  // One line per bus phase: the capture edge of beat 0 on each bus, after
+  // the last rising clk_out edge.
+  task automatic print_phase();
+    string  setting;
+    longint d_offset;
+    longint t_offset;
+    d_offset = (td0[c_anchor_label] - c_anchor_time) % tb;
+    t_offset = (tt0[c_anchor_label] - c_anchor_time) % tb;
+    if (d_offset < 0)
+      d_offset += tb;
+    if (t_offset < 0)
+      t_offset += tb;
+    if (c_anchor_delay != 0)
+      setting = $sformatf(", READ_DELAY %0d", c_anchor_delay);
+    else if ((c_anchor_flags & C_FLAG_LIMIT) == 0)
+      setting = ", ALIGN not 0";
+    else
+      setting = "";
+    phase_count++;
+    if ((c_anchor_flags & C_FLAG_LIMIT) != 0)
+      phase_limit_count++;
+    if (c_lat_min == c_lat_max)
+      $display("latency: phase %0d, dbus_clk %0d ps and tbus_clk %0d ps after clk_out%s: %0d cycles over %0d crossings",
+               phase_count, d_offset, t_offset, setting, c_lat_max, c_lat_count);
+    else
+      $display("latency: phase %0d, dbus_clk %0d ps and tbus_clk %0d ps after clk_out%s: %0d to %0d cycles over %0d crossings",
+               phase_count, d_offset, t_offset, setting, c_lat_min, c_lat_max, c_lat_count);
+  endtask
+
   task automatic close_anchor();
     if (!c_anchored || c_lat_count == 0)
       return;
     $display("INFO %s: crossing %0d anchors candidates, latency %0d to %0d core cycles over %0d crossings",
              test_name, c_anchor_label, c_lat_min, c_lat_max, c_lat_count);
+    print_phase();
     if (c_lat_min != c_lat_max)
       fail($sformatf("latency spread %0d core cycles after crossing %0d",
                      c_lat_max - c_lat_min, c_anchor_label));
@@ -1790,6 +1822,12 @@ module cm_tb;
       fail($sformatf("%0d events after a readout reset that cleared a drop, the case needs %0d",
                      drop_clears, min_drop_clears));
 
+    // latency by bus phase
+    if (phase_limit_count > 0)
+      $display("latency: %0d phases at zero ALIGN and READ_DELAY, %0d..%0d cycles",
+               phase_limit_count, run_lat_min, run_lat_max);
+    else
+      $display("latency: no phase at zero ALIGN and READ_DELAY in this run");
     $display("INFO %s: BUSY_SEEN set in %0d events and clear in %0d, ro_busy rose in %0d load cycles",
              test_name, seen_set, seen_clear, load_rises);
     $display("INFO %s: %0d windows had ro_busy in their first cycle alone", test_name, load_only);
@@ -1830,6 +1868,8 @@ module cm_tb;
       fail($sformatf("seu_flag rose in %0d header load cycles, the case needs %0d", seu_load_rises,
                      min_seu_load_rises));
     $display("FIGURE cycles %0d", $time / tc);
+    if (!workload && run_lat_count > 0)
+      $display("FIGURE latency_cycles %0d", run_lat_max);
     if (workload) begin
       if (run_lat_count < 2) begin
         fail("workload: too few crossings with candidates");
@@ -1969,6 +2009,8 @@ module cm_tb;
     run_lat_min      = 0;
     run_lat_max      = 0;
     run_lat_count    = 0;
+    phase_count      = 0;
+    phase_limit_count = 0;
     run_first_label  = 0;
     run_last_label   = 0;
     run_first_time   = 0;
