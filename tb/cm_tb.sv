@@ -359,12 +359,12 @@ module cm_tb;
   bit          ev_unknown  [0:MAX_EVENTS-1];
   bit          ev_free_set [0:MAX_EPOCHS-1];
   bit          ev_free_l1id[0:MAX_EPOCHS-1];
-  int          acc_l1as;
-  int          acc_received;
-  int          acc_dropped;
-  int          acc_cleared;
-  int          acc_must_drop;
-  int          acc_drop_accepts;
+  int          l1a_total;
+  int          sent_total;
+  int          drop_total;
+  int          cleared_total;
+  int          drop_sure_total;
+  int          accept_after_drop_total;
   int          event_cursor;
   longint      busy_high_time;
 
@@ -1151,7 +1151,7 @@ module cm_tb;
       if (ev_received[k])
         last_sent = k;
     after_drop = 1'b0;
-    acc_l1as += count;
+    l1a_total += count;
     for (int k = first; k < first + count; k++) begin
       if (ev_sent[k] == 0) begin
         fail($sformatf("case data: L1A at crossing %0d never sent", ev_label(k)));
@@ -1184,12 +1184,12 @@ module cm_tb;
 
       // event sent
       if (ev_received[k]) begin
-        acc_received++;
+        sent_total++;
         if (waiting_min >= QUEUE_EVENTS)
           fail($sformatf("event L1 ID %0d sent, but its L1A at crossing %0d came with %0d events waiting",
                          ev_l1id(k), ev_label(k), waiting_min));
         if (after_drop && waiting_max < QUEUE_EVENTS)
-          acc_drop_accepts++;
+          accept_after_drop_total++;
         gap = k != previous + 1;
         if (gap && !ev_overflow[k])
           fail($sformatf("event L1 ID %0d follows L1 ID %0d without OVERFLOW",
@@ -1203,9 +1203,9 @@ module cm_tb;
 
       // L1A dropped, or its event cleared by a reset
       if (k < last_sent || at_end) begin
-        acc_dropped++;
+        drop_total++;
         if (waiting_min >= QUEUE_EVENTS)
-          acc_must_drop++;
+          drop_sure_total++;
         if (waiting_max < QUEUE_EVENTS)
           fail($sformatf("L1A at crossing %0d (L1 ID %0d) dropped with at most %0d events waiting",
                          ev_label(k), ev_l1id(k), waiting_max));
@@ -1217,12 +1217,12 @@ module cm_tb;
         fail($sformatf("event of the L1A at crossing %0d (L1 ID %0d) not sent before the readout was reset",
                        ev_label(k), ev_l1id(k)));
       end else if (waiting_min >= QUEUE_EVENTS) begin
-        acc_dropped++;
-        acc_must_drop++;
+        drop_total++;
+        drop_sure_total++;
         $display("INFO %s: L1A at crossing %0d (L1 ID %0d) dropped with %0d events waiting, then the readout was reset",
                  test_name, ev_label(k), ev_l1id(k), waiting_min);
       end else begin
-        acc_cleared++;
+        cleared_total++;
         $display("INFO %s: event of the L1A at crossing %0d (L1 ID %0d) cleared by a reset",
                  test_name, ev_label(k), ev_l1id(k));
       end
@@ -1805,19 +1805,19 @@ module cm_tb;
 
     // every L1A accounted for
     $display("events: %0d L1As, %0d events sent, %0d L1As dropped, %0d events cleared by resets",
-             acc_l1as, acc_received, acc_dropped, acc_cleared);
+             l1a_total, sent_total, drop_total, cleared_total);
     $display("events: %0d drops with 64 events surely waiting, %0d L1As surely accepted right after a drop",
-             acc_must_drop, acc_drop_accepts);
+             drop_sure_total, accept_after_drop_total);
     $display("events: %0d first events after a readout reset that cleared a drop, OVERFLOW clear",
              drop_clears);
-    if (acc_received + acc_dropped + acc_cleared != acc_l1as || acc_received != events_seen)
+    if (sent_total + drop_total + cleared_total != l1a_total || sent_total != events_seen)
       fail($sformatf("events: %0d L1As against %0d sent, %0d dropped and %0d cleared",
-                     acc_l1as, acc_received, acc_dropped, acc_cleared));
-    if (acc_must_drop < min_drops)
-      fail($sformatf("%0d L1As surely dropped, the case needs %0d", acc_must_drop, min_drops));
-    if (acc_drop_accepts < min_drop_accepts)
+                     l1a_total, sent_total, drop_total, cleared_total));
+    if (drop_sure_total < min_drops)
+      fail($sformatf("%0d L1As surely dropped, the case needs %0d", drop_sure_total, min_drops));
+    if (accept_after_drop_total < min_drop_accepts)
       fail($sformatf("%0d L1As surely accepted right after a drop, the case needs %0d",
-                     acc_drop_accepts, min_drop_accepts));
+                     accept_after_drop_total, min_drop_accepts));
     if (drop_clears < min_drop_clears)
       fail($sformatf("%0d events after a readout reset that cleared a drop, the case needs %0d",
                      drop_clears, min_drop_clears));
@@ -2053,12 +2053,12 @@ module cm_tb;
     window_sure_from = 0;
     drop_clears      = 0;
     r_cand1          = 0;
-    acc_l1as         = 0;
-    acc_received     = 0;
-    acc_dropped      = 0;
-    acc_cleared      = 0;
-    acc_must_drop    = 0;
-    acc_drop_accepts = 0;
+    l1a_total         = 0;
+    sent_total     = 0;
+    drop_total      = 0;
+    cleared_total      = 0;
+    drop_sure_total    = 0;
+    accept_after_drop_total = 0;
     seu_set          = 0;
     seu_clear        = 0;
     seu_clear_after  = 0;
