@@ -823,7 +823,7 @@ module cm_tb;
     if (c_anchor_delay != 0)
       setting = $sformatf(", READ_DELAY %0d", c_anchor_delay);
     else if ((c_anchor_flags & C_FLAG_LIMIT) == 0)
-      setting = ", ALIGN not 0";
+      setting = ", ALIGN or READ_DELAY not 0";
     else
       setting = "";
     phase_count++;
