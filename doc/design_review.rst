@@ -299,9 +299,13 @@ design plan".
      - medium
      - Interface 4.2: the event of the next L1A that is accepted carries ``OVERFLOW``,
        the rule that the testbench has checked since release 1.0. The readout reset
-       case is left open in release 2.1, whose change does not touch it.
+       case was left open in release 2.1, whose change does not touch it. Base layer
+       set 2 states it in 4.2: a readout reset clears a drop not yet reported, with
+       the L1 ID, so the first event after it has ``OVERFLOW`` clear.
      - Every run that drops L1As (``l1a_busy``, ``queue_loss``): an event after a gap in
-       the L1 IDs must carry ``OVERFLOW`` and no other may. The reset case is not covered.
+       the L1 IDs must carry ``OVERFLOW`` and no other may. ``l1a_busy`` (from base
+       layer set 2): 64 events held behind one long frame, an L1A dropped, then a
+       readout reset, whose first event must have L1 ID 0 and ``OVERFLOW`` clear.
    * - E8
      - Wording: "a chip reset" for ``rst_n``, the counting window given twice, and the
        section 7 row worded apart from 4.3.
