@@ -378,6 +378,11 @@ proc input_net {inst} {
   return NULL
 }
 
+# The router's antenna diodes hang on signal nets but carry no signal
+proc is_diode {inst} {
+  return [string match sg13g2_antenna* [[$inst getMaster] getName]]
+}
+
 # Loads of a net beyond any buffers, and the buffer tree's nets
 proc net_loads {net} {
   set loads {}
@@ -388,6 +393,9 @@ proc net_loads {net} {
         continue
       }
       set inst [$iterm getInst]
+      if {[is_diode $inst]} {
+        continue
+      }
       if {[is_buffer $inst] && [output_net $inst] ne "NULL"} {
         lappend nets [output_net $inst]
       } else {
@@ -599,6 +607,13 @@ foreach iterm $enable_loads {
     }
   }
 }
+set diodes 0
+foreach net $enable_nets {
+  foreach iterm [$net getITerms] {
+    incr diodes [is_diode [$iterm getInst]]
+  }
+}
+puts "INFO  $diodes antenna diodes on the scan_en tree, not counted as loads"
 set widest 0
 foreach net $enable_nets {
   set widest [expr {max($widest, [llength [$net getITerms]] - 1)}]
