@@ -16,7 +16,10 @@ come from the review of the clock and power sections of the plan for release 2.0
 the mutant draw of release 2.0's sign-off found: a change of the design that
 no run caught although a pin shows it. Rows E1 to E8 come from the review of
 release 2.1's change of function (interface 4.2, 4.3, 5.2 to 5.4, 6 and 7 with the
-``SEU_SEEN`` text), made before its patch. Each row is a
+``SEU_SEEN`` text), made before its patch. Rows N1 to N9 come from the review of plan
+section 15, the layout measures of base layer set 2, made before any of them is built, by
+a reader who had the requirements, the plan and the records of releases 2.0 and 2.1. Each
+row is a
 fault shown by its failing case, and none of the fixes eases a requirement.
 Testbench runs are named as the bench's ``+test`` argument. Sections named "interface"
 are those of "Bushbuck-CM interface", and sections named "plan" those of "Bushbuck-CM
@@ -311,4 +314,93 @@ design plan".
        section 7 row worded apart from 4.3.
      - low
      - Interface 4.3 names ``rst_n`` and gives the window once, and section 7 refers to it.
+     - No run needed
+   * - N1
+     - L1 and L5 as first written took the core and readout means both 0.35 ns lower. In
+       run B2 the readout mean (2.414 ns) is already 0.11 ns after the core mean (2.301
+       ns), so after L1 it is about 2.06 ns, and two core delay cells (0.92 ns) would leave
+       the core 0.24 to 0.34 ns late, one cell 0.12 to 0.22 ns early. The test-capture
+       estimate rested on a 0.43 ns cut.
+     - high
+     - Plan 15.2: the core delay is derived from B2's readout mean (about 0.68 ns), held to
+       0.10 ns between the means, and the test-capture estimate rests on the 0.24 ns cut
+       (156 to about 80 to 100 cells).
+     - Not run: the layout of release 3.0. Its clock report (readout mean less core mean at
+       both corners), sign-off hold and setup on the ``clk_core`` to ``clk_rd`` paths, and
+       the hold census will show it.
+   * - N2
+     - L1 named no cell, and in run T4 the divider without a cell beside it drove its scan
+       load over about 1 mm (1.06 ns against 0.36 ns). Hold repair could put the new delay
+       at the far scan sink and lengthen the readout path by about 0.7 ns. The risk text
+       also had the divider's lead wrong: it is already 1.55 ns in B2.
+     - high
+     - Plan 15.2: L1 removes the one cell between the divider's clock buffer and ``div_q``,
+       keeps a dont_touch buffer beside ``div_q`` as the only load of its scan branch with
+       the hold delay behind it, and gives the lead as 1.55 to about 1.66 ns.
+     - Not run. The clock report (divider's clock-to-output, multiplexer input slew),
+       ``div_q``'s loads and wire in the DEF, the scan-shift hold class and the scan flush
+       will show it.
+   * - N3
+     - L7 moves the bus port registers about 0.1 ns earlier at the fast corner (about 0.24
+       ns slow), and their paths into the entry registers behind
+       ``g_entry[0..3].u_cg_entry`` take that skew in both modes. The estimate of 218 to
+       130 bus-pin cells uses the fast corner alone.
+     - medium
+     - Plan 15.2: L7's risk names the capture units' paths, and its estimate says that the
+       cells moved into them are not estimated.
+     - Not run. The hold census of every class at both corners and sign-off hold in both
+       modes.
+   * - N4
+     - L8 adds 11 tied inputs to a cluster whose four tie-low cells already serve 25, so 36
+       inputs would exceed eight loads a tie.
+     - medium
+     - Plan 15.2: L8 adds a fifth tie-low cell per cluster, about 216 cells and 180 tie
+       nets.
+     - Not run. Sign-off fanout and the spare check's loads per tie.
+   * - N5
+     - L9's check was the revision trial, which moves revision bit 0 between two tie cells
+       and never reaches a spare tie net, so it cannot show the measure. More tie wire on
+       Metal2 and Metal3 also makes the router move more neighbours, as it moved two in
+       release 2.1.
+     - medium
+     - Plan 15.2: L9 is shown by a trial revision that connects a spare of each type, a
+       flop among them, in several clusters, with its masks and moved neighbours counted,
+       and names the risk.
+     - Not run. ``make mask-compare`` and ``make patch-nets`` on that trial, and the tie
+       nets above Metal3 in the DEF.
+   * - N6
+     - L6 removed every cell that no miss needs, which can leave paths near 0 ps against
+       the 20 ps hold margin of section 8, and would remove SRAM-pin cells that rest on the
+       -55 C SRAM view.
+     - medium
+     - Plan 15.2: a cell is removed only where every path through it keeps 20 ps at both
+       corners in both modes, and the SRAM-pin class stays.
+     - Not run. The hold census after removal and sign-off hold.
+   * - N7
+     - L3's gain shows only after routing, after the core delay was fixed on the placement
+       estimate. Routing already moved the core and readout means unequally (0.07 and 0.11
+       ns from T5 to F9), and "the same on the core tree" was not derived. The wide-wire
+       power was in no estimate.
+     - medium
+     - Plan 15.2: L3 gives the core tree's gain as not derived, adds the routed hand-over
+       skew to its check and the wide-wire power to its risk.
+     - Not run. The routed clock report and the power breakdown.
+   * - N8
+     - L4's power did not add up: a third of the 3.98 mW tree is 1.33 mW, not the 0.6 to
+       1.0 mW stated, and the stated terms gave 6.2 to 6.7 mW, not 6.5 to 6.9 mW. Its "up
+       to 0.1 ns" later arrival was not derived, and its check missed the latest copies at
+       the hand-over.
+     - low
+     - Plan 15.2: L4's estimate is 5.9 to 6.5 mW, with a fifth to a third of the tree, and
+       its added delay is to be read from the copies with the widest spread, with the
+       hand-over registers' setup in its check.
+     - Not run. The power breakdown and the clock report.
+   * - N9
+     - Text: L5's risk said that bus-pin hold in ``shift`` moves with the core delay, while
+       the bus test roots stand ahead of it. Section 15.1 gave release 2.1's spare reach as
+       from 179 um, the MUX2 figure. The core mean range of L1 to L3 did not follow from
+       its parts.
+     - low
+     - Plan 15.1 and 15.2 corrected: L5 names ``rst_n`` and ``scan_en`` alone, 15.1 gives
+       each type's figures, and the range is 1.76 to 1.91 ns.
      - No run needed

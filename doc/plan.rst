@@ -1540,12 +1540,13 @@ The table below gives the baseline figure of each cause, with release 2.0's.
 
 .. table:: Causes and their baseline figures
 
-   ============================================  =================  =================  ======================================
+   ============================================  =================  =================  ==========================================
    Cause                                         Release 2.0, F9    Baseline, B2       Where the cause is shown
-   ============================================  =================  =================  ======================================
-   Core registers' mean clock arrival, slow      2.305 ns           2.301 ns           "Release 2.0 runs", section 3
+   ============================================  =================  =================  ==========================================
+   Core registers' mean clock arrival, slow      2.305 ns           2.301 ns           "Release 2.0 runs", section 3; clock
+                                                                                       report
    Readout registers' mean clock arrival, slow   2.361 ns           2.414 ns           same
-   Readout path ahead of the readout tree        about 1.4 ns       divider at 0.754   same; clock report, earliest sinks
+   Divider ``div_q``, clock arrival, slow        0.762 ns           0.754 ns           clock report, earliest sinks
    Clock network power, typical corner           8.44 mW            8.38 mW            power breakdown by group
    Clock gates and their copies                  878, 2.86 mW       878, 2.86 mW       power breakdown by cell kind
    Tree above the leaves (inverters, buffers)    4.07 mW            3.98 mW            same
@@ -1553,82 +1554,110 @@ The table below gives the baseline figure of each cause, with release 2.0's.
    Of them: bus pins, test capture, SRAM pins    269, 189, 98       218, 156, 86       same
    Of them: cells that no miss needs             52                 51                 same
    Spare reach, every type                       179 um             174 um             spare check
-   Spare reach with one cluster's type used up   not measured       341 um (AOI)       spare check, one cluster left out
+   Spare reach with one cluster's type used up   not measured       334 to 341 um      spare check, each cluster left out in turn
    Spare tie nets with wire on Metal4            3 of 148           4 of 144           final DEF
-   ============================================  =================  =================  ======================================
+   ============================================  =================  =================  ==========================================
 
 The core tree waits for the readout tree (section 2.4), so the core mean is set by the
 readout path: the pad, the divider's clock buffer, the divider's delay cell, the divider
-and the readout multiplexer, then a readout tree over all three SRAM slices. The delay cell
-is there for scan shift alone: it keeps the divider within 1.5 ns of the mean register
-arrival in ``shift``. Every gated register arrives one gate after its leaf, 0.29 ns after
-the free registers at the slow corner (2.322 against 2.029 ns). The gate copies draw 2.86
-mW of the clock network's 8.38 mW, and the tree above the leaves 3.98 mW, most of it in
-the 1,137 inverters that fan out to the 878 gate clock pins.
+and the readout multiplexer, then a readout tree over all three SRAM slices. In run B2 the
+readout mean is 0.11 ns later than the core mean. The divider's delay cell is there for
+scan shift: it keeps the divider near the mean register arrival in ``shift``. Every gated
+register arrives one gate after its leaf, 0.29 ns after the free registers at the slow
+corner (2.322 against 2.029 ns). The gate copies draw 2.86 mW of the clock network's
+8.38 mW, and the tree above the leaves 3.98 mW, most of it in the 1,137 inverters that
+fan out to the 878 gate clock pins.
 
 The hold cells of the test-capture class follow from the core delay, the two cells
-between the ``clk_core`` pad and the core tree that bring the core mean to the readout
-mean. The bus and SPI registers are clocked ahead of that delay in ``shift`` (section
-2.4), so each path from them to a core register must hold for it. The cut from three
-cells to two in release 2.0 took this class from 624 to 189 cells.
+(0.92 ns) between the ``clk_core`` pad and the core tree that bring the core mean to the
+readout mean. The bus and SPI registers are clocked ahead of that delay in ``shift``
+(section 2.4), so each path from them to a core register must hold for it. The cut from
+three cells (1.35 ns) to two in release 2.0 took this class from 624 to 189 cells.
 
 A revision that takes every spare of one type from a cluster leaves the cells around it
 up to twice the cluster spacing from the next spare of that type. Release 2.1 took both
 NAND2 of ``slice_c_05`` and the AND-OR-invert and buffer of ``readout_00`` and
-``matrix_00``, and the reach of those types went from 179 to 244 um. In run B2 the worst
-case, a whole cluster of one type used up, is 334 to 341 um for every type. Four tie nets
-of the spares run a short jog on Metal4, and a revision that routes one of them again
-changes Via3 and Metal4, as release 2.1 did.
+``matrix_00``, and the reach went from 173 to 244 um for NAND2, from 170 to 239 um for
+the AND-OR-invert and from 167 to 239 um for the buffer. In run B2 the worst case, a whole
+cluster of one type used up, is 334 to 341 um for every type. Four tie nets of the spares
+run a short jog on Metal4, and a revision that routes one of them again changes Via3 and
+Metal4, as release 2.1 did.
 
 15.2 Measures
 -------------
 
-The measures are listed below with their estimated gains, their risks and the check that
-shows each. The gains of the clock measures add, because each shortens a different part
-of the readout path, and the core delay cells shrink with them.
+The measures are listed below with their estimated gains, their risks and the check that shows each, in the order in which the clock measures build on each other.
 
 .. table:: Layout measures of release 3.0
 
    ====  ========================================  ========================================  ========================================  ========================================
    Row   Measure                                   Estimated gain, from run B2               Risk                                      Check or figure
    ====  ========================================  ========================================  ========================================  ========================================
-   L1    Take the divider's delay cell out of its  Readout path 0.35 ns shorter, core and    The divider arrives 0.35 ns earlier in    Clock report (core and readout mean,
-         clock path and hold the divider's scan    readout means about 0.35 ns lower (2.30   ``shift`` as well, beyond the 1.5 ns of   divider apart); hold census, scan shift
-         paths with data delay instead             to about 1.95 ns slow); one core delay    section 2.4, so its scan paths need that  class; sign-off hold in ``shift`` at
-                                                   cell less                                 much more hold delay; the divider must    both corners; scan flush
-                                                                                             stay in its chain
+   L1    Take the divider's delay cell (the one    Readout path 0.35 ns shorter: readout     Without a cell beside it the divider      Clock report (readout mean, divider's
+         cell between the divider's clock buffer   mean 2.41 to about 2.06 ns at the slow    drove its scan load over about 1 mm       clock-to-output, multiplexer input
+         and ``div_q``) out of its clock path. A   corner.                                   (1.06 ns in run T4), which the buffer     slew); ``div_q``'s loads and wire length
+         dont_touch buffer beside ``div_q`` stays                                            prevents. The divider's lead over the     in the DEF; hold census, scan shift
+         the only load of its scan branch, and                                               core mean (1.55 ns in B2) grows to about  class; scan flush
+         the scan path's hold delay goes behind                                              1.66 ns, so its scan-out path needs more
+         that buffer.                                                                        hold delay in ``shift``.
+   L5    With L1, a core delay of about 0.68 ns    Core mean 2.30 to about 2.06 ns at the    The core delay is fixed before routing,   Clock report, readout mean less core
+         in place of 0.92 ns, chosen on the        slow corner. Test-capture hold cells 156  which moved the means by 0.07 and 0.11    mean within 0.10 ns at both corners;
+         placement estimate as today, so that the  to about 80 to 100: the 0.43 ns cut of    ns between T5 and F9. The removal and     sign-off setup and hold on the
+         core mean meets the readout mean within   release 2.0 removed 70% of the class,     hold of ``rst_n`` and ``scan_en`` in      ``clk_core`` to ``clk_rd`` paths in both
+         0.10 ns.                                  and this cut is 0.24 ns.                  ``shift`` move with the core delay.       modes; hold census, test capture
    L2    Put the divider, its toggle and the       0.05 to 0.10 ns of the 0.58 ns in the     The strongest flop is on the synthesis    Clock report; sign-off electrical (slew
-         readout multiplexer in abutting sites at  divider and multiplexer                   don't-use list, so only the multiplexer   at the multiplexer); clock skew between
-         the readout root, and drive the                                                     and the wire can gain                     ``clk_rd`` and ``clk_core`` at the
-         multiplexer with the 2x cell                                                                                                  hand-over
-   L3    Readout and core trunks as balanced       0.10 to 0.20 ns of the readout tree's     Wide wires take Metal4 and Metal5 tracks  Clock report; bus plan routes;
-         trees on Metal4 and Metal5 with a         1.0 ns, and the same on the core tree     from the buses over the slices; a rule    global-route overflow; sign-off DRC;
-         wide-wire rule on their first three                                                 the router checks only at the LEF's       power of the tree above the leaves
-         levels                                                                              spacing
-   L4    One gate copy for every eight registers   Clock network 8.38 to about 6.5 to 6.9    A copy with eight loads has a slower      Power breakdown, clock network row and
-         in place of four, placed amid them        mW: about 430 copies fewer (1.4 mW) and   edge: sign-off slew at the gate outputs,  cell kinds; sign-off electrical; clock
-                                                   about a third of the tree above the       gated registers later by up to 0.1 ns,    report, gated against free; hold census
-                                                   leaves (0.6 to 1.0 mW), less 0.2 to 0.3   more hold cells behind the gates
-                                                   mW of longer leaf wire
-   L5    With L1, one core delay cell in place of  Test-capture hold cells 156 to about 50   Bus-pin hold in ``shift`` moves with the  Hold census, test-capture and bus-pin
-         two                                       to 80, as the cut from three cells to     core delay; the removal and hold of       classes; sign-off hold in ``shift``;
-                                                   two gave in release 2.0                   ``rst_n`` and ``scan_en`` in ``shift``    recovery and removal in ``shift``
-   L6    Remove the hold cells that no miss        51 cells and their leakage                A miss at a mode or corner outside the    Hold census, "no miss needs it" at 0;
-         needs, as a scripted step after the                                                 census, or one that a later ECO brings    sign-off hold at every corner and mode
-         routed hold ECO                                                                                                               in the same run
-   L7    Bus clock trees with the port registers   Bus-pin hold cells 218 to about 130,      Setup at the bus pins (worst +1.55 ns on  Hold census, bus-pin class; bus plan,
-         on their first levels, about 0.1 ns       from the port registers' mean of 0.51 ns  ``dbus``) and the port-register skew      hold and setup at the pins; clock
-         earlier at the fast corner                (``dbus``) and 0.61 ns (``tbus``) at the  limit of the constraints                  report, port registers
-                                                   fast corner
-   L8    A second AND-OR-invert, buffer, MUX2 and  Reach after a revision like release       About 180 cells, 2,200 um2 (0.45% of the  Spare check, reach by type with the
-         XOR2 and a third NAND2 in every cluster   2.1's held at the base's 174 um; the      cell area), and leakage; clusters grow    spares of release 2.1's table taken;
-                                                   whole-cluster case stays near 340 um      by one 20 um row                          spare check's cover
-   L9    Route the spare tie nets on Metal2 and    No Via3 or Metal4 change from a tie net   Router detours near dense clusters        Final DEF: tie nets with wire above
-         Metal3 alone, by their own layer limit    in a later revision (4 nets now)                                                    Metal3, 0; revision trial's masks
+         readout multiplexer in abutting sites at  divider and multiplexer, taken off the    don't-use list, so only the multiplexer   at the multiplexer)
+         the readout root, and drive the           core delay as well.                       and the wire can gain.
+         multiplexer with the 2x cell.
+   L3    Readout and core trunks as balanced       0.10 to 0.20 ns of the readout tree's     Wide wires take Metal4 and Metal5 tracks  Routed clock report, readout mean less
+         trees on Metal4 and Metal5 with a         1.0 ns. The core tree's gain is not       from the buses over the slices. The two   core mean; bus plan routes; global-route
+         wide-wire rule on their first three       derived and must be read from the routed  trees gain unequally after routing,       overflow; sign-off DRC; power breakdown,
+         levels.                                   clock report.                             after the core delay was chosen (L5), so  tree above the leaves
+                                                                                             the hand-over skew moves. Wide wires add
+                                                                                             clock power that offsets part of L4.
+   L4    One gate copy for every eight registers   Clock network 8.38 to about 5.9 to 6.5    A copy with eight loads has a slower      Power breakdown, clock network row and
+         in place of four, placed amid them.       mW: about 430 copies fewer (1.40 mW), a   edge, so the sign-off slew at the gate    cell kinds; sign-off electrical; clock
+                                                   fifth to a third of the tree above the    outputs and the gated registers' arrival  report, gated against free and the
+                                                   leaves (0.8 to 1.3 mW), less 0.2 to 0.3   grow. The latest registers of B2 sit      latest copies; sign-off setup of the
+                                                   mW of longer leaf wire.                   behind copy 33 of ``u_cg_window`` at      hand-over registers
+                                                                                             2.580 ns, and those of F9 behind copy 25
+                                                                                             of ``u_cg_hand`` (loads 280 um apart, at
+                                                                                             the hand-over). The added delay must be
+                                                                                             read from the copies with the widest
+                                                                                             spread. More hold cells behind the
+                                                                                             gates.
+   L6    Remove a hold cell only where every path  Up to 51 cells and their leakage, fewer   A miss that a later ECO brings.           Hold census on the extraction after the
+         through it keeps at least 20 ps of hold   where the 20 ps margin keeps them.                                                  removal; sign-off hold at every corner
+         slack at the fast and slow corners in                                                                                         and mode
+         ``func`` and ``shift`` without it
+         (section 8), as a scripted step after
+         the routed hold ECO. Cells of the
+         SRAM-pin class stay, since that class
+         rests on the -55 C SRAM view.
+   L7    Bus clock trees with the port registers   Bus-pin hold cells 218 to about 130,      The paths from the port registers into    Hold census, every class at both
+         on their first levels, about 0.1 ns       estimated at the fast corner alone. The   the entry registers behind                corners; bus plan, hold and setup at the
+         earlier at the fast corner.               cells that the same skew brings into the  ``g_entry[0..3].u_cg_entry`` of           pins; clock report, port registers
+                                                   capture units are not estimated.          ``u_dcap`` and ``u_tcap`` take the new
+                                                                                             skew (about 0.24 ns at the slow corner)
+                                                                                             in both modes. Setup at the bus pins,
+                                                                                             worst +1.55 ns on ``dbus``.
+   L8    A second AND-OR-invert, buffer, MUX2 and  Reach after a revision like release       About 216 cells and 180 tie nets in       Spare check, reach by type with release
+         XOR2, a third NAND2 and a fifth tie-low   2.1's held at the base's 174 um. The      place of 144, about 2,400 um2 (0.5% of    2.1's spares taken and loads per tie;
+         cell in every cluster.                    whole-cluster case stays near 340 um.     the cell area), and leakage. The 11 new   sign-off fanout; floorplan check
+                                                                                             tied inputs need the fifth tie cell to
+                                                                                             keep eight loads a tie. Clusters grow by
+                                                                                             one 20 um row.
+   L9    Route the spare tie nets on Metal2 and    No Via3 or Metal4 change from a tie net   More wire on Metal2 and Metal3 at the     Tie nets with wire above Metal3 in the
+         Metal3 alone, by their own layer limit.   in a later revision (4 nets now).         clusters makes the router move more       final DEF, 0; a trial revision that
+                                                                                             neighbours when a revision reaches a      connects a spare of each type, a flop
+                                                                                             spare's pin, as it moved two in release   among them, in several clusters, with
+                                                                                             2.1.                                      its masks within Via1 to Metal3 and its
+                                                                                                                                       moved neighbours counted by ``make
+                                                                                                                                       patch-nets``
    ====  ========================================  ========================================  ========================================  ========================================
 
-L1 and L5 go together: without the divider's delay cell the readout path is shorter, so
-one core delay cell brings the core tree to the readout tree. With L1 to L3 the core mean
-is estimated at 1.7 to 1.9 ns against the 2.0 ns asked for release 2.0. The power figure
-is taken on the same sustained workload and corner as in runs F9 and B2, so L4's gain is
-read from the same activity.
+L1 shortens the readout path, and L5 then takes the same time off the core delay, so the
+two go together. With L1 and L5 the core mean is estimated at about 2.06 ns at the slow
+corner, and with L2 and L3 at about 1.76 to 1.91 ns, against the 2.0 ns asked for release
+2.0. The power figure is taken on the same sustained workload and corner as in runs F9
+and B2, so L4's gain is read from the same activity.
