@@ -1282,7 +1282,10 @@ module cm_tb;
     if (flags[7:6] !== 2'h0 || flags[1] !== 1'b0)
       fail($sformatf("event L1 ID %0d: flags 0x%02h", l1id, flags));
 
-    // BUSY_SEEN against ro_busy as seen at the pin
+    // BUSY_SEEN against ro_busy as seen at the pin. ro_busy stands over the
+    // end of every readout reset, so both ends of the window must agree.
+    if (!busy_judged)
+      fail($sformatf("event L1 ID %0d: BUSY_SEEN not decided by ro_busy at the pin", l1id));
     if (busy_judged && flags[4] !== busy_expect)
       fail($sformatf("event L1 ID %0d: BUSY_SEEN = %b, ro_busy since the previous header load gives %b",
                      l1id, flags[4], busy_expect));
