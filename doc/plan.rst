@@ -1174,6 +1174,13 @@ was frozen at commit ``6006ec4``, after the first synthesis, and the die was fix
    Release 2.0: core and readout mean clock arrival     clock report          2.4       2.305 and 2.361 ns slow, 1.019 and 0.991 fast, F9
    Release 2.0: hold and ECO cells                      hold census           2.4       668, run F9
    Release 2.0: spare clusters and cells, reach         spare check           14        37 and 592, 179 um worst, run F9
+   Base layer set 2: cells synthesized, placed area     sign-off              4.4, 6    19,216 cells, 497,238 um2, run B2
+   Base layer set 2: worst setup and hold slack         sign-off timing       7         setup +0.970 ns, hold +0.016 ns, run B2
+   Base layer set 2: power on the sustained workload    sign-off power        9.5       34.20 mW with the pads, run B2
+   Base layer set 2: core and readout mean arrival      clock report          2.4, 15   2.301 and 2.414 ns slow, 1.016 and 1.022 fast, B2
+   Base layer set 2: hold and ECO cells                 hold census           2.4, 15   578, run B2
+   Base layer set 2: spare clusters and cells, reach    spare check           14, 15    36 and 576, 174 um worst, run B2
+   Base layer set 2: latency by bus phase               testbench             4.3       15 to 16 on the RTL and final netlist, run B2
    ===================================================  ====================  ========  ================================================
 
 The overflow is read at the matrix, at the channel mouths and on Metal5 over the SRAMs.
@@ -1554,7 +1561,7 @@ The table below gives the baseline figure of each cause, with release 2.0's.
    Of them: bus pins, test capture, SRAM pins    269, 189, 98       218, 156, 86       same
    Of them: cells that no miss needs             52                 51                 same
    Spare reach, every type                       179 um             174 um             spare check
-   Spare reach with one cluster's type used up   not measured       334 to 341 um      spare check, each cluster left out in turn
+   Spare reach with one cluster's type used up   not measured       334 to 341 um      final DEF, each cluster left out in turn
    Spare tie nets with wire on Metal4            3 of 148           4 of 144           final DEF
    ============================================  =================  =================  ==========================================
 

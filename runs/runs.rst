@@ -93,6 +93,12 @@ F11    release 2.1 (patch of      full sign-off    +1.133      0         +0.017 
 V6     releases 2.0 and 2.1,      full sign-off,   +1.133      0         +0.017       -         0      498,526 um2 (cells)
        clean checkout at          release form,
        bb2ab38                    both
+B1     base layer set 2 (2.1      full sign-off,   +0.970      0         +0.016       -         0      497,238 um2 (cells)
+       folded in), clean          record form
+       checkout at c8bcb07
+B2     B1 with the final bench,   full sign-off,   +0.970      0         +0.016       -         0      497,238 um2 (cells)
+       clean checkout at          record form
+       9bbcc52, the baseline
 =====  =========================  ===============  ==========  ========  ==========  ========  =====  ====================
 
 The records are:
@@ -114,3 +120,5 @@ The records are:
   release 2.0 (``release_2_0.rst``).
 - F11, V6: the record and release runs of release 2.1, the metal revision of
   release 2.0 (``release_2_1.rst``).
+- B1, B2, P1: base layer set 2, its baseline runs and the planted-fault runs of
+  its testbench (``base_2.rst``).
