@@ -107,15 +107,17 @@ of `make signoff SIGNOFF_FLAGS=--record` on release 2.0's layout, which the
 clean record run F10 and the release runs V4 and V5 rebuilt byte for byte,
 from run S2 (the function checks with `--record` on commit `3b42cd5`) and
 release run V5 for the bench, coverage and mutants, and from the runs named
-in the last column. `runs/signoff.csv` holds F9's figures, which S2 and V5
-matched and later runs are held to.
+in the last column, release 2.0's figures as its commit `3b42cd5` holds
+them. `runs/signoff.csv` on main holds the figures of base layer set 2's
+baseline run B2 (commit `9bbcc52`), which later runs of main are held to;
+release 2.0's and 2.1's are in the file at their commits.
 
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Core clock, setup at slow 1.08 V 125 C with 5% OCV | 160.32 MHz, no negative slack | +1.133 ns worst (the hand-over gate's enable), +0.670 in release 1.2 | F9 sign-off |
 | Hold at every corner, both modes | no negative slack | +0.017 ns worst (shift, fast) | F9 sign-off |
 | Throughput | one crossing per 4 core cycles | 4 | F9 bench |
-| Hit capture to first candidate beat | at most 20 core cycles | 15 on the RTL and on the final netlist | F9 bench and gate simulation |
+| Hit capture to first candidate beat | at most 20 core cycles | 15 to 16 by bus phase, on the RTL and on the final netlist; plan section 4.3 derives 15 to 17, where the worst phase's 16 + *t* is rounded up and *t*, the synchronizer's clock-to-output and setup time, is 0 in simulation | B2 bench and gate simulation (F9: 15, from the workload run alone) |
 | Latency spread within a run | 0 | 0 on the RTL and on the final netlist | F9 bench and gate simulation |
 | Cells | planned 21,795 (corrected from 31,000), at most 62,000 | 19,225 at synthesis (17,496 without buffers and ties), 498,526 um2 of placed cells, 592 spares and 878 clock gates among them | F9 sign-off |
 | Matrix window | +-5 to +-7 | +-7 | `runs/first_synthesis.rst` |
@@ -161,6 +163,25 @@ commit `75c64b0`), which the release run V6 rebuilt byte for byte.
 | Mutants of the patched RTL | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 | F11 sign-off |
 | Spares left within 200 um of every cell | a note where not | every type but NAND2 (244 um), AND-OR-invert (239 um) and buffer (239 um) | every type within 179 um | `make spare-check` on F11's layout |
 
+Main holds base layer set 2, whose baseline run B2 (`runs/base_2.rst`,
+section 3) is held to the same limits. Its own targets are release 2.0's
+goals and figures, which its layout measures are to improve.
+
+| Target | Limit | Base layer set 2, B2 | Release 2.0, F9 | Run |
+| --- | --- | --- | --- | --- |
+| Setup, worst, slow | no negative slack | +0.970 ns (matrix result into the selection) | +1.133 ns | B2 sign-off |
+| Hold, worst | no negative slack | +0.016 ns (`dbus_d[2]`, `shift`, fast) | +0.017 ns | B2 sign-off |
+| Power on the workload | 54.0 mW (release 2.0's goal) | 34.20 mW | 34.26 mW | B2 sign-off, `make power-breakdown` |
+| Cells | at most 62,000 | 19,216 at synthesis, 497,238 um2 placed | 19,225, 498,526 um2 | B2 sign-off |
+| Coverage | 90% of lines and branches | 99.11% and 98.98% | 99.11% and 98.99% | B2 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 (V5) | B2 sign-off |
+| Core registers' mean clock arrival, slow | 2.0 ns (release 2.0's own) | 2.301 ns, not met | 2.305 ns | `make clock-report CLOCK_STAGE=final` on B2 |
+| Readout registers against the core mean | within 0.10 ns (release 2.0's own) | +0.113 ns slow, not met; +0.006 ns fast | +0.056, -0.028 ns | same |
+| Hold and ECO cells | at most 700 (release 2.0's own) | 578 | 668 | `make hold-census` on B2 |
+| Spare cells | every type within 200 um | 36 clusters, 576 spares, every type within 174 um | 37, 592, 179 um | `make spare-check` on B2 |
+| Revision code | a bit turned by one connection | bit 0 on Via1, Metal2, Via2 and Metal3, 3 nets | the same layers | `make revision-trial` on B2 |
+| `CHIP_ID` | 0xCB20 | 0xCB20 (floorplan check, bench) | 0xCB10 | B2 |
+
 ## Status
 
 Main holds base layer set 2 (release 3.0) in development. Its RTL is release
@@ -169,9 +190,23 @@ and `CHIP_ID` reads 0xCB20. This changes the RTL after the freeze for two
 reasons: the readout system's request of release 2.1 is taken into the next
 base layers, as a new base layer set does, and the base field of `CHIP_ID`
 counts the new set (interface section 8). Release 3.0's layout measures are
-later work, so the flow and constraints are release 2.0's. Its figures
-below are still those of releases 2.0 and 2.1 until the base layer set's
-baseline run is recorded.
+later work (plan section 15), so the flow and constraints are release 2.0's.
+The testbench is final for that work: it closes the weaknesses that
+release 2.1 listed, and the interface states the rules it needed (sections
+4.2, 4.3 and 6, with their notes in section 8). `runs/base_2.rst` records
+the fold-in, the bench changes with the faults each was seen failing on,
+and the baseline run.
+
+The baseline is run B2, `make signoff SIGNOFF_FLAGS=--record` from a clean
+clone of commit `9bbcc52` with `build/` and `HOME` empty and release 2.0's
+flow as it is. It ended in **SIGNOFF PASS** (29 checks passed), and its
+figures are in `runs/signoff.csv` and the table below. Its layout equals
+that of run B1 (commit `c8bcb07`) byte for byte. Every project check after
+the command passed but the hand-off views check, whose comparison of each
+input clock's worst hold slack takes an input that sign-off lists under
+another start as exact (see Open). The bench gained one check after B2
+(commit `0d422d9`), which `make ci` runs. Base layer set 2 is not a
+release: its layout measures come first.
 
 The RTL was frozen at commit `6006ec4`. Release 1.2 changed it at the readout
 system's request, as a metal revision, and release 2.0 changes it for power and
@@ -204,11 +239,13 @@ F10, V4 and V5.
 
 Closed:
 
-- The specification (`doc/interface.rst`, with release 2.1's `SEU_SEEN` and
-  `CHIP_ID` 0xCB11 and their revision notes), plan (`doc/plan.rst`, the patch
-  table of release 2.1 in section 14.9), design review table
-  (`doc/design_review.rst`, rows G1 to G5 and M1 and M2 for release 2.0, E1 to
-  E8 for release 2.1), integration notes (`doc/integration.rst`), pinout by
+- The specification (`doc/interface.rst`, with `SEU_SEEN`, `CHIP_ID` 0xCB20
+  and the rules of sections 4.2, 4.3 and 6 that base layer set 2's bench
+  needed, each with its revision note), plan (`doc/plan.rst`, the patch table
+  of release 2.1 in section 14.9 and the layout measures of base layer set 2
+  in section 15), design review table (`doc/design_review.rst`, rows G1 to G5
+  and M1 and M2 for release 2.0, E1 to E8 for release 2.1, N1 to N9 for plan
+  section 15), integration notes (`doc/integration.rst`), pinout by
   pad (`doc/pinout.rst`) and the bus plans of both layouts
   (`doc/bus_plan.rst`; release 2.1's `doc/bus_plan_2_1.rst` at `bb2ab38`),
   held to their databases by `make doc-check`.
@@ -216,10 +253,14 @@ Closed:
   reference model in `model/`, and the testbench `tb/cm_tb.sv`, whose twelve
   runs pass on the RTL and on the synthesized and final netlists from random
   starts and from all ones. With release 2.1's patch folded in, they check
-  `SEU_SEEN` in every event of every run, and fail on release 2.0's RTL and
-  on six faults planted in the new logic.
+  `SEU_SEEN` in every event of every run. Base layer set 2's bench checks
+  `L1ID_INVALID` exactly, accounts for every L1A by its event or its drop,
+  judges the first event after a readout reset from both ends of the reset's
+  end, sweeps a parity error over the header load, covers review finding
+  E7, and prints the latency of each bus phase. Four faults that the earlier
+  bench passed fail it (runs P1). It takes 24 s for twelve runs.
 - The mutant bars: 26 of 30 and 20 of 20 in control for release 2.0's RTL,
-  26 of 30, 20 of 20 for release 2.1's.
+  for release 2.1's, and for base layer set 2's (run B2).
 - Constraints for the `func` and `shift` modes in `constraints/`; the clock
   gates' enables are timed in both modes at every corner without an
   exception.
@@ -240,13 +281,14 @@ Closed:
   corners, netlist, SPEF of each corner and the SDC of each mode, each checked
   against the layout or the sign-off run (`doc/integration.rst`, section 10),
   for both layouts.
-- Spare cells for metal-only changes: 37 clusters of 16 cells, with the
-  spare flops' clocks tied (plan section 14); 585 are left after release 2.1.
+- Spare cells for metal-only changes: 37 clusters of 16 cells in release 2.0,
+  with the spare flops' clocks tied (plan section 14), 585 left after release
+  2.1; 36 clusters in base layer set 2's baseline.
 
 Open:
 
-- Four mutants of the draw survive, within the bar, in release 2.0's RTL and
-  in release 2.1's alike. Three remove the resets of `tmaj`, `latency_copy2`
+- Four mutants of the draw survive, within the bar, in the RTL of releases
+  2.0 and 2.1 and of base layer set 2 alike. Three remove the resets of `tmaj`, `latency_copy2`
   and `tcap_reset_q`, registers that the clock loads while their domain is in
   reset, and one holds the aligner's load gate open after a reset, for loads
   that no reader takes. By a reading of the RTL no pin shows them after a
@@ -255,25 +297,46 @@ Open:
 - Release 2.1 changes Via3 and Metal4 as well as Via1 to Metal3, only because
   the spare flop's tie net had a 10 um Metal4 jog in the base that a net
   routed again loses. The router also moved two neighbours of spare pins by
-  one track (`runs/release_2_1.rst`, section 4).
+  one track (`runs/release_2_1.rst`, section 4). Four spare tie nets of base
+  layer set 2's baseline have such a jog (plan section 15, L9).
 - After release 2.1, the free NAND2, AND-OR-invert and buffer spares leave
   cells up to 244, 239 and 239 um away, beyond the 200 um of plan section 14.3.
+  In base layer set 2's baseline every type reaches within 174 um, and 334 to
+  341 um with one cluster's type used up (plan section 15, L8).
 - Review findings of release 2.1 without a covering run: an injection that
   meets the correction of an upset (E3) and an upset cleared one core cycle
-  after it was set (E4) cannot be made at the pins, and what a readout reset
-  does to a dropped L1A not yet reported (E7) is not stated.
-- Testbench weaknesses: the case model accepts `L1ID_INVALID` on every event
-  whose pairing is later lost, even after an earlier loss set it for good; a
-  missing event right after a dropped L1A could hide behind a legitimate
-  `OVERFLOW`; the bench knows the end of a readout reset only within the window
-  that interface section 6 allows, so `SEU_SEEN` counting that starts a few
-  cycles late after a reset would pass; the header-load sweeps use the TMR bit
-  alone.
-- The core clock's mean arrival is 2.305 ns at the slow corner against the
-  2.0 ns asked for release 2.0 (2.725 ns in release 1.2). The core tree waits
-  for the readout tree, and the readout path takes about 1.4 ns ahead of its
-  tree, so a tree that reaches all three slices leaves about 2.3 ns
-  (`runs/release_2_0.rst`, section 3).
+  after it was set (E4) cannot be made at the pins.
+- Testbench limits that the pins set (`runs/base_2.rst`, section 2): `SEU_SEEN`
+  counting that starts a cycle late after a readout reset passes, since
+  `seu_flag` changes only through SPI frames about 3.3 us apart and the end
+  of the reset is itself a frame; the header-load sweep with a parity error
+  tests the same formatter logic as the TMR sweep, since the formatter sees
+  only `seu_flag`; `L1ID_INVALID` after the one `CONTROL` write whose order
+  interface section 6 leaves free is checked only for agreement among the
+  events after it.
+- The simulator takes the new value on paths from `clk_core` registers to
+  `clk_out` registers at a rising `clk_out` edge, where the silicon, with
+  hold met, takes it one `clk_out` cycle later. This affects `seu_flag`,
+  which is loaded from `ERRORS` at rising `clk_rd` edges, so at an edge where
+  both load the simulator passes a change of `ERRORS` at once, where
+  interface section 5.2 gives one or two core cycles, and the release of the
+  readout and trigger resets (interface section 6 names this case). The bench judges these at the pins in the simulator's order,
+  and the sign-off timing covers the silicon's.
+- Plan section 4.3's worst latency of 17 core cycles (16 + *t*, rounded up)
+  cannot show in simulation without delays, which gives 15 and 16.
+- The core clock's mean arrival is 2.301 ns at the slow corner in base layer
+  set 2's baseline (2.305 ns in release 2.0) against the 2.0 ns asked for
+  release 2.0, and the readout registers arrive 0.113 ns after the core
+  registers, outside the 0.10 ns asked. The core tree waits for the readout
+  tree, whose path ahead of the tree takes about 1.4 ns
+  (`runs/release_2_0.rst`, section 3). Plan section 15 gives the layout
+  measures of release 3.0 that answer it (L1 to L5).
+- The hand-off views check fails on base layer set 2's baseline at the slow
+  and typical corners: `dbus_bcr`'s hold slack in the timing model (+0.793
+  ns, slow) lies within its own bounds but below the worst that sign-off
+  lists for `dbus_clk`'s inputs (+0.831 ns, `dbus_l1a`), and the check's
+  comparison by input clock takes it as exact (`runs/base_2.rst`, section
+  3). The check is left for release 3.0's layout work.
 - The reset value of `BUSY_SEEN` cannot be seen at the pins, since `ro_busy`
   is asserted in the first cycle after every reset.
 - The pad DC current limit of 155 mA is an estimate from the technology LEF,
