@@ -200,7 +200,7 @@ and the baseline run.
 The baseline is run B2, `make signoff SIGNOFF_FLAGS=--record` from a clean
 clone of commit `9bbcc52` with `build/` and `HOME` empty and release 2.0's
 flow as it is. It ended in **SIGNOFF PASS** (29 checks passed), and its
-figures are in `runs/signoff.csv` and the table below. Its layout equals
+figures are in `runs/signoff.csv` and the base layer set's table above. Its layout equals
 that of run B1 (commit `c8bcb07`) byte for byte. Every project check after
 the command passed but the hand-off views check, whose comparison of each
 input clock's worst hold slack takes an input that sign-off lists under
