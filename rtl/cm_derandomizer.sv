@@ -52,11 +52,15 @@ module cm_derandomizer (
   logic [6:0]  events;
   logic        accept;
   logic        store;
+  logic        late_empty;
 
   // Three free words need no check of their own: 64 events hold at most
   // 192 words.
   assign accept = xing && l1a_now && !events[6];
   assign store  = xing && (accept || window != 2'b00);
+
+  // A word of an open window that was never written empties its event
+  assign late_empty = xing && !word_ok && (window != 2'b00);
 
   // ------------------------------------------------------------------------
   // Event queue
@@ -85,14 +89,14 @@ module cm_derandomizer (
   assign next_head  = head + 6'd1;
   assign start_step = write_addr[1:0] - tail_start;
 
-  // The entries are clocked only in cycles that push an event or close an
-  // open window after pairing is lost.
+  // The entries are clocked only in cycles that push an event or empty an
+  // open one.
   logic clk_queue;
 
   cm_clkgate u_cg_queue (
     .clk     (clk),
     .rst_n   (rst_n),
-    .enable  (accept | ~paired),
+    .enable  (accept | late_empty),
     .scan_en (scan_en),
     .gclk    (clk_queue)
   );
@@ -107,27 +111,21 @@ module cm_derandomizer (
       queue_invalid  <= '0;
       queue_overflow <= '0;
     end else begin
-      // Push
+      // Push. The flags are those of the crossing that brought the L1A, which
+      // was written while paired, so a loss in this cycle is not counted.
       if (accept) begin
         queue_step[tail]     <= start_step;
         queue_l1id[tail]     <= l1id_count;
-        queue_empty[tail]    <= !word_ok || !paired;
-        queue_invalid[tail]  <= pairing_lost || !paired;
+        queue_empty[tail]    <= !word_ok;
+        queue_invalid[tail]  <= pairing_lost;
         queue_overflow[tail] <= dropped;
       end
 
-      // Once pairing is lost the rest of an open window never comes, so its
-      // event is closed as empty. The crossing of this cycle is still stored.
-      if (!paired) begin
-        if (xing) begin
-          if (window[0])
-            queue_empty[tail - 6'd1] <= 1'b1;
-        end else begin
-          if (window != 2'b00)
-            queue_empty[tail - 6'd1] <= 1'b1;
-          if (&window)
-            queue_empty[tail - 6'd2] <= 1'b1;
-        end
+      if (late_empty) begin
+        if (window[0])
+          queue_empty[tail - 6'd1] <= 1'b1;
+        if (window[1])
+          queue_empty[window[0] ? tail - 6'd2 : tail - 6'd1] <= 1'b1;
       end
     end
   end
@@ -154,9 +152,7 @@ module cm_derandomizer (
         tail_start <= write_addr[1:0];
       end
 
-      if (!paired)
-        window <= '0;
-      else if (xing)
+      if (xing)
         window <= {window[0], accept};
 
       if (store)

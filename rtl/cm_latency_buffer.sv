@@ -235,12 +235,30 @@ module cm_latency_buffer (
   logic        word_ok_q;
   logic        l1a_now_q;
   logic        stream_ready_q;
+  logic [9:0]  read_latency;
+  logic [9:0]  window_latency;
+  logic        streaming;
+  logic        flush_go;
+  logic        flush_step;
+  logic        flush_last;
+  logic [1:0]  flush_ok;
 
   assign start = armed && paired_rd && (hand_toggle != toggle_seen);
 
   // The derandomizer stores word k-L-1 only for an L1A in crossing k or in
   // one of the two crossings before it, so the macros are read only then.
   assign read_needed = hand_l1a | write_l1a | l1a_before;
+
+  // Windows that share crossings are read with one latency, so an L1A within
+  // two crossings of an earlier one keeps that one's value.
+  assign window_latency = (write_l1a || l1a_before) ? read_latency : latency;
+
+  // A loss of pairing stops the crossings, but the windows of the L1As taken
+  // before it still need the next two words. Two flush steps read them in
+  // the next two cycles, as if two more crossings had come, without a write.
+  // A new stream needs at least five clk_rd cycles from pairing to its first
+  // start, so the steps are over by then.
+  assign flush_go = streaming && !paired_rd;
 
   always_ff @(posedge clk_rd or negedge rst_n) begin
     if (!rst_n) begin
@@ -261,19 +279,28 @@ module cm_latency_buffer (
       word_ok_q      <= 1'b0;
       l1a_now_q      <= 1'b0;
       stream_ready_q <= 1'b0;
+      read_latency   <= '0;
+      streaming      <= 1'b0;
+      flush_step     <= 1'b0;
+      flush_last     <= 1'b0;
+      flush_ok       <= '0;
     end else begin
       toggle_seen <= hand_toggle;
       armed       <= 1'b1;
       write_step  <= start;
-      xing_q      <= write_step && paired_rd;
+      xing_q      <= (write_step && paired_rd) || flush_step || flush_last;
 
       // Word of crossing k
       if (start) begin
-        write_d    <= hand_d;
-        write_t    <= hand_t;
-        write_c    <= hand_c;
-        write_l1a  <= hand_l1a;
-        l1a_before <= write_l1a;
+        write_d      <= hand_d;
+        write_t      <= hand_t;
+        write_c      <= hand_c;
+        write_l1a    <= hand_l1a;
+        l1a_before   <= write_l1a;
+        read_latency <= window_latency;
+      end else if (!paired_rd) begin
+        write_l1a    <= 1'b0;
+        l1a_before   <= 1'b0;
       end
 
       // Read word k-L-1, then write word k. A crossing that loses pairing
@@ -281,20 +308,48 @@ module cm_latency_buffer (
       if (start) begin
         ram_read  <= read_needed;
         ram_write <= 1'b0;
-        ram_addr  <= write_addr - latency - 10'd1;
+        ram_addr  <= write_addr - window_latency - 10'd1;
       end else if (write_step && paired_rd) begin
         ram_read  <= 1'b0;
         ram_write <= 1'b1;
         ram_addr  <= write_addr;
+      end else if (flush_go || flush_step) begin
+        ram_read  <= 1'b1;
+        ram_write <= 1'b0;
+        ram_addr  <= write_addr - read_latency - 10'd1;
       end else begin
         ram_read  <= 1'b0;
         ram_write <= 1'b0;
       end
 
-      if (write_step && paired_rd) begin
+      if ((write_step && paired_rd) || flush_go || flush_step)
         write_addr <= write_addr + 10'd1;
-        word_ok_q  <= filled >= {1'b0, latency} + 11'd1;
-        l1a_now_q  <= write_l1a;
+
+      if (write_step && paired_rd) begin
+        word_ok_q <= filled >= {1'b0, read_latency} + 11'd1;
+        l1a_now_q <= write_l1a;
+      end else if (flush_step) begin
+        word_ok_q <= flush_ok[0];
+        l1a_now_q <= 1'b0;
+      end else if (flush_last) begin
+        word_ok_q <= flush_ok[1];
+        l1a_now_q <= 1'b0;
+      end
+
+      // Flush steps
+      if (write_step && paired_rd)
+        streaming <= 1'b1;
+      else if (flush_go)
+        streaming <= 1'b0;
+
+      flush_step <= flush_go;
+      flush_last <= flush_step;
+
+      // The second flush word is one crossing newer, and at L = 0 it is the
+      // crossing that never came.
+      if (flush_go) begin
+        flush_ok[0] <= filled >= {1'b0, read_latency} + 11'd1;
+        flush_ok[1] <= (filled >= {1'b0, read_latency}) && (read_latency != 10'd0);
       end
 
       // Crossings written since the stream started

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// cm_handover_check.sv : clk_rd phase of the stage-s8 hand-over
+// cm_handover_check.sv : hand-over phase and latency-buffer flush checks
 // ----------------------------------------------------------------------------
 
 `timescale 1ps/1ps
@@ -11,7 +11,10 @@ module cm_handover_check (
   input logic        rst_trig_n,
   input logic [15:0] cand,
   input logic        cand_toggle,
-  input logic        hand_toggle
+  input logic        hand_toggle,
+  input logic        rst_ro_n,
+  input logic        start,
+  input logic        flush_step
 );
 
   // Values in the middle of each clk_core cycle
@@ -54,6 +57,20 @@ module cm_handover_check (
     clk_rd_last      = clk_rd;
   end
 
+  // The flush after a loss of pairing reads the latency buffer in the two
+  // cycles after the loss, and a crossing of a new stream started in the
+  // second of them would be lost. The RTL relies on the trigger pipeline to
+  // keep the first crossing after pairing later than that.
+  int flush_misses = 0;
+
+  always @(posedge clk_rd) begin
+    if (rst_ro_n === 1'b1 && test_mode === 1'b0 && start === 1'b1 && flush_step === 1'b1) begin
+      flush_misses++;
+      if (flush_misses <= 4)
+        $error("BENCH FAIL hand-over: a crossing started during a latency-buffer flush");
+    end
+  end
+
 endmodule
 
 // Bound to the core of the RTL. A netlist has no cm_core module, so there
@@ -65,5 +82,8 @@ bind cm_core cm_handover_check u_handover_check (
   .rst_trig_n  (rst_trig_n),
   .cand        (cand),
   .cand_toggle (cand_toggle),
-  .hand_toggle (u_lbuf.hand_toggle)
+  .hand_toggle (u_lbuf.hand_toggle),
+  .rst_ro_n    (rst_ro_n),
+  .start       (u_lbuf.start),
+  .flush_step  (u_lbuf.flush_step)
 );
