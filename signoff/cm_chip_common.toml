@@ -144,9 +144,17 @@ first frame. rst_n clears it asynchronously, and spi_sclk is stopped while \
 rst_n rises, so the release meets no clock edge."""
 
 [[crossing]]
+scheme = "synchroniser"
+modes  = ["func"]
+from   = ["u_core.u_clkrst.dcap_reset_q", "u_core.u_clkrst.tcap_reset_q"]
+reason = """Capture domain resets from CONTROL: each registered bit on clk_core \
+enters the two-flop cm_sync of its bus clock as data, and only rst_n clears \
+that synchronizer. The bit changes only on an SPI write, so the capture \
+enters and leaves reset two or three bus clock edges after it."""
+
+[[crossing]]
 scheme = "reset"
 modes  = ["func"]
-from   = ["rst_n", "u_core.u_clkrst.dcap_reset_q", "u_core.u_clkrst.tcap_reset_q"]
-reason = """Domain resets: rst_n, or a registered reset control bit from \
-clk_core, clears a two-flop cm_sync of each domain at once, and the domain \
-leaves reset on that synchronizer's release."""
+from   = ["rst_n"]
+reason = """Chip reset: rst_n clears the two-flop cm_sync of each domain at \
+once, and the domain leaves reset on that synchronizer's release."""
