@@ -236,11 +236,17 @@ An L1A in crossing *n* selects the window of crossings *n* - *L* - 1, *n* - *L*
 and *n* - *L* + 1, where *L* is ``LATENCY`` (0 to 1023). The buffer serves every
 *L* in that range. At *L* = 1023 the oldest word of a window is read in the same
 crossing in which its address is written again, and the read returns the old
-word.
+word. An L1A takes the ``LATENCY`` in force when its crossing is written to the
+latency buffer. An L1A that comes within two crossings after another L1A takes
+the value of that one instead, so that windows that share crossings are read
+with one value.
 
-The stream of crossings starts at pairing and at the end of a readout reset. A
-word is valid when it was written after the stream started. An event whose
-window holds a word that is not valid is sent empty, with ``EMPTY`` set.
+The stream of crossings starts at pairing and at the end of a readout reset, and
+ends when pairing is lost. A word is valid when it was written after the stream
+started. An event whose window holds a word that is not valid is sent empty,
+with ``EMPTY`` set. The window of an L1A taken before a loss of pairing is read
+in full from the words written before the loss, so it is empty only when it
+holds a crossing that came after the loss (crossing *n* + 1 at *L* = 0).
 
 4.2 Derandomizer and BUSY
 -------------------------
@@ -640,5 +646,11 @@ carries it. Releases 1.0 and 1.1 follow the text in the *Old* column.
                        cycles and three cycles of the      second rising ``clk_out`` edge after the            release has had, from which ``BUSY_SEEN`` and
                        domain's own clock after the        ``clk_core`` edge that follows the effect, and      ``SEU_SEEN`` of the first event count
                        write takes effect"                 at the second after ``rst_n`` rises
+   3.0      4.1        \-                                  an L1A takes the ``LATENCY`` in force when its      a write while windows were read gave one event
+                                                           crossing is written, or that of an L1A up to two    words of two latencies
+                                                           crossings before it
+   3.0      4.1        the stream starts at pairing and    the same, and ends at a loss of pairing; the        the last two windows before a loss were sent
+                       at the end of a readout reset       window of an L1A taken before the loss is read in   empty, with L1ID_INVALID on the last one
+                                                           full from the words written before it
    =======  =========  ==================================  ==================================================  ==================================================
 
