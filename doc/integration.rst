@@ -302,9 +302,11 @@ pattern.
 
 With ``DLOCK`` and ``TLOCK`` at 1, ``TRIG_RESET`` is cleared. The chip pairs the buses at
 the next BCR crossing that carries the triplet marker (section 2.4 of the interface), and
-``STATUS.PAIRED`` then reads 1. The run control polls ``STATUS`` until ``PAIRED`` reads 1
-and then tells the triplet sender to send hits. Training crossings that still arrive are
-taken as crossings without hits, so the hand-over needs no exact timing.
+``STATUS.PAIRED`` then reads 1. The BCR crossing that frames the doublet capture can itself
+pair the buses, so after a doublet framing error ``PAIRED`` can read 1 again at once, and
+only ``ERRORS.DFRAME`` shows the loss. The run control polls ``STATUS`` until ``PAIRED``
+reads 1 and then tells the triplet sender to send hits. Training crossings that still
+arrive are taken as crossings without hits, so the hand-over needs no exact timing.
 
 The read phase is found at pairing and kept until pairing is lost. The trigger latency is
 then the same for every crossing, 15 core cycles with every ``ALIGN`` field and

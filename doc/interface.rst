@@ -132,12 +132,14 @@ bus carries BCR. Once ``STATUS.PAIRED`` reads 1 it sends hits.
 
 The chip pairs the buses at the first BCR crossing in which the doublet capture
 is framed and the triplet capture is locked and receives a marker crossing.
-``STATUS.PAIRED`` then reads 1. From that crossing on, doublet crossing *n* and
-triplet crossing *n* are read together, once every four core cycles, at the
-first core cycle at which both are stable with one core cycle of margin. When
-``READ_DELAY`` is not 0 the read is later by that many core cycles, or by one
-more where the read would otherwise start in a ``clk_rd`` low cycle. The read
-phase is kept until pairing is lost.
+``STATUS.PAIRED`` then reads 1. The BCR crossing that frames the doublet
+capture, after its reset or a ``DFRAME``, can itself pair the buses. From the
+crossing that pairs them on, doublet crossing *n* and triplet crossing *n* are
+read together, once every four core cycles, at the first core cycle at which
+both are stable with one core cycle of margin. When ``READ_DELAY`` is not 0 the
+read is later by that many core cycles, or by one more where the read would
+otherwise start in a ``clk_rd`` low cycle. The read phase is kept until pairing
+is lost.
 
 Pairing is lost, and ``STATUS.PAIRED`` reads 0, when:
 
@@ -652,5 +654,7 @@ carries it. Releases 1.0 and 1.1 follow the text in the *Old* column.
    3.0      4.1        the stream starts at pairing and    the same, and ends at a loss of pairing; the        the last two windows before a loss were sent
                        at the end of a readout reset       window of an L1A taken before the loss is read in   empty, with L1ID_INVALID on the last one
                                                            full from the words written before it
+   3.0      2.4        \-                                  the BCR crossing that frames the doublet capture    states the function that every release has had,
+                                                           can itself pair the buses                           which the text left open
    =======  =========  ==================================  ==================================================  ==================================================
 
