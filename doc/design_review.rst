@@ -195,13 +195,12 @@ design plan".
    * - G2
      - With ``READ_DELAY`` at 1 the read, taken as later by exactly one core cycle
        (interface 2.4), would load the candidate and hand-over registers on a rising
-       ``clk_rd`` edge, which plan 4.2 rules out; the plan's other reading, steps that keep
-       the read in a ``clk_rd`` high cycle, gives more than the 20 cycles it stated at 3.
+       ``clk_rd`` edge, which plan 4.2 rules out.
      - medium
      - Both documents state the rule the design has had since release 1.0: that many core
-       cycles, or one more where the read would otherwise start in a ``clk_rd`` low cycle.
-       At 3 the worst case is 21 cycles, and the limit of 20 holds at 0 (interface 2.4 and
-       its revision note, plan 4.3).
+       cycles after the first stable cycle with its margin, or one more where the read
+       would then start in a ``clk_rd`` low cycle. At 3 the worst case is 20 cycles, and
+       the limit of 20 holds at 0 (interface 2.4 and its revision notes, plan 4.3).
      - ``phases`` (``READ_DELAY`` 1, 2 and 3 after a pairing), in ``make handover`` with
        the hand-over check bound
    * - G3

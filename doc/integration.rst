@@ -311,8 +311,8 @@ arrive are taken as crossings without hits, so the hand-over needs no exact timi
 The read phase is found at pairing and kept until pairing is lost. The trigger latency is
 then the same for every crossing, 15 core cycles with every ``ALIGN`` field and
 ``READ_DELAY`` at 0, on the RTL and on the final netlist (testbench of run F7, limit 20).
-``ALIGN`` and ``READ_DELAY`` add to it (section 3.3 of the interface), so the sector logic
-must be set for the latency that results.
+``ALIGN`` and ``READ_DELAY`` add to it (sections 2.4 and 3.3 of the interface), so the
+sector logic must be set for the latency that results.
 
 5.4 Loss of pairing
 -------------------

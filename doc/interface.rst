@@ -135,11 +135,12 @@ is framed and the triplet capture is locked and receives a marker crossing.
 ``STATUS.PAIRED`` then reads 1. The BCR crossing that frames the doublet
 capture, after its reset or a ``DFRAME``, can itself pair the buses. From the
 crossing that pairs them on, doublet crossing *n* and triplet crossing *n* are
-read together, once every four core cycles, at the first core cycle at which
-both are stable with one core cycle of margin. When ``READ_DELAY`` is not 0 the
-read is later by that many core cycles, or by one more where the read would
-otherwise start in a ``clk_rd`` low cycle. The read phase is kept until pairing
-is lost.
+read together, once every four core cycles, ``READ_DELAY`` core cycles after the
+first core cycle at which both are stable with one core cycle of margin, or one
+cycle later where the read would then start in a ``clk_rd`` low cycle. The
+latency so grows by 0, 2, 2 and 4 core cycles for ``READ_DELAY`` 0 to 3 at some
+bus phases, and by 0, 0, 2 and 2 at the others. The read phase is kept until
+pairing is lost.
 
 Pairing is lost, and ``STATUS.PAIRED`` reads 0, when:
 
@@ -656,5 +657,7 @@ carries it. Releases 1.0 and 1.1 follow the text in the *Old* column.
                                                            full from the words written before it
    3.0      2.4        \-                                  the BCR crossing that frames the doublet capture    states the function that every release has had,
                                                            can itself pair the buses                           which the text left open
+   3.0      2.4        ``READ_DELAY``: "later by that      counted from the first stable cycle with its        states the rule that every release has had, from
+                       many core cycles, or by one more"   margin, for 0 as well                               which the latency at each value follows
    =======  =========  ==================================  ==================================================  ==================================================
 

@@ -325,13 +325,16 @@ percent of a core cycle.
 Rounded up, the worst case is 17 core cycles against the specification's limit of 20, a
 reserve of 3, and the best phase gives 15. The read phase is fixed at pairing and the
 ``clk_rd`` phase by ``rst_n``, so every crossing of a run has the same latency while the
-chip stays paired. ``READ_DELAY`` moves the read by that many core cycles, or by one more
-where the read would otherwise start in a cycle with ``clk_rd`` low, so that the hand-over
-register and the candidate registers never change on a rising ``clk_rd`` edge. At its
-largest value of 3 the read moves by 3 or 4 cycles, and the worst case is 21 core cycles.
-The specification's limit of 20 holds with ``READ_DELAY`` at 0. The testbench
-measures the latency and its spread on the RTL and on the final netlist, and the figures
-are given in section 13.
+chip stays paired. ``READ_DELAY`` is counted from the margin cycle, and the read then moves
+one cycle more where it would start in a cycle with ``clk_rd`` low, as at 0
+(interface 2.4), so that the hand-over register and the candidate registers never change on
+a rising ``clk_rd`` edge. Where the read takes the table's move at 0, ``READ_DELAY`` 3
+reads two cycles later, which gives 18 + *t*, or 19 cycles rounded up. At the same phase to
+``clk_core``, but with ``clk_rd`` high in the margin cycle, the read needs no move and the
+latency is 15 + *t* at 0, and ``READ_DELAY`` 3 reads four cycles later, which gives
+19 + *t*, or 20. The worst case at 3 is therefore 20 core cycles. The specification's limit
+of 20 holds with ``READ_DELAY`` at 0. The testbench measures the latency and its spread on
+the RTL and on the final netlist, and the figures are given in section 13.
 
 4.4 Size
 --------
