@@ -231,9 +231,9 @@ trigger accepts one crossing every four core cycles.
 
 Every crossing read after pairing is written to the latency buffer as one
 160-bit word: the 96 aligned hits (after masks and alignment), the 12 pivot rows
-and 16 triplet majority channels, the two candidate beats, the 12-bit BCID and
-eight parity bits. The BCID is 0 in the BCR crossing and counts crossings after
-it, modulo 4096.
+and 16 triplet majority channels, the two candidate beats found by the trigger,
+also while ``CAND_TRAIN`` is 1, the 12-bit BCID and eight parity bits. The BCID
+is 0 in the BCR crossing and counts crossings after it, modulo 4096.
 
 An L1A in crossing *n* selects the window of crossings *n* - *L* - 1, *n* - *L*
 and *n* - *L* + 1, where *L* is ``LATENCY`` (0 to 1023). The buffer serves every
@@ -659,5 +659,7 @@ carries it. Releases 1.0 and 1.1 follow the text in the *Old* column.
                                                            can itself pair the buses                           which the text left open
    3.0      2.4        ``READ_DELAY``: "later by that      counted from the first stable cycle with its        states the rule that every release has had, from
                        many core cycles, or by one more"   margin, for 0 as well                               which the latency at each value follows
+   3.0      4.1        "the two candidate beats"           the candidate beats found by the trigger, also      states the function that every release has had,
+                                                           while ``CAND_TRAIN`` is 1                           which the text left open
    =======  =========  ==================================  ==================================================  ==================================================
 
