@@ -284,7 +284,7 @@ design plan".
        clear ends it.
      - medium
      - Interface 5.3: the mismatch stands until the register is written through its own
-       address.
+       address, or until a later injection restores its parity.
      - ``seu`` (a parity error, the register written again, then ``ERRORS`` cleared
        between two events)
    * - E6

@@ -480,8 +480,9 @@ are separate frames.
 Each CFG register stores a parity bit, the XOR of its 16 bits, written with the
 register. Every core cycle the parity of every CFG register is checked, and a
 mismatch sets ``ERRORS.PARITY``. The register keeps its value. The mismatch
-stands until the register is written through its own address, so
-``ERRORS.PARITY`` can be cleared only after that write.
+stands until the register is written through its own address, or until a later
+injection restores its parity, so ``ERRORS.PARITY`` can be cleared only after
+that write or injection.
 
 ``CONTROL`` and ``LATENCY`` are triplicated. The chip uses and reads back the
 bitwise majority of the three copies. Every core cycle a copy that differs from
@@ -495,9 +496,9 @@ writes the first copy only, and the correction writes the other two.
 
 A write to 0x40 + *A* injects an error into register *A*. It reads as *A*.
 
-- For a CFG register the data is written and the stored parity is kept, so a
-  write that changes the parity of the register sets ``ERRORS.PARITY`` and
-  ``seu_flag``.
+- For a CFG register the data is written and the stored parity is kept, so
+  ``ERRORS.PARITY`` and ``seu_flag`` are set while the parity of the data
+  differs from the stored bit (section 5.3).
 - For ``CONTROL`` or ``LATENCY`` only the first copy is written. When that
   changes the copy, the next correction restores it, ``ERRORS.TMR`` and
   ``seu_flag`` are set, and the voted value never changes. A write that leaves
@@ -661,5 +662,8 @@ carries it. Releases 1.0 and 1.1 follow the text in the *Old* column.
                        many core cycles, or by one more"   margin, for 0 as well                               which the latency at each value follows
    3.0      4.1        "the two candidate beats"           the candidate beats found by the trigger, also      states the function that every release has had,
                                                            while ``CAND_TRAIN`` is 1                           which the text left open
+   3.0      5.3, 5.4   a parity mismatch stands until the  the same, or until a later injection restores its   states the function that every release has had, in
+                       register is written through its     parity                                              which the check is made anew every cycle
+                       own address
    =======  =========  ==================================  ==================================================  ==================================================
 
