@@ -282,6 +282,9 @@ at the pins how many events were waiting at each L1A.
 - the derandomizer holds ``BUSY_THRESHOLD`` words or more,
 - 56 events or more are waiting.
 
+``ro_busy`` follows its conditions at the next rising edge of ``clk_out`` after
+they change in the readout, and rises at once when the readout enters reset.
+
 An L1A that arrives while ``ro_busy`` has been low for the previous 16
 crossings is never dropped.
 
@@ -665,5 +668,8 @@ carries it. Releases 1.0 and 1.1 follow the text in the *Old* column.
    3.0      5.3, 5.4   a parity mismatch stands until the  the same, or until a later injection restores its   states the function that every release has had, in
                        register is written through its     parity                                              which the check is made anew every cycle
                        own address
+   3.0      4.2        \-                                  ``ro_busy`` follows its conditions at the next      states the timing that every release has had, from
+                                                           rising ``clk_out`` edge, and rises at once in       which ``BUSY_SEEN`` is judged
+                                                           reset
    =======  =========  ==================================  ==================================================  ==================================================
 
