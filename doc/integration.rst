@@ -290,12 +290,18 @@ start on beat 0. ``STATUS.DLOCK`` reads 1 after the first BCR.
 5.2 Triplet bus
 ---------------
 
-The triplet sender sends training crossings (``P0`` then ``P1``) whenever
-``STATUS.PAIRED`` reads 0, and a marker crossing (``P0`` then ``PM``) in the crossing that
-carries BCR on the doublet bus (section 2.3 of the interface). The trigger system must
-align the marker with the doublet BCR as seen at the chip's pins, counting the delays of
-both front-end links. ``STATUS.TLOCK`` reads 1 once the capture has locked on the training
-pattern.
+The triplet sender sends training crossings (``P0`` then ``P1``) whenever ``STATUS.PAIRED``
+reads 0, and a marker crossing (``P0`` then ``PM``) in the crossing that carries BCR on the
+doublet bus (section 2.3 of the interface). ``STATUS.TLOCK`` reads 1 once the capture has
+locked on the training pattern.
+
+The trigger system must align the marker with the doublet BCR as seen at the chip's pins,
+counting the delays of both front-end links. The chip pairs the two crossings when the core
+learns of them at most seven core cycles apart, since the pairing logic holds the marked
+crossing of each bus for the seven cycles after it arrives. The core learns of a crossing
+two or three core cycles after its capture, so the two can be one cycle further apart in
+the core than at the pins, and the skew limit at the pins (section 2.3 of the interface) is
+the seven cycles less that one.
 
 5.3 Pairing
 -----------

@@ -123,9 +123,11 @@ to ``P0`` that is followed by a beat equal to ``P1`` or ``PM``, and takes the
 equal (``P0``, ``P1``) or (``P0``, ``PM``) is always delivered to the trigger as
 a crossing with no hits.
 
-The triplet sender must send training crossings whenever ``STATUS.PAIRED`` is
-0, and a marker crossing (``P0``, ``PM``) in each crossing in which the doublet
-bus carries BCR. Once ``STATUS.PAIRED`` reads 1 it sends hits.
+The triplet sender must send training crossings whenever ``STATUS.PAIRED`` is 0,
+and a marker crossing (``P0``, ``PM``) in each crossing in which the doublet bus
+carries BCR. Beat 0 of the marker crossing must reach the pins within six core
+cycles of beat 0 of the BCR crossing, earlier or later. Once ``STATUS.PAIRED``
+reads 1 it sends hits.
 
 2.4 Pairing and the crossing phase
 ----------------------------------
@@ -671,5 +673,7 @@ carries it. Releases 1.0 and 1.1 follow the text in the *Old* column.
    3.0      4.2        \-                                  ``ro_busy`` follows its conditions at the next      states the timing that every release has had, from
                                                            rising ``clk_out`` edge, and rises at once in       which ``BUSY_SEEN`` is judged
                                                            reset
+   3.0      2.3        \-                                  skew limit between the marker and BCR crossings at  states the pairing window that every release has
+                                                           the pins                                            had, which the text did not give
    =======  =========  ==================================  ==================================================  ==================================================
 
