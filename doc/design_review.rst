@@ -64,9 +64,9 @@ design plan".
      - L1As on crossings N and N + 1 need six derandomizer writes in four crossings of
        one write slot each, and k consecutive L1As need 3k writes in k + 2 slots.
      - high
-     - Each crossing of the accepted windows is stored once, with an event queue that
-       holds each event's start, L1 ID and flags, so the derandomizer writes at most
-       once per crossing (plan 5.3).
+     - A crossing that the windows of L1As up to two crossings apart share is stored
+       once, with an event queue that holds each event's start, L1 ID and flags, so the
+       derandomizer writes at most once per crossing (plan 5.3).
      - ``l1a_busy`` (L1As on consecutive crossings, two apart and in runs of three to 70,
        up to BUSY and past it)
    * - R4

@@ -256,9 +256,12 @@ holds a crossing that came after the loss (crossing *n* + 1 at *L* = 0).
 4.2 Derandomizer and BUSY
 -------------------------
 
-The derandomizer holds 512 words and up to 64 events. Each crossing of the
-accepted windows is stored once, even where windows overlap, so L1As on
-consecutive crossings are served. Events are sent in the order of their L1As.
+The derandomizer holds 512 words and up to 64 events. Each crossing is stored
+once where the windows of consecutive accepted events with one ``LATENCY``
+overlap, so L1As on consecutive crossings are served. Windows of L1As three or
+more crossings apart overlap only after a ``LATENCY`` write, and their common
+crossings are then stored once for each event. Events are sent in the order of
+their L1As.
 
 An L1A is accepted when fewer than 64 events are waiting. Since 64 windows
 hold at most 192 words, the 512 words never run short. Otherwise it is
@@ -594,7 +597,9 @@ The outcome is fixed wherever two requests meet on one address or resource.
                                                          its value in that cycle counts for the next event
    Injection and TMR correction of one register          the first copy takes the injected data
    L1A with 64 events waiting                            L1A dropped, counted, ``OVERFLOW`` on next event
-   L1As on consecutive or close crossings                each crossing stored once, every event complete
+   L1As up to two crossings apart                        one ``LATENCY``, shared crossings stored once,
+                                                         every event complete
+   Windows that overlap after a ``LATENCY`` write        common crossings stored for each event
    Domain reset during an SPI frame                      the frame is served (SPI is reset only by rst_n)
    ``rst_n`` during an SPI frame                         the frame changes nothing
    Readout reset during a readout frame                  the frame stops, ``ro_d`` goes to 0
@@ -675,5 +680,8 @@ carries it. Releases 1.0 and 1.1 follow the text in the *Old* column.
                                                            reset
    3.0      2.3        \-                                  skew limit between the marker and BCR crossings at  states the pairing window that every release has
                                                            the pins                                            had, which the text did not give
+   3.0      4.2, 7     "Each crossing of the accepted      stored once where the windows of consecutive        after a ``LATENCY`` write the windows of L1As
+                       windows is stored once, even where  accepted events with one ``LATENCY`` overlap        three or more crossings apart can overlap, and are
+                       windows overlap"                                                                        stored apart
    =======  =========  ==================================  ==================================================  ==================================================
 

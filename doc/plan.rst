@@ -34,11 +34,11 @@ section 3).
 
 Every paired crossing is also gathered into one 160-bit word and written into the
 latency buffer. An L1A copies its three-crossing window into the derandomizer, which
-stores each crossing once where windows overlap, and the formatter sends each event
-zero-suppressed, with BCID, L1 ID and CRC-8, on ``ro_d`` at one bit per ``clk_out`` cycle
-(interface section 4). The SPI slave reads and writes the register file. Its
-configuration is parity-checked in every core cycle, and ``CONTROL`` and ``LATENCY`` are
-triplicated (interface section 5).
+stores a crossing once where the windows of consecutive events with one ``LATENCY``
+overlap, and the formatter sends each event zero-suppressed, with BCID, L1 ID and CRC-8,
+on ``ro_d`` at one bit per ``clk_out`` cycle (interface section 4). The SPI slave reads
+and writes the register file. Its configuration is parity-checked in every core cycle,
+and ``CONTROL`` and ``LATENCY`` are triplicated (interface section 5).
 
 2. Clocks and modes
 ===================
@@ -547,21 +547,23 @@ that cycle, unless an L1A came with crossing k or one of the two crossings befor
 derandomizer stores word k - L - 1 only in those crossings, since the window of an L1A is
 its own crossing and the two after it, so the skipped reads are words that nothing takes.
 
-The derandomizer stores each crossing of the accepted windows once, even where windows
-overlap, and needs at most one write per crossing. Formatter reads use the cycles without
-a write. The derandomizer holds 512 words and 64 events, and accepts an L1A by the rule of
-section 4.2 of the interface. Only byte-wide data, with the slice's non-zero flags and
-parity partials, leave each slice for the formatter.
+The derandomizer stores a crossing once where the windows of L1As up to two crossings apart
+share it, and needs at most one write per crossing. After a ``LATENCY`` write the windows
+of L1As three or more crossings apart can overlap, and their common crossings are then
+stored once for each event. Formatter reads use the cycles without a write. The
+derandomizer holds 512 words and 64 events, and accepts an L1A by the rule of section 4.2
+of the interface. Only byte-wide data, with the slice's non-zero flags and parity partials,
+leave each slice for the formatter.
 
 5.4 Derandomizer depth and BUSY
 -------------------------------
 
 An event's window is three crossings, and each crossing is one word in each of the three
-derandomizer SRAMs (section 5.2). An event therefore takes three words of each SRAM, or
-one or two where its window overlaps the previous event's. The queue holds 64 events, so
-at most 192 of the 512 words of each SRAM hold waiting data. The write address steps
-through all 512 words in turn, so every word is written, but no more than 192 are in use
-at once.
+derandomizer SRAMs (section 5.2). An event therefore takes three words of each SRAM, or one
+or two where its L1A came within two crossings of the previous accepted one, whose window
+it shares in part. The queue holds 64 events, so at most 192 of the 512 words of each SRAM
+hold waiting data. The write address steps through all 512 words in turn, so every word is
+written, but no more than 192 are in use at once.
 
 The formatter sends one bit per ``clk_rd`` cycle, at 80.16 Mb/s. A frame holds the start
 bit, four header bytes, three crossing blocks and the CRC byte, and each block holds its
@@ -611,9 +613,10 @@ full. BUSY at 48 events keeps the time with ``ro_busy`` asserted below 10^-6 up 
 of full events, or 86% of the line. Above that the line decides the dead time, and a
 deeper queue would only delay BUSY. The 64 entries leave room above BUSY for the L1As
 that the trigger system sends while it reacts: 16 events of three words above 144 words,
-or 8 events above the limit of 56, which overlapping windows reach first because they
-take one word each. The trigger system can therefore send 8 L1As after ``ro_busy`` rises
-before one is dropped, and one more for each event that the line sends meanwhile.
+or 8 events above the limit of 56, which L1As on consecutive crossings reach first
+because their events take one word each. The trigger system can therefore send 8 L1As
+after ``ro_busy`` rises before one is dropped, and one more for each event that the line
+sends meanwhile.
 
 The queue, not the SRAM, limits the store, so 320 words of each SRAM stay unused. Filling
 them would take a queue of 170 events, about 1,800 more registers, and would not raise the
