@@ -521,9 +521,11 @@ fields of each SRAM word are below.
 5.3 Access slots
 ----------------
 
-Each crossing gives every SRAM two ``clk_rd`` cycles, which are used as below.
+Each crossing gives every SRAM two ``clk_rd`` cycles, which are used as below. *L* is the
+``LATENCY`` of the window being read, and *m* the last crossing written before a loss of
+pairing.
 
-.. table:: SRAM cycles of crossing k
+.. table:: SRAM cycles of crossing k and of a flush
 
    ================  =======================================  ===================================================
    ``clk_rd`` cycle  Latency buffer                           Derandomizer
@@ -533,6 +535,8 @@ Each crossing gives every SRAM two ``clk_rd`` cycles, which are used as below.
                      k - 2
    second            write word k (``A_WEN``, ``A_REN`` low)  write word k - L - 1 from the latency buffer's read
                                                               data, when it belongs to an accepted window
+   two after a loss  flush reads of words m - L and           write each flush word in the cycle after its read,
+                     m - L + 1, no write                      when it belongs to an open window
    ================  =======================================  ===================================================
 
 The latency buffer reads before it writes. At L = 1023 the oldest word of a window has the
@@ -545,15 +549,27 @@ inside each slice.
 From release 2.0 on, the latency buffer skips the read, and its macros stay disabled in
 that cycle, unless an L1A came with crossing k or one of the two crossings before it. The
 derandomizer stores word k - L - 1 only in those crossings, since the window of an L1A is
-its own crossing and the two after it, so the skipped reads are words that nothing takes.
+read in its own crossing and the two after it, so the skipped reads are words that nothing
+takes. A window is read with one *L*, the value that its L1A takes by section 4.1 of the
+interface. An L1A within two crossings of an earlier one keeps that one's value, so windows
+that share crossings read them at the same address.
+
+A loss of pairing stops the crossings while the windows of the L1As in the last two
+crossings before it still lack words. The latency buffer therefore makes two flush reads in
+the two ``clk_rd`` cycles after the loss, as if two more crossings had come but without a
+write, and the derandomizer takes them as it takes crossings. A flush word is valid as any
+word of the stream, except at L = 0 in the second step, where it is the crossing that never
+came. The derandomizer marks an open event ``EMPTY`` from the validity of each word it
+stores. A new stream needs at least five ``clk_rd`` cycles from pairing to its first
+crossing, so the flush is over by then.
 
 The derandomizer stores a crossing once where the windows of L1As up to two crossings apart
-share it, and needs at most one write per crossing. After a ``LATENCY`` write the windows
-of L1As three or more crossings apart can overlap, and their common crossings are then
-stored once for each event. Formatter reads use the cycles without a write. The
-derandomizer holds 512 words and 64 events, and accepts an L1A by the rule of section 4.2
-of the interface. Only byte-wide data, with the slice's non-zero flags and parity partials,
-leave each slice for the formatter.
+share it, and needs at most one write per crossing, or per flush read. After a ``LATENCY``
+write the windows of L1As three or more crossings apart can overlap, and their common
+crossings are then stored once for each event. Formatter reads use the cycles without a
+write. The derandomizer holds 512 words and 64 events, and accepts an L1A by the rule of
+section 4.2 of the interface. Only byte-wide data, with the slice's non-zero flags and
+parity partials, leave each slice for the formatter.
 
 5.4 Derandomizer depth and BUSY
 -------------------------------
