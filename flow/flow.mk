@@ -229,8 +229,11 @@ route: $(ROUTE_ODB)
 
 # Hold misses left after detailed routing are repaired on the routed layout,
 # timed with its own extraction at each corner, one corner and mode a
-# session, before the fill cells go in.
-ECO_STEPS       = fast:func fast:shift slow:func slow:shift
+# session, before the fill cells go in. The fast corner is repaired twice.
+# A delay cell sharpens the slew at the pin it drives, and a scan input taken
+# at a slow slew has a hold time up to 80 ps shorter, which a step sees only
+# after its cells are routed and extracted.
+ECO_STEPS       = fast:func fast:shift slow:func slow:shift fast:func fast:shift
 HOLD_MARGIN_ECO ?= 0.02
 ECO_DIR         = $(FLOW_BUILD)/eco
 EXTRACT_RULES   = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
