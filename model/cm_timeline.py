@@ -25,6 +25,12 @@ RESET_END = 32 * TC + 3 * TB   # write effect plus reset release
 EFFECT_MAX = 16 * TC           # write effect after the 32nd SCLK edge, at most
 COUNT_MAX = 8 * XP             # L1A counted against the waiting events, at most
 
+# L1A taken by the readout and crossing written to the latency buffer, after
+# the later of the two beat-0 capture edges, at READ_DELAY 0 and above
+TAKE_MIN = 20 * TC
+TAKE_MAX = 22 * TC
+TAKE_MAX_DELAYED = 24 * TC
+
 # bus perturbations
 SKIP = 1
 EXTRA = 2
@@ -76,6 +82,7 @@ EV_EITHER = 2
 EV_TOL_L1ID = 1
 EV_MUST_SEND = 2
 EV_DROP_CLEARED = 4
+EV_MAYBE_COUNTED = 8
 
 
 def core_rise_after(time):
@@ -164,6 +171,8 @@ class Pairing:
         self.phase_check = False
         self.loss_write = None
         self.loss_bits = 0
+        self.loss_first = None
+        self.loss_last = None
 
 
 class Epoch:
@@ -199,6 +208,7 @@ class Run:
         self.parity = {a: m.parity16(v) for a, v in self.regs.items()}
         self.mismatch = set()
         self.config_log = [(0, dict(self.regs))]
+        self.latency_log = [(0, 0, self.regs[m.REG_LATENCY])]
         self.pairings = []
         self.epochs = []
         self.cand_regions = []
@@ -336,6 +346,7 @@ class Run:
         self.seu_change(time, time)
         self.status = {"dlock": 0, "tlock": 0, "paired": 0}
         self.config_log.append((self.label_at(time), dict(self.regs)))
+        self.latency_log.append((time, release, self.regs[m.REG_LATENCY]))
         return time, release, release + 16 * TC + 3 * TB
 
     def spi(self, address, data=None, time=None, expect=None, mask=None,
@@ -445,6 +456,8 @@ class Run:
             elif kind == "TMR" and not inject:
                 self.regs[base] = data & bits
                 self.config_log.append((self.label_at(effect) + 1, dict(self.regs)))
+                if base == m.REG_LATENCY:
+                    self.latency_log.append((core_rise_after(edge32), effect, data & bits))
             elif kind == "TMR" and inject:
                 if data & bits != self.regs[base]:
                     self.errors |= m.ERR_TMR
@@ -517,11 +530,19 @@ class Run:
         self.status["tlock"] = 1
         return pairing
 
-    def lose(self, end_min, end_max, train=True):
+    def lose(self, end_min, end_max, train=True, first=None, last=None):
+        """Loss of pairing from crossing end_min to end_max.
+
+        first and last bound the loss in time. By default the chip is taken
+        as paired up to beat 0 of end_min and unpaired from beat 0 of end_max.
+        """
         pairing = self.pairings[-1]
         assert pairing.end_min is None
         pairing.end_min = end_min
         pairing.end_max = end_max
+        pairing.loss_first = first if first is not None else self.t(end_min)
+        pairing.loss_last = last if last is not None else self.t(end_max)
+        assert pairing.loss_first <= pairing.loss_last
         self.quiet(end_min - 6, end_max + 6)
         self.status["paired"] = 0
         return pairing
@@ -546,6 +567,30 @@ class Run:
         keys = [entry[0] for entry in self.config_log]
         index = bisect.bisect_right(keys, label) - 1
         return m.Config(self.config_log[index][1])
+
+    def take_window(self, label):
+        """Earliest and latest time at which the readout takes the crossing."""
+        later = self.later_beat0(label)
+        delayed = self.config_at(label).read_delay != 0
+        return later + TAKE_MIN, later + (TAKE_MAX_DELAYED if delayed else TAKE_MAX)
+
+    def latency_written(self, label):
+        """LATENCY in force when the crossing is written, or None if a write may meet it.
+
+        The crossing is written within its take window. A crossing of margin
+        on each side keeps the outcome independent of the register's own path
+        into the readout.
+        """
+        first, last = self.take_window(label)
+        first -= XP
+        last += XP
+        value = None
+        for effect_first, effect_last, latency in self.latency_log:
+            if effect_last < first:
+                value = latency
+            elif effect_first <= last:
+                return None
+        return value
 
     def regs_at(self, label):
         keys = [entry[0] for entry in self.config_log]
@@ -590,7 +635,9 @@ class Expected:
 
         for pairing in run.pairings:
             first = pairing.start_min
-            last = (pairing.end_min - 1) if pairing.end_min is not None else self.last_label
+            # Crossings up to end_max may still be written before the loss,
+            # and the windows of the last L1As taken may hold them.
+            last = (pairing.end_max + 1) if pairing.end_min is not None else self.last_label
             for label in range(first, last + 1):
                 if first <= label < pairing.start_max:
                     doublet, triplet = run.raw(label)
@@ -603,25 +650,66 @@ class Expected:
                 bcid = (label - bcr) % 4096
                 word = m.Word(doublet, triplet, pivot, tmaj, cand, bcid)
                 self.words[label] = word
-                if cand != 0xF0F0:
+                if cand != 0xF0F0 and (pairing.end_min is None or label < pairing.end_min):
                     self.cands[label] = cand
 
         self.build_events()
         self.refine()
 
-    def pairing_of(self, label):
-        for pairing in self.run.pairings:
-            end = pairing.end_min if pairing.end_min is not None else 1 << 30
-            if pairing.start_max <= label < end:
-                return pairing
-        return None
+    def l1a_fate(self, label):
+        """Pairing of an L1A and whether the chip counts it.
+
+        The readout takes an L1A within the take window of its crossing, and
+        ignores it once pairing has been lost.
+        Returns (pairing, fate) with fate EV_FULL for counted, EV_EITHER for
+        counted or ignored, and None for ignored.
+        """
+        run = self.run
+        taken_first, taken_last = run.take_window(label)
+        for pairing in run.pairings:
+            if label < pairing.start_min:
+                return None, None
+            assert label >= pairing.start_max, \
+                "%s: L1A at %d inside an uncertain pairing" % (run.name, label)
+            if pairing.end_min is None or taken_last < pairing.loss_first:
+                return pairing, EV_FULL
+            if taken_first <= pairing.loss_last:
+                return pairing, EV_EITHER
+        return None, None
+
+    def window_latency(self, label, pairing, epoch_index, counted):
+        """LATENCY of an L1A's window.
+
+        An L1A within two crossings after another L1A of the same stream
+        takes the value of that one, otherwise the value in force when its
+        crossing is written.
+        """
+        for previous in (label - 1, label - 2):
+            if previous in counted:
+                other = counted[previous]
+                if other["pairing"] is pairing and other["epoch"] == epoch_index:
+                    if other["maybe"]:
+                        own = self.run.latency_written(label)
+                        assert own == other["latency"], \
+                            "%s: LATENCY of the L1A at %d rests on an L1A that may be ignored" % (
+                                self.run.name, label)
+                    return other["latency"]
+        latency = self.run.latency_written(label)
+        assert latency is not None, \
+            "%s: L1A at %d meets a LATENCY write" % (self.run.name, label)
+        return latency
 
     def build_events(self):
         run = self.run
         counts = {}
+        counted = {}
+        maybe_epochs = set()
+        self.ignored = set()
         for label in sorted(run.l1a):
-            pairing = self.pairing_of(label)
-            assert pairing is not None, "%s: L1A at %d outside a certain pairing" % (run.name, label)
+            pairing, fate = self.l1a_fate(label)
+            if fate is None:
+                self.ignored.add(label)
+                continue
             epoch_index = None
             for index, epoch in enumerate(run.epochs):
                 end = epoch.end if epoch.end is not None else 1 << 60
@@ -632,6 +720,14 @@ class Expected:
             assert label >= epoch.live_from, "%s: L1A at %d while the readout is not live" % (run.name, label)
             if epoch.end is not None:
                 assert run.t(label) < epoch.end - 8 * XP
+
+            # An L1A that may be ignored leaves the L1 IDs after it open, so
+            # it must be among the last of its readout epoch.
+            maybe = fate == EV_EITHER
+            assert maybe or epoch_index not in maybe_epochs, \
+                "%s: L1A at %d follows an L1A that may be ignored" % (run.name, label)
+            if maybe:
+                maybe_epochs.add(epoch_index)
             l1id = counts.get(epoch_index, 0)
             counts[epoch_index] = l1id + 1
 
@@ -639,12 +735,11 @@ class Expected:
             # leaves reset, so only the first event of an epoch has a known
             # BUSY_SEEN. The testbench follows ro_busy for the others.
             busy_seen = l1id == 0
-            cfg = run.config_at(label)
-            latency = cfg.latency
+            latency = self.window_latency(label, pairing, epoch_index, counted)
+            counted[label] = {"pairing": pairing, "epoch": epoch_index, "latency": latency,
+                              "maybe": maybe}
             oldest = label - latency - 1
             newest = label - latency + 1
-            if pairing.end_min is not None:
-                assert newest < pairing.end_min - 1, "%s: L1A window at %d crosses a loss" % (run.name, label)
             if epoch.stream_min is None:
                 stream_min = pairing.start_min
                 stream_max = pairing.start_max
@@ -658,6 +753,16 @@ class Expected:
             else:
                 kind = EV_EITHER
 
+            # A counted L1A came with its own crossing, so the words up to it
+            # were written before the loss. At LATENCY 0 the newest word is
+            # the next crossing, written only if the loss comes after it.
+            if newest > label and pairing.end_min is not None and kind != EV_EMPTY:
+                written_first, written_last = run.take_window(newest)
+                if written_first > pairing.loss_last:
+                    kind = EV_EMPTY
+                elif written_last >= pairing.loss_first:
+                    kind = EV_EITHER
+
             # L1ID_INVALID is taken with the L1A: set when pairing was lost
             # after the readout reset ended and before the L1A, whatever
             # happens while the event waits. Where the write that ends the
@@ -667,7 +772,7 @@ class Expected:
             tolerance = 0
             release_free = False
             for other in run.pairings:
-                if other.end_min is None:
+                if other.end_min is None or other is pairing:
                     continue
                 # The trigger path's reset, set by the write that ends the
                 # readout reset, drops pairing before the readout leaves it.
@@ -690,6 +795,8 @@ class Expected:
             # a drop that the readout reset cleared before any event reported it
             if l1id == 0 and epoch.drop_cleared:
                 tolerance |= EV_DROP_CLEARED
+            if maybe:
+                tolerance |= EV_MAYBE_COUNTED
 
             if kind == EV_EMPTY:
                 data = m.event_bytes(flags, l1id, 0, None)
@@ -710,6 +817,11 @@ class Expected:
             epoch = self.run.epochs[event["epoch"]]
             if epoch.end is not None and end + 20 * XP < epoch.end:
                 event["tolerance"] |= EV_MUST_SEND
+
+            # an event that is not sent must have been ignored, not cleared
+            if event["tolerance"] & EV_MAYBE_COUNTED and epoch.end is not None:
+                assert event["tolerance"] & EV_MUST_SEND, \
+                    "%s: L1A at %d may be ignored or cleared" % (self.run.name, event["label"])
         self.seu_marks(ends)
 
     def seu_marks(self, ends):

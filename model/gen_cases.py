@@ -67,8 +67,8 @@ def stream_ready(r, p):
     r.busy_region(r.t(stream_max + latency + 2) + 12 * XP, B_READY)
 
 
-def lose(r, end_min, end_max):
-    p = r.lose(end_min, end_max)
+def lose(r, end_min, end_max, first=None, last=None):
+    p = r.lose(end_min, end_max, first=first, last=last)
     r.busy_region(r.t(end_min) - 2 * XP, B_OFF)
     r.busy_region(r.t(end_max) + 10 * XP, B_ONE)
     r.cand_region(r.t(end_max) + 8 * XP, C_IDLE)
@@ -77,13 +77,14 @@ def lose(r, end_min, end_max):
 
 def write_loss(r, timing):
     start_time, edge32, effect, end = timing
-    return lose(r, r.label_at(edge32 - 3 * XP), r.label_at(effect + 3 * XP))
+    return lose(r, r.label_at(edge32 - 3 * XP), r.label_at(effect + 3 * XP),
+                first=core_rise_after(edge32))
 
 
 def chip_reset(r, time, width=100000, spi_after=True, command=True):
     """rst_n in the middle of a run. Returns the release bound."""
     if r.current_pairing():
-        lose(r, r.label_at(time - 3 * XP), r.label_at(time) + 2)
+        lose(r, r.label_at(time - 3 * XP), r.label_at(time) + 2, first=time)
     _, release, bound = r.rstn(time, width, command=command)
     r.new_epoch(0, None, None, time)
 
@@ -1593,6 +1594,10 @@ def write_case(r, folder):
         marks[label] = marks.get(label, 0) | 1
     for label in r.l1a:
         marks[label] = marks.get(label, 0) | 2
+
+    # an L1A that the chip ignores, since pairing is lost, has no event
+    for label in expected.ignored:
+        marks[label] |= 4
     sections.append([label | (flags << 24) for label, flags in sorted(marks.items())])
     for bus in (r.dbus, r.tbus):
         sections.append([label | (beat << 24) | (kind << 28) | (new << 32) | (time << 56)

@@ -103,12 +103,14 @@ module cm_tb;
   localparam int S_LOW  = 1;
   localparam int S_HIGH = 2;
 
-  localparam int EV_FULL  = 0;
-  localparam int EV_EMPTY = 1;
+  localparam int EV_FULL   = 0;
+  localparam int EV_EMPTY  = 1;
+  localparam int EV_EITHER = 2;
 
   localparam int TOL_L1ID     = 1;
   localparam int MUST_SEND    = 2;
   localparam int DROP_CLEARED = 4;
+  localparam int MAYBE_COUNTED = 8;
 
   localparam int QUEUE_EVENTS = 64;
   localparam int COUNT_MAX    = 8;
@@ -363,6 +365,12 @@ module cm_tb;
   int          sent_total;
   int          drop_total;
   int          cleared_total;
+  int          ignored_total;
+  int          ignored_pins;
+  int          maybe_counted;
+  int          either_full;
+  int          either_empty;
+  int          ignore_cursor;
   int          drop_sure_total;
   int          accept_after_drop_total;
   int          event_cursor;
@@ -414,12 +422,25 @@ module cm_tb;
     return entry(SEC_BYTES, offset / 16)[8 * (offset % 16) +: 8];
   endfunction
 
+  // An L1A that comes once pairing is surely lost is marked, and has no event
+  function automatic bit l1a_ignored(input int label);
+    bit [175:0] item;
+    while (!is_end(entry(SEC_MARKS, ignore_cursor))
+           && int'(entry(SEC_MARKS, ignore_cursor)[23:0]) < label)
+      ignore_cursor++;
+    item = entry(SEC_MARKS, ignore_cursor);
+    return !is_end(item) && int'(item[23:0]) == label && item[26];
+  endfunction
+
   // L1A seen at the pins: remember when, and whether BUSY had been low
   task automatic note_l1a(input int label, input longint time_ps);
     while (event_cursor < event_count && ev_label(event_cursor) < label)
       event_cursor++;
     if (event_cursor >= event_count || ev_label(event_cursor) != label) begin
-      fail($sformatf("case data: L1A at crossing %0d has no expected event", label));
+      if (l1a_ignored(label))
+        ignored_pins++;
+      else
+        fail($sformatf("case data: L1A at crossing %0d has no expected event", label));
       return;
     end
     ev_sent[event_cursor]    = time_ps;
@@ -1131,6 +1152,7 @@ module cm_tb;
     int     count;
     int     previous;
     int     last_sent;
+    int     last_kept;
     int     accepted_max;
     int     accepted_min;
     int     popped_sure;
@@ -1147,6 +1169,7 @@ module cm_tb;
     count     = epoch_size[r_epoch];
     previous  = first - 1;
     last_sent = first - 1;
+    last_kept = first - 1;
     for (int k = first; k < first + count; k++)
       if (ev_received[k])
         last_sent = k;
@@ -1157,6 +1180,17 @@ module cm_tb;
         fail($sformatf("case data: L1A at crossing %0d never sent", ev_label(k)));
         continue;
       end
+
+      // An L1A near a loss of pairing may be ignored. The case puts such
+      // L1As last in their epoch, so none of them may be missing before an
+      // event that was sent.
+      if (!ev_received[k] && (ev_tolerance(k) & MAYBE_COUNTED) != 0 && k > last_sent) begin
+        ignored_total++;
+        $display("INFO %s: L1A at crossing %0d ignored, pairing was lost before the readout took it",
+                 test_name, ev_label(k));
+        continue;
+      end
+      last_kept = k;
 
       // events waiting when the chip counts this L1A
       count_first  = ev_sent[k];
@@ -1227,7 +1261,7 @@ module cm_tb;
                  test_name, ev_label(k), ev_l1id(k));
       end
     end
-    if (at_end && previous != first + count - 1 && count > 0)
+    if (at_end && previous != last_kept)
       fail($sformatf("L1As after L1 ID %0d dropped with no later event to carry OVERFLOW",
                      previous - first));
   endtask
@@ -1342,6 +1376,20 @@ module cm_tb;
       drop_clears++;
       if (flags[3] !== 1'b0)
         fail($sformatf("event L1 ID %0d: OVERFLOW set after the readout reset that cleared the drop", l1id));
+    end
+    if ((ev_tolerance(index) & MAYBE_COUNTED) != 0) begin
+      maybe_counted++;
+      $display("INFO %s: L1A at crossing %0d counted, taken before the loss of pairing",
+               test_name, ev_label(index));
+    end
+    if (kind == EV_EITHER && empty) begin
+      either_empty++;
+      $display("INFO %s: event L1 ID %0d (L1A at crossing %0d) EMPTY, its window may end after the stream",
+               test_name, l1id, ev_label(index));
+    end else if (kind == EV_EITHER) begin
+      either_full++;
+      $display("INFO %s: event L1 ID %0d (L1A at crossing %0d) sent in full, its window may end after the stream",
+               test_name, l1id, ev_label(index));
     end
     if (kind == EV_FULL && empty)
       fail($sformatf("event L1 ID %0d (L1A at crossing %0d) is EMPTY, expected its window",
@@ -1813,9 +1861,13 @@ module cm_tb;
              drop_sure_total, accept_after_drop_total);
     $display("events: %0d first events after a readout reset that cleared a drop, OVERFLOW clear",
              drop_clears);
-    if (sent_total + drop_total + cleared_total != l1a_total || sent_total != events_seen)
-      fail($sformatf("events: %0d L1As against %0d sent, %0d dropped and %0d cleared",
-                     l1a_total, sent_total, drop_total, cleared_total));
+    $display("events: %0d L1As ignored after a loss of pairing, %0d more that may have been, of which %0d were counted",
+             ignored_pins, ignored_total + maybe_counted, maybe_counted);
+    $display("events: %0d windows that may end after the stream were sent in full, %0d EMPTY",
+             either_full, either_empty);
+    if (sent_total + drop_total + cleared_total + ignored_total != l1a_total || sent_total != events_seen)
+      fail($sformatf("events: %0d L1As against %0d sent, %0d dropped, %0d cleared and %0d ignored",
+                     l1a_total, sent_total, drop_total, cleared_total, ignored_total));
     if (drop_sure_total < min_drops)
       fail($sformatf("%0d L1As surely dropped, the case needs %0d", drop_sure_total, min_drops));
     if (accept_after_drop_total < min_drop_accepts)
@@ -2060,6 +2112,12 @@ module cm_tb;
     sent_total     = 0;
     drop_total      = 0;
     cleared_total      = 0;
+    ignored_total      = 0;
+    ignored_pins       = 0;
+    maybe_counted      = 0;
+    either_full        = 0;
+    either_empty       = 0;
+    ignore_cursor      = 0;
     drop_sure_total    = 0;
     accept_after_drop_total = 0;
     seu_set          = 0;
