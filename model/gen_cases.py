@@ -1105,6 +1105,132 @@ def run_pairing():
     return r
 
 
+# ----------------------------------------------------------------------------
+# Windows at a loss of pairing
+# ----------------------------------------------------------------------------
+
+def fresh_stream(r, latency):
+    """Readout reset with a new LATENCY, pairing again if it was lost.
+
+    Returns the first crossing whose L1A has a full window. Each case near a
+    loss starts its own epoch, since an L1A that may be ignored leaves the
+    later L1 IDs open.
+    """
+    first = ro_reset(r, writes=[(m.REG_LATENCY, latency)])
+    if r.current_pairing() is None:
+        b = r.now + 4
+        r.train_set -= set(range(b, b + 4000))
+        p = r.pair(b)
+        after_pair(r, p, anchor_time=r.t(b))
+        first = b
+    # past the start of the ro_busy check, which a loss would otherwise meet
+    ready = first + latency + 20
+    r.wait_to(ready)
+    return ready
+
+
+def slip_loss(r, bus, kind, label):
+    """One bus a beat late (SKIP) or early (EXTRA) from crossing label.
+
+    The chip cannot see the slip before the first bus edge that differs,
+    which bounds the loss from below. From above it is bounded by beat 0 of
+    the sixth crossing after the slip, three crossings beyond the bound that
+    the other checks use. Both buses stay quiet around it, and the triplet
+    sender trains only once pairing is surely lost, so that a crossing read
+    across the slip holds no hits.
+    """
+    if kind == SKIP:
+        first = bus.time0(label - 1) + XP
+        bus.add(label, 0, kind)
+    else:
+        bus.add(label, 0, kind)
+        first = bus.time0(label) + EXTRA_AT
+    p = lose(r, label - 3, label + 3, first=first, last=r.t(label + 6))
+    r.train(label + 7, label + 4000)
+    if bus is r.dbus:
+        r.set_errors(m.ERR_DSLIP)
+        r.status["dlock"] = 0
+    else:
+        r.set_errors(m.ERR_TSLIP)
+        r.status["tlock"] = 0
+    return p
+
+
+def trig_loss(r, edge32):
+    """Trigger-path reset by a CONTROL write whose 32nd SCLK edge is at edge32."""
+    control = r.regs[m.REG_CONTROL]
+    time = edge32 - SPI_FIRST - 31 * SPI_PERIOD
+    timing = r.write(m.REG_CONTROL, control | m.CONTROL_TRIG, time=time)
+    p = write_loss(r, timing)
+    r.train(p.end_max + 1, p.end_max + 4000)
+    r.write(m.REG_CONTROL, control)
+    return p
+
+
+def loss_case(r, latency, cause, bus, distance, l1as):
+    """L1As at the given offsets from crossing n, then a loss distance crossings after n.
+
+    cause is SKIP or EXTRA on bus, or CONTROL_TRIG, whose write has its 32nd
+    SCLK edge distance crossings after the L1A's beat 0. The readout drains
+    before the next case resets it.
+    """
+    ready = fresh_stream(r, latency)
+    if cause == m.CONTROL_TRIG:
+        n = r.label_at(r.spi_free + SPI_FIRST + 31 * SPI_PERIOD) + 2
+        n = max(n, ready - min(l1as))
+        p = trig_loss(r, r.t(n) + distance * XP)
+    else:
+        n = max(r.now + 12, ready - min(l1as))
+        p = slip_loss(r, bus, cause, n + distance)
+    for offset in l1as:
+        r.add_l1a(n + offset)
+    r.wait_to(p.end_max + 60 + 200 * len(l1as))
+    return n
+
+
+def loss_windows(r):
+    """Windows of the L1As taken in the last crossings before a loss of pairing."""
+    timing = r.write(m.REG_BUSY_THRESHOLD, 0x3FF)
+    r.busy_region(timing[1] - XP, B_OFF)
+    r.busy_region(timing[2] + 4 * TB, B_READY)
+
+    # dbus_l1a high from crossing n on, the triplet bus a beat early at n + 7
+    loss_case(r, 5, EXTRA, r.tbus, 7, range(0, 11))
+
+    # The same with either bus early or late, LATENCY 0 to 20. Every slip
+    # moves one bus by a beat, so the order keeps the two buses within a
+    # beat of their first alignment.
+    bursts = [
+        (0, EXTRA, r.dbus), (1, SKIP, r.tbus), (2, SKIP, r.dbus), (20, SKIP, r.tbus),
+        (12, EXTRA, r.tbus), (0, SKIP, r.dbus), (16, EXTRA, r.dbus),
+    ]
+    for latency, kind, bus in bursts:
+        loss_case(r, latency, kind, bus, 8, range(0, 12))
+
+    # one L1A, and one well before it, lost 1 to 5 crossings later
+    index = 0
+    for distance in range(1, 6):
+        for cause, bus in ((SKIP, r.dbus), (SKIP, r.tbus), (m.CONTROL_TRIG, None)):
+            latency = 10 + (7 * index) % 20
+            loss_case(r, latency, cause, bus, distance, (-8, 0))
+            index += 1
+
+    # LATENCY 0: the crossing after the L1A may come after the loss
+    slips = [(EXTRA, r.tbus), (SKIP, r.tbus), (SKIP, r.dbus), (EXTRA, r.dbus)]
+    for distance in (1, 2, 3, 4):
+        kind, bus = slips[distance - 1]
+        loss_case(r, 0, kind, bus, distance, (-8, 0))
+        loss_case(r, 0, m.CONTROL_TRIG, None, distance, (-8, 0))
+
+    # slip errors seen, then cleared
+    fresh_stream(r, 16)
+    r.spi(m.REG_ERRORS)
+    r.write(m.REG_ERRORS, 0x3F)
+    r.spi(m.REG_ERRORS)
+    r.add_l1a(r.now + 4)
+    r.wait_to(r.now + 120)
+
+
 def run_slip():
     r = Run("slip", dphase=HALF + 2000 + TC, tphase=HALF + 2000)
     latency = 16
@@ -1170,6 +1296,9 @@ def run_slip():
     r.add_l1a(b + latency + 3)
     r.wait_to(b + latency + 40)
     r.spi(m.REG_ERRORS)
+
+    r.traffic(r.now, r.now + 60000, 0x511B0002, 0x0148, 0x2000)
+    loss_windows(r)
     r.orbit = 256
     end_traffic(r)
     return r
