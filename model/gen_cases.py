@@ -813,9 +813,50 @@ def run_ro_latency():
     window_tests(None, (0, 1, 2, 5, 12), (1, 3, 40))
     window_tests(1, (0, 1, 2, 3, 12), (1, 2, 60))
     window_tests(1023, (0, 300), (2, 3, 40, 41, 42))
+
+    r.traffic(b + 12001, b + 20000, 0x70A70003, 0x0200, 0x2000)
+    latency_write(r)
     r.orbit = 512
     end_traffic(r)
     return r
+
+
+def latency_write(r):
+    """LATENCY written while the windows of close L1As are read."""
+    first = ro_reset(r, writes=[(m.REG_LATENCY, 15), (m.REG_BUSY_THRESHOLD, 0x3FF)])
+    r.wait_to(first + 15 + 20)
+    frame = SPI_FIRST + 31 * SPI_PERIOD
+
+    # L1As, and a LATENCY write with its 32nd SCLK edge at the later beat 0
+    # of crossing edge_label
+    def burst(labels, value, edge_label):
+        edge32 = r.later_beat0(edge_label)
+        r.write(m.REG_LATENCY, value, time=edge32 - frame)
+        for label in labels:
+            r.add_l1a(label)
+        r.wait_to(max(labels) + 150 * len(labels))
+
+    def next_label(lead):
+        return max(r.now + 4, r.label_at(r.spi_free + frame) - lead + 2)
+
+    # ten consecutive L1As: the write takes effect inside the burst, and
+    # every window keeps the LATENCY of the first
+    start = next_label(8)
+    burst(range(start, start + 10), 19, start + 8)
+
+    # a later L1A alone takes the new value
+    r.add_l1a(r.now)
+    r.wait_to(r.now + 150)
+
+    # every other crossing, so each L1A is within two of the one before
+    start = next_label(8)
+    burst(range(start, start + 12, 2), 15, start + 8)
+    r.add_l1a(r.now)
+    r.wait_to(r.now + 150)
+
+    # eight crossings apart the second L1A takes the new value
+    start = next_label(7)
+    burst((start, start + 8), 19, start + 7)
 
 
 def run_seu():
