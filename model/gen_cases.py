@@ -1229,6 +1229,27 @@ def loss_case(r, latency, cause, bus, distance, l1as):
     return n
 
 
+def full_queue_loss(r, offset, distance):
+    """64 events behind a long frame, one L1A offset crossings after the
+    first pop, and a trigger-path reset distance crossings after it."""
+    ready = fresh_stream(r, 0)
+    head = ready + 4
+    for label in range(head - 1, head + 2):
+        r.override(label, FULL_DOUBLET, FULL_TRIPLET)
+    r.quiet(head - 6, head - 2)
+    r.quiet(head + 2, head + 600)
+    fill = [head] + list(range(head + 3, head + 66))
+    frames = readout_schedule(r, fill, 0)
+    last = r.label_at(frames[0][2]) + offset
+    p = trig_loss(r, r.t(last) + distance * XP)
+    for label in fill + [last]:
+        r.add_l1a(label)
+    # the drain bound of the frames, which the events must meet before the
+    # next readout reset
+    drained = r.label_at(frames[-1][3])
+    r.wait_to(drained + (drained - head) // 2 + 4 * len(fill) + 200)
+
+
 def loss_windows(r):
     """Windows of the L1As taken in the last crossings before a loss of pairing."""
     timing = r.write(m.REG_BUSY_THRESHOLD, 0x3FF)
@@ -1262,6 +1283,14 @@ def loss_windows(r):
         kind, bus = slips[distance - 1]
         loss_case(r, 0, kind, bus, distance, (-8, 0))
         loss_case(r, 0, m.CONTROL_TRIG, None, distance, (-8, 0))
+
+    # Derandomizer full at LATENCY 0: after the first event leaves the
+    # queue, one L1A fills it again and pairing is lost right after, so the
+    # next crossing of its window never comes while the next event waits
+    # for its header.
+    for offset in (1, 4, 7):
+        for distance in (4, 5):
+            full_queue_loss(r, offset, distance)
 
     # slip errors seen, then cleared
     fresh_stream(r, 16)
@@ -1338,7 +1367,7 @@ def run_slip():
     r.wait_to(b + latency + 40)
     r.spi(m.REG_ERRORS)
 
-    r.traffic(r.now, r.now + 60000, 0x511B0002, 0x0148, 0x2000)
+    r.traffic(r.now, r.now + 200000, 0x511B0002, 0x0148, 0x2000)
     loss_windows(r)
     r.orbit = 256
     end_traffic(r)

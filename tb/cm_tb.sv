@@ -57,7 +57,7 @@ module cm_tb;
   // --------------------------------------------------------------------------
 
   localparam int          MAX_WORDS   = 16384;
-  localparam int          MAX_LABELS  = 65536;
+  localparam int          MAX_LABELS  = 131072;
   localparam int          MAX_EVENTS  = 1024;
   localparam int          MAX_EPOCHS  = 64;
   localparam int          MAX_FRAME   = 96;
