@@ -241,10 +241,16 @@ An L1A in crossing *n* selects the window of crossings *n* - *L* - 1, *n* - *L*
 and *n* - *L* + 1, where *L* is ``LATENCY`` (0 to 1023). The buffer serves every
 *L* in that range. At *L* = 1023 the oldest word of a window is read in the same
 crossing in which its address is written again, and the read returns the old
-word. An L1A takes the ``LATENCY`` in force when its crossing is written to the
-latency buffer. An L1A that comes within two crossings after another L1A takes
-the value of that one instead, so that windows that share crossings are read
-with one value.
+word.
+
+A crossing is written to the latency buffer 20 to 22 core cycles after the later
+of the two bus clock edges that capture its beat 0, later by the growth that
+``READ_DELAY`` gives (section 2.4). Its L1A is taken by the readout at the same
+rising edge of ``clk_out``, and is ignored when the readout is then in reset or
+pairing has been lost. An L1A takes the ``LATENCY`` in force four core cycles
+before that edge. An L1A that comes within two crossings after another L1A
+takes the value of that one instead, so that windows that share crossings are
+read with one value.
 
 The stream of crossings starts at pairing and at the end of a readout reset, and
 ends when pairing is lost. A word is valid when it was written after the stream
@@ -660,9 +666,11 @@ carries it. Releases 1.0 and 1.1 follow the text in the *Old* column.
                        cycles and three cycles of the      second rising ``clk_out`` edge after the            release has had, from which ``BUSY_SEEN`` and
                        domain's own clock after the        ``clk_core`` edge that follows the effect, and      ``SEU_SEEN`` of the first event count
                        write takes effect"                 at the second after ``rst_n`` rises
-   3.0      4.1        \-                                  an L1A takes the ``LATENCY`` in force when its      a write while windows were read gave one event
-                                                           crossing is written, or that of an L1A up to two    words of two latencies
-                                                           crossings before it
+   3.0      4.1        \-                                  an L1A takes the ``LATENCY`` in force four core     a write while windows were read gave one event
+                                                           cycles before its crossing is written, or that of   words of two latencies
+                                                           an L1A up to two crossings before it
+   3.0      4.1        \-                                  delay from beat 0 at the pins to the latency        states the timing that every release has had, from
+                                                           buffer's write and the readout's L1A                which the L1As counted near a loss follow
    3.0      4.1        the stream starts at pairing and    the same, and ends at a loss of pairing; the        the last two windows before a loss were sent
                        at the end of a readout reset       window of an L1A taken before the loss is read in   empty, with L1ID_INVALID on the last one
                                                            full from the words written before it
