@@ -18,8 +18,10 @@ no run caught although a pin shows it. Rows E1 to E8 come from the review of
 release 2.1's change of function (interface 4.2, 4.3, 5.2 to 5.4, 6 and 7 with the
 ``SEU_SEEN`` text), made before its patch. Rows N1 to N9 come from the review of plan
 section 15, the layout measures of base layer set 2, made before any of them is built, by
-a reader who had the requirements, the plan and the records of releases 2.0 and 2.1. Each
-row is a
+a reader who had the requirements, the plan and the records of releases 2.0 and 2.1. Rows
+W1 to W6 come from the review of the readout's rules at a loss of pairing and at a
+``LATENCY`` write (plan 5.3 and 5.4, interface 4.1, 4.2 and 7), made after that change was
+built, by a reader who had the requirements, the plan and the interface. Each row is a
 fault shown by its failing case, and none of the fixes eases a requirement.
 Testbench runs are named as the bench's ``+test`` argument. Sections named "interface"
 are those of "Bushbuck-CM interface", and sections named "plan" those of "Bushbuck-CM
@@ -402,4 +404,54 @@ design plan".
      - low
      - Plan 15.1 and 15.2 corrected: L5 names ``rst_n`` and ``scan_en`` alone, 15.1 gives
        each type's figures, and the range is 1.76 to 1.91 ns.
+     - No run needed
+   * - W1
+     - The plan did not say which crossings are written at a loss. Taking a crossing m that
+       was read before a ``DFRAME`` as written, the framing BCR crossing s can pair the buses
+       again six core cycles after m, and the flush reads after m would meet the first read
+       and write of s in the latency buffer.
+     - high
+     - Plan 5.3 and interface 4.1: the crossings still in the trigger path when pairing
+       drops are discarded and their L1As ignored, the flush follows the loss within one
+       core cycle, and a new stream's first write comes at least five ``clk_rd`` cycles
+       after the loss.
+     - ``make handover``: an assertion fails when a crossing starts during a flush (seen
+       failing with the flush held on), in every run, with the frame-error case of
+       ``slip`` that pairs again at the framing BCR crossing.
+   * - W2
+     - Plan 5.4 let the trigger system send 8 L1As after ``ro_busy`` rises. The count that
+       raises it is taken about five crossings after its L1A, so with L1As on consecutive
+       crossings five of the 8 are already sent.
+     - low
+     - Plan 5.4: 3 more after ``ro_busy`` rises. Interface 4.2's promise (64 - 56 = 8
+       events of room) is unchanged.
+     - No run needed
+   * - W3
+     - Interface 4.1 took an L1A's ``LATENCY`` when its crossing is written, while the
+       read address is set one ``clk_rd`` cycle earlier.
+     - low
+     - Interface 4.1: the value in force four core cycles before the write edge.
+     - ``ro_latency``, with every L1A at least one crossing from the write's effect. The
+       exact edge is not run.
+   * - W4
+     - The L1A of the BCR crossing that pairs the buses again after a ``DFRAME``: its L1 ID
+       and ``L1ID_INVALID`` were not decided, nor the L1A of the beat before it.
+     - low
+     - No change. Interface 4.1's delays decide it: the incomplete crossing is never
+       written and its beat carries no counted L1A, and the L1A of the BCR crossing is
+       taken after the loss, so it counts and has ``L1ID_INVALID`` set.
+     - Not run. ``slip`` has no L1A in that crossing.
+   * - W5
+     - The two flush writes come in consecutive cycles, so a formatter read due in the
+       first waits two edges, where interface 4.2 allowed one.
+     - low
+     - Interface 4.2: the first later edge whose cycle has no derandomizer write, two
+       edges at most during a flush.
+     - Not run. No frame's last read meets a flush in the testbench.
+   * - W6
+     - Interface 4.1 said that a window read after a loss is empty only when it holds a
+       crossing after the loss, while one that reaches back before the stream started is
+       empty as well.
+     - low
+     - Interface 4.1: a loss makes it empty only then.
      - No run needed

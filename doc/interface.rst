@@ -256,8 +256,10 @@ The stream of crossings starts at pairing and at the end of a readout reset, and
 ends when pairing is lost. A word is valid when it was written after the stream
 started. An event whose window holds a word that is not valid is sent empty,
 with ``EMPTY`` set. The window of an L1A taken before a loss of pairing is read
-in full from the words written before the loss, so it is empty only when it
-holds a crossing that came after the loss (crossing *n* + 1 at *L* = 0).
+in full from the words written before the loss, so a loss makes it empty only
+when it holds a crossing that came after the loss (crossing *n* + 1 at *L* = 0).
+The crossings still in the trigger path when pairing is lost are not written,
+and their L1As are ignored.
 
 4.2 Derandomizer and BUSY
 -------------------------
@@ -281,8 +283,10 @@ The count of waiting events that decides an L1A is taken at a rising edge of
 ``clk_out`` within eight crossings after the L1A crossing's beat 0. The last word
 of an event is read for its frame when the frame reaches the last byte of its
 second crossing block, candidate beat 1. The event stops waiting at the rising
-edge of ``clk_out`` that launches the first bit of that byte, or at the next
-edge when a derandomizer write takes that cycle. An ``EMPTY`` event stops
+edge of ``clk_out`` that launches the first bit of that byte, or, where
+derandomizer writes take that cycle, at the first later edge whose cycle has
+none (one edge later, or two during the flush after a loss of pairing of
+section 4.1). An ``EMPTY`` event stops
 waiting at the edge that launches the last bit of H2. The frames sent so show
 at the pins how many events were waiting at each L1A.
 

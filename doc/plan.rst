@@ -283,10 +283,11 @@ falling edges. A testbench assertion checks the rule on the RTL: ``cand``, ``can
 and the toggle of the hand-over register may change only on a rising ``clk_core`` edge at
 which ``clk_rd`` falls. A change on a rising ``clk_rd`` edge would pass zero-delay
 simulation unseen at the pins, because the ``clk_rd`` registers then take the new value
-where silicon takes the old one. The assertion (``tb/cm_handover_check.sv``) is bound to
-``cm_core`` and runs in every testbench run under the simulator (``make handover``, part of
-``make ci``). It is not part of the sign-off command's testbench, which must not reach
-inside the design, and it is not bound in a netlist, which has no ``cm_core``.
+where silicon takes the old one. A second assertion fails when a crossing starts in the
+latency buffer during the flush after a loss of pairing (section 5.3). Both
+(``tb/cm_handover_check.sv``) are bound to ``cm_core`` and run in every testbench run under
+the simulator (``make handover``, part of ``make ci``). They are not part of the sign-off command's testbench, which must not reach
+inside the design, and they are not bound in a netlist, which has no ``cm_core``.
 
 4.3 Latency
 -----------
@@ -555,13 +556,19 @@ interface. An L1A within two crossings of an earlier one keeps that one's value,
 that share crossings read them at the same address.
 
 A loss of pairing stops the crossings while the windows of the L1As in the last two
-crossings before it still lack words. The latency buffer therefore makes two flush reads in
-the two ``clk_rd`` cycles after the loss, as if two more crossings had come but without a
-write, and the derandomizer takes them as it takes crossings. A flush word is valid as any
-word of the stream, except at L = 0 in the second step, where it is the crossing that never
-came. The derandomizer marks an open event ``EMPTY`` from the validity of each word it
-stores. A new stream needs at least five ``clk_rd`` cycles from pairing to its first
-crossing, so the flush is over by then.
+crossings before it still lack words. The crossings still in stages s1 to s8 when pairing
+drops are discarded, and one that reaches the hand-over but not its write is dropped, so the
+last crossing written is the last one that the latency buffer took while paired. Its
+``clk_rd`` copy of the pairing falls within one core cycle of the loss, and the latency
+buffer then makes two flush reads in the next two ``clk_rd`` cycles, as if two more
+crossings had come but without a write. The derandomizer takes them as it takes crossings.
+A flush word is valid as any word of the stream, except at L = 0 in the second step, where
+it is the crossing that never came. The derandomizer marks an open event ``EMPTY`` from the
+validity of each word it stores. Pairing stays off for two core cycles, and a crossing of
+the new stream then passes the read and stages s0 to s8 before the hand-over, so its first
+write comes at least five ``clk_rd`` cycles after the loss and never meets the flush. This
+holds also where the framing BCR crossing pairs the buses again at once after a
+``DFRAME``. An assertion of section 4.2 checks it in every testbench run.
 
 The derandomizer stores a crossing once where the windows of L1As up to two crossings apart
 share it, and needs at most one write per crossing, or per flush read. After a ``LATENCY``
@@ -630,9 +637,10 @@ of full events, or 86% of the line. Above that the line decides the dead time, a
 deeper queue would only delay BUSY. The 64 entries leave room above BUSY for the L1As
 that the trigger system sends while it reacts: 16 events of three words above 144 words,
 or 8 events above the limit of 56, which L1As on consecutive crossings reach first
-because their events take one word each. The trigger system can therefore send 8 L1As
-after ``ro_busy`` rises before one is dropped, and one more for each event that the line
-sends meanwhile.
+because their events take one word each. ``ro_busy`` reaches the pins about six crossings
+after the L1A that raised it (interface 4.1), so with L1As on consecutive crossings five of
+those 8 are already sent, and the trigger system can send 3 more after ``ro_busy`` rises
+before one is dropped, and one more for each event that the line sends meanwhile.
 
 The queue, not the SRAM, limits the store, so 320 words of each SRAM stay unused. Filling
 them would take a queue of 170 events, about 1,800 more registers, and would not raise the
