@@ -329,9 +329,10 @@ capture unit or of the trigger path. ``STATUS.PAIRED`` then falls to 0, and
 (section 2.4 of the interface). The chip then sends no candidates, asserts ``ro_busy`` and
 ignores L1As. To recover, the triplet sender returns to training, a doublet capture that
 lost its frame frames again at the next BCR, and the chip pairs again as in section 5.3.
-Every event after the loss carries ``L1ID_INVALID`` until the readout is reset (section 6
-of the interface), so the run control resets the readout once pairing is back, and clears
-``ERRORS``.
+The events of the L1As taken before the loss are still sent with their full windows
+(section 4.1 of the interface). The event of every later L1A carries ``L1ID_INVALID``
+until the readout is reset (section 6 of the interface), so the run control resets the
+readout once pairing is back, and clears ``ERRORS``.
 
 6. Trigger and readout
 ======================
