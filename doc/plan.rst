@@ -1211,6 +1211,13 @@ was frozen at commit ``6006ec4``, after the first synthesis, and the die was fix
    Base layer set 2: hold and ECO cells                 hold census           2.4, 15   578, run B2
    Base layer set 2: spare clusters and cells, reach    spare check           14, 15    36 and 576, 174 um worst, run B2
    Base layer set 2: latency by bus phase               testbench             4.3       15 to 16 on the RTL and final netlist, run B2
+   Readout repair: cells synthesized, placed area       sign-off              4.4, 6    19,383 cells, 499,294 um2, run D3
+   Readout repair: worst setup and hold slack           sign-off timing       7         setup +0.997 ns, hold +0.019 ns, run D3
+   Readout repair: power on the sustained workload      sign-off power        9.5       34.24 mW with the pads, run D3
+   Readout repair: core and readout mean arrival        clock report          2.4, 15   2.422 and 2.466 ns slow, 1.068 and 1.042 fast, D3
+   Readout repair: hold and ECO cells                   hold census           2.4, 15   658, run D3
+   Readout repair: spare clusters and cells, reach      spare check           14, 15    36 and 576, 172 um worst, run D3
+   Readout repair: beat 0 to the latency buffer write   testbench, RTL        5.3       20.2 to 22.0 core cycles, 23.7 with READ_DELAY
    ===================================================  ====================  ========  ================================================
 
 The overflow is read at the matrix, at the channel mouths and on Metal5 over the SRAMs.
@@ -1569,6 +1576,12 @@ the repair and ECO stages, the spare clusters and the routing of their tie nets,
 none of them changes the RTL, the constraints or the testbench. Each estimate is read
 from run B2's tables: the clock report, the power breakdown by group and cell kind, the
 hold census and the spare check.
+
+The readout repair ("Readout repair runs") changed the RTL after B2, and its run D3 is
+the layout that the measures now start from. With the same flow, one more hold repair
+pass at the fast corner and 167 more synthesized cells, D3's core mean is 2.422 ns and its
+readout mean 2.466 ns at the slow corner, and it has 658 hold and ECO cells. The estimates
+below were made from B2 and are not made again.
 
 15.1 Causes in the baseline
 ---------------------------

@@ -99,6 +99,15 @@ B1     base layer set 2 (2.1      full sign-off,   +0.970      0         +0.016 
 B2     B1 with the final bench,   full sign-off,   +0.970      0         +0.016       -         0      497,238 um2 (cells)
        clean checkout at          record form
        9bbcc52, the baseline
+D1     readout repaired, clean    full sign-off    +0.997      0         -0.079      -         0      499,236 um2 (cells)
+       checkout at 455b67e
+D1b    D1's routed database,      sign-off timing  +0.997      0         +0.019      -         0      -
+       fast repair run twice
+D2     D1b's flow, clean          full sign-off    +0.997      0         +0.019      -         0      499,294 um2 (cells)
+       checkout at 7c17b2f
+D3     D2 with the new bench      full sign-off,   +0.997      0         +0.019      -         0      499,294 um2 (cells)
+       cases, clean checkout      record form
+       at 7c92c50
 =====  =========================  ===============  ==========  ========  ==========  ========  =====  ====================
 
 The records are:
@@ -122,3 +131,6 @@ The records are:
   release 2.0 (``release_2_1.rst``).
 - B1, B2, P1: base layer set 2, its baseline runs and the planted-fault runs of
   its testbench (``base_2.rst``).
+- D1, D1b, D2, D3, P2: the readout repair, its layout and sign-off runs, and
+  the runs of its testbench cases on the readout before the repair
+  (``readout_repair.rst``).
