@@ -109,15 +109,15 @@ from run S2 (the function checks with `--record` on commit `3b42cd5`) and
 release run V5 for the bench, coverage and mutants, and from the runs named
 in the last column, release 2.0's figures as its commit `3b42cd5` holds
 them. `runs/signoff.csv` on main holds the figures of base layer set 2's
-baseline run B2 (commit `9bbcc52`), which later runs of main are held to;
-release 2.0's and 2.1's are in the file at their commits.
+record run D3 (commit `7c92c50`), which later runs of main are held to.
+Release 2.0's and 2.1's are in the file at their commits.
 
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Core clock, setup at slow 1.08 V 125 C with 5% OCV | 160.32 MHz, no negative slack | +1.133 ns worst (the hand-over gate's enable), +0.670 in release 1.2 | F9 sign-off |
 | Hold at every corner, both modes | no negative slack | +0.017 ns worst (shift, fast) | F9 sign-off |
 | Throughput | one crossing per 4 core cycles | 4 | F9 bench |
-| Hit capture to first candidate beat | at most 20 core cycles | 15 to 16 by bus phase, on the RTL and on the final netlist; plan section 4.3 derives 15 to 17, where the worst phase's 16 + *t* is rounded up and *t*, the synchronizer's clock-to-output and setup time, is 0 in simulation | B2 bench and gate simulation (F9: 15, from the workload run alone) |
+| Hit capture to first candidate beat | at most 20 core cycles | 15 to 16 by bus phase, on the RTL and on the final netlist; plan section 4.3 derives 15 to 17, where the worst phase's 16 + *t* is rounded up and *t*, the synchronizer's clock-to-output and setup time, is 0 in simulation | B2 and D3 bench and gate simulation (F9: 15, from the workload run alone) |
 | Latency spread within a run | 0 | 0 on the RTL and on the final netlist | F9 bench and gate simulation |
 | Cells | planned 21,795 (corrected from 31,000), at most 62,000 | 19,225 at synthesis (17,496 without buffers and ties), 498,526 um2 of placed cells, 592 spares and 878 clock gates among them | F9 sign-off |
 | Matrix window | +-5 to +-7 | +-7 | `runs/first_synthesis.rst` |
@@ -163,24 +163,26 @@ commit `75c64b0`), which the release run V6 rebuilt byte for byte.
 | Mutants of the patched RTL | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 | F11 sign-off |
 | Spares left within 200 um of every cell | a note where not | every type but NAND2 (244 um), AND-OR-invert (239 um) and buffer (239 um) | every type within 179 um | `make spare-check` on F11's layout |
 
-Main holds base layer set 2, whose baseline run B2 (`runs/base_2.rst`,
-section 3) is held to the same limits. Its own targets are release 2.0's
-goals and figures, which its layout measures are to improve.
+Main holds base layer set 2 with its readout repaired. Its record run D3
+(`runs/readout_repair.rst`) is held to the same limits, and its own targets
+are release 2.0's goals and figures, which the layout measures of plan
+section 15 are to improve. Run B2 (`runs/base_2.rst`) is the baseline before
+the readout repair.
 
-| Target | Limit | Base layer set 2, B2 | Release 2.0, F9 | Run |
-| --- | --- | --- | --- | --- |
-| Setup, worst, slow | no negative slack | +0.970 ns (matrix result into the selection) | +1.133 ns | B2 sign-off |
-| Hold, worst | no negative slack | +0.016 ns (`dbus_d[2]`, `shift`, fast) | +0.017 ns | B2 sign-off |
-| Power on the workload | 54.0 mW (release 2.0's goal) | 34.20 mW | 34.26 mW | B2 sign-off, `make power-breakdown` |
-| Cells | at most 62,000 | 19,216 at synthesis, 497,238 um2 placed | 19,225, 498,526 um2 | B2 sign-off |
-| Coverage | 90% of lines and branches | 99.11% and 98.98% | 99.11% and 98.99% | B2 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 (V5) | B2 sign-off |
-| Core registers' mean clock arrival, slow | 2.0 ns (release 2.0's own) | 2.301 ns, not met | 2.305 ns | `make clock-report CLOCK_STAGE=final` on B2 |
-| Readout registers against the core mean | within 0.10 ns (release 2.0's own) | +0.113 ns slow, not met; +0.006 ns fast | +0.056, -0.028 ns | same |
-| Hold and ECO cells | at most 700 (release 2.0's own) | 578 | 668 | `make hold-census` on B2 |
-| Spare cells | every type within 200 um | 36 clusters, 576 spares, every type within 174 um | 37, 592, 179 um | `make spare-check` on B2 |
-| Revision code | a bit turned by one connection | bit 0 on Via1, Metal2, Via2 and Metal3, 3 nets | the same layers | `make revision-trial` on B2 |
-| `CHIP_ID` | 0xCB20 | 0xCB20 (floorplan check, bench) | 0xCB10 | B2 |
+| Target | Limit | Base layer set 2, D3 | Baseline B2 | Release 2.0, F9 | Run |
+| --- | --- | --- | --- | --- | --- |
+| Setup, worst, slow | no negative slack | +0.997 ns (into the latency buffer's hand-over register) | +0.970 ns | +1.133 ns | D3 sign-off |
+| Hold, worst | no negative slack | +0.019 ns (a scan path into the latency buffer, `shift`, fast) | +0.016 ns (`dbus_d[2]`) | +0.017 ns | D3 sign-off |
+| Power on the workload | 54.0 mW (release 2.0's goal) | 34.24 mW | 34.20 mW | 34.26 mW | D3 sign-off |
+| Cells | at most 62,000 | 19,383 at synthesis, 499,294 um2 placed | 19,216, 497,238 um2 | 19,225, 498,526 um2 | D3 sign-off |
+| Coverage | 90% of lines and branches | 99.78% and 99.75% | 99.11% and 98.98% | 99.11% and 98.99% | D3 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 (V5) | D3 sign-off |
+| Core registers' mean clock arrival, slow | 2.0 ns (release 2.0's own) | 2.422 ns, not met | 2.301 ns | 2.305 ns | `make clock-report CLOCK_STAGE=final` on D3 |
+| Readout registers against the core mean | within 0.10 ns (release 2.0's own) | +0.044 ns slow, -0.026 ns fast | +0.113 ns, +0.006 ns | +0.056, -0.028 ns | same |
+| Hold and ECO cells | at most 700 (release 2.0's own) | 658 | 578 | 668 | `make hold-census` on D3 |
+| Spare cells | every type within 200 um | 36 clusters, 576 spares, every type within 172 um | 36, 576, 174 um | 37, 592, 179 um | `make spare-check` on D3 |
+| Revision code | a bit turned by one connection | bit 0 on Via1, Metal2, Via2 and Metal3, 3 nets | bit 0 on Via1, Metal2, Via2 and Metal3, 3 nets | the same layers | `make revision-trial` on D3 |
+| `CHIP_ID` | 0xCB20 | 0xCB20 (floorplan check, bench) | 0xCB20 | 0xCB10 | D3 |
 
 ## Status
 
@@ -190,23 +192,34 @@ and `CHIP_ID` reads 0xCB20. This changes the RTL after the freeze for two
 reasons: the readout system's request of release 2.1 is taken into the next
 base layers, as a new base layer set does, and the base field of `CHIP_ID`
 counts the new set (interface section 8). Release 3.0's layout measures are
-later work (plan section 15), so the flow and constraints are release 2.0's.
-The testbench is final for that work: it closes the weaknesses that
-release 2.1 listed, and the interface states the rules it needed (sections
-4.2, 4.3 and 6, with their notes in section 8). `runs/base_2.rst` records
-the fold-in, the bench changes with the faults each was seen failing on,
-and the baseline run.
+later work (plan section 15), so the constraints are release 2.0's, and the
+flow is release 2.0's with the routed hold repair run a second time at the
+fast corner. `runs/base_2.rst` records the fold-in, the bench changes with
+the faults each was seen failing on, and the baseline run B2.
 
-The baseline is run B2, `make signoff SIGNOFF_FLAGS=--record` from a clean
-clone of commit `9bbcc52` with `build/` and `HOME` empty and release 2.0's
-flow as it is. It ended in **SIGNOFF PASS** (29 checks passed), and its
-figures are in `runs/signoff.csv` and the base layer set's table above. Its layout equals
-that of run B1 (commit `c8bcb07`) byte for byte. Every project check after
-the command passed but the hand-off views check, whose comparison of each
-input clock's worst hold slack takes an input that sign-off lists under
-another start as exact (see Open). The bench gained one check after B2
-(commit `0d422d9`), which `make ci` runs. Base layer set 2 is not a
-release: its layout measures come first.
+The readout was then repaired (commit `b56c02a`). The windows of the L1As
+taken in the last crossings before a loss of pairing are read to their end
+from the words written before the loss, `EMPTY` and `L1ID_INVALID` of an
+event come from the state in which its L1A's crossing was taken, and every
+window is read with one `LATENCY` (interface section 4.1). The sign-off
+configuration judges the `CONTROL` capture-reset bits as crossings into
+two-flop synchronizers. The bench's `slip` and `ro_latency` runs gained the
+cases that fail on the readout before the repair, and the interface states
+the rules they need: the delay from the pins to the latency buffer, the
+`LATENCY` a window takes, the end of the stream at a loss, and the rules of
+sections 2.3 to 5.4 that a reader could not settle. `runs/readout_repair.rst`
+records the faults, the cases and runs D1 to D3. Nothing of the earlier
+layout is patched: the repaired design was laid out again from synthesis,
+and no ECO or metal-change script was needed for it.
+
+The record run is D3, `make signoff SIGNOFF_FLAGS=--record` from a clean
+clone of commit `7c92c50` with `build/` and `HOME` empty. It ended in
+**SIGNOFF PASS** (29 checks passed, the lock check among them), and every
+project check after the command passed, the hand-off views check among
+them. Its figures are in `runs/signoff.csv` and the base layer set's table
+above, and its layout equals that of run D2 (commit `7c17b2f`) byte for
+byte. The commits after `7c92c50` change documents and run records alone.
+Base layer set 2 is not a release: its layout measures come first.
 
 The RTL was frozen at commit `6006ec4`. Release 1.2 changed it at the readout
 system's request, as a metal revision, and release 2.0 changes it for power and
@@ -240,12 +253,13 @@ F10, V4 and V5.
 Closed:
 
 - The specification (`doc/interface.rst`, with `SEU_SEEN`, `CHIP_ID` 0xCB20
-  and the rules of sections 4.2, 4.3 and 6 that base layer set 2's bench
-  needed, each with its revision note), plan (`doc/plan.rst`, the patch table
+  the rules of sections 4.2, 4.3 and 6 that base layer set 2's bench
+  needed, and the readout's rules at a loss of pairing and a `LATENCY`
+  write, each with its revision note), plan (`doc/plan.rst`, the patch table
   of release 2.1 in section 14.9 and the layout measures of base layer set 2
   in section 15), design review table (`doc/design_review.rst`, rows G1 to G5
   and M1 and M2 for release 2.0, E1 to E8 for release 2.1, N1 to N9 for plan
-  section 15), integration notes (`doc/integration.rst`), pinout by
+  section 15, W1 to W6 for the readout repair), integration notes (`doc/integration.rst`), pinout by
   pad (`doc/pinout.rst`) and the bus plans of both layouts
   (`doc/bus_plan.rst`; release 2.1's `doc/bus_plan_2_1.rst` at `bb2ab38`),
   held to their databases by `make doc-check`.
@@ -258,16 +272,21 @@ Closed:
   judges the first event after a readout reset from both ends of the reset's
   end, sweeps a parity error over the header load, covers review finding
   E7, and prints the latency of each bus phase. Four faults that the earlier
-  bench passed fail it (runs P1). It takes 24 s for twelve runs.
+  bench passed fail it (runs P1). The readout repair's cases in `slip` and
+  `ro_latency` check the events of L1As taken just before a loss of pairing
+  and of windows read across a `LATENCY` write, and fail on the readout
+  before the repair (runs P2). `make bench` takes 12 s for the twelve runs.
 - The mutant bars: 26 of 30 and 20 of 20 in control for release 2.0's RTL,
-  for release 2.1's, and for base layer set 2's (run B2).
+  for release 2.1's, and for base layer set 2's (run B2, and run D3 with
+  the repaired readout).
 - Constraints for the `func` and `shift` modes in `constraints/`; the clock
   gates' enables are timed in both modes at every corner without an
   exception.
 - The flow from synthesis to a routed, sealed and filled GDS: scan (eight
-  chains of 513 or 514 flops, flushed in simulation through every gate),
+  chains of 515 or 516 flops, flushed in simulation through every gate),
   the clock trees of plan section 2.4 with the gates at the leaves, repair one
-  corner a session, a hold ECO on the routed layout, equivalence of the final
+  corner a session, a hold ECO on the routed layout with the fast corner
+  repaired twice, equivalence of the final
   netlist to the RTL with the gate copies folded back, and density fill.
 - Power: the breakdown by group, unit and register bank (`make
   power-breakdown`, `make bank-activity`), and the measures of plan section
@@ -283,7 +302,7 @@ Closed:
   for both layouts.
 - Spare cells for metal-only changes: 37 clusters of 16 cells in release 2.0,
   with the spare flops' clocks tied (plan section 14), 585 left after release
-  2.1; 36 clusters in base layer set 2's baseline.
+  2.1; 36 clusters in base layer set 2 (runs B2 and D3).
 
 Open:
 
@@ -301,8 +320,9 @@ Open:
   layer set 2's baseline have such a jog (plan section 15, L9).
 - After release 2.1, the free NAND2, AND-OR-invert and buffer spares leave
   cells up to 244, 239 and 239 um away, beyond the 200 um of plan section 14.3.
-  In base layer set 2's baseline every type reaches within 174 um, and 334 to
-  341 um with one cluster's type used up (plan section 15, L8).
+  In base layer set 2's baseline every type reaches within 174 um (172 um in
+  run D3), and 334 to 341 um with one cluster's type used up (plan section
+  15, L8).
 - Review findings of release 2.1 without a covering run: an injection that
   meets the correction of an upset (E3) and an upset cleared one core cycle
   after it was set (E4) cannot be made at the pins.
@@ -324,19 +344,27 @@ Open:
   and the sign-off timing covers the silicon's.
 - Plan section 4.3's worst latency of 17 core cycles (16 + *t*, rounded up)
   cannot show in simulation without delays, which gives 15 and 16.
-- The core clock's mean arrival is 2.301 ns at the slow corner in base layer
-  set 2's baseline (2.305 ns in release 2.0) against the 2.0 ns asked for
-  release 2.0, and the readout registers arrive 0.113 ns after the core
-  registers, outside the 0.10 ns asked. The core tree waits for the readout
-  tree, whose path ahead of the tree takes about 1.4 ns
-  (`runs/release_2_0.rst`, section 3). Plan section 15 gives the layout
-  measures of release 3.0 that answer it (L1 to L5).
-- The hand-off views check fails on base layer set 2's baseline at the slow
-  and typical corners: `dbus_bcr`'s hold slack in the timing model (+0.793
-  ns, slow) lies within its own bounds but below the worst that sign-off
-  lists for `dbus_clk`'s inputs (+0.831 ns, `dbus_l1a`), and the check's
-  comparison by input clock takes it as exact (`runs/base_2.rst`, section
-  3). The check is left for release 3.0's layout work.
+- The core clock's mean arrival is 2.422 ns at the slow corner in run D3
+  (2.301 ns in the baseline B2, 2.305 ns in release 2.0) against the 2.0 ns
+  asked for release 2.0. The readout registers arrive 0.044 ns after the
+  core registers, within the 0.10 ns asked (0.113 ns in B2). The core tree
+  waits for the readout tree, whose path ahead of the tree takes about
+  1.4 ns (`runs/release_2_0.rst`, section 3). Plan section 15 gives the
+  layout measures of release 3.0 that answer it (L1 to L5), estimated from
+  B2.
+- The hand-off views check compares the worst hold slack of each input clock
+  outright, which takes an input that sign-off lists under another start as
+  exact. It failed on B2's layout for `dbus_bcr` (`runs/base_2.rst`, section
+  3) and passes on D3's. The comparison was not changed.
+- Testbench limits at a loss of pairing (`runs/readout_repair.rst`, section
+  4): the interface bounds the loss at the readout only by its cause, so an
+  L1A within about five crossings before a loss may be counted or ignored,
+  and at `LATENCY` 0 a window's last crossing may come before or after the
+  loss. The bench checks every event that is sent exactly, and passes a chip
+  that ignored all such L1As. Not run: the `LATENCY` kept across a dropped
+  or ignored L1A, a readout reset or a loss; the exact edge at which a new
+  `LATENCY` applies; a frame whose last read meets the flush (review row
+  W5); an L1A in the BCR crossing that pairs again after a `DFRAME` (W4).
 - The reset value of `BUSY_SEEN` cannot be seen at the pins, since `ro_busy`
   is asserted in the first cycle after every reset.
 - The pad DC current limit of 155 mA is an estimate from the technology LEF,
