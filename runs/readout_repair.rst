@@ -168,7 +168,8 @@ The sign-off command ended in SIGNOFF PASS::
 
 The lock check compared the locked limits and passed, and the figures went
 to ``runs/signoff.csv``. D3's synthesized netlist and final DEF equal D2's
-byte for byte. Every project check that ``make signoff`` runs after the
+byte for byte, and its final GDS differs from D2's only in the date fields of
+the structure headers. Every project check that ``make signoff`` runs after the
 command passed, and make ended with exit 0 after 38 minutes::
 
     check_floorplan: all passed
