@@ -119,7 +119,7 @@ if {[llength $data_loads] > 0} {
 # ----------------------------------------------------------------------------
 
 # clk_rd registers see the divider, the readout mux and the readout tree,
-# which together take about 1.3 ns (slow) longer than the core tree. The
+# which together take about 0.85 ns (slow) longer than the core tree. The
 # divider and the readout mux's test input move to the pad's net, and the
 # core tree is delayed by a chain of delay cells between the pad and its
 # first buffer, so that both trees end at the same time. The test inputs of
@@ -174,13 +174,72 @@ $readout_root setPlacementStatus PLACED
 [$divider_pin getNet] setSigType CLOCK
 estimate_parasitics -placement
 
+# The placement estimate gives every net the wire resistance of the lower
+# layers (2.1 ohm/um), but the router takes the long clock nets to Metal4
+# and Metal5 (0.63 to 0.68 ohm/um). On the readout root's net, 0.9 mm from
+# the pad's side to the divider, the default estimate put the divider's
+# output 0.19 ns later than the extracted layout did, and a core delay
+# balanced on it left the core 0.10 ns after the readout (slow corner). The
+# balance below is judged with Metal4's resistance and capacitance on every
+# net, which came within 0.05 ns of the extracted means, and the flow's own
+# values are restored after it.
+set_wire_rc -signal -layer Metal4
+estimate_parasitics -placement
+
+# The tree builder sizes the readout tree's first cell for the tree below
+# it, and the readout multiplexer drives it alone. A large first cell loads
+# the multiplexer, whose delay then grows more than the first cell's falls:
+# each size of the first cell is tried and the one with the earliest mean
+# readout arrival kept.
+set mux_loads {}
+foreach iterm [[[$rd_mux findITerm X] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend mux_loads [$iterm getInst]
+  }
+}
+if {[llength $mux_loads] != 1} {
+  utl::error FLW 37 "The readout multiplexer drives [llength $mux_loads] cells, not the readout tree's first cell alone."
+}
+set readout_first [lindex $mux_loads 0]
+set first_master [[$readout_first getMaster] getName]
+if {![regexp {^(sg13g2_(?:inv|buf))_[0-9]+$} $first_master -> family]} {
+  utl::error FLW 38 "The readout tree's first cell [$readout_first getName] is a $first_master, not an inverter or buffer."
+}
+set best_size ""
+foreach size {2 4 8 16} {
+  replace_cell [$readout_first getName] ${family}_$size
+  estimate_parasitics -placement
+  set readout_mean [mean_arrival $readout_pins]
+  puts [format "Readout tree first cell: %s_%d, readout mean %.3f ns" $family $size $readout_mean]
+  if {$best_size eq "" || $readout_mean < [lindex $best_size 1]} {
+    set best_size [list ${family}_$size $readout_mean]
+  }
+}
+replace_cell [$readout_first getName] [lindex $best_size 0]
+estimate_parasitics -placement
+puts "Readout tree first cell: [$readout_first getName] from $first_master to [lindex $best_size 0]"
+
+# The chain is built one cell at a time, each trial cell put between the
+# chain and the tree's first buffer and timed on the estimate. Each stage
+# takes the cell that brings the readout closest to the target without
+# passing below it by more than the tolerance, so that a large cell does not
+# overshoot where smaller ones meet it; then the last cell, which drives the
+# tree, is sized for the remainder. The extracted layout moves the readout
+# against the core by a few hundredths of a nanosecond from this estimate at
+# the slow corner, and by up to a tenth at the fast corner, where the core's
+# delay cells scale otherwise than the divider and the multiplexer. The
+# target leaves the readout 0.03 ns after the core at the slow corner.
+set target 0.03
+set tolerance 0.04
+set chain_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
 set gap [expr {[mean_arrival $readout_pins] - [mean_arrival $core_pins]}]
 puts [format "Core delay: none, readout %+.3f ns from core" $gap]
 set stage 0
 set delay_cells {}
+set delay_insts {}
 while {$stage < 8} {
   set best ""
-  foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1} {
+  foreach cell $chain_cells {
     insert_buffer -buffer_cell $cell -load_pins $first_input \
       -buffer_name core_delay_try -net_name core_delay_try
     set trial_buffer [[net_driver [[$first_buffer findITerm [[[lindex $root_loads 0] getMTerm] getName]] getNet]] getInst]
@@ -188,17 +247,18 @@ while {$stage < 8} {
     $trial_buffer setPlacementStatus PLACED
     estimate_parasitics -placement
     set trial [expr {[mean_arrival $readout_pins] - [mean_arrival $core_pins]}]
+    puts [format "Core delay: stage %d trial %s, readout %+.3f ns from core" $stage $cell $trial]
 
     # remove_buffers with a name that matches nothing strips every buffer.
     if {![string match core_delay_try* [$trial_buffer getName]]} {
       utl::error FLW 36 "The trial delay cell was not found ahead of [$first_buffer getName]."
     }
     remove_buffers [$trial_buffer getName]
-    if {$best eq "" || abs($trial) < abs([lindex $best 1])} {
+    if {$trial >= $target - $tolerance && ($best eq "" || $trial < [lindex $best 1])} {
       set best [list $cell $trial]
     }
   }
-  if {abs([lindex $best 1]) >= abs($gap)} {
+  if {$best eq "" || abs([lindex $best 1] - $target) >= abs($gap - $target)} {
     break
   }
   lassign $best cell gap
@@ -210,20 +270,34 @@ while {$stage < 8} {
   estimate_parasitics -placement
   puts [format "Core delay: stage %d %s, readout %+.3f ns from core" $stage $cell $gap]
   lappend delay_cells $cell
+  lappend delay_insts $delay_cell
   incr stage
 }
-
-# In shift mode the divider is a scan flop like any other, and its clock must
-# stay within 1.5 ns (3% of the test period) of the mean register arrival.
-# A delay cell of its own takes it later. The balance above, judged on the
-# placement estimate, leaves the core about 0.3 ns (slow) late on the
-# extracted layout, which this cell takes back.
-insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list $divider_clock] \
-  -buffer_name divider_clock_delay -net_name divider_clock_net
-[$divider_pin getNet] setSigType CLOCK
+if {$stage > 0} {
+  set last [lindex $delay_insts end]
+  set best [list [lindex $delay_cells end] $gap]
+  foreach cell [concat $chain_cells sg13g2_buf_2 sg13g2_buf_4] {
+    replace_cell [$last getName] $cell
+    estimate_parasitics -placement
+    set trial [expr {[mean_arrival $readout_pins] - [mean_arrival $core_pins]}]
+    puts [format "Core delay: last stage as %s, readout %+.3f ns from core" $cell $trial]
+    if {abs($trial - $target) < abs([lindex $best 1] - $target)} {
+      set best [list $cell $trial]
+    }
+  }
+  lassign $best cell gap
+  replace_cell [$last getName] $cell
+  lset delay_cells end $cell
+  estimate_parasitics -placement
+  puts [format "Core delay: last stage %s, readout %+.3f ns from core" $cell $gap]
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
-puts [format "Divider clock delay: readout %+.3f ns from core" \
-  [expr {[mean_arrival $readout_pins] - [mean_arrival $core_pins]}]]
+
+# The divider takes its clock from the readout root with no delay of its
+# own. In shift mode it is a scan flop like any other, and sign-off holds
+# its clock within 1.5 ns (3% of the test period) of the mean register
+# arrival; the core delay above sets most of that mean.
 
 set delayed_net [[$first_buffer findITerm [[[lindex $root_loads 0] getMTerm] getName]] getNet]
 set test_inputs {}
@@ -243,7 +317,7 @@ foreach net [list $root_net $delayed_net [[[find_cell $block u_core/u_clkrst/u_m
   $net setSigType CLOCK
 }
 estimate_parasitics -placement
-puts [format "Core delay: %d stages, readout %+.3f ns from core" \
+puts [format "Core delay: %d stages, readout %+.3f ns from core on the flow's estimate" \
   $stage [expr {[mean_arrival $readout_pins] - [mean_arrival $core_pins]}]]
 
 # The tester drives rst_n and scan_en against clk_core at its pin, so each
