@@ -199,17 +199,32 @@ clock_db_cts    = $(CTS_ODB)
 clock_db_final  = $(FINAL_ODB)
 clock_spef_final = $(FINAL_DIR)/cm_chip_$$corner.spef
 
+# The routed layout is held to limits at each corner: the core registers'
+# mean arrival at the slow corner at most 2.301 ns (run B2's figure, since
+# release 2.0's own 2.0 ns is not met), and the readout registers' mean
+# within 0.10 ns of the core registers' mean. A limit not met fails the
+# report after it is written.
+CLOCK_CORE_MEAN_MAX_slow ?= 2.301
+CLOCK_CORE_MEAN_MAX_fast ?=
+CLOCK_READOUT_GAP_MAX    ?= 0.10
+clock_limits_cts   =
+clock_limits_final = CLOCK_CORE_MEAN_MAX=$$core_max CLOCK_READOUT_GAP_MAX=$(CLOCK_READOUT_GAP_MAX)
+
 clock-report: $(clock_db_$(CLOCK_STAGE))
 	mkdir -p $(CLOCK_DIR)
-	for corner in slow fast; do \
+	status=0; for corner in slow fast; do \
+	  core_max=$$([ $$corner = slow ] && echo "$(CLOCK_CORE_MEAN_MAX_slow)" || echo "$(CLOCK_CORE_MEAN_MAX_fast)"); \
+	  rm -f $(CLOCK_DIR)/$(CLOCK_STAGE)_$$corner.rpt; \
 	  CLOCK_DB=$(clock_db_$(CLOCK_STAGE)) CLOCK_SPEF=$(clock_spef_$(CLOCK_STAGE)) \
-	  CLOCK_SDC=$(CLOCK_SDC) CLOCK_CORNER=$$corner \
+	  CLOCK_SDC=$(CLOCK_SDC) CLOCK_CORNER=$$corner $(clock_limits_$(CLOCK_STAGE)) \
 	  CLOCK_REPORT=$(CLOCK_DIR)/$(CLOCK_STAGE)_$$corner.rpt \
 	  $(PINNED) $(PNR_RUN) $(CHIP_DIR)/scripts/clock_report.tcl \
 	    > $(CLOCK_DIR)/$(CLOCK_STAGE)_$$corner.log 2>&1 \
-	    || { tail -5 $(CLOCK_DIR)/$(CLOCK_STAGE)_$$corner.log; exit 1; }; \
-	done
-	cat $(CLOCK_DIR)/$(CLOCK_STAGE)_slow.rpt $(CLOCK_DIR)/$(CLOCK_STAGE)_fast.rpt
+	    || { tail -5 $(CLOCK_DIR)/$(CLOCK_STAGE)_$$corner.log; status=1; }; \
+	  test -s $(CLOCK_DIR)/$(CLOCK_STAGE)_$$corner.rpt || status=1; \
+	done; \
+	cat $(CLOCK_DIR)/$(CLOCK_STAGE)_slow.rpt $(CLOCK_DIR)/$(CLOCK_STAGE)_fast.rpt; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Routing

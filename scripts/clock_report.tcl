@@ -333,10 +333,57 @@ foreach sink [lrange $sinks end-[expr {$shown - 1}] end] {
   lappend lines [format "%8.3f %-44s %-34s %5d %8.1f %8.1f" $value $name $gate $depth $x $y]
 }
 
+# ----------------------------------------------------------------------------
+# Limits
+# ----------------------------------------------------------------------------
+
+# CLOCK_CORE_MEAN_MAX caps the core registers' mean arrival, and
+# CLOCK_READOUT_GAP_MAX the distance of the readout registers' mean from it,
+# at this corner. An empty value sets no limit. The report is written in
+# full, and a limit that is not met, or a mean that is missing, fails the
+# session after it.
+set failures {}
+set limits {}
+foreach {name label} {CLOCK_CORE_MEAN_MAX "clk_core registers' mean" CLOCK_READOUT_GAP_MAX "clk_rd less clk_core mean"} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    dict set limits $name [list $label $::env($name)]
+  }
+}
+if {[dict size $limits] > 0} {
+  lappend lines ""
+  lappend lines [format "%-28s %8s %8s  %s" "Limit" "ns" "At most" "Result"]
+  foreach name {clk_core clk_rd} {
+    if {![dict exists $mean_of $name]} {
+      lappend failures "no mean arrival of $name registers"
+    }
+  }
+  if {[llength $failures] == 0} {
+    set core_mean [dict get $mean_of clk_core]
+    set gap [expr {[dict get $mean_of clk_rd] - $core_mean}]
+    dict for {name item} $limits {
+      lassign $item label limit
+      set value [expr {$name eq "CLOCK_CORE_MEAN_MAX" ? $core_mean : abs($gap)}]
+      set shown [format [expr {$name eq "CLOCK_CORE_MEAN_MAX" ? "%.3f" : "%+.3f"}] \
+        [expr {$name eq "CLOCK_CORE_MEAN_MAX" ? $core_mean : $gap}]]
+      set met [expr {round($value * 1000) <= round($limit * 1000)}]
+      lappend lines [format "%-28s %8s %8.3f  %s" $label $shown $limit [expr {$met ? "met" : "NOT MET"}]]
+      if {!$met} {
+        lappend failures [format "%s %s ns is beyond %.3f ns" $label $shown $limit]
+      }
+    }
+  }
+}
+
 set text [join $lines "\n"]
 puts "Clock arrivals at the $corner corner, latest rising edge\n$text"
 if {[info exists ::env(CLOCK_REPORT)]} {
   set file [open $::env(CLOCK_REPORT) w]
   puts $file "Clock arrivals at the $corner corner ($::env(CLOCK_DB))\n$text"
   close $file
+}
+foreach failure $failures {
+  puts "clock report: $failure at the $corner corner"
+}
+if {[llength $failures] > 0} {
+  exit 1
 }
