@@ -108,6 +108,16 @@ D2     D1b's flow, clean          full sign-off    +0.997      0         +0.019 
 D3     D2 with the new bench      full sign-off,   +0.997      0         +0.019      -         0      499,294 um2 (cells)
        cases, clean checkout      record form
        at 7c92c50
+K1     D3's placement, divider's  clock report     -           -         -           -         -      -
+       delay cell out, flow's
+       estimate
+K2     D3's placement, clock      flow timing      +1.237      0         +0.020      -         -      -
+       stage of 0f02dcc
+K3     clean checkout at          flow timing      +1.237      0         +0.020      -         -      -
+       e125ac2
+K4     K3's flow and bus plan,    full sign-off,   +1.237      0         +0.020      -         0      498,530 um2 (cells)
+       clean checkout at          record form
+       0bf15ec
 =====  =========================  ===============  ==========  ========  ==========  ========  =====  ====================
 
 The records are:
@@ -134,3 +144,5 @@ The records are:
 - D1, D1b, D2, D3, P2: the readout repair, its layout and sign-off runs, and
   the runs of its testbench cases on the readout before the repair
   (``readout_repair.rst``).
+- K1 to K4: the core clock balance, its layout runs and its record run
+  (``core_clock.rst``).
