@@ -326,9 +326,11 @@ design plan".
      - Plan 15.2: the core delay is derived from B2's readout mean (about 0.68 ns), held to
        0.10 ns between the means, and the test-capture estimate rests on the 0.24 ns cut
        (156 to about 80 to 100 cells).
-     - Not run: the layout of release 3.0. Its clock report (readout mean less core mean at
-       both corners), sign-off hold and setup on the ``clk_core`` to ``clk_rd`` paths, and
-       the hold census will show it.
+     - Run K4 ("Core clock balance runs"), with L1 and L5 taken: a core delay of 0.77 ns,
+       the readout mean 0.046 ns after the core mean at the slow corner and 0.031 ns
+       before it at the fast corner (clock report, held to 0.10 ns by its limits),
+       sign-off setup +1.237 ns and hold +0.020 ns in both modes, and 144 test-capture
+       hold cells (152 in D3), not the 80 to 100 estimated.
    * - N2
      - L1 named no cell, and in run T4 the divider without a cell beside it drove its scan
        load over about 1 mm (1.06 ns against 0.36 ns). Hold repair could put the new delay
@@ -338,9 +340,11 @@ design plan".
      - Plan 15.2: L1 removes the one cell between the divider's clock buffer and ``div_q``,
        keeps a dont_touch buffer beside ``div_q`` as the only load of its scan branch with
        the hold delay behind it, and gives the lead as 1.55 to about 1.66 ns.
-     - Not run. The clock report (divider's clock-to-output, multiplexer input slew),
-       ``div_q``'s loads and wire in the DEF, the scan-shift hold class and the scan flush
-       will show it.
+     - Run K4: ``div_q`` drives the multiplexer, its toggle and the delay cell of its
+       scan branch, each within a few um (final DEF); its clock-to-output is 0.419 ns at a
+       0.131 ns clock slew and the multiplexer's input slew 0.115 ns (slow); its lead in
+       ``shift`` is 1.376 ns by sign-off's port skew (limit 1.5 ns); 22 scan-shift hold
+       cells; the scan flush passed.
    * - N3
      - L7 moves the bus port registers about 0.1 ns earlier at the fast corner (about 0.24
        ns slow), and their paths into the entry registers behind

@@ -160,7 +160,7 @@ phase fixed by the end of ``rst_n``. The clocks at the pins are summarized below
 The chip uses only the rising edges of its clocks. The divider toggles on every rising
 edge of ``clk_core``, so ``clk_rd`` and ``clk_out`` have a 50% duty cycle whatever the
 duty cycle of ``clk_core``. The divider takes ``clk_core`` from a buffer at its pad, and
-the core clock tree starts behind three delay cells, so that the core registers are
+the core clock tree starts behind a delay cell and a buffer, so that the core registers are
 clocked at about the same time as the readout registers behind the divider. The bus
 clocks must be locked in frequency to ``clk_core``, because the chip reads one crossing
 from each bus every four core cycles. The bus data timing at the pins is given in section

@@ -144,11 +144,18 @@ follows, in the order of the flow.
   gate's delay earlier (about 0.25 ns at the slow corner), which hold repair covers. The copies' enable and test enable pins are
   fanned out by buffers of their own, eight pins a buffer by place.
 - Balance of the core and readout clocks. A readout register sees the pad, the divider's
-  clock buffer and delay cell, the divider, the multiplexer and the readout tree, a core
-  register only the pad and the core tree. Delay cells between the pad and the core tree's
-  first buffer, chosen one at a time on the placement estimate, bring the mean core arrival
-  to the mean readout arrival. The divider's own delay cell keeps it within 1.5 ns (3% of
-  the test period) of the mean register arrival in ``shift``.
+  clock buffer, the divider, the multiplexer and the readout tree, a core register only
+  the pad and the core tree. The readout tree's first cell is sized for the multiplexer
+  that drives it: each size is tried and the one with the earliest mean readout arrival
+  kept. Delay cells between the pad and the core tree's first buffer, chosen one at a
+  time and the last one then sized, bring the mean core arrival to 0.03 ns before the
+  mean readout arrival at the slow corner. Both choices are made on the placement
+  estimate with Metal4's wire resistance and capacitance on every net: the router takes
+  the 0.9 mm wire from the divider's clock buffer beside the pad to the divider on Metal4
+  and Metal5, and the flow's default wire values (2.1 ohm/um) put the divider's output
+  0.19 ns later than the extracted layout does. The divider has no delay cell of its
+  own. In ``shift`` it is a scan flop, and sign-off holds its clock within 1.5 ns (3% of
+  the test period) of the mean register arrival.
 - Test roots. The test inputs of the bus and SCLK multiplexers take a buffer of their own
   at the pad, ahead of the core delay, because the tester drives the bus pins against
   ``clk_core`` at its pin. ``rst_n`` and ``scan_en`` take the core delay's cells behind
@@ -157,9 +164,8 @@ follows, in the order of the flow.
   registers' leaf, sized so that the pad's arrival meets theirs.
 
 The spare flops are no sinks (section 14.4). The mean arrival of the core registers at
-the slow corner is the sum of the readout path ahead of its tree (pad, buffer, delay
-cell, divider and multiplexer) and the readout tree, because the core tree waits for the
-readout tree. The figures of the release are given in section 13.
+the slow corner is the sum of the readout path ahead of its tree (pad, buffer, divider
+and multiplexer) and the readout tree, because the core tree waits for the readout tree. The figures of the release are given in section 13.
 
 3. Resets and domains
 =====================
@@ -1218,6 +1224,12 @@ was frozen at commit ``6006ec4``, after the first synthesis, and the die was fix
    Readout repair: hold and ECO cells                   hold census           2.4, 15   658, run D3
    Readout repair: spare clusters and cells, reach      spare check           14, 15    36 and 576, 172 um worst, run D3
    Readout repair: beat 0 to the latency buffer write   testbench, RTL        5.3       20.2 to 22.0 core cycles, 23.7 with READ_DELAY
+   Core clock balance: worst setup and hold slack       sign-off timing       7         setup +1.237 ns, hold +0.020 ns, run K4
+   Core clock balance: power on the sustained workload  sign-off power        9.5       34.22 mW with the pads, run K4
+   Core clock balance: placed cell area                 sign-off              6         498,530 um2, run K4
+   Core clock balance: core and readout mean arrival    clock report          2.4, 15   2.165 and 2.211 ns slow, 0.962 and 0.931 fast, K4
+   Core clock balance: hold and ECO cells               hold census           2.4, 15   648, run K4
+   Core clock balance: spare clusters and cells, reach  spare check           14, 15    36 and 576, 172 um worst, run K4
    ===================================================  ====================  ========  ================================================
 
 The overflow is read at the matrix, at the channel mouths and on Metal5 over the SRAMs.
@@ -1577,11 +1589,15 @@ none of them changes the RTL, the constraints or the testbench. Each estimate is
 from run B2's tables: the clock report, the power breakdown by group and cell kind, the
 hold census and the spare check.
 
-The readout repair ("Readout repair runs") changed the RTL after B2, and its run D3 is
-the layout that the measures now start from. With the same flow, one more hold repair
-pass at the fast corner and 167 more synthesized cells, D3's core mean is 2.422 ns and its
-readout mean 2.466 ns at the slow corner, and it has 658 hold and ECO cells. The estimates
-below were made from B2 and are not made again.
+The readout repair ("Readout repair runs") changed the RTL after B2, and the clock stage
+changed after it ("Core clock balance runs"). The divider's delay cell is gone (L1, with
+the delay cell that the clock stage puts beside ``div_q`` as the only load of its scan
+branch), the readout tree's first cell is sized for the multiplexer (a part of L2; the
+abutting sites are not taken), and the core delay is chosen on Metal4's wire values
+(L5), as section 2.4 describes. The layout that the other measures now start from is
+record run K4's: core mean 2.165 ns and readout mean 2.211 ns at the slow corner, a core
+delay of 0.77 ns and 648 hold and ECO cells. The estimates below were made from B2 and
+are not made again.
 
 15.1 Causes in the baseline
 ---------------------------
@@ -1608,17 +1624,17 @@ The table below gives the baseline figure of each cause, with release 2.0's.
    Spare tie nets with wire on Metal4            3 of 148           4 of 144           final DEF
    ============================================  =================  =================  ==========================================
 
-The core tree waits for the readout tree (section 2.4), so the core mean is set by the
-readout path: the pad, the divider's clock buffer, the divider's delay cell, the divider
+The core tree waits for the readout tree (section 2.4), so in B2 the core mean was set by
+the readout path: the pad, the divider's clock buffer, the divider's delay cell, the divider
 and the readout multiplexer, then a readout tree over all three SRAM slices. In run B2 the
-readout mean is 0.11 ns later than the core mean. The divider's delay cell is there for
-scan shift: it keeps the divider near the mean register arrival in ``shift``. Every gated
+readout mean is 0.11 ns later than the core mean. B2's divider delay cell was there for
+scan shift: it kept the divider near the mean register arrival in ``shift``. Every gated
 register arrives one gate after its leaf, 0.29 ns after the free registers at the slow
 corner (2.322 against 2.029 ns). The gate copies draw 2.86 mW of the clock network's
 8.38 mW, and the tree above the leaves 3.98 mW, most of it in the 1,137 inverters that
 fan out to the 878 gate clock pins.
 
-The hold cells of the test-capture class follow from the core delay, the two cells
+The hold cells of the test-capture class follow from the core delay, in B2 the two cells
 (0.92 ns) between the ``clk_core`` pad and the core tree that bring the core mean to the
 readout mean. The bus and SPI registers are clocked ahead of that delay in ``shift``
 (section 2.4), so each path from them to a core register must hold for it. The cut from
