@@ -109,7 +109,7 @@ from run S2 (the function checks with `--record` on commit `3b42cd5`) and
 release run V5 for the bench, coverage and mutants, and from the runs named
 in the last column, release 2.0's figures as its commit `3b42cd5` holds
 them. `runs/signoff.csv` on main holds the figures of base layer set 2's
-record run D3 (commit `7c92c50`), which later runs of main are held to.
+record run K4 (commit `0bf15ec`), which later runs of main are held to.
 Release 2.0's and 2.1's are in the file at their commits.
 
 | Target (the specification's) | Limit | Measured | Run |
@@ -117,7 +117,7 @@ Release 2.0's and 2.1's are in the file at their commits.
 | Core clock, setup at slow 1.08 V 125 C with 5% OCV | 160.32 MHz, no negative slack | +1.133 ns worst (the hand-over gate's enable), +0.670 in release 1.2 | F9 sign-off |
 | Hold at every corner, both modes | no negative slack | +0.017 ns worst (shift, fast) | F9 sign-off |
 | Throughput | one crossing per 4 core cycles | 4 | F9 bench |
-| Hit capture to first candidate beat | at most 20 core cycles | 15 to 16 by bus phase, on the RTL and on the final netlist; plan section 4.3 derives 15 to 17, where the worst phase's 16 + *t* is rounded up and *t*, the synchronizer's clock-to-output and setup time, is 0 in simulation | B2 and D3 bench and gate simulation (F9: 15, from the workload run alone) |
+| Hit capture to first candidate beat | at most 20 core cycles | 15 to 16 by bus phase, on the RTL and on the final netlist; plan section 4.3 derives 15 to 17, where the worst phase's 16 + *t* is rounded up and *t*, the synchronizer's clock-to-output and setup time, is 0 in simulation | B2, D3 and K4 bench and gate simulation (F9: 15, from the workload run alone) |
 | Latency spread within a run | 0 | 0 on the RTL and on the final netlist | F9 bench and gate simulation |
 | Cells | planned 21,795 (corrected from 31,000), at most 62,000 | 19,225 at synthesis (17,496 without buffers and ties), 498,526 um2 of placed cells, 592 spares and 878 clock gates among them | F9 sign-off |
 | Matrix window | +-5 to +-7 | +-7 | `runs/first_synthesis.rst` |
@@ -163,26 +163,30 @@ commit `75c64b0`), which the release run V6 rebuilt byte for byte.
 | Mutants of the patched RTL | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 | F11 sign-off |
 | Spares left within 200 um of every cell | a note where not | every type but NAND2 (244 um), AND-OR-invert (239 um) and buffer (239 um) | every type within 179 um | `make spare-check` on F11's layout |
 
-Main holds base layer set 2 with its readout repaired. Its record run D3
-(`runs/readout_repair.rst`) is held to the same limits, and its own targets
-are release 2.0's goals and figures, which the layout measures of plan
-section 15 are to improve. Run B2 (`runs/base_2.rst`) is the baseline before
-the readout repair.
+Main holds base layer set 2 with its readout repaired and its core clock
+balanced again. Its record run K4 (`runs/core_clock.rst`) is held to the
+same limits, and its own targets are release 2.0's goals and figures, which
+the layout measures of plan section 15 are to improve; the core mean is
+also held to B2's figure by the clock report's limit. Run D3
+(`runs/readout_repair.rst`) is the record run of the readout repair before
+the clock change, and run B2 (`runs/base_2.rst`) the baseline before the
+repair.
 
-| Target | Limit | Base layer set 2, D3 | Baseline B2 | Release 2.0, F9 | Run |
-| --- | --- | --- | --- | --- | --- |
-| Setup, worst, slow | no negative slack | +0.997 ns (into the latency buffer's hand-over register) | +0.970 ns | +1.133 ns | D3 sign-off |
-| Hold, worst | no negative slack | +0.019 ns (a scan path into the latency buffer, `shift`, fast) | +0.016 ns (`dbus_d[2]`) | +0.017 ns | D3 sign-off |
-| Power on the workload | 54.0 mW (release 2.0's goal) | 34.24 mW | 34.20 mW | 34.26 mW | D3 sign-off |
-| Cells | at most 62,000 | 19,383 at synthesis, 499,294 um2 placed | 19,216, 497,238 um2 | 19,225, 498,526 um2 | D3 sign-off |
-| Coverage | 90% of lines and branches | 99.78% and 99.75% | 99.11% and 98.98% | 99.11% and 98.99% | D3 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 (V5) | D3 sign-off |
-| Core registers' mean clock arrival, slow | 2.0 ns (release 2.0's own) | 2.422 ns, not met | 2.301 ns | 2.305 ns | `make clock-report CLOCK_STAGE=final` on D3 |
-| Readout registers against the core mean | within 0.10 ns (release 2.0's own) | +0.044 ns slow, -0.026 ns fast | +0.113 ns, +0.006 ns | +0.056, -0.028 ns | same |
-| Hold and ECO cells | at most 700 (release 2.0's own) | 658 | 578 | 668 | `make hold-census` on D3 |
-| Spare cells | every type within 200 um | 36 clusters, 576 spares, every type within 172 um | 36, 576, 174 um | 37, 592, 179 um | `make spare-check` on D3 |
-| Revision code | a bit turned by one connection | bit 0 on Via1, Metal2, Via2 and Metal3, 3 nets | bit 0 on Via1, Metal2, Via2 and Metal3, 3 nets | the same layers | `make revision-trial` on D3 |
-| `CHIP_ID` | 0xCB20 | 0xCB20 (floorplan check, bench) | 0xCB20 | 0xCB10 | D3 |
+| Target | Limit | Base layer set 2, K4 | Readout repair, D3 | Baseline B2 | Release 2.0, F9 | Run |
+| --- | --- | --- | --- | --- | --- | --- |
+| Setup, worst, slow | no negative slack | +1.237 ns (into the latency buffer's hand-over register) | +0.997 ns | +0.970 ns | +1.133 ns | K4 sign-off |
+| Hold, worst | no negative slack | +0.020 ns (`dbus_d[0]` to a capture entry register, `shift`, fast) | +0.019 ns | +0.016 ns | +0.017 ns | K4 sign-off |
+| Power on the workload | 54.0 mW (release 2.0's goal) | 34.22 mW | 34.24 mW | 34.20 mW | 34.26 mW | K4 sign-off |
+| Cells | at most 62,000 | 19,383 at synthesis, 498,530 um2 placed | 19,383, 499,294 um2 | 19,216, 497,238 um2 | 19,225, 498,526 um2 | K4 sign-off |
+| Coverage | 90% of lines and branches | 99.78% and 99.75% | 99.78% and 99.75% | 99.11% and 98.98% | 99.11% and 98.99% | K4 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 (V5) | K4 sign-off |
+| Core registers' mean clock arrival, slow | 2.0 ns (release 2.0's own); at most 2.301 ns (B2, the clock report's limit) | 2.165 ns: 2.301 met, 2.0 not met | 2.422 ns | 2.301 ns | 2.305 ns | `make clock-report CLOCK_STAGE=final` on K4 |
+| Readout registers against the core mean | within 0.10 ns (release 2.0's own, the clock report's limit) | +0.046 ns slow, -0.031 ns fast | +0.044, -0.026 ns | +0.113, +0.006 ns | +0.056, -0.028 ns | same |
+| Hold and ECO cells | at most 700 (release 2.0's own) | 648 | 658 | 578 | 668 | `make hold-census` on K4 |
+| Spare cells | every type within 200 um | 36 clusters, 576 spares, every type within 172 um | 36, 576, 172 um | 36, 576, 174 um | 37, 592, 179 um | `make spare-check` on K4 |
+| Latency, hit capture to first candidate beat | at most 20 core cycles | 15 to 16 by bus phase | 15 to 16 | 15 to 16 | 15 | K4 bench and gate simulation |
+| Revision code | a bit turned by one connection | bit 0 on Via1, Metal2, Via2 and Metal3, 3 nets | the same | the same | the same layers | `make revision-trial` on K4 |
+| `CHIP_ID` | 0xCB20 | 0xCB20 (floorplan check, bench) | 0xCB20 | 0xCB20 | 0xCB10 | K4 |
 
 ## Status
 
@@ -194,7 +198,7 @@ base layers, as a new base layer set does, and the base field of `CHIP_ID`
 counts the new set (interface section 8). Release 3.0's layout measures are
 later work (plan section 15), so the constraints are release 2.0's, and the
 flow is release 2.0's with the routed hold repair run a second time at the
-fast corner. `runs/base_2.rst` records the fold-in, the bench changes with
+fast corner and the core clock balanced as below. `runs/base_2.rst` records the fold-in, the bench changes with
 the faults each was seen failing on, and the baseline run B2.
 
 The readout was then repaired (commit `b56c02a`). The windows of the L1As
@@ -212,14 +216,30 @@ records the faults, the cases and runs D1 to D3. Nothing of the earlier
 layout is patched: the repaired design was laid out again from synthesis,
 and no ECO or metal-change script was needed for it.
 
-The record run is D3, `make signoff SIGNOFF_FLAGS=--record` from a clean
-clone of commit `7c92c50` with `build/` and `HOME` empty. It ended in
+After the repair the core registers' mean clock arrival rose from B2's
+2.301 ns to 2.422 ns at the slow corner (run D3). The clock stage was
+mended at its cause (commit `0f02dcc`, `runs/core_clock.rst`): the tree
+builder had put a large first cell on the readout tree beside the readout
+multiplexer, and the core delay, chosen to meet the readout on a placement
+estimate that put the 0.9 mm wire to the divider 0.19 ns too slow, took a
+third cell. The balance is now judged with Metal4's wire values, the
+readout tree's first cell is sized for the multiplexer, the divider's delay
+cell, which made up for the estimate's error, is gone, and the core delay
+is one delay cell and a buffer. The clock report on the routed layout now
+fails when the core mean passes 2.301 ns at the slow corner or the readout
+mean strays more than 0.10 ns from it at either corner (commit `e125ac2`);
+it fails on D3's and B2's layouts. The layout was built again from
+synthesis, and no ECO or metal-change script was needed.
+
+The record run is K4, `make signoff SIGNOFF_FLAGS=--record` from a clean
+clone of commit `0bf15ec` with `build/` and `HOME` empty. It ended in
 **SIGNOFF PASS** (29 checks passed, the lock check among them), and every
-project check after the command passed, the hand-off views check among
-them. Its figures are in `runs/signoff.csv` and the base layer set's table
-above, and its layout equals that of run D2 (commit `7c17b2f`) byte for
-byte. The commits after `7c92c50` change documents and run records alone.
-Base layer set 2 is not a release: its layout measures come first.
+project check after the command passed, the clock report's limits and the
+hand-off views check among them. Its figures are in `runs/signoff.csv` and
+the base layer set's table above, and its layout equals that of run K3
+(commit `e125ac2`) byte for byte. The commits after `0bf15ec` change
+documents, run records and a diagnostic script outside make alone. Base
+layer set 2 is not a release: its remaining layout measures come first.
 
 The RTL was frozen at commit `6006ec4`. Release 1.2 changed it at the readout
 system's request, as a metal revision, and release 2.0 changes it for power and
@@ -277,15 +297,17 @@ Closed:
   and of windows read across a `LATENCY` write, and fail on the readout
   before the repair (runs P2). `make bench` takes 12 s for the twelve runs.
 - The mutant bars: 26 of 30 and 20 of 20 in control for release 2.0's RTL,
-  for release 2.1's, and for base layer set 2's (run B2, and run D3 with
-  the repaired readout).
+  for release 2.1's, and for base layer set 2's (run B2, and runs D3 and
+  K4 with the repaired readout).
 - Constraints for the `func` and `shift` modes in `constraints/`; the clock
   gates' enables are timed in both modes at every corner without an
   exception.
 - The flow from synthesis to a routed, sealed and filled GDS: scan (eight
   chains of 515 or 516 flops, flushed in simulation through every gate),
-  the clock trees of plan section 2.4 with the gates at the leaves, repair one
-  corner a session, a hold ECO on the routed layout with the fast corner
+  the clock trees of plan section 2.4 with the gates at the leaves and the
+  core delay balanced against the readout on Metal4's wire values, the
+  clock report's limits on the core mean and the readout against it, repair
+  one corner a session, a hold ECO on the routed layout with the fast corner
   repaired twice, equivalence of the final
   netlist to the RTL with the gate copies folded back, and density fill.
 - Power: the breakdown by group, unit and register bank (`make
@@ -302,7 +324,7 @@ Closed:
   for both layouts.
 - Spare cells for metal-only changes: 37 clusters of 16 cells in release 2.0,
   with the spare flops' clocks tied (plan section 14), 585 left after release
-  2.1; 36 clusters in base layer set 2 (runs B2 and D3).
+  2.1; 36 clusters in base layer set 2 (runs B2, D3 and K4).
 
 Open:
 
@@ -321,7 +343,7 @@ Open:
 - After release 2.1, the free NAND2, AND-OR-invert and buffer spares leave
   cells up to 244, 239 and 239 um away, beyond the 200 um of plan section 14.3.
   In base layer set 2's baseline every type reaches within 174 um (172 um in
-  run D3), and 334 to 341 um with one cluster's type used up (plan section
+  runs D3 and K4), and 334 to 341 um with one cluster's type used up (plan section
   15, L8).
 - Review findings of release 2.1 without a covering run: an injection that
   meets the correction of an upset (E3) and an upset cleared one core cycle
@@ -344,18 +366,22 @@ Open:
   and the sign-off timing covers the silicon's.
 - Plan section 4.3's worst latency of 17 core cycles (16 + *t*, rounded up)
   cannot show in simulation without delays, which gives 15 and 16.
-- The core clock's mean arrival is 2.422 ns at the slow corner in run D3
-  (2.301 ns in the baseline B2, 2.305 ns in release 2.0) against the 2.0 ns
-  asked for release 2.0. The readout registers arrive 0.044 ns after the
-  core registers, within the 0.10 ns asked (0.113 ns in B2). The core tree
-  waits for the readout tree, whose path ahead of the tree takes about
-  1.4 ns (`runs/release_2_0.rst`, section 3). Plan section 15 gives the
-  layout measures of release 3.0 that answer it (L1 to L5), estimated from
-  B2.
+- The core clock's mean arrival is 2.165 ns at the slow corner in run K4,
+  within the 2.301 ns of B2 that the clock report holds it to, but above
+  the 2.0 ns asked for release 2.0. The readout registers arrive 0.046 ns
+  after the core registers at the slow corner and 0.031 ns before them at
+  the fast corner. Plan section 15's L2 (abutting sites), L3 and L4 are not
+  taken. The core delay's target rests on runs K1 and K2, and the fast
+  corner is not judged when it is chosen (`runs/core_clock.rst`, section
+  5). The divider's lead in `shift` is 1.376 ns against sign-off's 1.5 ns
+  (1.261 ns in D3).
+- The gated registers arrive about 0.3 ns after the free ones, since the
+  tree builder puts an inverter pair behind each gate copy, where plan
+  section 2.4 says that no tree stands behind a gate; neither was changed.
 - The hand-off views check compares the worst hold slack of each input clock
   outright, which takes an input that sign-off lists under another start as
   exact. It failed on B2's layout for `dbus_bcr` (`runs/base_2.rst`, section
-  3) and passes on D3's. The comparison was not changed.
+  3) and passes on D3's and K4's. The comparison was not changed.
 - Testbench limits at a loss of pairing (`runs/readout_repair.rst`, section
   4): the interface bounds the loss at the readout only by its cause, so an
   L1A within about five crossings before a loss may be counted or ignored,
@@ -405,7 +431,7 @@ committed.
 | `make spare-check` | spares by type and region, their ties (flop clocks included) and open outputs, and the distance from every standard cell to the nearest spare of each type, on the final DEF (run by `make signoff`); `make spare-check-self-test` plants faults in copies of the DEF |
 | `make spare-picture` | the spare clusters over the placed cells (`runs/spare_cells.png`) |
 | `make hold-census` | hold misses without the hold cells, and the hold cells that a miss needs, by class |
-| `make clock-report CLOCK_STAGE=final` | clock arrivals by domain at the slow and fast corners, and the core registers by gate and unit with the earliest and latest and the gate each sits behind |
+| `make clock-report CLOCK_STAGE=final` | clock arrivals by domain at the slow and fast corners, and the core registers by gate and unit with the earliest and latest and the gate each sits behind; fails when the core mean passes 2.301 ns at the slow corner or the readout mean is more than 0.10 ns from it (run by `make signoff`) |
 | `make pad-em` | supply pad currents of a sign-off run against their limit |
 | `make cell-count` | cells of the synthesized netlist by unit |
 | `make readout-queue` | readout time by event and BUSY probability by L1A rate |
